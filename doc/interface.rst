@@ -1,0 +1,204 @@
+=====================================
+Sandbank-TR Interface
+=====================================
+
+1. Ports
+========
+
+All ports of ``sandbank_tr`` are listed by interface in the following table.
+Resets are active low and asynchronous. Budgets are given for the ``func``
+mode, and the drivers and loads used for timing are given in section 5.
+
+=============== ========== ======================================== ========== ===================
+Interface       Edge       Ports                                    Clock      Budget
+=============== ========== ======================================== ========== ===================
+lane n (0..3)   west       ``lclkN``, ``laneN_data[95:0]``,         lclkN      input 450 ps,
+                           ``laneN_strobe``, ``rst_laneN_n``                   at the pins
+aligned output  east       ``out_data[383:0]``, ``out_valid``,      clk_core   output 400 ps
+                (south)    ``out_strobe``
+symbols         east       ``sym_soft[127:0]``, ``sym_dec[31:0]``,  clk_core   input 470 ps
+                (north)    ``sym_valid``
+phase word      north      ``pll_phase[11:0]``                      clk_core   output 510 ps
+APB             south      ``pclk``, ``rst_apb_n``, ``apb_*``       pclk       4 ns both ways
+core and test   south      ``clk_core``, ``rst_core_n``,            clk_core   shift mode only
+                           ``scan_en``, ``scan_mode``,
+                           ``scan_in[19:0]``, ``scan_out[19:0]``
+=============== ========== ======================================== ========== ===================
+
+1.1 Lanes
+---------
+
+A lane delivers one word every cycle of its forwarded clock ``lclkN``, sampled
+at the rising edge. Sample k of the word (k = 0 is the earliest) is in bits
+[6k+5:6k], two's complement. ``laneN_strobe`` marks every 64th word. The lane
+clocks share one frequency, steered within 200 ppm, and have any phase to each
+other and to the core. Lane skew, measured between the strobe words at the pins,
+must not exceed ELASTIC_DEPTH - 4 words (four words at the default depth of 8).
+While ``rst_laneN_n`` or ``rst_core_n`` is low, lane N words are not written.
+
+1.2 Aligned output
+------------------
+
+``out_valid`` is high in a cycle that carries an aligned word. Lane n is in
+bits [96n+95:96n] of ``out_data``, and ``out_strobe`` is the common strobe of
+the four lanes. Words leave in lane order, with none lost or repeated, from the
+first common strobe word after alignment until an error or a reset ends
+alignment. While ``out_valid`` is low, ``out_data`` and ``out_strobe`` hold
+their last values. ``out_valid`` is low during a core reset and until the
+strobe search completes after it. The output has no back pressure.
+
+1.3 Symbols
+-----------
+
+``sym_soft`` holds eight symbols with 8-bit in-phase and quadrature values,
+symbol i in bits [16i+15:16i] (quadrature in the upper byte). The order is X0
+to X3 then Y0 to Y3, and X0 is the earliest. ``sym_dec`` holds the 2-bit level
+code of each dimension, symbol i in bits [4i+3:4i] (quadrature in the upper
+pair). Code c stands for the level 2c - 3. A word is taken in every cycle in
+which ``sym_valid`` is high. Words are ignored during a core reset.
+
+1.4 Phase word
+--------------
+
+``pll_phase`` is one symbol period (250 ps) in 4,096 codes and wraps. It changes
+by at most three codes (modulo 4,096) from one core cycle to the next. A symbol
+word sampled at a rising edge of ``clk_core`` takes effect in ``pll_phase`` after
+the fifth following edge: six register stages, counting the input register and
+the output register, with no dependence on bubbles. ``pll_phase`` is zero after
+power-up (both ``rst_core_n`` and ``rst_apb_n`` low) and holds through a core
+reset alone.
+
+1.5 APB
+-------
+
+The APB port follows the AMBA APB protocol with a 12-bit byte address. Only
+word addresses are decoded (``apb_paddr[1:0]`` are ignored). Every access
+completes with no wait state: ``apb_pready`` is high in the access phase, except
+during the APB reset, when it stays low. ``apb_prdata`` is valid in the access
+phase of a read and zero otherwise. An access to an address outside the register
+map completes with ``apb_pslverr`` high, reads zero and writes nothing. A write
+to a read-only register is ignored without error. ``apb_irq`` is high while any
+flag is set whose enable bit is set, one ``pclk`` cycle after the flag.
+
+1.6 Test
+--------
+
+In the ``shift`` mode every clock runs at 100 MHz, ``scan_en`` and ``scan_mode``
+are high, and each ``scan_in[c]`` shifts through chain c to ``scan_out[c]``.
+``scan_mode`` bypasses the reset synchronizers, so the reset pins act directly.
+In the ``func`` mode ``scan_en`` and ``scan_mode`` must be low. In the RTL the
+scan outputs are tied low, and the chains are stitched after placement.
+
+2. Registers
+============
+
+The registers are listed in the following table. Reset values are those after
+an APB reset. Read-only status comes from the last snapshot of the core
+(section 3.2).
+
+======= ================ ====== ============ =====================================================
+Offset  Name             Access Reset        Fields
+======= ================ ====== ============ =====================================================
+0x000   ID               RO     0x53540100   block identifier and revision
+0x004   CTRL             RW     0x00000007   [0] ALIGN_ENABLE, [1] ACQ_ENABLE, [2] LOOP_ENABLE,
+                                             [3] FORCE_TRACK
+0x008   WINDOW           RW     0x00000207   [2:0] FRAMES, [11:8] LOWER_COUNT
+0x00C   THRESH_HI        RW     0x00100000   upper tone threshold
+0x010   THRESH_LO        RW     0x00080000   lower tone threshold
+0x014   LOOP             RW     0x000000A4   [3:0] KP_SHIFT, [7:4] KI_SHIFT, [27:16] PHASE_TRIM
+0x018   IRQ_ENABLE       RW     0x00000000   [11:0] one enable for each bit of FLAGS
+0x01C   FLAGS            W1C    0x00000000   [3:0] OVERFLOW (per lane), [7:4] UNDERFLOW (per
+                                             lane), [8] MISALIGN, [9] SKEW_ERROR,
+                                             [10] TONE_ACQUIRED, [11] TONE_LOST
+0x020   STATUS           RO     0x0000F100   [0] SNAPSHOT_VALID, [1] ALIGNED, [2] TRACKING,
+                                             [7:4] LANE_DOWN (core view), [8] CORE_IN_RESET,
+                                             [15:12] LANE_IN_RESET
+0x024   TONE_MAG         RO     0x00000000   tone magnitude of the last window
+0x028   TONE_PHASE       RO     0x00000000   [11:0] tone phase of the last window
+0x02C   PHASE            RO     0x00000000   [11:0] ``pll_phase``
+0x030   FREQUENCY        RO     0x00000000   integrator, 2^-12 code a cycle, sign-extended
+0x034   FRAME_INTERVAL   RO     0x00000000   [15:0] last, [31:16] largest since core reset
+0x038   WINDOW_COUNT     RO     0x00000000   [15:0] windows evaluated since core reset
+======= ================ ====== ============ =====================================================
+
+Unused bits read as zero. Fields of the written registers are described here.
+
+* ALIGN_ENABLE: when 0 the aligner stays in DOWN and discards every lane.
+* ACQ_ENABLE: when 0 the clock of the acquisition engine stops. The window in
+  progress and the acquisition state hold, and resume when it is set again.
+* LOOP_ENABLE: when 0 the loop does not integrate and applies no proportional
+  term. The phase word keeps ramping at the last frequency.
+* FORCE_TRACK: when 1 the loop tracks as if the tone had been acquired, without
+  a seed. STATUS.TRACKING then reads 1.
+* FRAMES: frames in a window, 1 to 7 (0 counts as 1).
+* LOWER_COUNT: consecutive windows below THRESH_LO that end tracking (0 counts
+  as 1).
+* KP_SHIFT, KI_SHIFT: right shifts of the proportional and integral gains.
+* PHASE_TRIM: added to the tone phase to form the seed, modulo 4096.
+
+The snapshot bits of STATUS (ALIGNED, TRACKING, LANE_DOWN) and the registers
+from 0x024 upwards hold their last values while SNAPSHOT_VALID is 0.
+CORE_IN_RESET and LANE_IN_RESET are the live view of the APB domain. The flag
+and status events are described in section 4.
+
+3. Handshakes
+=============
+
+3.1 Configuration
+-----------------
+
+Each APB write to CTRL, WINDOW, THRESH_HI, THRESH_LO or LOOP updates the
+register image in the ``pclk`` domain and then flips a configuration toggle.
+When the core sees the toggle change through its synchronizer, it loads the
+whole image into its own copy in one cycle. The image is held for at least two
+``pclk`` cycles after each flip, which is longer than the synchronizer takes.
+A new value takes effect in the core within 6 ns of the end of the write. The
+core copy resets to the defaults on a core reset and loads the whole image
+again once its synchronizer has settled after release. After an APB reset the
+toggle flips once, so the core takes the defaults. Two writes to the same
+register in a row leave the later value. The order of writes to different
+registers is kept.
+
+3.2 Status snapshot
+-------------------
+
+The ``pclk`` side requests a snapshot by flipping a request toggle. The core
+answers on seeing the change: it captures its status and the events since the
+previous snapshot into a holding register and copies the request into its
+acknowledge toggle. When the ``pclk`` side sees the acknowledge equal to its
+request, it loads the holding register into its status registers, sets the
+captured events in FLAGS and requests the next snapshot. A round trip takes
+about four ``pclk`` cycles. Events that occur while a snapshot is in flight are
+carried in the next one, so none is lost.
+
+While the core is in reset (as seen by the ``pclk`` side), SNAPSHOT_VALID is 0
+and no snapshot is loaded. The first snapshot completed after the core leaves
+reset sets it again. An APB access never waits on another domain.
+
+3.3 Flags
+---------
+
+FLAGS bits are set by events and cleared by writing 1 to them. If an event and
+the clearing write meet on one bit in one cycle, the bit is set.
+
+4. Events
+=========
+
+The events that set FLAGS are listed in the following table.
+
+============== ====================================================================
+Flag           Event
+============== ====================================================================
+OVERFLOW[n]    In ALIGNED, the head of lane n showed overflow at a common read.
+UNDERFLOW[n]   In ALIGNED, the head of lane n showed underflow at a common read.
+MISALIGN       In ALIGNED, the four strobes of a common read differed.
+SKEW_ERROR     In SEARCH, two strobe waits in a row ended in overflow.
+TONE_ACQUIRED  The acquisition state changed from ACQUIRE to TRACK.
+TONE_LOST      The acquisition state changed from TRACK to ACQUIRE, for any cause.
+============== ====================================================================
+
+5. Port timing
+==============
+
+The drivers and loads assumed at the ports are given in the constraints of each
+mode, with their reasons.

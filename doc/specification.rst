@@ -1,0 +1,467 @@
+=====================================
+Sandbank-TR Specification
+=====================================
+
+1. Design
+=========
+
+Sandbank-TR is the lane alignment and timing-acquisition front end of a 100G
+coherent-lite receiver DSP. It sits between four ADC lanes and the equalizer.
+It realigns the four lane streams into one 384-bit word for the equalizer,
+estimates the sampling phase from the spectrum of the aligned stream, and then
+tracks that phase with a Mueller-Muller loop that drives the interpolator of the
+sampling PLL through a 12-bit phase word.
+
+The block is one flat level, ``sandbank_tr``, in ASAP7 at a 1.0625 GHz core
+clock. It contains about 52,000 placed cells and seven SRAM macros.
+
+Lanes 0 and 1 carry the X polarization (in-phase, quadrature) and lanes 2 and 3
+the Y polarization. Each lane word holds sixteen 6-bit two's complement samples,
+sample k (k = 0 is the earliest) in bits [6k+5:6k]. At 16 GS/s and four samples
+a symbol the symbol rate is 4 GBd (250 ps), and the clock tone lies 64 bins
+from its partner in a 256-point spectrum.
+
+The interfaces and registers are specified in the Sandbank-TR Interface
+document. This document specifies the function, clocking, floorplan and
+budgets.
+
+2. Data flow
+============
+
+The data flow is west to east. Each lane enters on the west edge into its own
+elastic buffer on its forwarded clock. The aligner reads the four buffers
+together, so that their strobes coincide, and sends the aligned word across
+the die to the east edge. The X and Y halves of the aligned stream feed the
+acquisition engine, which captures, windows and transforms 256-point frames,
+accumulates band-edge products and gives a tone phase and magnitude. The
+timing loop in the north-east corner takes the symbols of the equalizer from
+the east edge and drives the phase word on the north edge. The APB registers
+sit at the south edge.
+
+The units are listed in the following table.
+
+=============== ================================================== ========= ===========
+Unit            Function                                           Clock     Instances
+=============== ================================================== ========= ===========
+lane_rx         input register, elastic buffer, Gray write pointer lclkN     4
+lane_read       pointer synchronizer, occupancy, read mux, lap tag clk_core  4
+aligner         strobe search, common read, checks, output stages  clk_core  1
+capture         capture buffer, frame read-back, window            clk_acq   2
+fft             256-point constant-geometry FFT                    clk_acq   2
+band_edge       band-edge products, tone memory accumulation       clk_acq   1
+tone            acquisition state, Stokes bases, CORDIC            clk_acq   1
+timing_loop     Mueller-Muller detector, PI filter, accumulator    clk_core  1
+apb_regs        registers, configuration and status handshakes     pclk      1
+=============== ================================================== ========= ===========
+
+3. Lane alignment
+=================
+
+3.1 Elastic buffer
+------------------
+
+Every lane clock cycle, the input register of a lane captures the lane word
+and its strobe, and the following cycle the word is written into the next entry
+of an elastic buffer of ``ELASTIC_DEPTH`` entries (D, default 8). An entry
+holds the 96 data bits, the strobe and a 2-bit lap tag. The write count runs
+modulo 2D, and the lap counter (modulo 4) advances each time the entry index
+wraps from D-1 to 0. The lap tag of an entry is the lap counter at the time of
+its write.
+
+The write count crosses to the core clock as a Gray code. For D = 8 this is
+the 4-bit reflected Gray code. Any other depth uses the centred reflected
+sequence of length 2D, so that the wrap also changes one bit. With
+B = ceil(log2(2D)) and offset = 2^(B-1) - D, count i is sent as
+gray(i + offset), where gray(v) = v xor (v >> 1).
+
+The read side synchronizes the Gray pointer in two flops, converts it back to
+a count and forms the occupancy (write count - read count) modulo 2D. A lane
+has a word available when the occupancy is not zero. Its head entry is
+selected by the read index through a mux directly from the lane's buffer flops.
+The head lap tag is compared with the lap counter of the read side. A tag one
+or two laps ahead marks overflow (the entry was overwritten) and one lap
+behind marks underflow.
+
+The read pointer never returns to the lane domain. The writer cannot stall,
+and a stale occupancy there would flag overflow inside the deskew range.
+
+3.2 Deskew range
+----------------
+
+Lane skew is the time between the strobe words of the earliest and the latest
+lane at the pins, sub-word phase included. Skew up to D - 4 words (four words
+at D = 8) is absorbed with no flag and no lost sample.
+
+The four spare entries cover the crossing and the synchronizer. At the largest
+skew the late lane writes a word 3,999 ps after the early lane, which rewrites
+that entry 7,998 ps after its first write. The common read comes at most
+650 + 3 x 941 = 3,473 ps after the late write, because it is decided in the
+cycle after the second synchronizer stage with no register between. That
+leaves 526 ps. One more register would cost 941 ps and break the range.
+
+From D - 2 words of skew (six words at D = 8) an overflow or a skew error is
+flagged within 256 lane words. Between D - 4 and D - 2 words the outcome is
+not specified: the stream can be correct, torn words can pass, and the flag
+can be missing, because the early lane rewrites the entry within one core
+cycle of the latest read.
+
+3.3 Aligner states
+------------------
+
+The aligner has three states.
+
+* DOWN: a lane is in reset (as seen in the core domain) or ALIGN_ENABLE is 0.
+  Every lane that has a word available is read and the word discarded, so that
+  no reader falls a lap behind. No check is made and ``out_valid`` is low.
+* SEARCH: every lane discards its head word unless it is a strobe word, and a
+  lane whose head is a strobe word waits there. When all four lanes hold a
+  strobe word at their heads, these four words are read together as the first
+  aligned word and the state becomes ALIGNED. A waiting lane whose head shows
+  overflow leaves its strobe word and searches on. This happens once when the
+  search starts between the strobes of two lanes. Two such failures in a row,
+  without an aligned word between them, raise a skew error.
+* ALIGNED: when all four lanes have a word available, the four head words are
+  read together (the common read). The word is passed on with ``out_valid``
+  unless a head shows overflow or underflow, or the four strobes differ. On
+  such an error the word is dropped, the error is flagged and the state
+  becomes SEARCH.
+
+The state returns to DOWN from SEARCH or ALIGNED as soon as a lane reset is
+seen or ALIGN_ENABLE is cleared, and leaves DOWN for SEARCH when all lanes are
+up and ALIGN_ENABLE is set.
+
+An error is flagged two cycles after it is seen, unless a lane reset is seen in
+between. This covers the one or two cycles in which the reset pointer of a lane
+can reach the reader before its reset does.
+
+3.4 Output
+----------
+
+The aligned word passes two register stages. The first lies beside the aligner
+and also feeds the acquisition engine. The second lies at the east edge and
+drives ``out_data``, ``out_valid`` and ``out_strobe``. Lane n occupies bits
+[96n+95:96n] of ``out_data``. ``out_data`` and ``out_strobe`` hold their last
+values while ``out_valid`` is low. The core clock is 6.25% faster than the
+lanes, so about one cycle in 17 carries no word. This rate headroom shows as
+bubbles and never as lost samples.
+
+4. Acquisition engine
+=====================
+
+4.1 Sequence
+------------
+
+The acquisition engine runs on ``clk_acq``, the core clock gated by
+ACQ_ENABLE. It works in windows. A window of F frames (WINDOW.FRAMES, 1 to 7,
+where 0 counts as 1) uses exactly one capture, so that all its frames come from
+one short stretch of the stream.
+
+1. The tone unit starts a window while the aligner is ALIGNED.
+2. Each capture unit waits for an aligned word with its strobe set and writes it
+   and the next 63 aligned words into its capture buffer (1,024 complex samples).
+3. For frame f = 0 to F-1, each capture unit loads samples 128f to 128f+255,
+   windowed, into bank 0 of its FFT. The FFTs run their eight stages. The
+   band-edge unit then accumulates the products of frame f into the tone
+   memory. Frame 0 writes the tone memory without adding what it reads, so
+   neither a reset nor power-up leaves old sums.
+4. After frame F-1 the tone unit reads the tone memory, sums it, forms the six
+   Stokes bases, runs its CORDIC on each and updates the acquisition state.
+
+The two polarizations run in lockstep. A window during which the aligner left
+ALIGNED at any time is completed but not used.
+
+4.2 Capture and window
+----------------------
+
+A capture buffer word holds the 16 complex samples of one aligned word. Bits
+[12k+5:12k] hold the in-phase sample k and bits [12k+11:12k+6] the quadrature
+sample k. Bits [255:192] are written as zero.
+
+The window is a symmetric table of 128 unsigned 12-bit values,
+T[n] = round(4095 sin^2(pi (n + 0.5) / 256)) for n = 0 to 127. Point n of a
+frame (n = 0 to 255) uses W(n) = T[n] for n < 128 and T[255 - n] otherwise.
+With s = 128f + n the windowed point is
+
+* re(n) = (I(s) x W(n)) >>> 2
+* im(n) = (Q(s) x W(n)) >>> 2
+
+where >>> is an arithmetic shift right (rounding toward minus infinity). Both
+fit in 16 bits.
+
+4.3 FFT
+-------
+
+The FFT is a 256-point radix-2 constant-geometry decimation in frequency with
+16-bit complex points. Each FFT bank word holds two points: word w (0 to 127)
+holds point w in bits [31:0] and point w+128 in bits [63:32], with the real
+part in the lower 16 bits of each half.
+
+Stage s (0 to 7) reads bank s mod 2 and writes the other bank. For n = 0 to 127
+it takes a = P[n] and b = P[n+128] and writes P'[2n] and P'[2n+1]:
+
+* P'[2n] = sat16((a + b + 1) >>> 1), per component
+* P'[2n+1] = sat16(((a - b) x W(e) + 2^15) >>> 16), per component of the
+  complex product, with e = (n >> s) << s
+
+The twiddle factor W(e) has the components
+wr(e) = clamp(round(32768 cos(2 pi e / 256))) and
+wi(e) = clamp(round(-32768 sin(2 pi e / 256))), clamped to the 16-bit range
+-32768 to 32767. sat16 saturates to the same range. After stage 7 the result is
+in bank 0, and position p holds bin bitrev8(p) of the spectrum, scaled by 1/256.
+
+Each stage reads words j and j+64 (j = 0 to 63) in turn, one a cycle, and
+writes words 2j and 2j+1 to the other bank once both butterflies are done. A
+stage ends when its last write is done, so eight stages take about 1,120
+cycles.
+
+4.4 Band-edge products
+----------------------
+
+For the 64 bin pairs j = 0 to 63, with k = 192 + j and partner k + 64 = j
+(modulo 256), the band-edge unit forms four products, where a x conj(b) has
+the real part ar br + ai bi and the imaginary part ai br - ar bi:
+
+* XX = X(k) conj(X(j)), YY = Y(k) conj(Y(j)),
+* XY = X(k) conj(Y(j)), YX = Y(k) conj(X(j)).
+
+Each part is rounded to r = (p + 32) >>> 6 before accumulation. Tone memory word
+j holds eight 32-bit fields, from the lowest: XX.re, XX.im, YY.re, YY.im,
+XY.re, XY.im, YX.re, YX.im. Frame 0 of a window writes the rounded products.
+Later frames add them, modulo 2^32 in each field. With at most seven frames no
+field can overflow.
+
+4.5 Tone estimate
+-----------------
+
+At the end of a window the tone unit sums each field over the 64 words into
+38-bit sums Sxx, Syy, Sxy and Syx (complex). It forms the Stokes components
+
+* S0 = Sxx + Syy, S1 = Sxx - Syy, S2 = Sxy + Syx, S3 = j (Sxy - Syx),
+
+so that S3 has the real part -(Sxy.im - Syx.im) and the imaginary part
+Sxy.re - Syx.re. The six bases are, in order, S0 + S1, S0 - S1, S0 + S2,
+S0 - S2, S0 + S3 and S0 - S3. When the principal states of the channel lie on
+a basis axis, that basis adds the tones of both principal states in phase. The
+basis with the largest magnitude gives the tone, the first one on a tie.
+
+Each basis c passes an iterative CORDIC in vectoring mode with the inputs
+x = c.re >>> 8 and y = c.im >>> 8 (32 bits signed, held in 34-bit registers).
+If x < 0, x and y are negated and the angle z starts at 32768, else at 0.
+Then, for i = 0 to 15:
+
+* if y >= 0: x += y >>> i, y -= x >>> i, z += A[i]
+* else: x -= y >>> i, y += x >>> i, z -= A[i]
+
+using the values of x and y from before the step. A[i] = round(atan(2^-i)
+65536 / (2 pi)) and z wraps modulo 2^16. The tone magnitude is x[33:2] of the
+best basis and the tone phase is z[15:4].
+
+4.6 Acquisition state
+---------------------
+
+The acquisition state is ACQUIRE or TRACK. In ACQUIRE, a window whose tone
+magnitude exceeds THRESH_HI seeds the loop with
+(tone phase + LOOP.PHASE_TRIM) modulo 4096, and the state becomes TRACK. In
+TRACK, the state returns to ACQUIRE when the magnitude is below THRESH_LO in
+WINDOW.LOWER_COUNT consecutive windows (0 counts as 1), when the aligner leaves
+ALIGNED and on any lane or core reset. The two thresholds give hysteresis, so a
+tone near one threshold does not reseed repeatedly.
+
+The tone unit also measures the number of cycles between consecutive frame
+completions (FRAME_INTERVAL) and counts the windows.
+
+5. Timing loop
+==============
+
+5.1 Pipeline
+------------
+
+The timing loop has six register stages from the symbol inputs to
+``pll_phase``, fixed for loop stability:
+
+1. input register (``sym_soft``, ``sym_dec``, ``sym_valid``),
+2. detector terms,
+3. per-symbol sums,
+4. adder tree and gain shift,
+5. PI sum and phase accumulation,
+6. output register.
+
+A word sampled at one clock edge changes ``pll_phase`` at the fifth edge after
+it, and a valid bit travels with it through the stages. Only that bit enables
+the integrator, the proportional term and the previous-symbol register, so a
+bubble (``sym_valid`` low) neither stalls the pipeline nor adds a stale error.
+
+5.2 Detector
+------------
+
+Symbol i (0 to 7, X0 to X3 then Y0 to Y3) has the soft values
+yI = ``sym_soft[16i+7:16i]`` and yQ = ``sym_soft[16i+15:16i+8]`` and the
+decisions dI = 2 ``sym_dec[4i+1:4i]`` - 3 and dQ = 2 ``sym_dec[4i+3:4i+2]`` - 3.
+Symbols 0 to 3 follow each other in time, as do symbols 4 to 7. For each symbol
+n with predecessor m in its polarization, where the predecessor of X0 and Y0 is
+X3 and Y3 of the last valid word, the Mueller-Muller term is
+
+    e(n) = yI(n) dI(m) - yI(m) dI(n) + yQ(n) dQ(m) - yQ(m) dQ(n)
+
+and the error is the sum e of the eight terms (15 bits signed). After a core
+reset the stored predecessors are zero.
+
+5.3 PI filter and accumulator
+-----------------------------
+
+The loop works in units of 2^-12 code. The phase accumulator ACC has 24 bits,
+and ``pll_phase`` is ACC[23:12], one symbol period (250 ps) in 4,096 codes. The
+stage limit is L = 3 x 4096, three codes a cycle (0.18 ps), which keeps the
+steered sampling clock within 200 ppm.
+
+Stage 4 forms P = (e << 8) >>> KP_SHIFT and I = (e << 8) >>> KI_SHIFT.
+Stage 5 then computes, every cycle, with the loop active when it is tracking
+(or FORCE_TRACK is set), LOOP_ENABLE is set and no seed offset is pending:
+
+* if the word is valid and the loop active: INTEG = clamp(INTEG + I, -L, L)
+* F = clamp(INTEG + (valid and active ? P : 0), -L, L), with INTEG as updated
+* T = clamp(PENDING, -L - F, L - F)
+* ACC = ACC + F + T, modulo 2^24, and PENDING = PENDING - T.
+
+A seed sets PENDING to the seed offset, read as a signed 12-bit value, times
+4096, so the accumulator approaches the measured phase at the remaining slew.
+The change of ``pll_phase`` between any two cycles is therefore at most three
+codes, seed included. Outside tracking the integrator holds, and the phase
+word keeps ramping at the integrator's last frequency, so that the phase of the
+tone does not drift against the symbols while the loop reacquires.
+
+6. Clocks, crossings and resets
+===============================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table. The lane clocks share the
+frequency of the sampling PLL, steered within 200 ppm, so their constraint uses
+the fastest period.
+
+============ ================ ==================== ====================================
+Clock        Period (func)    Registers (est.)     Tree
+============ ================ ==================== ====================================
+clk_core     941.0 ps         6,500 and 7 macros   root buffer at the die centre, fed
+                                                   from the south-edge pin
+lclk0..3     999.8 ps         850 each             from its west pin, in its lane region
+pclk         10 ns            700                  south
+============ ================ ==================== ====================================
+
+In the ``shift`` mode every clock runs at 100 MHz with ``scan_en`` and
+``scan_mode`` set. One clock gate, at the end of the trunk, gives ``clk_acq``
+to the acquisition engine and its SRAMs. It is enabled by ACQ_ENABLE and during
+a core reset, so that the synchronous reset of the engine takes effect.
+
+6.2 Crossings
+-------------
+
+Every crossing has a bound of at most 650 ps (a maximum delay that ignores clock
+latency, with no hold check), and no clock group is used. The crossings are:
+
+* the Gray write pointer of each lane (lclkN to clk_core, 200 ps bit-to-bit
+  skew),
+* the buffer entries, read through the read mux and qualified by the
+  synchronized write pointer,
+* the configuration image (pclk to clk_core), qualified by a toggle
+  synchronizer,
+* the status snapshot (clk_core to pclk), qualified by a request and
+  acknowledge toggle pair,
+* every reset observer.
+
+6.3 Resets
+----------
+
+Every reset is active low. It asserts asynchronously into a two-flop reset
+synchronizer of the domain that observes it, and that output then passes a
+two-flop level synchronizer. All other flops have a synchronous reset, because
+ASAP7 scan flops have no reset pin, and every flop that keeps running therefore
+sees both edges of the reset on its own clock. A reset takes effect two to three
+cycles of the observing clock after its pin falls. ``scan_mode`` bypasses the
+reset synchronizers.
+
+The effect of each reset alone is given in the following table.
+
+============== ================================================================
+Reset          Effect
+============== ================================================================
+rst_core_n     The aligner goes to DOWN, every lane buffer restarts (write and
+               read side), the acquisition engine and state restart in ACQUIRE,
+               and the integrator, pending offset and loop pipeline clear.
+               ``pll_phase`` holds. Symbols are ignored. After release the core
+               loads the whole configuration image. The APB side reports the
+               core in reset and marks the snapshot stale. Flags and
+               configuration in the APB domain are kept.
+rst_laneN_n    Lane N stops writing and its buffer restarts. The aligner goes to
+               DOWN and discards the other lanes at their arrival rate, the
+               acquisition state returns to ACQUIRE, and after release the
+               strobe search restarts on all four lanes. The phase word keeps
+               ramping at the last frequency. The APB side reports the lane in
+               reset.
+rst_apb_n      Registers return to their defaults and FLAGS clears.
+               ``apb_pready`` is low. After release the configuration toggle
+               flips once, so the core takes the defaults. The core keeps
+               running.
+all together   As above, and the phase accumulator and ``pll_phase`` clear to
+               zero. They clear only while ``rst_core_n`` and ``rst_apb_n`` are
+               both low, as at power-up.
+============== ================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Lane words
+are not written, symbols are ignored and ``apb_pready`` stays low.
+
+7. Floorplan
+============
+
+The outline is a rectangle whose height is 1.0 to 1.25 times its width, sized
+for 56% utilization ((standard cells + macros) / core area). The macros stand
+in two rows, flush with the north and south core edges, each with its pin edge
+facing the logic that drives it. Each lane occupies a west region about 40 um
+high next to its own pins, so that its clock tree stays local. The aligner lies
+east of the lanes at mid-height. The aligned bus crosses to the east edge in
+the middle band. The timing loop sits in the north-east corner, so that its
+symbol inputs (east edge, north half) and phase outputs (north edge, east part)
+are short. The aligned-output pins take the south half of the east edge, and
+the APB, scan, core clock and core reset pins the south edge.
+
+::
+
+             north: pll_phase (east part)
+   +-------------------------------------------------------------+
+   | lane0 | [CAP_X]> fft_x <[FX0][FX1]            | timing_loop  |
+   | lane1 |          capture_x                    |   (NE)       |< sym_*
+ W |       |  aligner  ==== 384-bit bus ==========================> |> out_*
+   | lane2 |          capture_y      band_edge, tone              |
+   | lane3 | [CAP_Y]> fft_y <[FY0][FY1]  <[TONE]   apb_regs       |
+   +-------------------------------------------------------------+
+             south: APB, scan, clk_core, rst_core_n
+
+8. Memories
+===========
+
+All seven memories are fakeram7 macros of the ASAP7 platform, each behind a
+wrapper. They have one read-write port, a typical-only Liberty view (clock to
+output 218 ps, setup and hold 50 ps) and all their pins on one edge on M4. A
+read loads the output register at the clock edge. A write leaves it unchanged.
+
+The memories are listed in the following table.
+
+=================== ================== ===================================================
+Instance            Macro              Contents
+=================== ================== ===================================================
+u_cap_x, u_cap_y    fakeram7_64x256    16 complex samples per word
+u_fft_x0, u_fft_x1  fakeram7_128x64    two 16-bit complex points per word, banks 0 and 1
+u_fft_y0, u_fft_y1  fakeram7_128x64    the same for Y
+u_tone              fakeram7_64x256    per bin pair XX, YY, XY, YX, eight 32-bit fields
+=================== ================== ===================================================
+
+9. Test
+=======
+
+Scan chains are built per clock domain after placement, by swapping every
+DFFHQN for an SDFH and stitching by location, so no chain crosses a domain and
+no lock-up latch is needed. There are 20 chains: two for each lane clock, one
+for ``pclk`` and eleven for ``clk_core``, each of at most 1,000 flops. Reset
+synchronizer flops and the first stage of every synchronizer are left out of
+the chains. The clock gate takes ``scan_en`` as its test enable.

@@ -1,0 +1,25 @@
+// ============================================================================
+// fakeram7_128x64.v
+// Behavioural model of the fakeram7_128x64 macro
+// ============================================================================
+
+// A read loads rd_out at the clock edge; a write leaves rd_out unchanged.
+module fakeram7_128x64 (
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [6:0]   addr_in,
+  input  [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] memory [0:127];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
