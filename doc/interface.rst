@@ -103,8 +103,8 @@ Offset  Name             Access Reset        Fields
 0x004   CTRL             RW     0x00000007   [0] ALIGN_ENABLE, [1] ACQ_ENABLE, [2] LOOP_ENABLE,
                                              [3] FORCE_TRACK
 0x008   WINDOW           RW     0x00000207   [2:0] FRAMES, [11:8] LOWER_COUNT
-0x00C   THRESH_HI        RW     0x00100000   upper tone threshold
-0x010   THRESH_LO        RW     0x00080000   lower tone threshold
+0x00C   THRESH_HI        RW     0x00000300   upper tone threshold
+0x010   THRESH_LO        RW     0x00000180   lower tone threshold
 0x014   LOOP             RW     0x000000A4   [3:0] KP_SHIFT, [7:4] KI_SHIFT, [27:16] PHASE_TRIM
 0x018   IRQ_ENABLE       RW     0x00000000   [11:0] one enable for each bit of FLAGS
 0x01C   FLAGS            W1C    0x00000000   [3:0] OVERFLOW (per lane), [7:4] UNDERFLOW (per

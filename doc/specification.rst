@@ -178,7 +178,8 @@ A capture buffer word holds the 16 complex samples of one aligned word. Bits
 sample k. Bits [255:192] are written as zero.
 
 The window is a symmetric table of 128 unsigned 12-bit values,
-T[n] = round(4095 sin^2(pi (n + 0.5) / 256)) for n = 0 to 127. Point n of a
+T[n] = round(4095 sin^2(pi (n + 0.5) / 256)) for n = 0 to 127. Here and in
+every table below, round(v) is floor(v + 0.5). Point n of a
 frame (n = 0 to 255) uses W(n) = T[n] for n < 128 and T[255 - n] otherwise.
 With s = 128f + n the windowed point is
 
@@ -240,9 +241,14 @@ At the end of a window the tone unit sums each field over the 64 words into
 
 so that S3 has the real part -(Sxy.im - Syx.im) and the imaginary part
 Sxy.re - Syx.re. The six bases are, in order, S0 + S1, S0 - S1, S0 + S2,
-S0 - S2, S0 + S3 and S0 - S3. When the principal states of the channel lie on
-a basis axis, that basis adds the tones of both principal states in phase. The
-basis with the largest magnitude gives the tone, the first one on a tie.
+S0 - S2, S0 + S3 and S0 - S3, each 40 bits signed. When the principal states
+of the channel lie on a basis axis, the two bases of that axis each carry the
+tone of one principal state, free of the cancellation that S0 suffers at 0.5 UI
+of differential group delay. The basis with the largest CORDIC output x (all 34
+bits) gives the tone, the first one on a tie. The tone phase is therefore that
+of one principal state, up to half the differential group delay from the mean
+delay, and with principal states between the axes the magnitude falls by up to
+a factor of the square root of 3.
 
 Each basis c passes an iterative CORDIC in vectoring mode with the inputs
 x = c.re >>> 8 and y = c.im >>> 8 (32 bits signed, held in 34-bit registers).
@@ -304,7 +310,7 @@ X3 and Y3 of the last valid word, the Mueller-Muller term is
     e(n) = yI(n) dI(m) - yI(m) dI(n) + yQ(n) dQ(m) - yQ(m) dQ(n)
 
 and the error is the sum e of the eight terms (15 bits signed). After a core
-reset the stored predecessors are zero.
+reset the stored predecessors have zero soft values and zero decision levels.
 
 5.3 PI filter and accumulator
 -----------------------------

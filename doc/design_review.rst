@@ -1,0 +1,164 @@
+=====================================
+Sandbank-TR Design Review
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each worked concrete cases through the plan and reported only faults that it
+could show. A second reading of the plan and the requirements added the cases
+R-1 to R-4. The following table gives each failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. A test named
+``bench:NAME`` is a run of the top-level testbench, and a row marked open has
+no covering test or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - At four words of skew, a read decided one register after the second
+       synchronizer stage captures the late lane's word 174 ps after the early
+       lane overwrote it.
+     - high
+     - Skew is counted at the pins with phase included. The common read is
+       decided in the cycle after the second synchronizer stage, which leaves
+       526 ps at the limit.
+     - bench:skew (four words, core phase swept, no flag)
+   * - DR-2
+     - The first band-edge pass after a reset adds products to unwritten SRAM
+       words, so the sums and the seed are unknown.
+     - high
+     - The first frame of each window writes the tone memory without adding.
+     - bench:fourstate in the four-state simulator, two windows below
+       threshold
+   * - DR-3
+     - A seed of 120 degrees steps ``pll_phase`` by 83 ps in one cycle, far
+       beyond the 0.2 ps a cycle that 200 ppm allows.
+     - medium
+     - The seed is a pending offset, and the step of the accumulator is
+       clamped to three codes a cycle in the PI stage, with no added latency.
+     - bench:tone and bench:loop check the step on every cycle, seed included
+   * - DR-4
+     - A bubble either stalls the loop (seven cycles of latency) or integrates
+       a stale error.
+     - medium
+     - A valid bit travels with each word and alone enables the integrator, the
+       proportional term and the previous-symbol register.
+     - bench:loop (latency of every word, random bubbles and one every 17
+       cycles)
+   * - DR-5
+     - With 0.5 UI of differential group delay at 45 degrees, XX + YY cancels
+       and arg(XY) carries the unknown relative phase.
+     - medium
+     - The tone memory also accumulates Y(k) X*(k+64). The tone is taken from
+       the strongest of six Stokes bases.
+     - bench:tone against the model, relative phases 0, 90, -90 and 45
+       degrees
+   * - DR-6
+     - A lane-side overflow flag built on the returned read pointer fires
+       inside the deskew range.
+     - high
+     - The read pointer is not returned. Overflow and underflow come from a
+       2-bit lap tag checked at the read side.
+     - bench:skew (four words without a flag, six words flagged), bench:lane
+       runs at +200 and -200 ppm
+   * - DR-7
+     - After an even number of APB writes, a core reset leaves the core with
+       defaults while APB reads back programmed values, and the snapshot
+       keeps a stale state.
+     - high
+     - The core loads the whole image on leaving reset, the APB side flips the
+       toggle after its own reset, and the pclk side marks the snapshot stale
+       while another domain is in reset.
+     - bench:resets (each reset alone after an even and an odd number of
+       writes, access in the first cycle after)
+   * - DR-8
+     - A modulo-20 binary-reflected Gray count wraps with three bits changing.
+     - high
+     - Any depth other than 8 uses the centred reflected sequence of length
+       2 x depth.
+     - open: the Gray sequence check at every accepted depth
+   * - DR-9
+     - A 16-word lane reset stops the common read, so the other lanes are
+       overrun by exactly two laps and alias back with no flag.
+     - medium
+     - While a lane is down the aligner discards the others at their arrival
+       rate with checks masked, and the lap tag has two bits.
+     - bench:resets (each lane reset for 8, 16 and 2,000 words)
+   * - DR-10
+     - After a lane reset the seed is not renewed, and a tone near a single
+       threshold reseeds repeatedly.
+     - medium
+     - Acquisition is a state with upper and lower thresholds and returns on
+       loss of alignment, a reset, or a weak tone for LOWER_COUNT windows.
+     - bench:acquisition (tone lost and regained, tone near threshold)
+   * - DR-11
+     - With many unbalanced clock gates and SRAMs on their own macro tree,
+       clk_core skew reaches 84 ps and the SRAMs are clocked 150 ps early.
+     - high
+     - One coarse gate, SRAM clock pins hung on the register tree, clock
+       wires modelled on M5.
+     - open: skew script on the first routed database
+   * - DR-12
+     - The locked cell count is twice the estimate.
+     - medium
+     - No change. It is a ceiling, because synthesis settings alone move the
+       count by half. The placed count is measured and reported.
+     - synthesis and placement run records
+   * - DR-13
+     - Skew, insertion and utilization have no locked goal, and the IR corner
+       was unstated.
+     - medium
+     - Skew, insertion and utilization are measured by the project's own
+       scripts. The IR target is stated at SS.
+     - open: static IR at SS from the whole sign-off run
+   * - DR-14
+     - Lane inputs timed from the mean clock arrival hide 55 ps of hold at FF.
+     - medium
+     - Lane inputs are timed against the pin, and hold is closed by delay.
+     - open: hold at FF on every lane input from the first routed database
+   * - DR-15
+     - The unit table summed to 41,400 cells, and the depth rule would have
+       pushed the depth to 10.
+     - medium
+     - Corrected table and additions by item. The depth is set within 8 to 10
+       from the measured count.
+     - open: cell count per unit at the first synthesis
+   * - R-1
+     - Holding the phase word during reacquisition lets the sampling phase
+       drift by 91 ppm against the symbols, so the seed is stale, and a window
+       over two captures can cancel the tone.
+     - high
+     - The phase word keeps ramping at the integrator's last frequency, and a
+       window is confined to one capture (at most seven frames). The drift
+       after a core reset, which clears the integrator, is not estimated.
+     - open: drift after a core reset
+   * - R-2
+     - A reset synchronizer releases synchronously but asserts at any time,
+       so running logic in another domain can load part of a word.
+     - high
+     - Every observed reset passes a two-flop level synchronizer after its
+       reset synchronizer.
+     - bench:resets (each reset alone, phase word step checked every cycle)
+   * - R-3
+     - The phase word cannot both hold through a core reset and be known after
+       power-up.
+     - medium
+     - The accumulator and output register clear only while the core and APB
+       resets are both low, and hold through a core reset alone.
+     - bench:resets, bench:fourstate
+   * - R-4
+     - Without wire delay a skew of five words is never flagged, and with
+       crossing delays torn words can pass unflagged.
+     - medium
+     - The flag is guaranteed only from D - 2 words (six), and between four
+       and six words the outcome is unspecified.
+     - bench:skew (six words flagged); open: lane simulation with Gray, data
+       and tag path delays

@@ -1,0 +1,365 @@
+# ============================================================================
+# test_model.py
+# Checks of the reference model and its test vectors
+# ============================================================================
+
+import filecmp
+import math
+import os
+import shutil
+
+import numpy as np
+
+import make_cases
+import sandbank_model as model
+import stimulus
+from timing_loop import TimingLoop, error_of_word
+
+CASES_DIR = os.path.join(make_cases.REPO_ROOT, "tests", "cases")
+REGEN_DIR = os.path.join(make_cases.REPO_ROOT, "build", "model", "regenerated")
+
+CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(model.CORDIC_STEPS))
+
+
+def phase_difference(a, b):
+    return (a - b + 2048) % 4096 - 2048
+
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+
+def test_tables():
+    assert model.WINDOW[0] == 0
+    assert model.WINDOW[127] == 4095
+    assert model.TWIDDLE[0] == (32767, 0)
+    assert model.TWIDDLE[64] == (0, -32768)
+    assert model.TWIDDLE[32] == (23170, -23170)
+    assert model.ATAN[:4] == [8192, 4836, 2555, 1297]
+
+    # no table entry may sit close enough to a rounding tie to depend on the float library
+    exact = [4095 * math.sin(math.pi * (n + 0.5) / 256) ** 2 for n in range(128)]
+    exact += [32768 * math.cos(2 * math.pi * e / 256) for e in range(128)]
+    exact += [-32768 * math.sin(2 * math.pi * e / 256) for e in range(128)]
+    exact += [math.atan(2.0 ** -i) * 65536 / (2 * math.pi) for i in range(16)]
+    assert min(abs(v - math.floor(v) - 0.5) for v in exact) > 1e-3
+
+
+# ----------------------------------------------------------------------------
+# Capture and FFT
+# ----------------------------------------------------------------------------
+
+def test_capture_packing():
+    samples = [(k * 5) % 64 - 32 for k in range(16)]
+    word = model.pack_lane_word(samples)
+    assert model.unpack_lane_word(word) == samples
+    assert (word >> 6) & 0x3F == samples[1] & 0x3F
+
+    quadrature = model.pack_lane_word(samples[::-1])
+    points = model.capture_points([model.capture_word(word, quadrature)])
+    assert points == list(zip(samples, samples[::-1]))
+
+
+def test_fft_bank_layout():
+    rng = np.random.default_rng(1)
+    points = [tuple(int(v) for v in pair) for pair in rng.integers(-20000, 20000, (256, 2))]
+    assert model.fft(points) == model.fft_reference_order(points)
+
+
+def test_fft_bin_positions():
+    # a single bin k must land at position bitrev8(k)
+    for k in range(256):
+        points = [(spec_tone(k, n)[0], spec_tone(k, n)[1]) for n in range(256)]
+        positions = model.fft(points)
+        magnitudes = [abs(complex(*value)) for value in positions]
+        assert magnitudes.index(max(magnitudes)) == model.bitrev8(k)
+
+
+def spec_tone(k, n):
+    angle = 2 * math.pi * k * n / 256
+    return (round(16000 * math.cos(angle)), round(16000 * math.sin(angle)))
+
+
+def fft_errors(points):
+    positions = model.fft(points)
+    got = np.array([complex(*value) for value in model.spectrum_bins(positions)])
+    reference = np.fft.fft(np.array([complex(*value) for value in points])) / 256
+    error = got - reference
+    return max(np.abs(error.real).max(), np.abs(error.imag).max()), np.sqrt(np.mean(np.abs(error) ** 2))
+
+
+def test_fft_against_numpy():
+    rng = np.random.default_rng(2)
+    for trial in range(10):
+        points = [tuple(int(v) for v in pair) for pair in rng.integers(-16384, 16384, (256, 2))]
+        worst, rms = fft_errors(points)
+        assert worst <= 3.0 and rms <= 1.2, (trial, worst, rms)
+
+    for trial in range(10):
+        samples = [tuple(int(v) for v in pair) for pair in rng.integers(-32, 32, (256, 2))]
+        points = model.windowed_frame(samples, 0)
+        worst, rms = fft_errors(points)
+        assert worst <= 3.0 and rms <= 1.2, (trial, worst, rms)
+
+
+# ----------------------------------------------------------------------------
+# Band edge, CORDIC and tone chain
+# ----------------------------------------------------------------------------
+
+def test_band_edge_rounding_and_first_frame():
+    assert model.conj_product((3, 4), (5, -2)) == (3 * 5 + 4 * -2, 4 * 5 - 3 * -2)
+    positions = [(0, 0)] * 256
+    positions[model.bitrev8(192)] = (1000, -7)
+    positions[model.bitrev8(0)] = (-3, 500)
+    products = model.band_edge_products(positions, positions)
+    re = 1000 * -3 + -7 * 500
+    im = -7 * -3 - 1000 * 500
+    assert products[0][:2] == [(re + 32) >> 6, (im + 32) >> 6]
+
+    stale = [[0x12345678] * 8 for _ in range(64)]
+    memory = model.accumulate_tone_memory(stale, products, first=True)
+    assert memory[0][0] == ((re + 32) >> 6) & 0xFFFFFFFF
+    memory = model.accumulate_tone_memory(memory, products, first=False)
+    assert model.to_signed(memory[0][1], 32) == 2 * ((im + 32) >> 6)
+
+
+def test_cordic_against_math():
+    rng = np.random.default_rng(3)
+    for trial in range(3000):
+        radius = 2.0 ** rng.uniform(12, 30.9)
+        angle = rng.uniform(-math.pi, math.pi)
+        x0 = int(radius * math.cos(angle))
+        y0 = int(radius * math.sin(angle))
+        x, z = model.cordic(x0 << 8, y0 << 8)
+        magnitude = model.tone_magnitude(x)
+        assert abs(magnitude - CORDIC_GAIN * math.hypot(x0, y0) / 4) <= 4, (x0, y0, magnitude)
+        reference = math.atan2(y0, x0) / (2 * math.pi) * 4096
+        assert abs(phase_difference(model.tone_phase(z), math.floor(reference))) <= 2, (x0, y0, z)
+
+    assert model.cordic(0, 0) == (0, sum(model.ATAN) & 0xFFFF)
+
+
+def test_selection_first_on_tie():
+    bases = [(1 << 20, 0)] * 6
+    assert model.select_tone(bases)["basis"] == 0
+    bases = [(0, 0), (5 << 20, 0), (0, -5 << 20), (0, 0), (0, 0), (0, 0)]
+    assert model.select_tone(bases)["basis"] == 1
+
+
+def tone_of(name):
+    case = next(case for case in make_cases.TONE_CASES if case[0] == name)
+    words, clipped = make_cases.tone_stimulus(*case[1:7])
+    return model.run_window(words, case[7]), case
+
+
+def test_tone_phase_follows_delay():
+    for name, tolerance in (("plain", 80), ("plain_f7", 24)):
+        tone, case = tone_of(name)
+        assert abs(phase_difference(tone["phase"], case[3] * 4096)) <= tolerance, (name, tone["phase"])
+
+    # at 0.5 UI of DGD the winning basis holds one principal state, a quarter symbol off
+    for name in ("dgd45_rel0", "dgd45_rel90", "dgd45_relm90"):
+        tone, case = tone_of(name)
+        offset = abs(phase_difference(tone["phase"], case[3] * 4096))
+        assert abs(offset - 1024) <= 100, (name, tone["phase"])
+
+    plain, case = tone_of("plain")
+    notone, case = tone_of("notone")
+    assert notone["magnitude"] * 8 < plain["magnitude"]
+
+
+# ----------------------------------------------------------------------------
+# Acquisition state
+# ----------------------------------------------------------------------------
+
+def test_acquisition_hysteresis():
+    state = model.AcquisitionState(thresh_hi=100, thresh_lo=50, lower_count=2, phase_trim=4000)
+    assert state.window(100, 10) is None
+    assert state.window(101, 200) == (200 + 4000) % 4096
+    assert state.state == model.TRACK
+    assert state.window(60, 0) is None and state.state == model.TRACK
+    assert state.window(49, 0) is None and state.state == model.TRACK
+    assert state.window(80, 0) is None and state.state == model.TRACK
+    assert state.window(10, 0) is None and state.state == model.TRACK
+    assert state.window(10, 0, used=False) is None and state.state == model.TRACK
+    assert state.window(10, 0) is None and state.state == model.ACQUIRE
+
+
+# ----------------------------------------------------------------------------
+# Timing loop
+# ----------------------------------------------------------------------------
+
+def symbol_word(levels_i, levels_q, soft_i, soft_q):
+    soft = 0
+    dec = 0
+    for index in range(8):
+        soft |= ((soft_i[index] & 0xFF) | ((soft_q[index] & 0xFF) << 8)) << (16 * index)
+        dec |= (((levels_i[index] + 3) // 2) | (((levels_q[index] + 3) // 2) << 2)) << (4 * index)
+    return soft, dec
+
+
+def test_detector_by_hand():
+    soft, dec = symbol_word([1] * 8, [1] * 8, [40] + [0] * 7, [20] + [0] * 7)
+    # e(X0) = 40*1 - 32*1 + 20*(-1) - (-32)*1 and e(X1) = -40*1 - 20*1
+    assert error_of_word(soft, dec, (32, -32, 1, -1), (0, 0, 0, 0)) == 20 - 60
+
+
+def impulse_word():
+    return symbol_word([3, 1, 1, 1, 3, 1, 1, 1], [3, 1, 1, 1, 3, 1, 1, 1],
+                       [0, 127, 0, 0, 0, 127, 0, 0], [0, 127, 0, 0, 0, 127, 0, 0])
+
+
+def test_loop_latency_impulse():
+    soft, dec = impulse_word()
+    # e(X1) = 2 x 127 x 3 and e(X2) = -2 x 127, twice for X and Y
+    assert error_of_word(soft, dec, (0, 0, 0, 0), (0, 0, 0, 0)) == 1016
+    for start in (0, 9):
+        loop = TimingLoop(4, 10)
+        trace = [loop.step(cycle == start, soft if cycle == start else 0, dec if cycle == start else 0)
+                 for cycle in range(start + 12)]
+        assert trace[:start + 6] == [0] * (start + 6)
+        assert trace[start + 6] == 3
+
+
+def test_loop_bubbles_ignored():
+    rng = np.random.RandomState(4)
+    source = stimulus.SymbolSource(rng, 8.0)
+    words = [source.word(0.1) for _ in range(200)]
+    pattern = rng.random_sample(600) < 0.3
+
+    def run(garbage):
+        loop = TimingLoop(8, 16)
+        feed = iter(words)
+        trace = []
+        for bubble in pattern:
+            if bubble:
+                trace.append(loop.step(False, *(source.garbage() if garbage else (0, 0))))
+            else:
+                word = next(feed, None)
+                if word is None:
+                    break
+                trace.append(loop.step(True, *word))
+        for _ in range(8):
+            trace.append(loop.step(False, 0, 0))
+        return trace, loop.integ
+
+    assert run(True) == run(False)
+
+    # the integrator sees the same words with or without bubbles
+    plain = TimingLoop(8, 16)
+    for word in words:
+        plain.step(True, *word)
+    for _ in range(8):
+        plain.step(False, 0, 0)
+    assert plain.integ == run(True)[1]
+
+
+def test_loop_step_limit_and_seed():
+    rng = np.random.default_rng(5)
+    loop = TimingLoop(0, 0)
+    previous = loop.phase
+    for cycle in range(3000):
+        if cycle == 1500:
+            loop.seed(0x800)
+        soft = int(rng.integers(0, 1 << 63)) | (int(rng.integers(0, 1 << 63)) << 64)
+        phase = loop.step(rng.random() < 0.9, soft, int(rng.integers(0, 1 << 32)))
+        assert abs(phase_difference(phase, previous)) <= 3
+        previous = phase
+
+    # a seed moves the phase by its offset at the step limit while the loop holds
+    loop = TimingLoop(4, 10)
+    loop.seed(0x800)
+    trace = [loop.step(False, 0, 0) for _ in range(700)]
+    assert max(abs(phase_difference(b, a)) for a, b in zip(trace, trace[1:])) == 3
+    assert trace[-1] == 2048 and loop.pending == 0 and loop.integ == 0
+
+
+def test_loop_disabled_ramps():
+    loop = TimingLoop(4, 10, force_track=True, loop_enable=False)
+    loop.integ = 1024
+    soft, dec = impulse_word()
+    trace = [loop.step(True, soft, dec) for _ in range(4 * 64 + 1)]
+    assert loop.integ == 1024
+    assert trace[-1] == 63
+
+
+def read_loop_case(name):
+    with open(os.path.join(CASES_DIR, f"{name}.hex")) as handle:
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+    with open(os.path.join(CASES_DIR, f"{name}_config.hex")) as handle:
+        config = [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+    rows = [(int(line[0], 16), int(line[1:9], 16), int(line[9:41], 16), int(line[41:44], 16)) for line in lines]
+    assert all(len(line) == 44 for line in lines)
+    assert len(rows) == config[2]
+    return rows, config
+
+
+def test_loop_cases_from_files():
+    for name in ("loop_random", "loop_bubble17", "loop_clamp"):
+        rows, (kp, ki, cycles) = read_loop_case(name)
+        for reset_level in (0, -3):
+            loop = TimingLoop(kp, ki)
+            loop.previous = [(0, 0, reset_level, reset_level)] * 2
+            for cycle, (valid, dec, soft, expected) in enumerate(rows):
+                assert loop.step(valid, soft, dec) == expected, (name, cycle, reset_level)
+        steps = [abs(phase_difference(b[3], a[3])) for a, b in zip(rows, rows[1:])]
+        assert max(steps) <= 3, name
+        assert max(steps) == 3, name
+
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+def generated_files(folder):
+    names = []
+    for name in sorted(os.listdir(folder)):
+        with open(os.path.join(folder, name)) as handle:
+            if handle.readline().rstrip("\n") == make_cases.HEADER:
+                names.append(name)
+    return names
+
+
+def test_generated_cases_reproduce():
+    shutil.rmtree(REGEN_DIR, ignore_errors=True)
+    make_cases.make_cases(REGEN_DIR)
+    regenerated = generated_files(REGEN_DIR)
+    committed = generated_files(CASES_DIR)
+    assert regenerated == committed
+    assert len(committed) == 2 * len(make_cases.TONE_CASES) + 2 * len(make_cases.LOOP_CASES)
+    for name in committed:
+        assert filecmp.cmp(os.path.join(REGEN_DIR, name), os.path.join(CASES_DIR, name), shallow=False), name
+
+
+def test_case_sizes():
+    total = sum(os.path.getsize(os.path.join(CASES_DIR, name)) for name in generated_files(CASES_DIR))
+    assert total < 2_000_000
+    for case in make_cases.TONE_CASES:
+        with open(os.path.join(CASES_DIR, f"tone_{case[0]}_lanes.hex")) as handle:
+            lines = handle.read().splitlines()
+        assert len(lines) == 257 and all(len(line) == 24 for line in lines[1:])
+        with open(os.path.join(CASES_DIR, f"tone_{case[0]}_expect.hex")) as handle:
+            lines = handle.read().splitlines()
+        assert len(lines) == 21 and all(len(line) == 8 for line in lines[1:])
+
+
+# ----------------------------------------------------------------------------
+# Runner without pytest
+# ----------------------------------------------------------------------------
+
+if __name__ == "__main__":
+    import sys
+    import traceback
+
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+            print(f"PASS {test.__name__}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {test.__name__}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
