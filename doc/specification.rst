@@ -381,9 +381,12 @@ latency, with no hold check), and no clock group is used. The crossings are:
 
 Every reset is active low. It asserts asynchronously into a two-flop reset
 synchronizer of the domain that observes it, and that output then passes a
-two-flop level synchronizer. All other flops have a synchronous reset, because
-ASAP7 scan flops have no reset pin, and every flop that keeps running therefore
-sees both edges of the reset on its own clock. A reset takes effect two to three
+two-flop level synchronizer. All other flops that need a reset have a
+synchronous one, because ASAP7 scan flops have no reset pin, and every flop that
+keeps running therefore sees both edges of the reset on its own clock. The
+toggles of the configuration and status handshakes and the snapshot holding
+register have no reset, so that a reset of one domain never flips a toggle seen
+by the other. A reset takes effect two to three
 cycles of the observing clock after its pin falls. ``scan_mode`` bypasses the
 reset synchronizers.
 
