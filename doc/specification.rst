@@ -82,6 +82,12 @@ The head lap tag is compared with the lap counter of the read side. A tag one
 or two laps ahead marks overflow (the entry was overwritten) and one lap
 behind marks underflow.
 
+A read of an overwritten head does not advance the read count. Two cycles
+later, once the synchronized pointer has passed the word that overwrote it, the
+read side takes the lap tag of that word and reads on from there, so a lane
+whose wait ended in overflow is back at its writer's position at once instead
+of catching up at 6.25% a word.
+
 The read pointer never returns to the lane domain. The writer cannot stall,
 and a stale occupancy there would flag overflow inside the deskew range.
 
@@ -116,10 +122,12 @@ The aligner has three states.
 * SEARCH: every lane discards its head word unless it is a strobe word, and a
   lane whose head is a strobe word waits there. When all four lanes hold a
   strobe word at their heads, these four words are read together as the first
-  aligned word and the state becomes ALIGNED. A waiting lane whose head shows
-  overflow leaves its strobe word and searches on. This happens once when the
-  search starts between the strobes of two lanes. Two such failures in a row,
-  without an aligned word between them, raise a skew error.
+  aligned word and the state becomes ALIGNED. A lane that waited in the last
+  cycle and whose head is no longer a strobe word with a matching lap tag has
+  failed its wait, and searches on. This happens once when the search starts
+  between the strobes of two lanes. The second failure of one lane without an
+  aligned word between them raises a skew error and clears the counts of all
+  lanes.
 * ALIGNED: when all four lanes have a word available, the four head words are
   read together (the common read). The word is passed on with ``out_valid``
   unless a head shows overflow or underflow, or the four strobes differ. On
@@ -139,7 +147,10 @@ can reach the reader before its reset does.
 
 The aligned word passes two register stages. The first lies beside the aligner
 and also feeds the acquisition engine. The second lies at the east edge and
-drives ``out_data``, ``out_valid`` and ``out_strobe``. Lane n occupies bits
+drives ``out_data``, ``out_valid`` and ``out_strobe``. The data of the first
+stage is meaningful only with its valid bit, because each quarter loads
+whenever its lane has a word available, which keeps the load enables off the
+crossing path. Lane n occupies bits
 [96n+95:96n] of ``out_data``. ``out_data`` and ``out_strobe`` hold their last
 values while ``out_valid`` is low. The core clock is 6.25% faster than the
 lanes, so about one cycle in 17 carries no word. This rate headroom shows as
