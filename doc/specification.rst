@@ -463,7 +463,8 @@ the APB, scan, core clock and core reset pins the south edge.
 All seven memories are fakeram7 macros of the ASAP7 platform, each behind a
 wrapper. They have one read-write port, a typical-only Liberty view (clock to
 output 218 ps, setup and hold 50 ps) and all their pins on one edge on M4. A
-read loads the output register at the clock edge. A write leaves it unchanged.
+read loads the output register at the clock edge. A write, or a cycle without
+an access, leaves it unchanged, and the engine relies on that.
 
 The memories are listed in the following table.
 
