@@ -63,7 +63,8 @@ apb_regs        registers, configuration and status handshakes     pclk      1
 Every lane clock cycle, the input register of a lane captures the lane word
 and its strobe, and the following cycle the word is written into the next entry
 of an elastic buffer of ``ELASTIC_DEPTH`` entries (D, default 8). An entry
-holds the 96 data bits, the strobe and a 2-bit lap tag. The write count runs
+holds the 96 data bits, the strobe and a 2-bit lap tag. Depths from 6 to 10
+are accepted. The write count runs
 modulo 2D, and the lap counter (modulo 4) advances each time the entry index
 wraps from D-1 to 0. The lap tag of an entry is the lap counter at the time of
 its write.
@@ -74,9 +75,10 @@ sequence of length 2D, so that the wrap also changes one bit. With
 B = ceil(log2(2D)) and offset = 2^(B-1) - D, count i is sent as
 gray(i + offset), where gray(v) = v xor (v >> 1).
 
-The read side synchronizes the Gray pointer in two flops, converts it back to
-a count and forms the occupancy (write count - read count) modulo 2D. A lane
-has a word available when the occupancy is not zero. Its head entry is
+The read side synchronizes the Gray pointer in two flops and keeps its own read
+count in the same code. A lane has a word available when the two codes differ,
+which is exactly an occupancy (write count - read count, modulo 2D) other than
+zero, without a conversion on the read path. Its head entry is
 selected by the read index through a mux directly from the lane's buffer flops.
 The head lap tag is compared with the lap counter of the read side. A tag one
 or two laps ahead marks overflow (the entry was overwritten) and one lap
