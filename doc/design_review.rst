@@ -162,3 +162,11 @@ no covering test or run yet.
        and six words the outcome is unspecified.
      - bench:skew (six words flagged); open: lane simulation with Gray, data
        and tag path delays
+   * - R-5
+     - With the integrator at its limit of three codes a cycle and a seed of
+       the same sign, the pending offset has no headroom and never drains, so
+       the loop stays inactive.
+     - medium
+     - Open. The fix is to take such a seed the other way round the symbol
+       period, which needs a wider pending register in the PI stage.
+     - open

@@ -257,8 +257,8 @@ Sxy.re - Syx.re. The six bases are, in order, S0 + S1, S0 - S1, S0 + S2,
 S0 - S2, S0 + S3 and S0 - S3, each 40 bits signed. When the principal states
 of the channel lie on a basis axis, the two bases of that axis each carry the
 tone of one principal state, free of the cancellation that S0 suffers at 0.5 UI
-of differential group delay. The basis with the largest CORDIC output x (all 34
-bits) gives the tone, the first one on a tie. The tone phase is therefore that
+of differential group delay. The basis with the largest tone magnitude
+(x[33:2] of its CORDIC output) gives the tone, the first one on a tie. The tone phase is therefore that
 of one principal state, up to half the differential group delay from the mean
 delay, and with principal states between the axes the magnitude falls by up to
 a factor of the square root of 3.
@@ -345,7 +345,9 @@ Stage 5 then computes, every cycle, with the loop active when it is tracking
 A seed sets PENDING to the seed offset, read as a signed 12-bit value, times
 4096, so the accumulator approaches the measured phase at the remaining slew.
 The change of ``pll_phase`` between any two cycles is therefore at most three
-codes, seed included. Outside tracking the integrator holds, and the phase
+codes, seed included. A seed is taken in the first cycle of its pulse. Note that
+with the integrator at the limit in the direction of the seed no headroom is
+left, and the offset then stays pending. Outside tracking the integrator holds, and the phase
 word keeps ramping at the integrator's last frequency, so that the phase of the
 tone does not drift against the symbols while the loop reacquires.
 

@@ -61,9 +61,9 @@ def tone_case(out_dir, case):
     words, clipped = tone_stimulus(seed, rolloff, delay, dgd, psp_phase, rms)
     tone = model.run_window(words, frames)
 
-    # winner must not depend on comparing x or x[33:2]
-    truncated = model.select_tone(tone["bases"], compare_full_x=False)
-    if truncated["basis"] != tone["basis"]:
+    # winner must not depend on comparing x[33:2] or the whole of x
+    whole = model.select_tone(tone["bases"], compare_full_x=True)
+    if whole["basis"] != tone["basis"]:
         raise RuntimeError(f"{name}: basis choice depends on the compared bits")
     if name == "near":
         low = NEAR_THRESHOLD

@@ -292,7 +292,7 @@ def tone_phase(z):
     return (z >> 4) & 0xFFF
 
 
-def select_tone(bases, compare_full_x=True):
+def select_tone(bases, compare_full_x=False):
     # largest magnitude wins, the first one on a tie
     results = [cordic(re, im) for re, im in bases]
     keys = [x if compare_full_x else tone_magnitude(x) for x, z in results]
@@ -310,7 +310,7 @@ def select_tone(bases, compare_full_x=True):
 # Window of F frames
 # ----------------------------------------------------------------------------
 
-def run_window(aligned_words, frames, twiddle=TWIDDLE, compare_full_x=True):
+def run_window(aligned_words, frames, twiddle=TWIDDLE, compare_full_x=False):
     frames = clamp(frames, 1, MAX_FRAMES)
     x_words, y_words = capture_lanes(aligned_words)
     x_points = capture_points(x_words)
