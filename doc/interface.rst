@@ -200,5 +200,7 @@ TONE_LOST      The acquisition state changed from TRACK to ACQUIRE, for any caus
 5. Port timing
 ==============
 
-The drivers and loads assumed at the ports are given in the constraints of each
-mode, with their reasons.
+Every input, clock inputs included, is driven by ``BUFx4_ASAP7_75t_R`` and every
+output carries 4 fF. The budgets of the table in section 1 are the external
+delays, and the Sandbank-TR Specification, section 10, derives the time that
+each leaves inside the block.

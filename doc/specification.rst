@@ -490,3 +490,122 @@ no lock-up latch is needed. There are 20 chains: two for each lane clock, one
 for ``pclk`` and eleven for ``clk_core``, each of at most 1,000 flops. Reset
 synchronizer flops and the first stage of every synchronizer are left out of
 the chains. The clock gate takes ``scan_en`` as its test enable.
+
+10. Timing constraints
+======================
+
+The constraints are written per mode, in ps and fF, the units of the ASAP7
+libraries. The ``func`` and ``shift`` modes each have their own file, and the
+scan ports are constrained in a second file that both modes read after their
+own. The flow reads the ``func`` constraints with ``scan_en`` and ``scan_mode``
+free, so that it also repairs hold on the shift paths. Sign-off holds both low
+in ``func`` and high in ``shift`` by case analysis.
+
+The same files serve before and after the clock tree. Before it the clocks are
+ideal and every budget counts from the clock edge. After it the clocks are
+propagated, and the budgets of the symbol, output, phase, APB and scan ports
+count from the mean clock arrival at the registers of their clock, through a
+reference pin chosen at every corner. The lane budgets count from the lane
+clock pin in ``func``, because each lane clock is forwarded with its data.
+
+10.1 Clocks
+-----------
+
+=========== =============== ============== ================== ================
+Clock       Period (func)   Period (shift) Setup uncertainty  Hold uncertainty
+=========== =============== ============== ================== ================
+clk_core    941.0 ps        10 ns          28.3 ps            8 ps
+lclk0..3    999.8 ps        10 ns          30 ps              8 ps
+pclk        10 ns           10 ns          300 ps             8 ps
+=========== =============== ============== ================== ================
+
+In ``shift`` the setup uncertainty is 300 ps on every clock. ``clk_acq``, the
+output of the clock gate ``u_acq_clock_gate``, has no clock of its own,
+because the gate only passes ``clk_core`` to the registers of the acquisition
+engine and its SRAMs. The gate's enable is timed as a clock-gating check on
+``clk_core``.
+
+10.2 Drivers and loads
+----------------------
+
+Every input, clock inputs included, is driven by ``BUFx4_ASAP7_75t_R``, which
+stands for the output stage of the neighbouring block. Its drive of 4 is below
+the limit of 8 and gives the port buffers a realistic input slew. Every output
+carries 4 fF, the input of a port buffer in the neighbouring block and a short
+channel route. The phase word has the same load, because the route across the
+die to the PLL belongs to the PLL side.
+
+10.3 Port budgets
+-----------------
+
+The budgets are the external delays of the constraints. The time left inside
+the block is the period less the budget and the setup uncertainty.
+
+============== ================ ============== ==========================================
+Ports          External delay   Counts from    Time inside the block (func)
+============== ================ ============== ==========================================
+laneN_data,    450 ps, min 0    lclkN pin      519.8 ps plus the lane tree insertion
+laneN_strobe
+sym_*          470 ps, min 0    mean arrival   442.7 ps to the first register
+out_*          400 ps, min 0    mean arrival   512.7 ps from the last register
+pll_*          510 ps, min 0    mean arrival   402.7 ps from the last register
+apb_* inputs   4 ns, min 0      mean arrival   5.7 ns, and 1.7 ns from an input to
+                                               ``apb_prdata``
+apb_* outputs  4 ns, min 0      mean arrival   5.7 ns
+scan_in*,      300 ps, min 0    mean arrival   on the clock of the chain, both modes
+scan_out*
+============== ================ ============== ==========================================
+
+A lane input has 999.8 - 450 - 30 = 519.8 ps from the pin to the input
+register, and the capture edge comes later by the insertion delay of the lane
+tree. Because the minimum delay at the pin is 0 ps, hold at the input register
+needs an input path at least as long as that insertion delay plus the hold
+time and the 8 ps hold uncertainty. Every lane input therefore carries delay
+cells of about the lane tree insertion.
+
+In ``shift`` the functional ports keep their functional values. No lane word is
+captured while the chains shift, so there the lane pins count from the mean
+arrival like the other ports.
+
+Each scan port is timed on the clock of the register at its end of the chain,
+which is found in the netlist, because every chain stays in one domain. A scan
+port whose chain is not stitched yet reaches no register and has no delay. The
+300 ps at each end keep the shift paths within one functional period, at which
+the flow times them.
+
+10.4 Exceptions
+---------------
+
+Every exception bounds a crossing or an asynchronous input to 650 ps of data
+path delay, clock latency excluded, and removes its hold check. None is a
+clock group or a plain false path, and there is no multicycle path.
+
+========================== ================ ============================================
+From                       To               Reason
+========================== ================ ============================================
+lclkN (each lane)          clk_core         Gray write pointer into its two-flop
+                                            synchronizer, and the buffer entries, read
+                                            through the read mux once the synchronized
+                                            pointer shows them written
+pclk                       clk_core         configuration image and its toggle, snapshot
+                                            request toggle
+clk_core                   pclk             status snapshot and its acknowledge toggle
+rst_core_n, rst_apb_n,     all registers    asynchronous reset pins into the reset
+rst_lane0_n..rst_lane3_n                    synchronizers, and with ``scan_mode`` high
+                                            into the level synchronizers
+========================== ================ ============================================
+
+No other pair of clocks has a path. The same bounds apply in ``shift``,
+because the first stage of every synchronizer is left out of the chains and
+keeps capturing across clocks there. Every chain stays in its own domain, so
+no shift path crosses a clock.
+
+10.5 Derates
+------------
+
+Cells and nets are derated by 5% early and late (0.95 and 1.05). The SRAM
+macros have a typical view only, so their cell delays are derated by 10%
+(0.90 and 1.10).
+
+The constraints set no maximum transition or fanout of their own. The Liberty
+limits apply, and the clock-pin slew limit of sign-off is met by the tree.
