@@ -399,8 +399,9 @@ synchronizer of the domain that observes it, and that output then passes a
 two-flop level synchronizer. All other flops that need a reset have a
 synchronous one, because ASAP7 scan flops have no reset pin, and every flop that
 keeps running therefore sees both edges of the reset on its own clock. The
-toggles of the configuration and status handshakes and the snapshot holding
-register have no reset, so that a reset of one domain never flips a toggle seen
+toggles of the configuration and status handshakes are cleared only at
+power-up, when the core and APB resets are both low, and the snapshot holding
+register has no reset, so that a reset of one domain never flips a toggle seen
 by the other. A reset takes effect two to three
 cycles of the observing clock after its pin falls. ``scan_mode`` bypasses the
 reset synchronizers.
@@ -413,7 +414,8 @@ Reset          Effect
 rst_core_n     The aligner goes to DOWN, every lane buffer restarts (write and
                read side), the acquisition engine and state restart in ACQUIRE,
                and the integrator, pending offset and loop pipeline clear.
-               ``pll_phase`` holds. Symbols are ignored. After release the core
+               ``pll_phase`` takes the step already in the accumulator and
+               then holds. Symbols are ignored. After release the core
                loads the whole configuration image. The APB side reports the
                core in reset and marks the snapshot stale. Flags and
                configuration in the APB domain are kept.

@@ -25,6 +25,7 @@ module apb_regs (
   // core domain
   input             clk,
   input             rst_n,
+  input             power_up_clear,
   output reg        cfg_align_enable,
   output reg        cfg_acq_enable,
   output reg        cfg_loop_enable,
@@ -163,19 +164,23 @@ module apb_regs (
   // Configuration toggle
   // --------------------------------------------------------------------------
 
-  // The toggle flips in the edge that changes the image. It has no reset, so
-  // the APB reset itself sends nothing, and it flips once after release to
-  // send the defaults.
+  // The toggle flips in the edge that changes the image. An APB reset alone
+  // leaves it alone, so the reset itself sends nothing, and it flips once
+  // after release to send the defaults. Only power-up, with the core also in
+  // reset, clears it, so that both handshakes start from known values.
 
-  reg config_toggle;
-  reg config_resend;
+  reg  config_toggle;
+  reg  config_resend;
+  wire power_up_apb = ~prst_n & core_in_reset;
 
   always @(posedge pclk) begin
     config_resend <= ~prst_n;
   end
 
   always @(posedge pclk) begin
-    if (config_write | (prst_n & config_resend)) begin
+    if (power_up_apb) begin
+      config_toggle <= 1'b0;
+    end else if (config_write | (prst_n & config_resend)) begin
       config_toggle <= ~config_toggle;
     end
   end
@@ -238,7 +243,9 @@ module apb_regs (
   wire snapshot_load = snapshot_done & ~snapshot_discard & ~core_in_reset;
 
   always @(posedge pclk) begin
-    if (snapshot_done) begin
+    if (power_up_apb) begin
+      snapshot_request <= 1'b0;
+    end else if (snapshot_done) begin
       snapshot_request <= ~snapshot_request;
     end
   end
@@ -437,11 +444,14 @@ module apb_regs (
   // Holding register and acknowledge
   // --------------------------------------------------------------------------
 
-  // Neither has a reset. A core reset must not change data that the APB side
-  // may be loading, and a request left open by it is answered after release.
+  // A core reset alone changes neither, because the APB side may be loading
+  // the data, and a request left open by it is answered after release.
+  // Power-up clears the acknowledge to match the cleared request.
 
   always @(posedge clk) begin
-    if (snapshot_capture) begin
+    if (power_up_clear) begin
+      snapshot_acknowledge   <= 1'b0;
+    end else if (snapshot_capture) begin
       snapshot_acknowledge   <= request_synced;
       holding_events         <= event_accumulator;
       holding_aligned        <= aligned;

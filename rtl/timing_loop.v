@@ -416,10 +416,12 @@ module timing_loop (
 
   reg [11:0] phase_s6;
 
+  // The output register keeps loading through a core reset, so that it takes
+  // the last step of the accumulator at once instead of after release.
   always @(posedge clk) begin
     if (power_up_clear)
       phase_s6 <= 12'd0;
-    else if (rst_n)
+    else
       phase_s6 <= accumulator[23:12];
   end
 

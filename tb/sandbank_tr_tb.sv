@@ -1,0 +1,2339 @@
+// ============================================================================
+// sandbank_tr_tb.sv
+// Self-checking top-level testbench of sandbank_tr
+// ============================================================================
+
+`timescale 1ns/1fs
+
+module sandbank_tr_tb;
+
+  import sandbank_tr_tb_pkg::*;
+
+  localparam int     LANE_IDLE   = 0;
+  localparam int     LANE_RANDOM = 1;
+  localparam int     LANE_SMALL  = 2;
+  localparam int     LANE_TONE   = 3;
+
+  localparam int     TONE_CASES  = 7;
+  localparam int     TONE_PLAIN  = 0;
+  localparam int     TONE_REL0   = 1;
+  localparam int     TONE_REL90  = 2;
+  localparam int     TONE_RELM90 = 3;
+  localparam int     TONE_REL45  = 4;
+  localparam int     TONE_NOTONE = 5;
+  localparam int     TONE_NEAR   = 6;
+
+  localparam int     LOOP_LINES  = 16384;
+  localparam longint LIMIT       = 3 * 4096;
+  localparam real    PCLK_PERIOD = 10.0;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [3:0]   lclk;
+  logic [3:0]   rst_lane_n;
+  logic [95:0]  lane_data [0:3];
+  logic [3:0]   lane_strobe;
+  logic         clk_core;
+  logic         rst_core_n;
+  wire  [383:0] out_data;
+  wire          out_valid;
+  wire          out_strobe;
+  logic [127:0] sym_soft;
+  logic [31:0]  sym_dec;
+  logic         sym_valid;
+  wire  [11:0]  pll_phase;
+  logic         pclk;
+  logic         rst_apb_n;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          apb_irq;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [19:0]  scan_in;
+  wire  [19:0]  scan_out;
+
+  sandbank_tr dut (
+    .lclk0        (lclk[0]),
+    .rst_lane0_n  (rst_lane_n[0]),
+    .lane0_data   (lane_data[0]),
+    .lane0_strobe (lane_strobe[0]),
+    .lclk1        (lclk[1]),
+    .rst_lane1_n  (rst_lane_n[1]),
+    .lane1_data   (lane_data[1]),
+    .lane1_strobe (lane_strobe[1]),
+    .lclk2        (lclk[2]),
+    .rst_lane2_n  (rst_lane_n[2]),
+    .lane2_data   (lane_data[2]),
+    .lane2_strobe (lane_strobe[2]),
+    .lclk3        (lclk[3]),
+    .rst_lane3_n  (rst_lane_n[3]),
+    .lane3_data   (lane_data[3]),
+    .lane3_strobe (lane_strobe[3]),
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_strobe   (out_strobe),
+    .sym_soft     (sym_soft),
+    .sym_dec      (sym_dec),
+    .sym_valid    (sym_valid),
+    .pll_phase    (pll_phase),
+    .pclk         (pclk),
+    .rst_apb_n    (rst_apb_n),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .apb_irq      (apb_irq),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  bit      clocks_on = 1'b0;
+  real     core_period;
+  real     core_base;
+  real     pclk_base;
+  longint  core_cycle;
+  longint  pclk_cycle;
+
+  real     lane_ppm;
+  real     lane_period;
+  real     lane_base;
+  real     lane_delay [0:3];
+  bit      lane_regrid [0:3];
+  longint  lane_index [0:3];
+  int      lane_mode;
+  int      tone_now;
+  int      tone_next;
+  longint  tone_switch_index;
+
+  logic [99:0]  tone_words  [0:TONE_CASES*256-1];
+  logic [35:0]  tone_expect [0:255];
+  bit           tone_loaded [0:TONE_CASES-1];
+  logic [31:0]  tone_mag    [0:TONE_CASES-1];
+  logic [11:0]  tone_phase  [0:TONE_CASES-1];
+  int           tone_frames [0:TONE_CASES-1];
+
+  logic [179:0] loop_lines  [0:LOOP_LINES-1];
+  logic [35:0]  loop_config [0:3];
+
+  // ==========================================================================
+  // Run control and reporting
+  // ==========================================================================
+
+  string  test_name;
+  int     seed;
+  int     errors;
+  real    watchdog_ns = 1.0e6;
+  longint unsigned rng_state;
+  logic [31:0] lane_key;
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d error(s) in test %s", errors, test_name);
+    $finish;
+
+    // The simulator ends at the close of this time step; the caller stops here
+    #(1.0);
+  endtask
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("BENCH FAIL %s [%0.3f ns, core cycle %0d]", message, $realtime, core_cycle);
+    if (errors >= 10)
+      finish_run();
+  endtask
+
+  task automatic note(input string message);
+    $display("note: %s [%0.3f ns, core cycle %0d]", message, $realtime, core_cycle);
+  endtask
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0] ^ rng_state[63:32];
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    logic [31:0] span;
+    span = high - low + 1;
+    return low + int'(rand32() % span);
+  endfunction
+
+  function automatic real rand_real();
+    return rand32() / 4294967296.0;
+  endfunction
+
+  task automatic wait_until(input real when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles) @(posedge pclk);
+  endtask
+
+  // Runs that stop early are caught here
+  initial begin : watchdog
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  task automatic set_watchdog(input real span_ns);
+    watchdog_ns = $realtime + span_ns;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    longint edge_number;
+    real    rise;
+    clk_core = 1'b0;
+    core_cycle = 0;
+    wait (clocks_on);
+    edge_number = 1;
+    forever begin
+      rise = core_base + edge_number * core_period;
+      wait_until(rise);
+      clk_core = 1'b1;
+      core_cycle = core_cycle + 1;
+      wait_until(rise + 0.3 * core_period);
+      core_step();
+      wait_until(rise + 0.5 * core_period);
+      clk_core = 1'b0;
+      edge_number = edge_number + 1;
+    end
+  end
+
+  initial begin : apb_clock
+    longint edge_number;
+    real    rise;
+    pclk = 1'b0;
+    pclk_cycle = 0;
+    wait (clocks_on);
+    edge_number = 1;
+    forever begin
+      rise = pclk_base + edge_number * PCLK_PERIOD;
+      wait_until(rise);
+      pclk = 1'b1;
+      pclk_cycle = pclk_cycle + 1;
+      wait_until(rise + 0.5 * PCLK_PERIOD);
+      pclk = 1'b0;
+      wait_until(rise + 0.8 * PCLK_PERIOD);
+      pclk_step();
+      edge_number = edge_number + 1;
+    end
+  end
+
+  // Lane n presents word k at its rising edge lane_base + lane_delay[n] +
+  // k * lane_period, so lane_delay is the lane's skew at the pins with the
+  // sub-word phase included. The word changes at the falling edge before.
+  function automatic longint lane_first_index(input int lane);
+    real position;
+    position = ($realtime + 0.2 - lane_base - lane_delay[lane]) / lane_period;
+    return longint'($rtoi($ceil(position)));
+  endfunction
+
+  function automatic logic [95:0] lane_word(input longint index, input int lane);
+    int table_index;
+    case (lane_mode)
+      LANE_RANDOM: return random_lane_word(index[15:0], lane, lane_key, 1'b0);
+      LANE_SMALL:  return random_lane_word(index[15:0], lane, lane_key, 1'b1);
+      LANE_TONE: begin
+        table_index = (index >= tone_switch_index) ? tone_next : tone_now;
+        return tone_words[table_index * 256 + int'(index[5:0]) * 4 + lane][95:0];
+      end
+      default:     return 96'd0;
+    endcase
+  endfunction
+
+  genvar lane_number;
+  generate
+    for (lane_number = 0; lane_number < 4; lane_number = lane_number + 1) begin : g_lane
+      initial begin : lane_clock
+        longint index;
+        real    rise;
+        lclk[lane_number] = 1'b0;
+        lane_data[lane_number] = 96'd0;
+        lane_strobe[lane_number] = 1'b0;
+        wait (clocks_on);
+        lane_regrid[lane_number] = 1'b0;
+        index = lane_first_index(lane_number);
+        lane_data[lane_number] = lane_word(index, lane_number);
+        lane_strobe[lane_number] = lane_mode != LANE_IDLE && index[5:0] == 6'd0;
+        forever begin
+          rise = lane_base + lane_delay[lane_number] + index * lane_period;
+          wait_until(rise);
+          lclk[lane_number] = 1'b1;
+          lane_index[lane_number] = index;
+          wait_until(rise + 0.5 * lane_period);
+          lclk[lane_number] = 1'b0;
+          if (lane_regrid[lane_number]) begin
+            lane_regrid[lane_number] = 1'b0;
+            index = lane_first_index(lane_number);
+          end else begin
+            index = index + 1;
+          end
+          lane_data[lane_number] = lane_word(index, lane_number);
+          lane_strobe[lane_number] = lane_mode != LANE_IDLE && index[5:0] == 6'd0;
+        end
+      end
+    end
+  endgenerate
+
+  // Lane n's strobe word reaches the pins lane_delay[n] after lane_base
+  task automatic setup_lanes(input int mode, input real ppm, input real spread_words);
+    int early;
+    int late;
+    lane_mode = mode;
+    lane_ppm = ppm;
+    lane_period = 1.0 / (1.0 + ppm * 1.0e-6);
+    lane_base = $realtime + rand_real() * 8.0;
+    early = rand_range(0, 3);
+    late = (early + rand_range(1, 3)) % 4;
+    for (int n = 0; n < 4; n++)
+      lane_delay[n] = rand_real() * spread_words * lane_period;
+    lane_delay[early] = 0.0;
+    lane_delay[late] = spread_words * lane_period;
+    for (int n = 0; n < 4; n++)
+      lane_regrid[n] = 1'b1;
+    note($sformatf("lanes: mode %0d, %0.1f ppm, period %0.7f ns, delays %0.4f %0.4f %0.4f %0.4f words",
+                   mode, ppm, lane_period, lane_delay[0] / lane_period, lane_delay[1] / lane_period,
+                   lane_delay[2] / lane_period, lane_delay[3] / lane_period));
+  endtask
+
+  function automatic real random_ppm();
+    return -200.0 + 400.0 * rand_real();
+  endfunction
+
+  function automatic longint lane_index_max();
+    longint highest;
+    highest = lane_index[0];
+    for (int n = 1; n < 4; n++)
+      if (lane_index[n] > highest)
+        highest = lane_index[n];
+    return highest;
+  endfunction
+
+  // ==========================================================================
+  // Test vectors
+  // ==========================================================================
+
+  function automatic string tone_name(input int index);
+    case (index)
+      TONE_PLAIN:  return "plain";
+      TONE_REL0:   return "dgd45_rel0";
+      TONE_REL90:  return "dgd45_rel90";
+      TONE_RELM90: return "dgd45_relm90";
+      TONE_REL45:  return "dgd45_rel45";
+      TONE_NOTONE: return "notone";
+      default:     return "near";
+    endcase
+  endfunction
+
+  // A missing vector file ends the run as a failure
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("missing test vector file %s", path));
+      finish_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_tone(input int index);
+    string lanes_path;
+    string expect_path;
+    int    base;
+    if (tone_loaded[index])
+      return;
+    lanes_path = {"tests/cases/tone_", tone_name(index), "_lanes.hex"};
+    expect_path = {"tests/cases/tone_", tone_name(index), "_expect.hex"};
+    require_file(lanes_path);
+    require_file(expect_path);
+
+    // Bit 99 and bit 35 mark lines that the file did not fill
+    base = index * 256;
+    for (int i = 0; i < 256; i++)
+      tone_words[base + i] = {1'b1, 99'd0};
+    $readmemh(lanes_path, tone_words, base, base + 255);
+    for (int i = 0; i < 256; i++)
+      if (tone_words[base + i][99:96] !== 4'd0) begin
+        fail($sformatf("%s: line %0d missing or wider than 96 bits", lanes_path, i));
+        finish_run();
+      end
+
+    for (int i = 0; i < 256; i++)
+      tone_expect[i] = {1'b1, 35'd0};
+    $readmemh(expect_path, tone_expect);
+    for (int i = 0; i < 4; i++)
+      if (tone_expect[i][35:32] !== 4'd0) begin
+        fail($sformatf("%s: line %0d missing or wider than 32 bits", expect_path, i));
+        finish_run();
+      end
+    tone_mag[index] = tone_expect[0][31:0];
+    tone_phase[index] = tone_expect[1][11:0];
+    tone_frames[index] = int'(tone_expect[3][31:0]);
+    if (tone_expect[1][31:12] != 0 || tone_expect[2][31:0] > 5 ||
+        tone_frames[index] < 1 || tone_frames[index] > 7) begin
+      fail($sformatf("%s: phase, basis or frames out of range", expect_path));
+      finish_run();
+    end
+    tone_loaded[index] = 1'b1;
+    note($sformatf("tone case %s: magnitude 0x%08h, phase 0x%03h, basis %0d, %0d frame(s)",
+                   tone_name(index), tone_mag[index], tone_phase[index],
+                   tone_expect[2][31:0], tone_frames[index]));
+  endtask
+
+  function automatic logic [383:0] tone_aligned(input int index, input int position);
+    logic [383:0] word;
+    for (int n = 0; n < 4; n++)
+      word[96*n +: 96] = tone_words[index * 256 + position * 4 + n][95:0];
+    return word;
+  endfunction
+
+  // Loads loop case `name` and returns its line count
+  task automatic load_loop(input string name, output int kp, output int ki, output int lines);
+    string path;
+    string config_path;
+    path = {"tests/cases/", name, ".hex"};
+    config_path = {"tests/cases/", name, "_config.hex"};
+    require_file(path);
+    require_file(config_path);
+    for (int i = 0; i < 4; i++)
+      loop_config[i] = {1'b1, 35'd0};
+    $readmemh(config_path, loop_config, 0, 2);
+    for (int i = 0; i < 3; i++)
+      if (loop_config[i][35:32] !== 4'd0) begin
+        fail($sformatf("%s: line %0d missing", config_path, i));
+        finish_run();
+      end
+    kp = int'(loop_config[0][31:0]);
+    ki = int'(loop_config[1][31:0]);
+    lines = int'(loop_config[2][31:0]);
+    if (kp > 15 || ki > 15 || lines < 1 || lines > LOOP_LINES) begin
+      fail($sformatf("%s: shifts %0d %0d or %0d cycles out of range", config_path, kp, ki, lines));
+      finish_run();
+    end
+    for (int i = 0; i < lines; i++)
+      loop_lines[i] = {1'b1, 179'd0};
+    $readmemh(path, loop_lines, 0, lines - 1);
+    for (int i = 0; i < lines; i++)
+      if (loop_lines[i][179:173] !== 7'd0) begin
+        fail($sformatf("%s: line %0d missing or malformed", path, i));
+        finish_run();
+      end
+    note($sformatf("loop case %s: KP_SHIFT %0d, KI_SHIFT %0d, %0d cycles", name, kp, ki, lines));
+  endtask
+
+  // ==========================================================================
+  // Symbol stimulus
+  // ==========================================================================
+
+  localparam int SYM_NONE    = 0;
+  localparam int SYM_RANDOM  = 1;
+  localparam int SYM_EVERY17 = 2;
+  localparam int SYM_ALL     = 3;
+
+  int           sym_valid_mode;
+  int           sym_density;
+  bit           sym_near_decisions;
+  int           sym_force_valid;
+  bit           impulse_request;
+  longint       impulse_cycle;
+  bit           playback_request;
+  bit           playback_on;
+  longint       playback_start;
+  int           playback_lines;
+  int           playback_errors;
+  logic [127:0] last_valid_soft;
+  logic [31:0]  last_valid_dec;
+  bit           any_valid_word;
+
+  function automatic logic [127:0] random_soft();
+    return {rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  // Soft values near the decided levels, as from an equalizer in lock
+  task automatic near_symbols(output logic [127:0] soft_values, output logic [31:0] decision);
+    logic [1:0] code_i;
+    logic [1:0] code_q;
+    int         value_i;
+    int         value_q;
+    for (int s = 0; s < 8; s++) begin
+      code_i = 2'(rand32());
+      code_q = 2'(rand32());
+      value_i = (2 * int'(code_i) - 3) * 32 + rand_range(-8, 7);
+      value_q = (2 * int'(code_q) - 3) * 32 + rand_range(-8, 7);
+      soft_values[16*s +: 8] = value_i[7:0];
+      soft_values[16*s+8 +: 8] = value_q[7:0];
+      decision[4*s +: 2] = code_i;
+      decision[4*s+2 +: 2] = code_q;
+    end
+  endtask
+
+  // An impulse word with a large error whose first symbols carry zero soft
+  // values, so that its error does not depend on the stored predecessors.
+  task automatic impulse_word(output logic [127:0] soft_values, output logic [31:0] decision);
+    int error;
+    do begin
+      soft_values = random_soft();
+      decision = rand32();
+      soft_values[15:0] = 16'd0;
+      soft_values[79:64] = 16'd0;
+      error = mm_error(soft_values, decision, 0, 0, 0, 0, 0, 0, 0, 0);
+    end while (error < 2000 && error > -2000);
+  endtask
+
+  // ==========================================================================
+  // Timing loop model
+  // ==========================================================================
+
+  // Copy 0 follows the symbols as driven. Copy 1 sees the impulse word as a
+  // bubble and gives the phase word the loop would have had without it.
+  // The accumulator is known up to its fraction: ACC = model_acc + x with x
+  // in [model_low, model_high], narrowed by every observed phase word.
+
+  bit           model_on;
+  int           model_request;
+  longint       model_resync_integ;
+  int           model_kp;
+  int           model_ki;
+  bit           model_active;
+  longint       model_acc     [0:1];
+  longint       model_integ   [0:1];
+  longint       model_pending [0:1];
+  int           model_prev    [0:15];
+  bit           model_queue_valid [0:15];
+  int           model_queue_error [0:15];
+  longint       model_low;
+  longint       model_high;
+  longint       model_unwrapped;
+  logic [11:0]  model_last;
+  longint       model_checked;
+  bit           latency_on;
+  bit           latency_request;
+  bit           latency_found;
+  longint       latency_cycle;
+
+  localparam int MODEL_EXACT  = 1;
+  localparam int MODEL_RESYNC = 2;
+
+  task automatic model_start(input int kind);
+    if (kind == MODEL_EXACT) begin
+      for (int i = 0; i < 16; i++)
+        model_prev[i] = 0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        model_prev[4*s + 0] = soft_i(last_valid_soft, 4*s + 3);
+        model_prev[4*s + 1] = soft_q(last_valid_soft, 4*s + 3);
+        model_prev[4*s + 2] = level_i(last_valid_dec, 4*s + 3);
+        model_prev[4*s + 3] = level_q(last_valid_dec, 4*s + 3);
+      end
+      if (!any_valid_word)
+        for (int i = 0; i < 8; i++)
+          model_prev[i] = 0;
+      for (int i = 0; i < 8; i++)
+        model_prev[8 + i] = model_prev[i];
+    end
+    for (int c = 0; c < 2; c++) begin
+      model_acc[c] = (kind == MODEL_EXACT) ? 0 : longint'(pll_phase) * 4096;
+      model_integ[c] = (kind == MODEL_EXACT) ? 0 : model_resync_integ;
+      model_pending[c] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      model_queue_valid[i] = 1'b0;
+      model_queue_error[i] = 0;
+    end
+    model_unwrapped = (kind == MODEL_EXACT) ? 0 : longint'(pll_phase);
+    model_last = pll_phase;
+    model_low = 0;
+    model_high = (kind == MODEL_EXACT) ? 0 : 4095;
+    if (kind == MODEL_EXACT && pll_phase !== 12'd0)
+      fail($sformatf("loop model start: pll_phase is 0x%03h, expected 0 after power-up", pll_phase));
+    model_checked = 0;
+    model_on = 1'b1;
+  endtask
+
+  task automatic model_edge(input int copy, input int slot);
+    longint error;
+    longint proportional;
+    longint integral;
+    longint frequency;
+    longint slew;
+    bit     valid;
+    bit     active;
+    valid = model_queue_valid[8*copy + slot];
+    error = longint'(model_queue_error[8*copy + slot]);
+    proportional = (error * 256) >>> model_kp;
+    integral = (error * 256) >>> model_ki;
+    active = model_active && model_pending[copy] == 0;
+    if (valid && active)
+      model_integ[copy] = clamp(model_integ[copy] + integral, -LIMIT, LIMIT);
+    frequency = clamp(model_integ[copy] + ((valid && active) ? proportional : 0), -LIMIT, LIMIT);
+    slew = clamp(model_pending[copy], -LIMIT - frequency, LIMIT - frequency);
+    model_acc[copy] = model_acc[copy] + frequency + slew;
+    model_pending[copy] = model_pending[copy] - slew;
+  endtask
+
+  // Phase word of this cycle against the model, then the edge that ends it
+  task automatic model_check();
+    longint low;
+    longint high;
+    longint predicted;
+    longint predicted_clean;
+    int     slot;
+    if (!model_on)
+      return;
+    model_unwrapped = model_unwrapped + longint'(phase_step(pll_phase, model_last));
+    model_last = pll_phase;
+    predicted = ((model_acc[0] + model_low) >>> 12) & 4095;
+    low = model_unwrapped * 4096 - model_acc[0];
+    high = low + 4095;
+    if (low > model_low)
+      model_low = low;
+    if (high < model_high)
+      model_high = high;
+    if (model_low > model_high) begin
+      fail($sformatf("pll_phase 0x%03h differs from the loop model (expected 0x%03h, KP_SHIFT %0d, KI_SHIFT %0d, %0d cycles matched)",
+                     pll_phase, predicted[11:0], model_kp, model_ki, model_checked));
+      model_on = 1'b0;
+      return;
+    end
+    model_checked = model_checked + 1;
+    if (latency_request) begin
+      latency_request = 1'b0;
+      latency_found = 1'b0;
+      latency_on = 1'b1;
+      model_copy();
+    end
+    if (latency_on && !latency_found) begin
+      predicted_clean = ((model_acc[1] + model_low) >>> 12) & 4095;
+      if (predicted_clean[11:0] != pll_phase) begin
+        latency_found = 1'b1;
+        latency_cycle = core_cycle;
+      end
+    end
+    slot = int'((core_cycle - 5) & 7);
+    model_edge(0, slot);
+    model_edge(1, slot);
+  endtask
+
+  // Copy 1 restarts from copy 0 ahead of an impulse
+  task automatic model_copy();
+    model_acc[1] = model_acc[0];
+    model_integ[1] = model_integ[0];
+    model_pending[1] = model_pending[0];
+    for (int i = 0; i < 8; i++) begin
+      model_prev[8 + i] = model_prev[i];
+      model_queue_valid[8 + i] = model_queue_valid[i];
+      model_queue_error[8 + i] = model_queue_error[i];
+    end
+  endtask
+
+  task automatic model_push(input bit valid, input bit impulse, input logic [127:0] soft_values,
+                            input logic [31:0] decision);
+    int  slot;
+    int  base;
+    bit  taken;
+    for (int c = 0; c < 2; c++) begin
+      slot = int'(core_cycle & 7);
+      base = 8 * c;
+      taken = valid && !(c == 1 && impulse);
+      model_queue_valid[base + slot] = taken;
+      model_queue_error[base + slot] = 0;
+      if (taken) begin
+        model_queue_error[base + slot] =
+          mm_error(soft_values, decision,
+                   model_prev[base + 0], model_prev[base + 1], model_prev[base + 2], model_prev[base + 3],
+                   model_prev[base + 4], model_prev[base + 5], model_prev[base + 6], model_prev[base + 7]);
+        model_prev[base + 0] = soft_i(soft_values, 3);
+        model_prev[base + 1] = soft_q(soft_values, 3);
+        model_prev[base + 2] = level_i(decision, 3);
+        model_prev[base + 3] = level_q(decision, 3);
+        model_prev[base + 4] = soft_i(soft_values, 7);
+        model_prev[base + 5] = soft_q(soft_values, 7);
+        model_prev[base + 6] = level_i(decision, 7);
+        model_prev[base + 7] = level_q(decision, 7);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Aligned output scoreboard
+  // ==========================================================================
+
+  int           sb_mode;
+  bit           sb_locked;
+  bit           sb_allow_resync;
+  bit           sb_tolerant;
+  longint       sb_index;
+  int           sb_table;
+  longint       sb_words;
+  int           sb_locks;
+  int           sb_torn;
+  longint       sb_lock_cycle;
+  longint       sb_last_word_cycle;
+  bit           hold_armed;
+  logic [383:0] hold_data;
+  logic         hold_strobe;
+
+  function automatic logic [383:0] random_aligned(input logic [15:0] index);
+    logic [383:0] word;
+    for (int n = 0; n < 4; n++)
+      word[96*n +: 96] = random_lane_word(index, n, lane_key, sb_mode == LANE_SMALL);
+    return word;
+  endfunction
+
+  function automatic logic [3:0] lane_mismatch(input logic [383:0] expected);
+    logic [3:0] lanes;
+    for (int n = 0; n < 4; n++)
+      lanes[n] = out_data[96*n +: 96] !== expected[96*n +: 96];
+    return lanes;
+  endfunction
+
+  task automatic scoreboard_reset(input int mode);
+    sb_mode = mode;
+    sb_locked = 1'b0;
+    sb_allow_resync = 1'b0;
+    sb_tolerant = 1'b0;
+    sb_table = tone_now;
+  endtask
+
+  // The word continues the locked stream
+  function automatic bit sb_continues();
+    logic [15:0]  next_index;
+    logic [383:0] expected;
+    int           position;
+    if (sb_mode == LANE_TONE) begin
+      position = int'((sb_index + 1) % 64);
+      if (out_strobe === (position == 0) && out_data === tone_aligned(sb_table, position)) begin
+        sb_index = longint'(position);
+        return 1'b1;
+      end
+      if (position == 0 && out_strobe === 1'b1 && out_data === tone_aligned(tone_next, 0)) begin
+        sb_index = 0;
+        sb_table = tone_next;
+        return 1'b1;
+      end
+      return 1'b0;
+    end
+    next_index = sb_index[15:0] + 16'd1;
+    expected = random_aligned(next_index);
+    if (out_data === expected && out_strobe === (next_index[5:0] == 6'd0)) begin
+      sb_index = longint'(next_index);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The word is the first common strobe word of a new alignment
+  function automatic bit sb_starts();
+    logic [15:0] index;
+    if (out_strobe !== 1'b1)
+      return 1'b0;
+    if (sb_mode == LANE_TONE) begin
+      if (out_data === tone_aligned(tone_now, 0)) begin
+        sb_table = tone_now;
+        sb_index = 0;
+        return 1'b1;
+      end
+      if (out_data === tone_aligned(tone_next, 0)) begin
+        sb_table = tone_next;
+        sb_index = 0;
+        return 1'b1;
+      end
+      return 1'b0;
+    end
+    index = lane0_index(out_data[95:0]);
+    if (index[5:0] != 6'd0 || out_data !== random_aligned(index))
+      return 1'b0;
+    sb_index = longint'(index);
+    return 1'b1;
+  endfunction
+
+  task automatic scoreboard_step();
+    logic [15:0]  index;
+    logic [383:0] expected;
+    if (rst_core_n !== 1'b1)
+      hold_armed = 1'b0;
+    if (out_valid !== 1'b1) begin
+      if (hold_armed && (out_data !== hold_data || out_strobe !== hold_strobe)) begin
+        fail($sformatf("out_data or out_strobe changed while out_valid is low (lanes changed %b, strobe %b to %b, %0d cycles after the last word)",
+                       lane_mismatch(hold_data), hold_strobe, out_strobe, core_cycle - sb_last_word_cycle));
+        hold_armed = 1'b0;
+      end
+      return;
+    end
+    hold_armed = rst_core_n === 1'b1;
+    hold_data = out_data;
+    hold_strobe = out_strobe;
+    if (sb_mode == LANE_IDLE)
+      return;
+    sb_words = sb_words + 1;
+    sb_last_word_cycle = core_cycle;
+    if (sb_locked) begin
+      if (sb_continues())
+        return;
+      if (!sb_allow_resync && !sb_tolerant) begin
+        if (sb_mode == LANE_TONE) begin
+          fail($sformatf("aligned word differs: expected position %0d of tone case %s, strobe %0b, lanes wrong %b",
+                         (sb_index + 1) % 64, tone_name(sb_table), out_strobe,
+                         lane_mismatch(tone_aligned(sb_table, int'((sb_index + 1) % 64)))));
+        end else begin
+          index = sb_index[15:0] + 16'd1;
+          expected = random_aligned(index);
+          fail($sformatf("aligned word differs: expected index %0d, lane 0 carries index %0d, strobe %0b, lanes wrong %b",
+                         index, lane0_index(out_data[95:0]), out_strobe, lane_mismatch(expected)));
+        end
+        sb_locked = 1'b0;
+        return;
+      end
+      sb_locked = 1'b0;
+    end
+    if (sb_starts()) begin
+      sb_locked = 1'b1;
+      sb_locks = sb_locks + 1;
+      sb_lock_cycle = core_cycle;
+      return;
+    end
+    if (sb_tolerant)
+      sb_torn = sb_torn + 1;
+    else
+      fail($sformatf("first word after alignment is not a consistent common strobe word (strobe %0b, lane 0 index %0d)",
+                     out_strobe, lane0_index(out_data[95:0])));
+  endtask
+
+  // ==========================================================================
+  // Per-cycle checks and stimulus
+  // ==========================================================================
+
+  bit           x_checks_on;
+  bit           pll_monitor_on;
+  logic [11:0]  pll_last;
+  bit           pll_hold_on;
+  logic [11:0]  pll_hold_value;
+  bit           pll_zero_on;
+  bit           out_low_on;
+
+  // Seed slew record
+  bit           seed_watch_on;
+  int           seed_moves;
+  int           seed_displacement;
+  int           seed_odd_steps;
+  int           seed_reversals;
+  int           seed_last_step;
+  longint       seed_last_move;
+
+  task automatic core_step();
+    logic [127:0] soft_values;
+    logic [31:0]  decision;
+    bit           valid;
+    bit           impulse;
+    int           step;
+    logic [179:0] line;
+
+    // Outputs of this cycle
+    if (x_checks_on) begin
+      if ($isunknown(out_valid) || $isunknown(out_strobe) || $isunknown(pll_phase))
+        fail($sformatf("unknown control output: out_valid %b, out_strobe %b, pll_phase %h",
+                       out_valid, out_strobe, pll_phase));
+      if (out_valid === 1'b1 && $isunknown(out_data))
+        fail("unknown bits in out_data with out_valid high");
+    end
+    if (pll_monitor_on) begin
+      step = phase_step(pll_phase, pll_last);
+      if (step > 3 || step < -3)
+        fail($sformatf("pll_phase stepped by %0d codes (0x%03h to 0x%03h)", step, pll_last, pll_phase));
+      if (seed_watch_on && step != 0) begin
+        if (seed_moves > 0 && ((step > 0) != (seed_last_step > 0)))
+          seed_reversals = seed_reversals + 1;
+        if (seed_moves > 0 && seed_last_step != 3 && seed_last_step != -3)
+          seed_odd_steps = seed_odd_steps + 1;
+        seed_moves = seed_moves + 1;
+        seed_displacement = seed_displacement + step;
+        seed_last_step = step;
+        seed_last_move = core_cycle;
+      end
+    end
+    pll_last = pll_phase;
+    if (pll_hold_on && pll_phase !== pll_hold_value) begin
+      fail($sformatf("pll_phase moved to 0x%03h while it must hold 0x%03h", pll_phase, pll_hold_value));
+      pll_hold_on = 1'b0;
+    end
+    if (pll_zero_on && pll_phase !== 12'd0)
+      fail($sformatf("pll_phase is 0x%03h while the loop is idle from power-up", pll_phase));
+    if (out_low_on && out_valid !== 1'b0)
+      fail("out_valid high while the aligner must be down");
+    scoreboard_step();
+
+    // Loop model and vectors
+    if (model_request != 0) begin
+      model_start(model_request);
+      model_request = 0;
+    end
+    if (playback_request) begin
+      playback_request = 1'b0;
+      playback_on = 1'b1;
+      playback_start = core_cycle;
+    end
+    if (playback_on) begin
+      line = loop_lines[int'(core_cycle - playback_start)];
+      if (pll_phase !== line[11:0]) begin
+        playback_errors = playback_errors + 1;
+        if (playback_errors <= 3)
+          fail($sformatf("loop vector line %0d: pll_phase 0x%03h, expected 0x%03h",
+                         core_cycle - playback_start, pll_phase, line[11:0]));
+      end
+    end
+    model_check();
+
+    // Symbols for the next edge
+    impulse = 1'b0;
+    if (playback_on) begin
+      valid = line[172];
+      decision = line[171:140];
+      soft_values = line[139:12];
+      if (core_cycle - playback_start + 1 == longint'(playback_lines))
+        playback_on = 1'b0;
+    end else begin
+      if (sym_near_decisions)
+        near_symbols(soft_values, decision);
+      else begin
+        soft_values = random_soft();
+        decision = rand32();
+      end
+      case (sym_valid_mode)
+        SYM_RANDOM:  valid = (rand32() % 256) < sym_density;
+        SYM_EVERY17: valid = (core_cycle % 17) != 16;
+        SYM_ALL:     valid = 1'b1;
+        default:     valid = 1'b0;
+      endcase
+      if (sym_force_valid > 0) begin
+        valid = 1'b1;
+        sym_force_valid = sym_force_valid - 1;
+      end
+      if (impulse_request) begin
+        impulse_request = 1'b0;
+        impulse_word(soft_values, decision);
+        valid = 1'b1;
+        impulse = 1'b1;
+        impulse_cycle = core_cycle;
+      end
+    end
+    sym_soft = soft_values;
+    sym_dec = decision;
+    sym_valid = valid;
+    if (valid) begin
+      last_valid_soft = soft_values;
+      last_valid_dec = decision;
+      any_valid_word = 1'b1;
+    end
+    if (model_on)
+      model_push(valid, impulse, soft_values, decision);
+  endtask
+
+  // ==========================================================================
+  // APB
+  // ==========================================================================
+
+  bit          apb_checks_on;
+  int          apb_reset_cycles;
+  int          apb_waits;
+  int          apb_waits_allowed;
+  int          config_writes;
+
+  task automatic pclk_step();
+    bit read_access;
+    apb_reset_cycles = (rst_apb_n === 1'b0) ? apb_reset_cycles + 1 : 0;
+    read_access = apb_psel && apb_penable && !apb_pwrite;
+    if (apb_checks_on) begin
+      if (x_checks_on && ($isunknown(apb_pready) || $isunknown(apb_pslverr) || $isunknown(apb_irq)))
+        fail($sformatf("unknown APB output: pready %b, pslverr %b, irq %b", apb_pready, apb_pslverr, apb_irq));
+      if (x_checks_on && read_access && $isunknown(apb_prdata))
+        fail("unknown bits in apb_prdata during a read access");
+      if (apb_reset_cycles >= 3 && apb_pready !== 1'b0)
+        fail("apb_pready high during the APB reset");
+      if (!read_access && apb_prdata !== 32'd0)
+        fail($sformatf("apb_prdata 0x%08h outside a read access", apb_prdata));
+      if (scan_out !== 20'd0)
+        fail("scan_out not tied low");
+    end
+  endtask
+
+  // Setup phase 2 ns after an edge; outputs sampled 2 ns before the edge
+  // that ends the access phase.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr);
+    @(posedge pclk);
+    #(2.0);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : rand32();
+    @(posedge pclk);
+    #(2.0);
+    apb_penable = 1'b1;
+    apb_waits = 0;
+    forever begin
+      #(6.0);
+      if (apb_pready === 1'b1)
+        break;
+      apb_waits = apb_waits + 1;
+      if (apb_waits > 64) begin
+        fail($sformatf("APB access to 0x%03h never completed", address));
+        finish_run();
+      end
+      @(posedge pclk);
+      #(2.0);
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    #(2.0);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    if (apb_waits > apb_waits_allowed)
+      fail($sformatf("APB access to 0x%03h took %0d wait state(s)", address, apb_waits));
+    if (write && reg_is_config(address) && !slverr)
+      config_writes = config_writes + 1;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          slverr;
+    apb_transfer(1'b1, address, data, rdata, slverr);
+    if (slverr)
+      fail($sformatf("write to 0x%03h ended with pslverr", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    apb_transfer(1'b0, address, 32'd0, data, slverr);
+    if (slverr)
+      fail($sformatf("read of 0x%03h ended with pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // A snapshot taken after this call reaches the status registers
+  task automatic fresh_read(input logic [11:0] address, output logic [31:0] data);
+    wait_pclk(10);
+    apb_read(address, data);
+  endtask
+
+  task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input real timeout_ns, input string what);
+    logic [31:0] data;
+    real         limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      apb_read(address, data);
+      if ((data & mask) == value)
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("timeout after %0.0f ns waiting for %s (register 0x%03h reads 0x%08h)",
+                       timeout_ns, what, address, data));
+        return;
+      end
+      wait_pclk(4);
+    end
+  endtask
+
+  // The core takes a write within 6 ns; this leaves ten pclk cycles
+  task automatic settle_config(input logic [11:0] address, input logic [31:0] expected);
+    apb_expect(address, expected, "configuration read back");
+    wait_pclk(10);
+  endtask
+
+  // Waits until WINDOW_COUNT reaches count, then until the snapshot is stable
+  task automatic wait_windows(input int count, input real timeout_ns);
+    logic [31:0] data;
+    real         limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      apb_read(REG_WINDOW_COUNT, data);
+      if (int'(data[15:0]) >= count)
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("timeout after %0.0f ns waiting for %0d window(s), WINDOW_COUNT reads %0d",
+                       timeout_ns, count, data[15:0]));
+        return;
+      end
+      wait_pclk(8);
+    end
+    wait_pclk(12);
+  endtask
+
+  function automatic real window_ns(input int frames);
+    return (frames * 2600.0 + 400.0) * core_period;
+  endfunction
+
+  task automatic check_flags(input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    fresh_read(REG_FLAGS, data);
+    if ((data & mask) !== expected)
+      fail($sformatf("%s: FLAGS 0x%08h, expected 0x%08h under mask 0x%08h", what, data, expected, mask));
+  endtask
+
+  task automatic clear_flags();
+    logic [31:0] data;
+    apb_read(REG_FLAGS, data);
+    apb_write(REG_FLAGS, data);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // All resets low, as at power-up; lanes stay in reset
+  task automatic power_up();
+    sb_mode = LANE_IDLE;
+    sb_locked = 1'b0;
+    pll_monitor_on = 1'b0;
+    x_checks_on = 1'b0;
+    model_on = 1'b0;
+    latency_on = 1'b0;
+    pll_hold_on = 1'b0;
+    pll_zero_on = 1'b0;
+    out_low_on = 1'b0;
+    hold_armed = 1'b0;
+    sym_valid_mode = SYM_NONE;
+    sym_force_valid = 0;
+    playback_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    rst_lane_n = 4'b0000;
+    #(60.0);
+    apb_checks_on = 1'b1;
+    #(rand_real() * 5.0);
+    rst_apb_n = 1'b1;
+    #(rand_real() * 5.0);
+    rst_core_n = 1'b1;
+    wait_core(12);
+    wait_pclk(8);
+    x_checks_on = 1'b1;
+    if (pll_phase !== 12'd0)
+      fail($sformatf("pll_phase 0x%03h after power-up, expected 0", pll_phase));
+    pll_last = pll_phase;
+    pll_monitor_on = 1'b1;
+    config_writes = 0;
+    any_valid_word = 1'b0;
+  endtask
+
+  int release_locks;
+
+  task automatic release_lanes();
+    int order [0:3];
+    int pick;
+    int swap;
+    release_locks = sb_locks;
+    for (int n = 0; n < 4; n++)
+      order[n] = n;
+    for (int n = 3; n > 0; n--) begin
+      pick = rand_range(0, n);
+      swap = order[n];
+      order[n] = order[pick];
+      order[pick] = swap;
+    end
+    for (int n = 0; n < 4; n++) begin
+      #(rand_real() * 2.0);
+      rst_lane_n[order[n]] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_lock(input int locks_before, input real timeout_ns, input string what);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (sb_locks == locks_before && $realtime < limit)
+      wait_core(8);
+    if (sb_locks == locks_before)
+      fail($sformatf("no alignment within %0.0f ns %s", timeout_ns, what));
+  endtask
+
+  task automatic wait_quiet_symbols(input int cycles);
+    sym_valid_mode = SYM_NONE;
+    wait_core(cycles);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Loop latency: impulses against the model without them
+  // --------------------------------------------------------------------------
+
+  task automatic measure_impulse(input bit in_stream, output int latency);
+    latency_on = 1'b0;
+    latency_found = 1'b0;
+    if (in_stream) begin
+      sym_density = 128;
+      sym_valid_mode = SYM_RANDOM;
+      wait_core(40);
+    end else begin
+      wait_quiet_symbols(20);
+    end
+    latency_request = 1'b1;
+    wait_core(2);
+    impulse_request = 1'b1;
+    wait_core(20);
+    latency_on = 1'b0;
+    wait_quiet_symbols(12);
+    if (!latency_found) begin
+      fail("impulse word never changed pll_phase");
+      latency = -1;
+    end else begin
+      latency = int'(latency_cycle - impulse_cycle);
+    end
+  endtask
+
+  task automatic loop_latency(output int worst);
+    int latency;
+    apb_write(REG_LOOP, 32'h0000_00F0);
+    apb_write(REG_CTRL, 32'h0000_000C);
+    model_kp = 0;
+    model_ki = 15;
+    model_active = 1'b1;
+    settle_config(REG_CTRL, 32'h0000_000C);
+    model_request = MODEL_EXACT;
+    wait_core(4);
+    worst = 0;
+    for (int trial = 0; trial < 3; trial++) begin
+      measure_impulse(trial > 0, latency);
+      note($sformatf("loop latency %0d cycles (impulse %s)", latency, trial > 0 ? "in a stream" : "after bubbles"));
+      if (latency != 6)
+        fail($sformatf("loop latency %0d cycles, the specification fixes 6", latency));
+      if (latency > worst)
+        worst = latency;
+    end
+    model_on = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: sustained traffic, frame interval and loop latency
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int          latency;
+    int          tone;
+    logic [31:0] data;
+    logic [31:0] flags;
+    longint      start_cycle;
+    tone = TONE_REL45;
+    load_tone(tone);
+    set_watchdog(20000.0 + 4.0 * window_ns(tone_frames[tone]));
+    tone_now = tone;
+    tone_next = tone;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+    power_up();
+    setup_lanes(LANE_TONE, random_ppm(), 4.0 * rand_real());
+
+    loop_latency(latency);
+    $display("FIGURE loop_latency_cycles %0d", latency);
+
+    // Traffic with acquisition and tracking
+    apb_write(REG_WINDOW, 32'h0000_0200 | tone_frames[tone]);
+    apb_write(REG_THRESH_HI, tone_mag[tone] / 2);
+    apb_write(REG_THRESH_LO, tone_mag[tone] / 4);
+    apb_write(REG_LOOP, LOOP_DEFAULT);
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    clear_flags();
+    scoreboard_reset(LANE_TONE);
+    sym_near_decisions = 1'b1;
+    sym_density = 240;
+    sym_valid_mode = SYM_RANDOM;
+    start_cycle = core_cycle;
+    $display("FIGURE traffic_start_ns %0d", longint'($realtime));
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "after the lanes leave reset");
+    wait_windows(3, 4.0 * window_ns(tone_frames[tone]));
+
+    apb_expect(REG_TONE_MAG, tone_mag[tone], "workload tone magnitude");
+    apb_expect(REG_TONE_PHASE, {20'd0, tone_phase[tone]}, "workload tone phase");
+    apb_read(REG_FLAGS, flags);
+    if ((flags & FLAGS_ALIGN) != 0)
+      fail($sformatf("alignment flags 0x%03h during sustained traffic", flags & FLAGS_ALIGN));
+    if (!flags[FLAG_TONE_ACQUIRED] || flags[FLAG_TONE_LOST])
+      fail($sformatf("FLAGS 0x%03h: TONE_ACQUIRED alone expected with the tone above THRESH_HI", flags));
+    poll(REG_STATUS, 32'h7, 32'h7, 500.0, "STATUS SNAPSHOT_VALID, ALIGNED and TRACKING");
+    apb_read(REG_FRAME_INTERVAL, data);
+    note($sformatf("FRAME_INTERVAL last %0d, largest %0d cycles", data[15:0], data[31:16]));
+    if (data[15:0] == 0 || data[31:16] < data[15:0])
+      fail($sformatf("FRAME_INTERVAL 0x%08h: last interval zero or above the largest", data));
+    $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+    $display("FIGURE frame_cycles %0d", data[31:16]);
+    $display("FIGURE cycles %0d", core_cycle - start_cycle);
+    if (sb_words < 1000)
+      fail($sformatf("only %0d aligned words seen", sb_words));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lanes: long stream at a fixed frequency offset
+  // --------------------------------------------------------------------------
+
+  task automatic test_lanes();
+    real         ppm;
+    real         skew;
+    logic [31:0] data;
+    longint      first_words;
+    longint      behind;
+    if (!$value$plusargs("ppm=%f", ppm))
+      ppm = random_ppm();
+    if (!$value$plusargs("skew=%f", skew))
+      skew = 2.0 + 2.0 * rand_real();
+    set_watchdog(45000.0);
+    power_up();
+    setup_lanes(LANE_RANDOM, ppm, skew);
+    apb_write(REG_WINDOW, 32'h0000_0201);
+    apb_write(REG_THRESH_HI, 32'hFFFF_FFFF);
+    scoreboard_reset(LANE_RANDOM);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "after the lanes leave reset");
+    first_words = sb_words;
+    while (core_cycle < 40000) begin
+      wait_core(2000);
+      if (sb_locks != 1)
+        fail($sformatf("%0d alignments in one stream", sb_locks));
+    end
+    behind = (lane_index_max() - sb_index) & 64'hFFFF;
+    note($sformatf("%0d aligned words, %0d bubbles in %0d cycles since lock, last index %0d, lanes at %0d",
+                   sb_words - first_words, (core_cycle - sb_lock_cycle) - (sb_words - first_words),
+                   core_cycle - sb_lock_cycle, sb_index, lane_index_max()));
+    if (core_cycle - sb_last_word_cycle > 4)
+      fail("aligned stream stopped");
+    if (behind > 24)
+      fail($sformatf("aligned stream %0d words behind the lanes", behind));
+    check_flags(32'hFFF, 32'h0, "long stream");
+    apb_read(REG_STATUS, data);
+    if (data[7:0] !== 8'h03)
+      fail($sformatf("STATUS 0x%08h, expected SNAPSHOT_VALID and ALIGNED only", data));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // skew: at the limit over core phases, then beyond it
+  // --------------------------------------------------------------------------
+
+  // Lanes restart with their grid a given time after a core clock edge
+  task automatic restart_lanes(input real spread_words, input real phase_ns, input int mode);
+    real edge_after;
+    rst_lane_n = 4'b0000;
+    sb_allow_resync = 1'b1;
+    wait_pclk(12);
+    clear_flags();
+    setup_lanes(mode, lane_ppm, spread_words);
+    edge_after = core_base + $ceil(($realtime + 4.0 - core_base) / core_period) * core_period;
+    lane_base = edge_after + phase_ns;
+    wait_core(20);
+    release_lanes();
+  endtask
+
+  task automatic test_skew();
+    logic [31:0] data;
+    int          locks;
+    real         deadline;
+    set_watchdog(40000.0);
+    power_up();
+    setup_lanes(LANE_RANDOM, random_ppm(), 4.0);
+    apb_write(REG_WINDOW, 32'h0000_0201);
+    apb_write(REG_THRESH_HI, 32'hFFFF_FFFF);
+    scoreboard_reset(LANE_RANDOM);
+    for (int phase = 0; phase < 8; phase++) begin
+      locks = sb_locks;
+      restart_lanes(4.0, phase * core_period / 8.0, LANE_RANDOM);
+      wait_lock(locks, 2000.0, $sformatf("at four words of skew, core phase %0d/8", phase));
+      sb_allow_resync = 1'b0;
+      wait_core(700);
+      if (sb_locks != locks + 1)
+        fail($sformatf("stream realigned %0d times at four words of skew", sb_locks - locks));
+      check_flags(32'hFFF, 32'h0, $sformatf("four words of skew, core phase %0d/8", phase));
+    end
+
+    // Six words: a flag within 256 lane words of the first strobe of the
+    // latest lane, which comes at most 70 words after the release
+    sb_tolerant = 1'b1;
+    restart_lanes(6.0, 0.0, LANE_RANDOM);
+    deadline = $realtime + (70.0 + 256.0) * lane_period + 150.0;
+    wait_until(deadline);
+    apb_read(REG_FLAGS, data);
+    note($sformatf("six words of skew: FLAGS 0x%03h", data[11:0]));
+    if (data[3:0] == 0 && !data[FLAG_SKEW_ERROR])
+      fail($sformatf("no OVERFLOW or SKEW_ERROR within 256 lane words at six words of skew (FLAGS 0x%03h)", data));
+    clear_flags();
+
+    // Five words: reported only
+    locks = sb_locks;
+    sb_torn = 0;
+    restart_lanes(5.0, 0.0, LANE_RANDOM);
+    wait_core(600);
+    apb_read(REG_FLAGS, data);
+    note($sformatf("five words of skew (unspecified): FLAGS 0x%03h, %0d torn words, %0d alignments",
+                   data[11:0], sb_torn, sb_locks - locks));
+    sb_tolerant = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic resync_model(input int kp, input int ki, input bit active);
+    logic [31:0] first;
+    logic [31:0] second;
+    wait_quiet_symbols(10);
+    fresh_read(REG_FREQUENCY, first);
+    fresh_read(REG_FREQUENCY, second);
+    if (first !== second)
+      fail($sformatf("FREQUENCY changed without symbols: 0x%08h then 0x%08h", first, second));
+    model_resync_integ = longint'($signed(second));
+    if (model_resync_integ > LIMIT || model_resync_integ < -LIMIT)
+      fail($sformatf("FREQUENCY %0d beyond the stage limit", model_resync_integ));
+    model_kp = kp;
+    model_ki = ki;
+    model_active = active;
+    model_request = MODEL_RESYNC;
+    wait_core(2);
+  endtask
+
+  task automatic lane_reset(input int lane, input int words);
+    logic [31:0] data;
+    int          locks;
+    real         start;
+    real         low_from;
+    real         release_at;
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    #(rand_real() * 3.0);
+    rst_lane_n[lane] = 1'b0;
+    start = $realtime;
+    low_from = start + 8.0 * core_period;
+    release_at = start + words * lane_period;
+    if (low_from < release_at) begin
+      wait_until(low_from);
+      out_low_on = 1'b1;
+    end
+    if (words > 100) begin
+      fresh_read(REG_STATUS, data);
+      if (!data[12 + lane] || !data[4 + lane] || data[STATUS_ALIGNED])
+        fail($sformatf("STATUS 0x%08h during the reset of lane %0d: LANE_IN_RESET, LANE_DOWN set and ALIGNED clear expected",
+                       data, lane));
+    end
+    wait_until(release_at);
+    out_low_on = 1'b0;
+    rst_lane_n[lane] = 1'b1;
+    wait_lock(locks, 2000.0, $sformatf("after a reset of lane %0d for %0d words", lane, words));
+    sb_allow_resync = 1'b0;
+    wait_core(200);
+  endtask
+
+  // Core reset alone in mid-traffic, with symbols from the first cycle
+  // after it. The loop model restarts from FREQUENCY and checks that the
+  // core took the gains kp and ki from the image again.
+  task automatic core_reset_alone(input int kp, input int ki);
+    logic [31:0] data;
+    int          locks;
+    note($sformatf("core reset after %0d configuration writes", config_writes));
+    model_on = 1'b0;
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    #(rand_real() * 3.0);
+    rst_core_n = 1'b0;
+    hold_armed = 1'b0;
+    wait_core(6);
+    pll_hold_value = pll_phase;
+    pll_hold_on = 1'b1;
+    out_low_on = 1'b1;
+    wait_pclk(12);
+    apb_read(REG_STATUS, data);
+    if (!data[STATUS_CORE_IN_RESET] || data[STATUS_SNAPSHOT_VALID])
+      fail($sformatf("STATUS 0x%08h during the core reset: CORE_IN_RESET set and SNAPSHOT_VALID clear expected", data));
+    wait_core(100);
+    sym_force_valid = 48;
+    @(posedge clk_core);
+    #(0.5 * core_period);
+    rst_core_n = 1'b1;
+    out_low_on = 1'b0;
+    wait_core(6);
+    pll_hold_on = 1'b0;
+    poll(REG_STATUS, 32'h1, 32'h1, 2000.0, "SNAPSHOT_VALID after the core reset");
+    wait_lock(locks, 3000.0, "after the core reset");
+    sb_allow_resync = 1'b0;
+    apb_read(REG_WINDOW_COUNT, data);
+    if (data[15:0] > 1)
+      fail($sformatf("WINDOW_COUNT %0d right after the core reset", data[15:0]));
+
+    // One frame a window from the image, against seven by default
+    wait_windows(2, 2.0 * window_ns(1) + 500.0);
+    check_flags(FLAGS_ALIGN, 32'h0, "after the core reset");
+
+    resync_model(kp, ki, 1'b1);
+    sym_valid_mode = SYM_RANDOM;
+    wait_core(800);
+    if (!model_on)
+      fail($sformatf("loop model stopped after the core reset (KP_SHIFT %0d, KI_SHIFT %0d expected)", kp, ki));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int          order [0:3];
+    int          locks;
+    int          lengths [0:2];
+    set_watchdog(60000.0);
+    power_up();
+    setup_lanes(LANE_SMALL, random_ppm(), 4.0 * rand_real());
+
+    // Non-default configuration
+    apb_write(REG_LOOP, 32'h0000_00D6);
+    apb_write(REG_THRESH_HI, 32'hFFFF_FFFF);
+    apb_write(REG_WINDOW, 32'h0000_0201);
+    apb_write(REG_CTRL, 32'h0000_000F);
+    model_kp = 6;
+    model_ki = 13;
+    model_active = 1'b1;
+    settle_config(REG_CTRL, 32'h0000_000F);
+    scoreboard_reset(LANE_SMALL);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "after the lanes leave reset");
+    model_request = MODEL_EXACT;
+    wait_core(2);
+    sym_density = 160;
+    sym_near_decisions = 1'b0;
+    sym_valid_mode = SYM_RANDOM;
+
+    note("Lane resets of 8, 16 and 2,000 words");
+    lengths[0] = 8;
+    lengths[1] = 16;
+    lengths[2] = 2000;
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 3; k++)
+        lane_reset((n + k) % 4, lengths[k]);
+    check_flags(FLAGS_ALIGN, 32'h0, "after the lane resets");
+    if (!model_on)
+      fail("loop model stopped during the lane resets");
+
+    note("Core resets after an even and an odd number of configuration writes");
+    locks = sb_locks;
+    core_reset_alone(6, 13);
+    wait_quiet_symbols(10);
+    apb_write(REG_LOOP, 32'h0000_00C5);
+    wait_pclk(2);
+    model_kp = 5;
+    model_ki = 12;
+    sym_valid_mode = SYM_RANDOM;
+    wait_core(200);
+    core_reset_alone(5, 12);
+    locks = locks + 2;
+
+    note("APB resets after an even and an odd number of configuration writes");
+    for (int parity = 0; parity < 2; parity++) begin
+      if ((config_writes % 2) != parity)
+        apb_write(REG_THRESH_LO, THRESH_LO_DEFAULT);
+      note($sformatf("APB reset after %0d configuration writes", config_writes));
+      check_flags(FLAGS_ALIGN, 32'h0, "before the APB reset");
+      apb_read(REG_TONE_MAG, data);
+      if (data >= THRESH_LO_DEFAULT)
+        fail($sformatf("TONE_MAG 0x%08h of the small random stimulus not below the default THRESH_LO", data));
+      wait_quiet_symbols(10);
+      @(posedge pclk);
+      #(3.0);
+      rst_apb_n = 1'b0;
+      wait_pclk(6);
+      #(PCLK_PERIOD - 3.0);
+      rst_apb_n = 1'b1;
+      config_writes = 0;
+      apb_waits_allowed = 8;
+      apb_expect(REG_ID, ID_VALUE, "first access after the APB reset");
+      apb_waits_allowed = 0;
+      for (int r = 1; r < 8; r++)
+        apb_expect(reg_address(r), reg_reset(r), "register default after the APB reset");
+      fresh_read(REG_STATUS, data);
+      if (data[STATUS_TRACKING] || !data[STATUS_ALIGNED] || !data[STATUS_SNAPSHOT_VALID])
+        fail($sformatf("STATUS 0x%08h after the APB reset: defaults in the core give TRACKING 0, ALIGNED 1", data));
+
+      // Default CTRL leaves the loop idle, so symbols must not move it
+      model_kp = 4;
+      model_ki = 10;
+      model_active = 1'b0;
+      sym_valid_mode = SYM_RANDOM;
+      wait_core(300);
+      wait_quiet_symbols(10);
+
+      // Default gains, with the loop forced on
+      apb_write(REG_CTRL, 32'h0000_000F);
+      wait_pclk(4);
+      model_kp = 4;
+      model_ki = 10;
+      model_active = 1'b1;
+      sym_valid_mode = SYM_RANDOM;
+      wait_core(500);
+      if (!model_on)
+        fail("loop model stopped after the APB reset");
+    end
+    if (sb_locks != locks)
+      fail($sformatf("%0d realignments across the APB resets, the core keeps running", sb_locks - locks));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // apb: register file, errors and interrupt
+  // --------------------------------------------------------------------------
+
+  task automatic irq_check(input bit previous, input bit next_value, input string what);
+    #(6.0);
+    if (apb_irq !== previous)
+      fail($sformatf("%s: apb_irq %b in the cycle of the write, expected %b", what, apb_irq, previous));
+    @(posedge pclk);
+    #(8.0);
+    if (apb_irq !== next_value)
+      fail($sformatf("%s: apb_irq %b one cycle after the write, expected %b", what, apb_irq, next_value));
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] image [0:REG_COUNT-1];
+    bit          slverr;
+    int          locks;
+    int          lane;
+    logic [11:0] unmapped [0:5];
+    set_watchdog(30000.0);
+    setup_lanes(LANE_SMALL, random_ppm(), rand_real());
+
+    // Access started during the APB reset completes after it
+    pll_monitor_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    rst_lane_n = 4'b0000;
+    #(60.0);
+    apb_checks_on = 1'b1;
+    apb_waits_allowed = 64;
+    fork
+      apb_expect(REG_ID, ID_VALUE, "read started in the APB reset");
+      begin
+        wait_pclk(6);
+        #(3.0);
+        rst_apb_n = 1'b1;
+      end
+    join
+    if (apb_waits < 4)
+      fail($sformatf("read started in the APB reset completed after %0d wait states", apb_waits));
+    apb_waits_allowed = 0;
+    x_checks_on = 1'b1;
+
+    note("Defaults with the core and the lanes in reset");
+    for (int r = 0; r < REG_COUNT; r++)
+      apb_expect(reg_address(r), reg_reset(r), "default");
+
+    note("Write masks");
+    for (int r = 0; r < REG_COUNT; r++)
+      apb_read(reg_address(r), image[r]);
+    for (int trial = 0; trial < 4; trial++)
+      for (int r = 0; r < REG_COUNT; r++) begin
+        if (r == 7)
+          continue;
+        value = (trial == 0) ? 32'hFFFF_FFFF : (trial == 1) ? 32'h0 : rand32();
+        apb_write(reg_address(r), value);
+        if (reg_write_mask(r) != 0)
+          image[r] = value & reg_write_mask(r);
+        apb_expect(reg_address(r), image[r], $sformatf("write mask, value 0x%08h", value));
+      end
+    apb_write(REG_FLAGS, 32'hFFFF_FFFF);
+    apb_expect(REG_FLAGS, 32'h0, "FLAGS after writing ones with no event");
+
+    note("Word addressing and unmapped offsets");
+    apb_write(12'h007, 32'h0000_0005);
+    apb_expect(REG_CTRL, 32'h0000_0005, "CTRL written at byte offset 0x007");
+    image[1] = 32'h5;
+    for (int b = 1; b < 4; b++)
+      apb_expect(12'(b), ID_VALUE, "ID read at a byte offset");
+    unmapped[0] = 12'h03C;
+    unmapped[1] = 12'h040;
+    unmapped[2] = 12'h404;
+    unmapped[3] = 12'h800;
+    unmapped[4] = 12'hFFC;
+    unmapped[5] = 12'h23D;
+    for (int u = 0; u < 6; u++) begin
+      apb_transfer(1'b0, unmapped[u], 32'd0, data, slverr);
+      if (!slverr || data !== 32'd0)
+        fail($sformatf("read of unmapped 0x%03h: pslverr %b, data 0x%08h", unmapped[u], slverr, data));
+      apb_transfer(1'b1, unmapped[u], 32'hFFFF_FFFF, data, slverr);
+      if (!slverr)
+        fail($sformatf("write to unmapped 0x%03h completed without pslverr", unmapped[u]));
+    end
+    for (int r = 0; r < REG_COUNT; r++)
+      apb_expect(reg_address(r), image[r], "register after unmapped writes");
+
+    note("Running core");
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    apb_write(REG_WINDOW, 32'h0000_0201);
+    apb_write(REG_THRESH_HI, THRESH_HI_DEFAULT);
+    apb_write(REG_THRESH_LO, THRESH_LO_DEFAULT);
+    apb_write(REG_LOOP, LOOP_DEFAULT);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    scoreboard_reset(LANE_SMALL);
+    #(rand_real() * 5.0);
+    rst_core_n = 1'b1;
+    wait_core(12);
+    pll_last = pll_phase;
+    pll_monitor_on = 1'b1;
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "after the lanes leave reset");
+    poll(REG_STATUS, 32'hF1F7, 32'h0003, 1000.0, "STATUS with the core running and aligned");
+
+    note("FORCE_TRACK, and two writes in a row to one register");
+    apb_write(REG_CTRL, 32'h0000_000F);
+    poll(REG_STATUS, 32'h4, 32'h4, 500.0, "TRACKING with FORCE_TRACK");
+    apb_write(REG_CTRL, 32'h0000_0007);
+    apb_write(REG_CTRL, 32'h0000_000F);
+    apb_write(REG_CTRL, 32'h0000_0007);
+    fresh_read(REG_STATUS, data);
+    if (data[STATUS_TRACKING])
+      fail("TRACKING still set after the later of two CTRL writes cleared FORCE_TRACK");
+
+    note("ALIGN_ENABLE clear keeps the aligner down");
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    apb_write(REG_CTRL, 32'h0000_0006);
+    wait_core(20);
+    out_low_on = 1'b1;
+    fresh_read(REG_STATUS, data);
+    if (data[STATUS_ALIGNED])
+      fail("ALIGNED set with ALIGN_ENABLE clear");
+    wait_core(300);
+    out_low_on = 1'b0;
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    wait_lock(locks, 2000.0, "after ALIGN_ENABLE is set again");
+    sb_allow_resync = 1'b0;
+    wait_core(200);
+    check_flags(32'hFFF, 32'h0, "after ALIGN_ENABLE toggled");
+
+    note("MISALIGN: one lane skips a word");
+    locks = sb_locks;
+    sb_tolerant = 1'b1;
+    lane = rand_range(0, 3);
+    lane_delay[lane] = lane_delay[lane] - lane_period;
+    lane_regrid[lane] = 1'b1;
+    wait_core(300);
+    check_flags(32'hFFF, 32'h100, $sformatf("lane %0d skipped one word", lane));
+    wait_lock(locks, 2000.0, "after the misalignment");
+    sb_tolerant = 1'b0;
+    wait_core(200);
+
+    note("Interrupt: one pclk cycle behind FLAGS and IRQ_ENABLE");
+    #(6.0);
+    if (apb_irq !== 1'b0)
+      fail("apb_irq high with IRQ_ENABLE clear");
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0100);
+    irq_check(1'b0, 1'b1, "IRQ_ENABLE set for MISALIGN");
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0EFF);
+    irq_check(1'b1, 1'b0, "IRQ_ENABLE set for the other flags");
+    apb_write(REG_IRQ_ENABLE, 32'h0000_0100);
+    irq_check(1'b0, 1'b1, "IRQ_ENABLE set for MISALIGN again");
+    apb_write(REG_FLAGS, 32'h0000_0EFF);
+    irq_check(1'b1, 1'b1, "ones written to the clear flags");
+    apb_expect(REG_FLAGS, 32'h0000_0100, "FLAGS after ones written beside MISALIGN");
+    apb_write(REG_FLAGS, 32'h0000_0100);
+    irq_check(1'b1, 1'b0, "MISALIGN cleared");
+    apb_expect(REG_FLAGS, 32'h0, "FLAGS after MISALIGN cleared");
+
+    note("Scan mode passes the core reset straight through");
+    scan_mode = 1'b1;
+    wait_pclk(2);
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    rst_core_n = 1'b0;
+    hold_armed = 1'b0;
+    wait_core(6);
+    pll_hold_value = pll_phase;
+    pll_hold_on = 1'b1;
+    out_low_on = 1'b1;
+    fresh_read(REG_STATUS, data);
+    if (!data[STATUS_CORE_IN_RESET])
+      fail($sformatf("STATUS 0x%08h: CORE_IN_RESET clear with the core reset low in scan mode", data));
+    rst_core_n = 1'b1;
+    out_low_on = 1'b0;
+    pll_hold_on = 1'b0;
+    wait_pclk(2);
+    scan_mode = 1'b0;
+    wait_lock(locks, 3000.0, "after the core reset in scan mode");
+    sb_allow_resync = 1'b0;
+    wait_core(100);
+    check_flags(FLAGS_ALIGN, 32'h0, "after the core reset in scan mode");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tone: exact magnitude and phase, and the seed
+  // --------------------------------------------------------------------------
+
+  task automatic tone_case(input int tone);
+    logic [31:0] data;
+    logic [11:0] trim;
+    logic [11:0] target;
+    int          offset;
+    int          expected_moves;
+    bit          acquire;
+    real         limit;
+    load_tone(tone);
+    power_up();
+    tone_now = tone;
+    tone_next = tone;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+    setup_lanes(LANE_TONE, random_ppm(), 4.0 * rand_real());
+    trim = 12'(rand32());
+    acquire = tone != TONE_NOTONE;
+    apb_write(REG_WINDOW, 32'h0000_0200 | tone_frames[tone]);
+    apb_write(REG_LOOP, LOOP_DEFAULT | {4'd0, trim, 16'd0});
+    apb_write(REG_THRESH_HI, acquire ? tone_mag[tone] - 1 : tone_mag[tone]);
+    apb_write(REG_THRESH_LO, 32'd0);
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    seed_watch_on = 1'b1;
+    seed_moves = 0;
+    seed_displacement = 0;
+    seed_odd_steps = 0;
+    seed_reversals = 0;
+    scoreboard_reset(LANE_TONE);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, $sformatf("for tone case %s", tone_name(tone)));
+    wait_windows(1, 2.0 * window_ns(tone_frames[tone]));
+    apb_expect(REG_TONE_MAG, tone_mag[tone], $sformatf("TONE_MAG of %s", tone_name(tone)));
+    apb_expect(REG_TONE_PHASE, {20'd0, tone_phase[tone]}, $sformatf("TONE_PHASE of %s", tone_name(tone)));
+
+    // Seed: the shorter way round at three codes a cycle
+    target = tone_phase[tone] + trim;
+    offset = phase_step(target, 12'd0);
+    expected_moves = acquire ? (((offset < 0) ? -offset : offset) + 2) / 3 : 0;
+    limit = $realtime + 3000.0;
+    while (seed_moves < expected_moves && $realtime < limit)
+      wait_core(50);
+    wait_core(20);
+    seed_watch_on = 1'b0;
+    if (acquire && (seed_displacement != offset || seed_moves != expected_moves ||
+                    seed_odd_steps != 0 || seed_reversals != 0 || pll_phase !== target))
+      fail($sformatf("seed of %s: moved %0d codes in %0d steps (%0d short, %0d reversals) to 0x%03h; expected %0d codes in %0d steps to 0x%03h",
+                     tone_name(tone), seed_displacement, seed_moves, seed_odd_steps, seed_reversals, pll_phase,
+                     offset, expected_moves, target));
+    if (!acquire && seed_moves != 0)
+      fail($sformatf("pll_phase moved without acquisition in %s", tone_name(tone)));
+    apb_read(REG_FLAGS, data);
+    if (data[FLAG_TONE_ACQUIRED] !== acquire || (data & FLAGS_ALIGN) != 0)
+      fail($sformatf("FLAGS 0x%03h for %s, TONE_ACQUIRED %0b expected", data, tone_name(tone), acquire));
+    apb_read(REG_STATUS, data);
+    if (data[STATUS_TRACKING] !== acquire)
+      fail($sformatf("STATUS.TRACKING %0b for %s", data[STATUS_TRACKING], tone_name(tone)));
+
+    // Next window: same result, no reseed
+    pll_hold_value = pll_phase;
+    pll_hold_on = 1'b1;
+    apb_read(REG_WINDOW_COUNT, data);
+    wait_windows(int'(data[15:0]) + 1, 2.0 * window_ns(tone_frames[tone]));
+    apb_expect(REG_TONE_MAG, tone_mag[tone], $sformatf("TONE_MAG of %s, later window", tone_name(tone)));
+    apb_expect(REG_TONE_PHASE, {20'd0, tone_phase[tone]}, $sformatf("TONE_PHASE of %s, later window", tone_name(tone)));
+    apb_expect(REG_PHASE, {20'd0, pll_hold_value}, "PHASE register against pll_phase");
+    pll_hold_on = 1'b0;
+  endtask
+
+  task automatic test_tone();
+    real span;
+    span = 5000.0;
+    for (int tone = 0; tone < TONE_NOTONE; tone++) begin
+      load_tone(tone);
+      span = span + 4.0 * window_ns(tone_frames[tone]) + 6000.0;
+    end
+    set_watchdog(span);
+    for (int tone = 0; tone < TONE_NOTONE; tone++)
+      tone_case(tone);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // loop: vector files and own bubble patterns
+  // --------------------------------------------------------------------------
+
+  task automatic loop_setup(input int kp, input int ki);
+    power_up();
+    apb_write(REG_LOOP, {24'd0, ki[3:0], kp[3:0]});
+    apb_write(REG_CTRL, 32'h0000_000C);
+    model_kp = kp;
+    model_ki = ki;
+    model_active = 1'b1;
+    settle_config(REG_CTRL, 32'h0000_000C);
+    if (pll_phase !== 12'd0)
+      fail($sformatf("pll_phase 0x%03h before the first symbol", pll_phase));
+    model_request = MODEL_EXACT;
+    wait_core(2);
+  endtask
+
+  task automatic loop_config_change(input logic [31:0] loop_value, input logic [31:0] ctrl_value,
+                                    input bit active);
+    wait_quiet_symbols(8);
+    apb_write(REG_LOOP, loop_value);
+    apb_write(REG_CTRL, ctrl_value);
+    wait_pclk(2);
+    model_kp = int'(loop_value[3:0]);
+    model_ki = int'(loop_value[7:4]);
+    model_active = active;
+  endtask
+
+  task automatic test_loop();
+    string names [0:2];
+    int    kp;
+    int    ki;
+    int    lines;
+    int    latency;
+    int    density;
+    set_watchdog(60000.0);
+    names[0] = "loop_random";
+    names[1] = "loop_bubble17";
+    names[2] = "loop_clamp";
+    lane_mode = LANE_IDLE;
+
+    for (int f = 0; f < 3; f++) begin
+      load_loop(names[f], kp, ki, lines);
+      loop_setup(kp, ki);
+      playback_lines = lines;
+      playback_errors = 0;
+      @(posedge clk_core);
+      playback_request = 1'b1;
+      wait_core(lines + 4);
+      if (playback_on)
+        fail("loop vector playback did not end");
+      wait_quiet_symbols(10);
+      if (!model_on)
+        fail($sformatf("loop model disagrees with %s", names[f]));
+      note($sformatf("%s: %0d cycles, %0d pll_phase mismatches", names[f], lines, playback_errors));
+    end
+
+    // Own patterns from power-up
+    kp = rand_range(0, 8);
+    ki = rand_range(6, 15);
+    loop_setup(kp, ki);
+    sym_near_decisions = 1'b0;
+    density = rand_range(64, 224);
+    sym_density = density;
+    sym_valid_mode = SYM_RANDOM;
+    wait_core(1500);
+    loop_config_change({24'd0, 4'(rand_range(8, 15)), 4'(rand_range(2, 10))}, 32'h0000_000C, 1'b1);
+    sym_valid_mode = SYM_EVERY17;
+    wait_core(1200);
+    loop_config_change({24'd0, 4'd15, 4'd3}, 32'h0000_0008, 1'b0);
+    sym_valid_mode = SYM_RANDOM;
+    wait_core(300);
+    loop_config_change({24'd0, 4'd12, 4'd5}, 32'h0000_0004, 1'b0);
+    sym_valid_mode = SYM_ALL;
+    wait_core(200);
+    loop_config_change({24'd0, 4'd12, 4'd5}, 32'h0000_000C, 1'b1);
+    sym_near_decisions = 1'b1;
+    sym_valid_mode = SYM_ALL;
+    wait_core(600);
+    sym_near_decisions = 1'b0;
+    sym_valid_mode = SYM_EVERY17;
+    wait_core(600);
+    wait_quiet_symbols(10);
+    note($sformatf("own loop patterns: %0d cycles matched the model", model_checked));
+    if (!model_on)
+      fail("loop model stopped on the own patterns");
+
+    // Latency with and without bubbles before the impulse
+    loop_setup(0, 15);
+    loop_latency(latency);
+    $display("FIGURE loop_latency_cycles %0d", latency);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // acquisition: tone lost and regained, pause
+  // --------------------------------------------------------------------------
+
+  // Polls one window at a time and returns its magnitude and the state after it
+  task automatic next_window(input int count_before, input int frames, output logic [31:0] magnitude,
+                             output logic [31:0] status, output logic [31:0] flags, output int count);
+    logic [31:0] data;
+    wait_windows(count_before + 1, 2.0 * window_ns(frames));
+    apb_read(REG_WINDOW_COUNT, data);
+    count = int'(data[15:0]);
+    if (count != count_before + 1)
+      fail($sformatf("WINDOW_COUNT went from %0d to %0d between polls", count_before, count));
+    apb_read(REG_TONE_MAG, magnitude);
+    apb_read(REG_STATUS, status);
+    apb_read(REG_FLAGS, flags);
+  endtask
+
+  task automatic switch_tone(input int tone);
+    tone_next = tone;
+    tone_switch_index = ((lane_index_max() + 192) / 64) * 64;
+  endtask
+
+  task automatic settle_tone();
+    wait (lane_index[0] > tone_switch_index + 8 && lane_index[1] > tone_switch_index + 8 &&
+          lane_index[2] > tone_switch_index + 8 && lane_index[3] > tone_switch_index + 8);
+    tone_now = tone_next;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+  endtask
+
+  task automatic test_acquisition();
+    logic [31:0] magnitude;
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] data;
+    int          count;
+    int          frames;
+    int          below;
+    int          paused;
+    load_tone(TONE_PLAIN);
+    load_tone(TONE_NOTONE);
+    frames = tone_frames[TONE_PLAIN];
+    set_watchdog(20000.0 + 16.0 * window_ns(frames));
+    if (tone_mag[TONE_NOTONE] >= tone_mag[TONE_PLAIN] / 2) begin
+      fail("notone magnitude not below half the plain one; the thresholds cannot separate them");
+      finish_run();
+    end
+    tone_now = TONE_PLAIN;
+    tone_next = TONE_PLAIN;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+    power_up();
+    setup_lanes(LANE_TONE, random_ppm(), 4.0 * rand_real());
+    apb_write(REG_WINDOW, 32'h0000_0300 | frames);
+    apb_write(REG_THRESH_HI, tone_mag[TONE_PLAIN] / 2);
+    apb_write(REG_THRESH_LO, tone_mag[TONE_PLAIN] / 4);
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    scoreboard_reset(LANE_TONE);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "for the plain tone");
+    next_window(0, frames, magnitude, status, flags, count);
+    if (magnitude !== tone_mag[TONE_PLAIN] || !status[STATUS_TRACKING] || !flags[FLAG_TONE_ACQUIRED])
+      fail($sformatf("first plain window: TONE_MAG 0x%08h, STATUS 0x%08h, FLAGS 0x%03h", magnitude, status, flags));
+    clear_flags();
+
+    // Tone lost after LOWER_COUNT = 3 windows below THRESH_LO
+    switch_tone(TONE_NOTONE);
+    below = 0;
+    for (int w = 0; w < 8 && below < 3; w++) begin
+      next_window(count, frames, magnitude, status, flags, count);
+      if (magnitude === tone_mag[TONE_PLAIN]) begin
+        if (below != 0)
+          fail("plain window after a notone window");
+      end else begin
+        below = below + 1;
+        if (magnitude >= tone_mag[TONE_PLAIN] / 4)
+          fail($sformatf("notone window magnitude 0x%08h not below THRESH_LO", magnitude));
+        if (frames == tone_frames[TONE_NOTONE] && magnitude !== tone_mag[TONE_NOTONE])
+          fail($sformatf("notone window magnitude 0x%08h, expected 0x%08h", magnitude, tone_mag[TONE_NOTONE]));
+      end
+      if (below < 3 && (!status[STATUS_TRACKING] || flags[FLAG_TONE_LOST]))
+        fail($sformatf("tracking ended after %0d window(s) below THRESH_LO (STATUS 0x%08h, FLAGS 0x%03h)",
+                       below, status, flags));
+      if (below == 3 && (status[STATUS_TRACKING] || !flags[FLAG_TONE_LOST]))
+        fail($sformatf("tracking kept after 3 windows below THRESH_LO (STATUS 0x%08h, FLAGS 0x%03h)", status, flags));
+    end
+    if (below != 3)
+      fail("the notone stimulus never reached three windows");
+    settle_tone();
+    clear_flags();
+
+    // Regained
+    switch_tone(TONE_PLAIN);
+    for (int w = 0; w < 3; w++) begin
+      next_window(count, frames, magnitude, status, flags, count);
+      if (magnitude === tone_mag[TONE_PLAIN])
+        break;
+    end
+    if (magnitude !== tone_mag[TONE_PLAIN] || !status[STATUS_TRACKING] || !flags[FLAG_TONE_ACQUIRED])
+      fail($sformatf("tone not regained: TONE_MAG 0x%08h, STATUS 0x%08h, FLAGS 0x%03h", magnitude, status, flags));
+    settle_tone();
+    clear_flags();
+
+    // ACQ_ENABLE clear holds the engine
+    apb_write(REG_CTRL, 32'h0000_0005);
+    wait_pclk(20);
+    apb_read(REG_WINDOW_COUNT, data);
+    paused = int'(data[15:0]);
+    #(1.5 * window_ns(frames));
+    fresh_read(REG_WINDOW_COUNT, data);
+    if (int'(data[15:0]) != paused)
+      fail($sformatf("WINDOW_COUNT moved from %0d to %0d with ACQ_ENABLE clear", paused, data[15:0]));
+    fresh_read(REG_STATUS, status);
+    if (!status[STATUS_TRACKING])
+      fail("TRACKING lost while the acquisition engine was paused");
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    next_window(paused, frames, magnitude, status, flags, count);
+    if (magnitude !== tone_mag[TONE_PLAIN] || flags[FLAG_TONE_LOST] || flags[FLAG_TONE_ACQUIRED])
+      fail($sformatf("window after the pause: TONE_MAG 0x%08h, FLAGS 0x%03h", magnitude, flags));
+    check_flags(FLAGS_ALIGN, 32'h0, "acquisition run");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // near: both thresholds at the magnitude of the near case
+  // --------------------------------------------------------------------------
+
+  task automatic near_window(inout int count, input bit tracking, input bit acquired, input bit lost,
+                             input string what);
+    logic [31:0] magnitude;
+    logic [31:0] status;
+    logic [31:0] flags;
+    next_window(count, tone_frames[TONE_NEAR], magnitude, status, flags, count);
+    if (magnitude !== tone_mag[TONE_NEAR])
+      fail($sformatf("%s: TONE_MAG 0x%08h, expected 0x%08h", what, magnitude, tone_mag[TONE_NEAR]));
+    if (status[STATUS_TRACKING] !== tracking || flags[FLAG_TONE_ACQUIRED] !== acquired ||
+        flags[FLAG_TONE_LOST] !== lost)
+      fail($sformatf("%s: TRACKING %0b, TONE_ACQUIRED %0b, TONE_LOST %0b; expected %0b %0b %0b", what,
+                     status[STATUS_TRACKING], flags[FLAG_TONE_ACQUIRED], flags[FLAG_TONE_LOST],
+                     tracking, acquired, lost));
+    clear_flags();
+  endtask
+
+  task automatic test_near();
+    int          count;
+    logic [31:0] level;
+    logic [11:0] settled;
+    load_tone(TONE_NEAR);
+    level = tone_mag[TONE_NEAR];
+    set_watchdog(20000.0 + 7.0 * window_ns(tone_frames[TONE_NEAR]));
+    if (level < 2) begin
+      fail("near case magnitude too small to place thresholds around it");
+      finish_run();
+    end
+    tone_now = TONE_NEAR;
+    tone_next = TONE_NEAR;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+    power_up();
+    setup_lanes(LANE_TONE, random_ppm(), 4.0 * rand_real());
+    apb_write(REG_WINDOW, 32'h0000_0000 | tone_frames[TONE_NEAR]);
+    apb_write(REG_THRESH_HI, level);
+    apb_write(REG_THRESH_LO, 32'd0);
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    scoreboard_reset(LANE_TONE);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "for the near tone");
+    count = 0;
+
+    // A magnitude equal to THRESH_HI does not exceed it
+    near_window(count, 1'b0, 1'b0, 1'b0, "THRESH_HI equal to the magnitude");
+    apb_write(REG_THRESH_HI, level - 1);
+    near_window(count, 1'b1, 1'b1, 1'b0, "THRESH_HI one below the magnitude");
+
+    // Between the thresholds: no reseed
+    apb_write(REG_THRESH_HI, level + 1);
+    apb_write(REG_THRESH_LO, level);
+    wait_core(1000);
+    settled = pll_phase;
+    pll_hold_value = settled;
+    pll_hold_on = 1'b1;
+    near_window(count, 1'b1, 1'b0, 1'b0, "magnitude equal to THRESH_LO, below THRESH_HI");
+    pll_hold_on = 1'b0;
+
+    // Below THRESH_LO with LOWER_COUNT 0, then no reacquisition in between
+    apb_write(REG_THRESH_LO, level + 1);
+    near_window(count, 1'b0, 1'b0, 1'b1, "THRESH_LO one above the magnitude, LOWER_COUNT 0");
+    apb_write(REG_THRESH_LO, 32'd0);
+    near_window(count, 1'b0, 1'b0, 1'b0, "magnitude between the thresholds after loss");
+    check_flags(FLAGS_ALIGN, 32'h0, "near run");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fourstate: no unknown control output through two windows
+  // --------------------------------------------------------------------------
+
+  task automatic test_fourstate();
+    int tone;
+    tone = TONE_NOTONE;
+    load_tone(tone);
+    set_watchdog(10000.0 + 3.0 * window_ns(tone_frames[tone]));
+    tone_now = tone;
+    tone_next = tone;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+    power_up();
+    setup_lanes(LANE_TONE, random_ppm(), 4.0 * rand_real());
+    apb_write(REG_WINDOW, 32'h0000_0200 | tone_frames[tone]);
+    if (tone_mag[tone] >= THRESH_LO_DEFAULT)
+      fail("notone magnitude not below the default THRESH_LO");
+    scoreboard_reset(LANE_TONE);
+    sym_density = 200;
+    sym_valid_mode = SYM_RANDOM;
+    pll_zero_on = 1'b1;
+    poll(REG_STATUS, 32'h1, 32'h1, 1000.0, "SNAPSHOT_VALID after power-up");
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "for the notone stimulus");
+    wait_windows(1, 2.0 * window_ns(tone_frames[tone]));
+    apb_expect(REG_TONE_MAG, tone_mag[tone], "TONE_MAG of notone, first window");
+    apb_expect(REG_TONE_PHASE, {20'd0, tone_phase[tone]}, "TONE_PHASE of notone, first window");
+    wait_windows(2, 2.0 * window_ns(tone_frames[tone]));
+    apb_expect(REG_TONE_MAG, tone_mag[tone], "TONE_MAG of notone, second window");
+    apb_expect(REG_TONE_PHASE, {20'd0, tone_phase[tone]}, "TONE_PHASE of notone, second window");
+    apb_expect(REG_STATUS, 32'h0000_0003, "STATUS below threshold");
+    apb_expect(REG_FLAGS, 32'h0, "FLAGS below threshold");
+    pll_zero_on = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.941;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'hBF58_476D_1CE4_E5B9;
+    if (rng_state == 0)
+      rng_state = 1;
+    lane_key = mix32(seed ^ 32'h5A17_C0DE);
+    $display("note: test %s, seed %0d, clk_core period %0.4f ns", test_name, seed, core_period);
+
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 20'd0;
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    rst_lane_n = 4'b0000;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+    sym_soft = 128'd0;
+    sym_dec = 32'd0;
+    sym_valid = 1'b0;
+    sym_valid_mode = SYM_NONE;
+    sym_density = 0;
+    sym_near_decisions = 1'b0;
+    sym_force_valid = 0;
+    impulse_request = 1'b0;
+    impulse_cycle = 0;
+    playback_request = 1'b0;
+    playback_on = 1'b0;
+    playback_lines = 0;
+    playback_errors = 0;
+    last_valid_soft = 128'd0;
+    last_valid_dec = 32'd0;
+    any_valid_word = 1'b0;
+    model_on = 1'b0;
+    model_request = 0;
+    model_resync_integ = 0;
+    model_kp = 4;
+    model_ki = 10;
+    model_active = 1'b0;
+    model_checked = 0;
+    latency_on = 1'b0;
+    latency_request = 1'b0;
+    latency_found = 1'b0;
+    latency_cycle = 0;
+    sb_mode = LANE_IDLE;
+    sb_locked = 1'b0;
+    sb_allow_resync = 1'b0;
+    sb_tolerant = 1'b0;
+    sb_index = 0;
+    sb_table = 0;
+    sb_words = 0;
+    sb_locks = 0;
+    sb_torn = 0;
+    sb_lock_cycle = 0;
+    sb_last_word_cycle = 0;
+    hold_armed = 1'b0;
+    hold_data = 384'd0;
+    hold_strobe = 1'b0;
+    x_checks_on = 1'b0;
+    pll_monitor_on = 1'b0;
+    pll_last = 12'd0;
+    pll_hold_on = 1'b0;
+    pll_hold_value = 12'd0;
+    pll_zero_on = 1'b0;
+    out_low_on = 1'b0;
+    seed_watch_on = 1'b0;
+    seed_moves = 0;
+    seed_displacement = 0;
+    seed_odd_steps = 0;
+    seed_reversals = 0;
+    seed_last_step = 0;
+    seed_last_move = 0;
+    apb_checks_on = 1'b0;
+    apb_reset_cycles = 0;
+    apb_waits = 0;
+    apb_waits_allowed = 0;
+    config_writes = 0;
+    for (int c = 0; c < TONE_CASES; c++) begin
+      tone_loaded[c] = 1'b0;
+      tone_mag[c] = 32'd0;
+      tone_phase[c] = 12'd0;
+      tone_frames[c] = 1;
+    end
+    tone_now = 0;
+    tone_next = 0;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+    lane_mode = LANE_IDLE;
+    lane_ppm = 0.0;
+    lane_period = 1.0;
+    lane_base = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      lane_delay[n] = 0.0;
+      lane_regrid[n] = 1'b0;
+      lane_index[n] = 0;
+    end
+    core_base = rand_real() * core_period;
+    pclk_base = rand_real() * PCLK_PERIOD;
+    clocks_on = 1'b1;
+
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "lanes")
+      test_lanes();
+    else if (test_name == "skew")
+      test_skew();
+    else if (test_name == "resets")
+      test_resets();
+    else if (test_name == "apb")
+      test_apb();
+    else if (test_name == "tone")
+      test_tone();
+    else if (test_name == "loop")
+      test_loop();
+    else if (test_name == "acquisition")
+      test_acquisition();
+    else if (test_name == "near")
+      test_near();
+    else if (test_name == "fourstate")
+      test_fourstate();
+    else
+      fail($sformatf("unknown test %s", test_name));
+    finish_run();
+  end
+
+endmodule
