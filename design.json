@@ -109,7 +109,7 @@
       "+test=acquisition +seed=9",
       "+test=near +seed=10",
       "+test=fourstate +seed=11",
-      "+test=lanes +seed=12 +ppm=200 +skew=4"
+      "+test=lanes +seed=12 +ppm=200 +skew=4 +late=3"
     ],
     "timescale": "1ns/1fs"
   },

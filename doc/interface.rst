@@ -149,7 +149,7 @@ and status events are described in section 4.
 
 Each APB write to CTRL, WINDOW, THRESH_HI, THRESH_LO or LOOP updates the
 register image in the ``pclk`` domain and then flips a configuration toggle.
-When the core sees the toggle change through its synchronizer, it loads the
+When the core sees the toggle change through its two-flop synchronizer, it loads the
 whole image into its own copy in one cycle. The image is held for at least two
 ``pclk`` cycles after each flip, which is longer than the synchronizer takes.
 A new value takes effect in the core within 6 ns of the end of the write. The

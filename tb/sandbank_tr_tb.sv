@@ -113,12 +113,16 @@ module sandbank_tr_tb;
   real     pclk_base;
   longint  core_cycle;
   longint  pclk_cycle;
+  real     core_rise;
+  real     pclk_rise;
 
   real     lane_ppm;
   real     lane_period;
   real     lane_base;
   real     lane_delay [0:3];
   bit      lane_regrid [0:3];
+  real     lane_hold_until [0:3];
+  int      forced_late_lane;
   longint  lane_index [0:3];
   int      lane_mode;
   int      tone_now;
@@ -229,6 +233,7 @@ module sandbank_tr_tb;
       wait_until(rise);
       clk_core = 1'b1;
       core_cycle = core_cycle + 1;
+      core_rise = rise;
       wait_until(rise + 0.3 * core_period);
       core_step();
       wait_until(rise + 0.5 * core_period);
@@ -249,6 +254,7 @@ module sandbank_tr_tb;
       wait_until(rise);
       pclk = 1'b1;
       pclk_cycle = pclk_cycle + 1;
+      pclk_rise = rise;
       wait_until(rise + 0.5 * PCLK_PERIOD);
       pclk = 1'b0;
       wait_until(rise + 0.8 * PCLK_PERIOD);
@@ -300,6 +306,12 @@ module sandbank_tr_tb;
           lane_index[lane_number] = index;
           wait_until(rise + 0.5 * lane_period);
           lclk[lane_number] = 1'b0;
+
+          // A held lane clock stops, then resumes on its own grid
+          if (lane_hold_until[lane_number] > $realtime) begin
+            wait_until(lane_hold_until[lane_number]);
+            lane_regrid[lane_number] = 1'b1;
+          end
           if (lane_regrid[lane_number]) begin
             lane_regrid[lane_number] = 1'b0;
             index = lane_first_index(lane_number);
@@ -323,6 +335,11 @@ module sandbank_tr_tb;
     lane_base = $realtime + rand_real() * 8.0;
     early = rand_range(0, 3);
     late = (early + rand_range(1, 3)) % 4;
+    if (forced_late_lane >= 0 && late != forced_late_lane) begin
+      if (early == forced_late_lane)
+        early = late;
+      late = forced_late_lane;
+    end
     for (int n = 0; n < 4; n++)
       lane_delay[n] = rand_real() * spread_words * lane_period;
     lane_delay[early] = 0.0;
@@ -474,6 +491,8 @@ module sandbank_tr_tb;
   int           sym_force_valid;
   bit           impulse_request;
   longint       impulse_cycle;
+  longint       impulse_edge;
+  int           impulse_error;
   bit           playback_request;
   bit           playback_on;
   longint       playback_start;
@@ -517,6 +536,17 @@ module sandbank_tr_tb;
       error = mm_error(soft_values, decision, 0, 0, 0, 0, 0, 0, 0, 0);
     end while (error < 2000 && error > -2000);
   endtask
+
+  // Error of a word against the predecessors of the last valid word
+  function automatic int stored_error(input logic [127:0] soft_values, input logic [31:0] decision);
+    if (!any_valid_word)
+      return mm_error(soft_values, decision, 0, 0, 0, 0, 0, 0, 0, 0);
+    return mm_error(soft_values, decision,
+                    soft_i(last_valid_soft, 3), soft_q(last_valid_soft, 3),
+                    level_i(last_valid_dec, 3), level_q(last_valid_dec, 3),
+                    soft_i(last_valid_soft, 7), soft_q(last_valid_soft, 7),
+                    level_i(last_valid_dec, 7), level_q(last_valid_dec, 7));
+  endfunction
 
   // ==========================================================================
   // Timing loop model
@@ -710,6 +740,8 @@ module sandbank_tr_tb;
   bit           hold_armed;
   logic [383:0] hold_data;
   logic         hold_strobe;
+  bit           read_latency_on;
+  real          read_latency_worst;
 
   function automatic logic [383:0] random_aligned(input logic [15:0] index);
     logic [383:0] word;
@@ -760,6 +792,31 @@ module sandbank_tr_tb;
     return 1'b0;
   endfunction
 
+  // The common read of word j comes at most 650 ps + 3 core cycles after the
+  // latest lane writes it, one lane cycle after it is presented, and the
+  // output register shows it one core cycle later.
+  task automatic check_read_latency();
+    logic [15:0] behind;
+    longint      index;
+    real         late_write;
+    real         write_time;
+    real         span;
+    behind = lane_index[0][15:0] - sb_index[15:0];
+    index = lane_index[0] - longint'(behind);
+    late_write = 0.0;
+    for (int n = 0; n < 4; n++) begin
+      write_time = lane_base + lane_delay[n] + (index + 1) * lane_period;
+      if (n == 0 || write_time > late_write)
+        late_write = write_time;
+    end
+    span = core_rise - late_write;
+    if (span > read_latency_worst)
+      read_latency_worst = span;
+    if (span > 0.650 + 4.0 * core_period)
+      fail($sformatf("word %0d leaves %0.3f ns after the latest lane wrote it, more than 650 ps and four core cycles",
+                     index, span));
+  endtask
+
   // The word is the first common strobe word of a new alignment
   function automatic bit sb_starts();
     logic [15:0] index;
@@ -806,8 +863,11 @@ module sandbank_tr_tb;
     sb_words = sb_words + 1;
     sb_last_word_cycle = core_cycle;
     if (sb_locked) begin
-      if (sb_continues())
+      if (sb_continues()) begin
+        if (read_latency_on)
+          check_read_latency();
         return;
+      end
       if (!sb_allow_resync && !sb_tolerant) begin
         if (sb_mode == LANE_TONE) begin
           fail($sformatf("aligned word differs: expected position %0d of tone case %s, strobe %0b, lanes wrong %b",
@@ -828,6 +888,8 @@ module sandbank_tr_tb;
       sb_locked = 1'b1;
       sb_locks = sb_locks + 1;
       sb_lock_cycle = core_cycle;
+      if (read_latency_on)
+        check_read_latency();
       return;
     end
     if (sb_tolerant)
@@ -946,12 +1008,13 @@ module sandbank_tr_tb;
         valid = 1'b1;
         sym_force_valid = sym_force_valid - 1;
       end
-      if (impulse_request) begin
+      if (impulse_request || impulse_edge == core_cycle + 1) begin
         impulse_request = 1'b0;
         impulse_word(soft_values, decision);
         valid = 1'b1;
         impulse = 1'b1;
         impulse_cycle = core_cycle;
+        impulse_error = stored_error(soft_values, decision);
       end
     end
     sym_soft = soft_values;
@@ -1301,6 +1364,10 @@ module sandbank_tr_tb;
     note($sformatf("FRAME_INTERVAL last %0d, largest %0d cycles", data[15:0], data[31:16]));
     if (data[15:0] == 0 || data[31:16] < data[15:0])
       fail($sformatf("FRAME_INTERVAL 0x%08h: last interval zero or above the largest", data));
+
+    // Frame budget of the sustained workload
+    if (data[31:16] > 2600)
+      fail($sformatf("largest FRAME_INTERVAL %0d cycles, above the frame budget of 2,600", data[31:16]));
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
     $display("FIGURE frame_cycles %0d", data[31:16]);
     $display("FIGURE cycles %0d", core_cycle - start_cycle);
@@ -1322,12 +1389,15 @@ module sandbank_tr_tb;
       ppm = random_ppm();
     if (!$value$plusargs("skew=%f", skew))
       skew = 2.0 + 2.0 * rand_real();
+    if (!$value$plusargs("late=%d", forced_late_lane))
+      forced_late_lane = -1;
     set_watchdog(45000.0);
     power_up();
     setup_lanes(LANE_RANDOM, ppm, skew);
     apb_write(REG_WINDOW, 32'h0000_0201);
     apb_write(REG_THRESH_HI, 32'hFFFF_FFFF);
     scoreboard_reset(LANE_RANDOM);
+    read_latency_on = 1'b1;
     release_lanes();
     wait_lock(release_locks, 2000.0, "after the lanes leave reset");
     first_words = sb_words;
@@ -1340,6 +1410,7 @@ module sandbank_tr_tb;
     note($sformatf("%0d aligned words, %0d bubbles in %0d cycles since lock, last index %0d, lanes at %0d",
                    sb_words - first_words, (core_cycle - sb_lock_cycle) - (sb_words - first_words),
                    core_cycle - sb_lock_cycle, sb_index, lane_index_max()));
+    note($sformatf("longest time from the latest lane write to the output: %0.3f ns", read_latency_worst));
     if (core_cycle - sb_last_word_cycle > 4)
       fail("aligned stream stopped");
     if (behind > 24)
@@ -1370,7 +1441,9 @@ module sandbank_tr_tb;
 
   task automatic test_skew();
     logic [31:0] data;
+    logic [3:0]  overflow;
     int          locks;
+    int          lane;
     real         deadline;
     set_watchdog(40000.0);
     power_up();
@@ -1378,6 +1451,7 @@ module sandbank_tr_tb;
     apb_write(REG_WINDOW, 32'h0000_0201);
     apb_write(REG_THRESH_HI, 32'hFFFF_FFFF);
     scoreboard_reset(LANE_RANDOM);
+    read_latency_on = 1'b1;
     for (int phase = 0; phase < 8; phase++) begin
       locks = sb_locks;
       restart_lanes(4.0, phase * core_period / 8.0, LANE_RANDOM);
@@ -1388,6 +1462,35 @@ module sandbank_tr_tb;
         fail($sformatf("stream realigned %0d times at four words of skew", sb_locks - locks));
       check_flags(32'hFFF, 32'h0, $sformatf("four words of skew, core phase %0d/8", phase));
     end
+    note($sformatf("four words of skew: longest time from the latest lane write to the output %0.3f ns",
+                   read_latency_worst));
+    read_latency_on = 1'b0;
+
+    // Lane clock stopped for 16 words. The other lanes write on, and with
+    // at most one word of skew their writers are about 17 to 21 words past
+    // their heads at the next common read, inside the 16 to 23 of two laps.
+    // Each head entry has been rewritten twice, which marks overflow on
+    // those lanes alone.
+    locks = sb_locks;
+    restart_lanes(1.0, rand_real() * core_period, LANE_RANDOM);
+    wait_lock(locks, 2000.0, "at one word of skew");
+    sb_allow_resync = 1'b0;
+    wait_core(300);
+    check_flags(32'hFFF, 32'h0, "one word of skew");
+    lane = rand_range(0, 2);
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    wait (lclk[lane] === 1'b0);
+    wait (lclk[lane] === 1'b1);
+    lane_hold_until[lane] = lane_base + lane_delay[lane] + (lane_index[lane] + 16.5) * lane_period;
+    note($sformatf("lane %0d clock stops after word %0d for 16 words", lane, lane_index[lane]));
+    wait_lock(locks, 2000.0, "after the lane clock stopped");
+    sb_allow_resync = 1'b0;
+    overflow = 4'hF & ~(4'h1 << lane);
+    check_flags(32'hFF, {24'd0, 4'd0, overflow}, $sformatf("lane %0d clock stopped for 16 words", lane));
+    clear_flags();
+    wait_core(300);
+    check_flags(32'hFFF, 32'h0, "realigned after the lane clock stopped");
 
     // Six words: a flag within 256 lane words of the first strobe of the
     // latest lane, which comes at most 70 words after the release
@@ -1470,6 +1573,7 @@ module sandbank_tr_tb;
   // core took the gains kp and ki from the image again.
   task automatic core_reset_alone(input int kp, input int ki);
     logic [31:0] data;
+    logic [31:0] control;
     int          locks;
     note($sformatf("core reset after %0d configuration writes", config_writes));
     model_on = 1'b0;
@@ -1501,8 +1605,22 @@ module sandbank_tr_tb;
     if (data[15:0] > 1)
       fail($sformatf("WINDOW_COUNT %0d right after the core reset", data[15:0]));
 
-    // One frame a window from the image, against seven by default
-    wait_windows(2, 2.0 * window_ns(1) + 500.0);
+    // One frame a window from the image, against seven by default. The
+    // engine pauses after the first window, more than a frame before the
+    // second frame can end, so FRAME_INTERVAL has no interval yet.
+    wait_windows(1, window_ns(1) + 2000.0);
+    apb_read(REG_CTRL, control);
+    apb_write(REG_CTRL, control & ~(32'h1 << CTRL_ACQ_ENABLE));
+    fresh_read(REG_WINDOW_COUNT, data);
+    if (data[15:0] != 1)
+      fail($sformatf("WINDOW_COUNT %0d with the engine paused after the first window", data[15:0]));
+    apb_expect(REG_FRAME_INTERVAL, 32'h0, "FRAME_INTERVAL after one frame since the core reset");
+    apb_write(REG_CTRL, control);
+    wait_windows(2, window_ns(1) + 500.0);
+    apb_read(REG_FRAME_INTERVAL, data);
+    note($sformatf("FRAME_INTERVAL last %0d, largest %0d cycles after the core reset", data[15:0], data[31:16]));
+    if (data[15:0] == 0 || data[31:16] != data[15:0])
+      fail($sformatf("FRAME_INTERVAL 0x%08h after two frames since the core reset: one interval expected", data));
     check_flags(FLAGS_ALIGN, 32'h0, "after the core reset");
 
     resync_model(kp, ki, 1'b1);
@@ -1911,6 +2029,50 @@ module sandbank_tr_tb;
     model_active = active;
   endtask
 
+  // The core copy of LOOP changes only once the configuration toggle has
+  // passed its two-flop synchronizer, so an impulse whose gains are applied
+  // at the second core edge after the write ends still takes the old
+  // KI_SHIFT. One applied 30 cycles later, well after 6 ns, takes the new one.
+  task automatic loop_gain_timing();
+    logic [31:0] data;
+    longint      expected;
+    longint      first_edge;
+    real         write_end;
+    int          first_error;
+    power_up();
+    apb_write(REG_LOOP, 32'h0000_00E4);
+    apb_write(REG_CTRL, 32'h0000_000C);
+    settle_config(REG_CTRL, 32'h0000_000C);
+    wait_quiet_symbols(10);
+
+    // The access phase ends two pclk edges after the setup phase starts.
+    // Stage 4 takes the gains three edges after the input register.
+    fork
+      apb_write(REG_LOOP, 32'h0000_00A4);
+      begin
+        wait (apb_psel === 1'b1);
+        write_end = pclk_rise + 2.0 * PCLK_PERIOD;
+        first_edge = longint'($floor((write_end - core_base) / core_period)) + 1;
+        impulse_edge = first_edge - 2;
+      end
+    join
+    wait_core(30);
+    impulse_edge = -1;
+    if (impulse_cycle + 1 != first_edge - 2)
+      fail($sformatf("impulse sampled at core edge %0d, planned for %0d", impulse_cycle + 1, first_edge - 2));
+    first_error = impulse_error;
+    impulse_request = 1'b1;
+    wait_core(30);
+    expected = clamp((longint'(first_error) * 256) >>> 14, -LIMIT, LIMIT);
+    expected = clamp(expected + ((longint'(impulse_error) * 256) >>> 10), -LIMIT, LIMIT);
+    fresh_read(REG_FREQUENCY, data);
+    note($sformatf("KI_SHIFT 14 to 10: errors %0d and %0d, FREQUENCY %0d", first_error, impulse_error,
+                   $signed(data)));
+    if (longint'($signed(data)) != expected)
+      fail($sformatf("FREQUENCY %0d after impulses around a KI_SHIFT write, expected %0d (errors %0d at KI_SHIFT 14, %0d at 10)",
+                     $signed(data), expected, first_error, impulse_error));
+  endtask
+
   task automatic test_loop();
     string names [0:2];
     int    kp;
@@ -1974,6 +2136,8 @@ module sandbank_tr_tb;
     loop_setup(0, 15);
     loop_latency(latency);
     $display("FIGURE loop_latency_cycles %0d", latency);
+
+    loop_gain_timing();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2006,6 +2170,40 @@ module sandbank_tr_tb;
     tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
   endtask
 
+  // Engine state right after a core reset
+  task automatic engine_restarted(input string what);
+    logic [31:0] data;
+    fresh_read(REG_WINDOW_COUNT, data);
+    if (data[15:0] != 0)
+      fail($sformatf("%s: WINDOW_COUNT %0d, expected 0", what, data[15:0]));
+    apb_expect(REG_FRAME_INTERVAL, 32'h0, what);
+    apb_read(REG_STATUS, data);
+    if (data[STATUS_TRACKING])
+      fail($sformatf("%s: STATUS 0x%08h, TRACKING set", what, data));
+  endtask
+
+  // The tone stream repeats every 64 words, so a new alignment could pass
+  // for the old stream going on. Once a reset has ended the stream, the
+  // next word must start a new one.
+  task automatic stream_ended();
+    if (out_valid !== 1'b0)
+      fail("out_valid high after a reset that ends alignment");
+    sb_locked = 1'b0;
+  endtask
+
+  // First window after a restart: the notone stream from a fresh capture
+  task automatic fresh_window(input int frames, input string what);
+    logic [31:0] magnitude;
+    logic [31:0] status;
+    logic [31:0] flags;
+    int          count;
+    next_window(0, frames, magnitude, status, flags, count);
+    if (frames == tone_frames[TONE_NOTONE] && magnitude !== tone_mag[TONE_NOTONE])
+      fail($sformatf("%s: TONE_MAG 0x%08h, expected 0x%08h of notone", what, magnitude, tone_mag[TONE_NOTONE]));
+    if (magnitude >= tone_mag[TONE_PLAIN] / 4 || status[STATUS_TRACKING])
+      fail($sformatf("%s: TONE_MAG 0x%08h, STATUS 0x%08h; notone below THRESH_LO expected", what, magnitude, status));
+  endtask
+
   task automatic test_acquisition();
     logic [31:0] magnitude;
     logic [31:0] status;
@@ -2015,10 +2213,11 @@ module sandbank_tr_tb;
     int          frames;
     int          below;
     int          paused;
+    int          locks;
     load_tone(TONE_PLAIN);
     load_tone(TONE_NOTONE);
     frames = tone_frames[TONE_PLAIN];
-    set_watchdog(20000.0 + 16.0 * window_ns(frames));
+    set_watchdog(40000.0 + 20.0 * window_ns(frames));
     if (tone_mag[TONE_NOTONE] >= tone_mag[TONE_PLAIN] / 2) begin
       fail("notone magnitude not below half the plain one; the thresholds cannot separate them");
       finish_run();
@@ -2095,6 +2294,96 @@ module sandbank_tr_tb;
     if (magnitude !== tone_mag[TONE_PLAIN] || flags[FLAG_TONE_LOST] || flags[FLAG_TONE_ACQUIRED])
       fail($sformatf("window after the pause: TONE_MAG 0x%08h, FLAGS 0x%03h", magnitude, flags));
     check_flags(FLAGS_ALIGN, 32'h0, "acquisition run");
+
+    // Core reset with the engine paused in mid-window. The engine restarts,
+    // the reloaded image keeps it stopped, and once ACQ_ENABLE is set again
+    // its first window captures the notone stream that replaced the plain
+    // one during the pause.
+    wait_core(1000);
+    apb_write(REG_CTRL, 32'h0000_0005);
+    wait_pclk(4);
+    switch_tone(TONE_NOTONE);
+    settle_tone();
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    #(rand_real() * 3.0);
+    rst_core_n = 1'b0;
+    hold_armed = 1'b0;
+    wait_core(100);
+    stream_ended();
+    rst_core_n = 1'b1;
+    poll(REG_STATUS, 32'h1, 32'h1, 2000.0, "SNAPSHOT_VALID after the core reset");
+    wait_lock(locks, 3000.0, "after the core reset");
+    sb_allow_resync = 1'b0;
+    engine_restarted("core reset with ACQ_ENABLE clear");
+    #(window_ns(frames));
+    fresh_read(REG_WINDOW_COUNT, data);
+    if (data[15:0] != 0)
+      fail($sformatf("WINDOW_COUNT %0d with ACQ_ENABLE clear in the image after the core reset", data[15:0]));
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    fresh_window(frames, "first window after the core reset");
+
+    // One-cycle core reset in scan mode, with the engine clock stopped and
+    // every lane in reset. scan_mode passes the pin straight to the level
+    // synchronizer, so a pulse over one core edge resets the core for one
+    // cycle, and the engine clock must run in that cycle.
+    apb_write(REG_CTRL, 32'h0000_0005);
+    fresh_read(REG_WINDOW_COUNT, data);
+    if (data[15:0] == 0)
+      fail("WINDOW_COUNT 0 before the one-cycle core reset");
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    rst_lane_n = 4'b0000;
+    wait_core(20);
+    stream_ended();
+    scan_mode = 1'b1;
+    wait_core(4);
+    hold_armed = 1'b0;
+    @(posedge clk_core);
+    #(0.6 * core_period);
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(0.2 * core_period);
+    rst_core_n = 1'b1;
+    wait_core(4);
+    scan_mode = 1'b0;
+    engine_restarted("one-cycle core reset in scan mode with ACQ_ENABLE clear");
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    release_lanes();
+    wait_lock(locks, 3000.0, "after the one-cycle core reset");
+    sb_allow_resync = 1'b0;
+    fresh_window(frames, "first window after the one-cycle core reset");
+
+    // FRAME_INTERVAL counts from the second frame completion after a core
+    // reset. Each core reset below is followed by one window of one frame,
+    // started at a random phase against the strobes, and the engine pauses
+    // again more than a frame before the second frame can end.
+    apb_write(REG_WINDOW, 32'h0000_0301);
+    for (int trial = 0; trial < 6; trial++) begin
+      apb_write(REG_CTRL, 32'h0000_0005);
+      locks = sb_locks;
+      sb_allow_resync = 1'b1;
+      #(rand_real() * 3.0);
+      rst_core_n = 1'b0;
+      hold_armed = 1'b0;
+      wait_core(rand_range(16, 48));
+      stream_ended();
+      rst_core_n = 1'b1;
+      poll(REG_STATUS, 32'h1, 32'h1, 2000.0, "SNAPSHOT_VALID after the core reset");
+      wait_lock(locks, 3000.0, "after the core reset");
+      sb_allow_resync = 1'b0;
+      engine_restarted($sformatf("core reset %0d of the frame interval series", trial));
+      wait_core(rand_range(0, 80));
+      apb_write(REG_CTRL, CTRL_DEFAULT);
+      wait_windows(1, window_ns(1) + 1000.0);
+      apb_write(REG_CTRL, 32'h0000_0005);
+      fresh_read(REG_WINDOW_COUNT, data);
+      if (data[15:0] != 1)
+        fail($sformatf("WINDOW_COUNT %0d with the engine paused after the first window", data[15:0]));
+      apb_expect(REG_FRAME_INTERVAL, 32'h0, $sformatf("FRAME_INTERVAL after one frame since core reset %0d", trial));
+    end
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    check_flags(FLAGS_ALIGN, 32'h0, "acquisition run after the core resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2238,6 +2527,8 @@ module sandbank_tr_tb;
     sym_force_valid = 0;
     impulse_request = 1'b0;
     impulse_cycle = 0;
+    impulse_edge = -1;
+    impulse_error = 0;
     playback_request = 1'b0;
     playback_on = 1'b0;
     playback_lines = 0;
@@ -2270,6 +2561,8 @@ module sandbank_tr_tb;
     hold_armed = 1'b0;
     hold_data = 384'd0;
     hold_strobe = 1'b0;
+    read_latency_on = 1'b0;
+    read_latency_worst = 0.0;
     x_checks_on = 1'b0;
     pll_monitor_on = 1'b0;
     pll_last = 12'd0;
@@ -2305,8 +2598,12 @@ module sandbank_tr_tb;
     for (int n = 0; n < 4; n++) begin
       lane_delay[n] = 0.0;
       lane_regrid[n] = 1'b0;
+      lane_hold_until[n] = 0.0;
       lane_index[n] = 0;
     end
+    forced_late_lane = -1;
+    core_rise = 0.0;
+    pclk_rise = 0.0;
     core_base = rand_real() * core_period;
     pclk_base = rand_real() * PCLK_PERIOD;
     clocks_on = 1'b1;

@@ -1,0 +1,65 @@
+# Sandbank-TR
+
+Sandbank-TR is the lane alignment and timing-acquisition front end of a 100G
+coherent-lite receiver DSP. Four ADC lanes come in on their forwarded clocks
+and leave as one 384-bit aligned word. An FFT-based tone estimator finds the
+sampling phase from the aligned stream, and a Mueller-Muller loop on the
+equalizer's symbols tracks it through a 12-bit phase word to the sampling PLL.
+The block is one flat level, `sandbank_tr`, in ASAP7 at a 1.0625 GHz core
+clock, with seven SRAM macros. It is signed off in the functional and scan-shift
+modes at SS and FF.
+
+![Placement of sandbank_tr](runs/place.png)
+
+The design is not signed off. The table below gives the targets of the
+specification against the results measured so far, each with the run that gave
+it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 941 ps | 941 ps from the first synthesis | R01 |
+| Standard cells at synthesis | about 44,300 logic cells (plan) | 64,597 | R01 |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | B01 |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | B01 |
+| Testbench runs | all pass | 12 of 12 | B01 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | B01 |
+| Four-state run, no unknown control output | pass | pass | B01 |
+| Gray pointer, one bit a step at depths 6 to 10 | pass | pass | B01 |
+
+## What is open
+
+Placement timing, the clock trees, routing, GDS and the whole sign-off run are
+still to be reported. The items that sign-off does not pass yet are listed in
+`signoff/pending`, and the review cases still open are marked in
+`doc/design_review.rst`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog of the block, one module per file, with wrappers for the SRAMs, clock gate and synchronizers, and behavioural models of the SRAM macros in `rtl/macros/` |
+| `tb/` | Self-checking top-level testbench and the four-state run |
+| `model/` | Python reference model and the generator of the test vectors |
+| `tests/` | Test vectors (`tests/cases/`) and the Gray pointer check (`tests/gray/`) |
+| `constraints/` | Timing constraints of the `func` and `shift` modes and of the scan ports |
+| `flow/`, `scripts/` | Flow settings and the Tcl stages from floorplan to GDS |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, interface, design review |
+| `runs/` | Runs table, run records, layout pictures and report excerpts |
+
+## Building and testing
+
+The tools are those installed on the machine: OpenROAD-flow-scripts with the
+ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the
+`signoff` command, which is the project's sign-off and is needed for every
+check. Build results go to `build/`.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model checks, the Gray pointer check, the four-state run,
+`signoff run --only lock,design,bench,mutants`, the flow through global
+placement with its checks, `signoff run --early` on the placed database and the
+floorplan check. `make signoff` builds the whole block from a clean checkout to
+GDS and runs the whole sign-off.
