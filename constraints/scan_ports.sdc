@@ -67,3 +67,19 @@ foreach port [get_ports {scan_in* scan_out*}] {
     set_output_delay {*}$outside -min   0.0 $port
   }
 }
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Sign-off holds scan_en and scan_mode constant by case analysis. The flow
+# leaves them free, and there they start on clk_core and are bounded at
+# 900 ps to the registers of every clock, with no hold check, so that the
+# flow builds and repairs their fan-out trees without timing them between
+# clocks.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set test_controls [get_ports {scan_en scan_mode}]
+  set_input_delay -clock clk_core 0.0 $test_controls
+  set_max_delay 900.0 -from $test_controls
+  set_false_path -hold -from $test_controls
+}

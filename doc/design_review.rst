@@ -67,8 +67,8 @@ no covering test or run yet.
      - high
      - The read pointer is not returned. Overflow and underflow come from a
        2-bit lap tag checked at the read side.
-     - bench:skew (four words without a flag, six words flagged), bench:lane
-       runs at +200 and -200 ppm
+     - bench:skew (four words without a flag, six words flagged, a lane
+       stopped for 16 words), bench:lanes at +200 and -200 ppm
    * - DR-7
      - After an even number of APB writes, a core reset leaves the core with
        defaults while APB reads back programmed values, and the snapshot
@@ -84,7 +84,8 @@ no covering test or run yet.
      - high
      - Any depth other than 8 uses the centred reflected sequence of length
        2 x depth.
-     - open: the Gray sequence check at every accepted depth
+     - ``tests/gray/run.sh`` at depths 6 to 10, seen to fail on a
+       binary-reflected modulo-20 count
    * - DR-9
      - A 16-word lane reset stops the common read, so the other lanes are
        overrun by exactly two laps and alias back with no flag.
@@ -130,7 +131,7 @@ no covering test or run yet.
      - medium
      - Corrected table and additions by item. The depth is set within 8 to 10
        from the measured count.
-     - open: cell count per unit at the first synthesis
+     - run record R01 (64,597 cells at the first synthesis, depth kept at 8)
    * - R-1
      - Holding the phase word during reacquisition lets the sampling phase
        drift by 91 ppm against the symbols, so the seed is stale, and a window

@@ -1,0 +1,206 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off of sandbank_tr
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES     = 8
+export BUILD_DIR     = build/flow
+
+include flow/config.mk
+
+RESULTS          = $(BUILD_DIR)/results/asap7/$(DESIGN_NICKNAME)/base
+LOGS             = $(BUILD_DIR)/logs
+REPORTS          = $(BUILD_DIR)/reports
+STAMPS           = $(BUILD_DIR)/stamps
+export SYNTH_ODB = $(RESULTS)/1_synth.odb
+
+RTL_FILES        = $(VERILOG_FILES)
+SDC_FILES        = $(wildcard constraints/*.sdc)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(CURDIR)/$(BUILD_DIR) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS='$(SYNTH_DONT_USE_CELLS)'
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+TIMED    = /usr/bin/time -f 'Elapsed time: %E. CPU: user %U sys %S. Peak memory: %M KB.'
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: all synth floorplan pdn scan place ci-place reports check-floorplan check-floorplan-db clean-flow FORCE
+
+all: place
+
+synth:     $(SYNTH_ODB)
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn:       $(BUILD_DIR)/3_pdn.odb
+scan:      $(BUILD_DIR)/3_scan.odb
+place:     $(BUILD_DIR)/4_repair.odb reports
+reports:   $(REPORTS)/place.png
+
+# Through global placement, stitching and legalization, without repair
+ci-place: check-floorplan
+
+check-floorplan: $(BUILD_DIR)/4_dpl.odb
+	$(call run_tcl,check_floorplan,scripts/check_floorplan.tcl,CHECK_DB=4_dpl.odb)
+
+# The same check on the database as it stands, rebuilding nothing
+check-floorplan-db:
+	$(call run_tcl,check_floorplan_db,scripts/check_floorplan.tcl,CHECK_DB=4_dpl.odb)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the checksums of a stage's inputs and the values of its
+# settings. It is rewritten only when that text changes, so a stage reruns
+# on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(if $(strip $(1)),sha1sum $(1);) printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+define run_tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(3) $(TIMED) $(OPENROAD) $(2) 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+SYNTH_VARS     = DESIGN_NAME VERILOG_FILES SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS \
+                 SYNTH_DONT_USE_CELLS CORNER ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA \
+                 ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE
+TIMING_VARS    = FLOW_SDC_FILES PLACE_DONT_USE_CELLS \
+                 MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_ASPECT_MIN CORE_ASPECT_MAX CORE_MARGIN \
+                 MACRO_ROW_NORTH MACRO_ROW_SOUTH MACRO_HALO MACRO_CHANNEL MACRO_CHANNEL_SHARED \
+                 LANE_DENSITY TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+PDN_VARS       = PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_MACRO_M5_PITCH
+SCAN_VARS      = SCAN_CHAINS SCAN_MAX_LENGTH
+PLACE_VARS     = PLACE_DENSITY PLACE_PAD
+REPAIR_VARS    = SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+COMMON_TCL = scripts/load.tcl $(BUILD_DIR)/platform.tcl
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE),$(SYNTH_VARS))
+
+$(STAMPS)/platform.sum: FORCE
+	$(call stamp,,ASAP7_USE_VT)
+
+$(STAMPS)/floorplan.sum: $(SYNTH_ODB) $(BUILD_DIR)/platform.tcl FORCE
+	$(call stamp,$(SYNTH_ODB) $(COMMON_TCL) scripts/scan_cells.tcl scripts/floorplan.tcl $(SDC_FILES),$(TIMING_VARS) $(FLOORPLAN_VARS))
+
+$(STAMPS)/pdn.sum: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(COMMON_TCL) scripts/pdn.tcl,$(PDN_VARS))
+
+$(STAMPS)/scan.sum: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_pdn.odb $(COMMON_TCL) scripts/scan_cells.tcl scripts/scan_swap.tcl,)
+
+$(STAMPS)/gpl.sum: $(BUILD_DIR)/3_scan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_scan.odb $(COMMON_TCL) scripts/place.tcl $(SDC_FILES),$(TIMING_VARS) $(PLACE_VARS))
+
+$(STAMPS)/stitch.sum: $(BUILD_DIR)/4_gpl.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_gpl.odb $(COMMON_TCL) scripts/scan_cells.tcl scripts/scan_stitch.tcl,$(SCAN_VARS))
+
+$(STAMPS)/dpl.sum: $(BUILD_DIR)/4_stitch.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_stitch.odb $(COMMON_TCL) scripts/place.tcl $(SDC_FILES),$(TIMING_VARS) $(PLACE_VARS))
+
+$(STAMPS)/repair.sum: $(BUILD_DIR)/4_dpl.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_dpl.odb $(COMMON_TCL) scripts/repair.tcl $(SDC_FILES),$(TIMING_VARS) $(REPAIR_VARS))
+
+$(STAMPS)/reports.sum: $(BUILD_DIR)/4_repair.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_repair.odb $(COMMON_TCL) scripts/report.tcl $(SDC_FILES),$(TIMING_VARS))
+
+# ----------------------------------------------------------------------------
+# Synthesis (stock flow)
+# ----------------------------------------------------------------------------
+
+# The stock flow decides by dates, so it is cleaned first whenever the
+# content of its inputs changed.
+$(SYNTH_ODB): $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth
+	$(TIMED) $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
+
+# Library and LEF lists as the platform derives them from ASAP7_USE_VT
+$(BUILD_DIR)/platform.tcl: $(STAMPS)/platform.sum
+	echo "# Generated by the Makefile from the platform's settings" > $@
+	$(ORFS) -s $(foreach v,WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES TAP_CELL_NAME,print-$(v)) \
+	  | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/set ::env(\1) {\2}/p' >> $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, grid and scan
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_tcl,2_floorplan,scripts/floorplan.tcl)
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn.sum
+	$(call run_tcl,3_pdn,scripts/pdn.tcl)
+
+$(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sum
+	$(call run_tcl,3_scan,scripts/scan_swap.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/4_gpl.odb: $(STAMPS)/gpl.sum
+	$(call run_tcl,4_gpl,scripts/place.tcl,PLACE_STEP=global)
+
+$(BUILD_DIR)/4_stitch.odb: $(STAMPS)/stitch.sum
+	$(call run_tcl,4_stitch,scripts/scan_stitch.tcl)
+
+$(BUILD_DIR)/4_dpl.odb: $(STAMPS)/dpl.sum
+	$(call run_tcl,4_dpl,scripts/place.tcl,PLACE_STEP=detail)
+
+$(BUILD_DIR)/4_repair.odb: $(STAMPS)/repair.sum
+	$(call run_tcl,4_repair,scripts/repair.tcl)
+
+$(REPORTS)/place.png: $(STAMPS)/reports.sum
+	$(call run_tcl,4_report,scripts/report.tcl,QT_QPA_PLATFORM=offscreen)
+
+# ----------------------------------------------------------------------------
+# Tests and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/sandbank_tr.toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: ci test-model test-gray test-fourstate signoff-function signoff-early
+
+# The test command of CI
+ci: test-model test-gray test-fourstate signoff-function signoff-early
+
+test-model:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+test-gray:
+	tests/gray/run.sh
+
+test-fourstate:
+	tb/run_icarus.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function -j 4
+
+signoff-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_dpl.odb --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+-include flow/backend.mk

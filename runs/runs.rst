@@ -1,0 +1,19 @@
+=====================================
+Sandbank-TR Runs
+=====================================
+
+Each run that decided something is listed in the following table, failed ones
+included. Slack is at SS for setup and at FF for hold, in the ``func`` mode,
+with the 5% derates and the uncertainty of the specification. A dash marks a
+figure that the stage does not give.
+
+===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
+Run   Stage reached             Commit          WNS (ps) TNS (ps)  Hold     Overflow DRC   Area (um2)  Record
+===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
+R01   synthesis                 e515424         -        -         -        -        -     8,272       r01_synthesis.rst
+R02   placement and repair      e515424         -1.2     -1.2      +14.3    -        -     8,883       r02_placement.rst
+===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
+
+Areas are standard cells only. The seven macros add 6,113 um2.
+
+The testbench and function checks are recorded in ``b01_function.rst``.
