@@ -140,7 +140,8 @@ no covering test or run yet.
      - The phase word keeps ramping at the integrator's last frequency, and a
        window is confined to one capture (at most seven frames). The drift
        after a core reset, which clears the integrator, is not estimated.
-     - open: drift after a core reset
+     - bench:loop (ramp at +1.43 and -1.44 codes a cycle held exactly over
+       2,434 cycles out of tracking); open: drift after a core reset
    * - R-2
      - A reset synchronizer releases synchronously but asserts at any time,
        so running logic in another domain can load part of a word.

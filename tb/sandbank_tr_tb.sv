@@ -24,6 +24,7 @@ module sandbank_tr_tb;
   localparam int     TONE_NEAR   = 6;
 
   localparam int     LOOP_LINES  = 16384;
+  localparam longint RAMP_CYCLES = 2400;
   localparam longint LIMIT       = 3 * 4096;
   localparam real    PCLK_PERIOD = 10.0;
 
@@ -489,6 +490,7 @@ module sandbank_tr_tb;
   int           sym_density;
   bit           sym_near_decisions;
   int           sym_force_valid;
+  int           sym_bias;
   bit           impulse_request;
   longint       impulse_cycle;
   longint       impulse_edge;
@@ -547,6 +549,18 @@ module sandbank_tr_tb;
                     soft_i(last_valid_soft, 7), soft_q(last_valid_soft, 7),
                     level_i(last_valid_dec, 7), level_q(last_valid_dec, 7));
   endfunction
+
+  // A word whose error against the stored predecessors has the sign of
+  // direction and a magnitude of 200 to 1,500
+  task automatic biased_word(input int direction, output logic [127:0] soft_values,
+                             output logic [31:0] decision);
+    int error;
+    do begin
+      soft_values = random_soft();
+      decision = rand32();
+      error = direction * stored_error(soft_values, decision);
+    end while (error < 200 || error > 1500);
+  endtask
 
   // ==========================================================================
   // Timing loop model
@@ -911,6 +925,17 @@ module sandbank_tr_tb;
   bit           pll_zero_on;
   bit           out_low_on;
 
+  // Free ramp record
+  bit           ramp_request;
+  bit           ramp_on;
+  longint       ramp_frequency;
+  longint       ramp_acc;
+  longint       ramp_cycles;
+  longint       ramp_travel;
+  logic [11:0]  ramp_last;
+  int           ramp_misses;
+  int           ramp_words;
+
   // Seed slew record
   bit           seed_watch_on;
   int           seed_moves;
@@ -981,6 +1006,34 @@ module sandbank_tr_tb;
                          core_cycle - playback_start, pll_phase, line[11:0]));
       end
     end
+
+    // Free ramp from the exact model accumulator at the frequency read back
+    if (ramp_request) begin
+      ramp_request = 1'b0;
+      if (!model_on || model_low != model_high) begin
+        fail("ramp check started while the loop model does not know the accumulator exactly");
+      end else begin
+        ramp_on = 1'b1;
+        ramp_acc = model_acc[0] + model_low;
+        ramp_cycles = 0;
+        ramp_travel = 0;
+        ramp_misses = 0;
+        ramp_words = 0;
+      end
+    end
+    if (ramp_on) begin
+      if (ramp_cycles > 0)
+        ramp_travel = ramp_travel + longint'(phase_step(pll_phase, ramp_last));
+      ramp_last = pll_phase;
+      if (pll_phase !== 12'((ramp_acc >>> 12) & 4095)) begin
+        ramp_misses = ramp_misses + 1;
+        if (ramp_misses <= 3)
+          fail($sformatf("pll_phase 0x%03h off the free ramp at FREQUENCY %0d, expected 0x%03h, %0d cycles into the ramp",
+                         pll_phase, ramp_frequency, 12'((ramp_acc >>> 12) & 4095), ramp_cycles));
+      end
+      ramp_acc = ramp_acc + ramp_frequency;
+      ramp_cycles = ramp_cycles + 1;
+    end
     model_check();
 
     // Symbols for the next edge
@@ -1016,6 +1069,8 @@ module sandbank_tr_tb;
         impulse_cycle = core_cycle;
         impulse_error = stored_error(soft_values, decision);
       end
+      if (valid && !impulse && sym_bias != 0)
+        biased_word(sym_bias, soft_values, decision);
     end
     sym_soft = soft_values;
     sym_dec = decision;
@@ -1025,6 +1080,8 @@ module sandbank_tr_tb;
       last_valid_dec = decision;
       any_valid_word = 1'b1;
     end
+    if (ramp_on && valid)
+      ramp_words = ramp_words + 1;
     if (model_on)
       model_push(valid, impulse, soft_values, decision);
   endtask
@@ -1203,6 +1260,8 @@ module sandbank_tr_tb;
     hold_armed = 1'b0;
     sym_valid_mode = SYM_NONE;
     sym_force_valid = 0;
+    sym_bias = 0;
+    ramp_on = 1'b0;
     playback_on = 1'b0;
     rst_core_n = 1'b0;
     rst_apb_n = 1'b0;
@@ -2073,6 +2132,95 @@ module sandbank_tr_tb;
                      $signed(data), expected, first_error, impulse_error));
   endtask
 
+  // Drives the integrator with biased symbols until it passes target in
+  // the given direction
+  task automatic drive_frequency(input int direction, input longint target);
+    longint limit;
+    limit = core_cycle + 3000;
+    sym_near_decisions = 1'b0;
+    sym_bias = direction;
+    sym_valid_mode = SYM_ALL;
+    while (model_on && direction * model_integ[0] < target && core_cycle < limit)
+      wait_core(1);
+    wait_quiet_symbols(12);
+    sym_bias = 0;
+    if (direction * model_integ[0] < target)
+      fail($sformatf("integrator at %0d after biased symbols, %0d expected in direction %0d",
+                     model_integ[0], target, direction));
+  endtask
+
+  // Outside tracking the integrator holds and the phase word ramps at its
+  // last frequency. Biased symbols keep coming, so any integration shows.
+  task automatic reacquire_ramp(input logic [31:0] loop_value, input logic [31:0] ctrl_value,
+                                input bit tracking, input int direction, input string how);
+    logic [31:0] data;
+    longint      frequency;
+    real         slope;
+    real         expected_slope;
+    real         tolerance;
+    int          errors_before;
+    int          reads;
+    loop_config_change(loop_value, ctrl_value, 1'b0);
+    fresh_read(REG_STATUS, data);
+    if (data[STATUS_TRACKING] !== tracking)
+      fail($sformatf("STATUS 0x%08h with CTRL 0x%01h: TRACKING %0b expected", data, ctrl_value, tracking));
+    fresh_read(REG_FREQUENCY, data);
+    frequency = longint'($signed(data));
+    if (frequency != model_integ[0])
+      fail($sformatf("FREQUENCY %0d differs from the integrator of the loop model, %0d", frequency,
+                     model_integ[0]));
+    if (direction * frequency < 4096)
+      fail($sformatf("FREQUENCY %0d, below one code a cycle in direction %0d", frequency, direction));
+
+    errors_before = errors;
+    ramp_frequency = frequency;
+    ramp_request = 1'b1;
+    wait (!ramp_request);
+    if (!ramp_on)
+      return;
+    sym_bias = direction;
+    sym_valid_mode = SYM_ALL;
+    reads = 0;
+    while (ramp_cycles < RAMP_CYCLES) begin
+      apb_read(REG_FREQUENCY, data);
+      reads = reads + 1;
+      if (longint'($signed(data)) != frequency)
+        fail($sformatf("FREQUENCY %0d during the ramp with %s, held %0d expected", $signed(data), how,
+                       frequency));
+    end
+    wait_quiet_symbols(12);
+    sym_bias = 0;
+    ramp_on = 1'b0;
+    fresh_read(REG_FREQUENCY, data);
+    if (longint'($signed(data)) != frequency)
+      fail($sformatf("FREQUENCY %0d after the ramp with %s, held %0d expected", $signed(data), how, frequency));
+
+    slope = real'(ramp_travel) / real'(ramp_cycles - 1);
+    expected_slope = real'(frequency) / 4096.0;
+    tolerance = 0.01 * expected_slope * direction;
+    if (slope - expected_slope > tolerance || expected_slope - slope > tolerance)
+      fail($sformatf("ramp slope %0.4f codes a cycle, FREQUENCY gives %0.4f", slope, expected_slope));
+    if (ramp_words < RAMP_CYCLES - 50)
+      fail($sformatf("only %0d symbol words during the ramp", ramp_words));
+    note($sformatf("ramp with %s: %0d symbol words, %0d FREQUENCY reads, %0d phase mismatches", how,
+                   ramp_words, reads, ramp_misses));
+    if (errors == errors_before)
+      $display("R-1 ramp: F=%0d slope=%0.4f cycles=%0d ok", frequency, slope, ramp_cycles);
+    else
+      $display("R-1 ramp: F=%0d slope=%0.4f cycles=%0d failed", frequency, slope, ramp_cycles);
+  endtask
+
+  task automatic loop_reacquire();
+    logic [31:0] loop_value;
+    loop_value = 32'h0000_00C6;
+    loop_setup(6, 12);
+    drive_frequency(1, 5600);
+    reacquire_ramp(loop_value, 32'h0000_0004, 1'b0, 1, "FORCE_TRACK clear");
+    loop_config_change(loop_value, 32'h0000_000C, 1'b1);
+    drive_frequency(-1, 5600);
+    reacquire_ramp(loop_value, 32'h0000_0008, 1'b1, -1, "LOOP_ENABLE clear");
+  endtask
+
   task automatic test_loop();
     string names [0:2];
     int    kp;
@@ -2138,6 +2286,9 @@ module sandbank_tr_tb;
     $display("FIGURE loop_latency_cycles %0d", latency);
 
     loop_gain_timing();
+
+    // Free ramp while the loop reacquires
+    loop_reacquire();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2525,6 +2676,7 @@ module sandbank_tr_tb;
     sym_density = 0;
     sym_near_decisions = 1'b0;
     sym_force_valid = 0;
+    sym_bias = 0;
     impulse_request = 1'b0;
     impulse_cycle = 0;
     impulse_edge = -1;
@@ -2570,6 +2722,15 @@ module sandbank_tr_tb;
     pll_hold_value = 12'd0;
     pll_zero_on = 1'b0;
     out_low_on = 1'b0;
+    ramp_request = 1'b0;
+    ramp_on = 1'b0;
+    ramp_frequency = 0;
+    ramp_acc = 0;
+    ramp_cycles = 0;
+    ramp_travel = 0;
+    ramp_last = 12'd0;
+    ramp_misses = 0;
+    ramp_words = 0;
     seed_watch_on = 1'b0;
     seed_moves = 0;
     seed_displacement = 0;
