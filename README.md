@@ -19,19 +19,29 @@ it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 |---|---|---|---|
 | Core clock | 941 ps | 941 ps from the first synthesis | R01 |
 | Standard cells at synthesis | about 44,300 logic cells (plan) | 64,597 | R01 |
+| Placed standard cells | about 52,000 (plan) | 63,888 | R02 |
+| Utilization | 56% | 55% | R02 |
+| Outline, height / width | 1.0 to 1.25 | 168.75 / 161.84 um = 1.04 | R02 |
+| Setup slack at SS, placed, func | no worse than about -47 ps at this stage | -1.2 ps | R02 |
+| Hold slack at FF, placed | 0 ps or better | +14.3 ps | R02 |
+| SLVT share | at most 35% | 30.4% | R02 |
+| Static IR drop per rail at SS | 3% | 5.56% VDD, 6.12% VSS, placement estimate | R02 |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | B01 |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | B01 |
 | Testbench runs | all pass | 12 of 12 | B01 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | B01 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | B01 |
 | Four-state run, no unknown control output | pass | pass | B01 |
 | Gray pointer, one bit a step at depths 6 to 10 | pass | pass | B01 |
 
 ## What is open
 
-Placement timing, the clock trees, routing, GDS and the whole sign-off run are
-still to be reported. The items that sign-off does not pass yet are listed in
-`signoff/pending`, and the review cases still open are marked in
-`doc/design_review.rst`.
+The block has been placed and repaired, but the clock trees, routing, GDS
+and a whole sign-off run are not yet built by `make`, so no layout check of
+sign-off has run. The placement estimate of static IR drop is about twice the
+3% limit, and the grid is to be reworked. The figures of the placed block come
+from run R02, which waived the scan-enable fan-out as unconstrained; the
+constraints now bound it, and CI places the block with that bound. The review
+cases still open are marked in `doc/design_review.rst`.
 
 ## Layout of the repository
 
@@ -59,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model checks, the Gray pointer check, the four-state run,
-`signoff run --only lock,design,bench,mutants`, the flow through global
-placement with its checks, `signoff run --early` on the placed database and the
-floorplan check. `make signoff` builds the whole block from a clean checkout to
-GDS and runs the whole sign-off.
+`signoff run --only lock,design,bench,mutants`, the flow from synthesis to
+detailed placement with the floorplan and scan check, and `signoff run --early`
+on the placed database. It took 23 minutes on 8 threads. `make place` runs the
+placement repair and writes the reports and the picture.
