@@ -90,7 +90,7 @@ foreach {corner delay check} {ss max setup ff min hold} {
   foreach path_end $path_ends {
     set total [expr {$total + [get_property $path_end slack]}]
   }
-  set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes [get_scenes $corner]] 0] slack]
+  set worst [get_property [lindex [find_timing_paths -path_delay $delay -scenes [get_scenes $corner] -sort_by_slack] 0] slack]
   puts $summary [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints" \
     $corner $check $worst $total [llength $path_ends]]
 }

@@ -19,13 +19,13 @@ it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 |---|---|---|---|
 | Core clock | 941 ps | 941 ps from the first synthesis | R01 |
 | Standard cells at synthesis | about 44,300 logic cells (plan) | 64,597 | R01 |
-| Placed standard cells | about 52,000 (plan) | 63,888 | R02 |
+| Placed standard cells | about 52,000 (plan) | 63,950 | R03 |
 | Utilization | 56% | 55% | R02 |
 | Outline, height / width | 1.0 to 1.25 | 168.75 / 161.84 um = 1.04 | R02 |
-| Setup slack at SS, placed, func | no worse than about -47 ps at this stage | -1.2 ps | R02 |
-| Hold slack at FF, placed | 0 ps or better | +14.3 ps | R02 |
+| Setup slack at SS, placed | no worse than about -47 ps at this stage | -28.6 ps, on the flow's scan-enable bound; -1.2 ps before it | R03, R02 |
+| Hold slack at FF, placed | 0 ps or better | +13.5 ps | R03 |
 | SLVT share | at most 35% | 30.4% | R02 |
-| Static IR drop per rail at SS | 3% | 5.56% VDD, 6.12% VSS, placement estimate | R02 |
+| Static IR drop per rail at SS | 3% | 5.70% VDD, 5.48% VSS, placement estimate | R03 |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | B01 |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | B01 |
 | Testbench runs | all pass | 12 of 12 | B01 |
@@ -38,10 +38,9 @@ it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 The block has been placed and repaired, but the clock trees, routing, GDS
 and a whole sign-off run are not yet built by `make`, so no layout check of
 sign-off has run. The placement estimate of static IR drop is about twice the
-3% limit, and the grid is to be reworked. The figures of the placed block come
-from run R02, which waived the scan-enable fan-out as unconstrained; the
-constraints now bound it, and CI places the block with that bound. The review
-cases still open are marked in `doc/design_review.rst`.
+3% limit, and the grid is to be reworked. The worst setup endpoints of R03 lie
+on the flow's own bound of the scan-enable tree, which sign-off does not time.
+The review cases still open are marked in `doc/design_review.rst`.
 
 ## Layout of the repository
 
