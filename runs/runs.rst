@@ -13,6 +13,8 @@ Run   Stage reached             Commit          WNS (ps) TNS (ps)  Hold     Over
 R01   synthesis                 e515424         -        -         -        -        -     8,272       r01_synthesis.rst
 R02   placement and repair      e515424         -1.2     -1.2      +14.3    -        -     8,883       r02_placement.rst
 R03   placement and repair      9bd2fec         -28.6    -632.5    +13.5    -        -     8,894       r03_placement_scan_bound.rst
+R04   clock tree and repair     9bd2fec         +0.6     0         +9.9     -        -     -           r04_clock_tree_trial.rst
+R04a  global route (trial)      e515424         -305.6   -263795   +0.2     0        -     -           r04_clock_tree_trial.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 Areas are standard cells only. The seven macros add 6,113 um2.

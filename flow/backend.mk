@@ -1,0 +1,102 @@
+# ============================================================================
+# backend.mk
+# Clock trees, routing, final views and GDS
+# ============================================================================
+
+# Included by the Makefile, whose stamps, stage runner and variables it
+# uses. Every stage reads and writes in BUILD_DIR.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# Clock tree cells in SLVT, which gives about a tenth less insertion
+export CTS_BUFFERS             = BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER         = BUFx24_ASAP7_75t_SL
+# Hold margin in ps at the fast corner, after the clock tree
+export CTS_HOLD_SLACK_MARGIN   = 10
+export HOLD_DELAY_CELLS        = HB*xp67_ASAP7_75t_*
+
+export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+export GLOBAL_ROUTE_ITERATIONS = 50
+export ROUTE_END_ITERATION     = 30
+export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
+CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN \
+              HOLD_DELAY_CELLS
+GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD SLEW_MARGIN CAP_MARGIN \
+              SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
+ROUTE_VARS  = ROUTE_END_ITERATION
+FINISH_VARS = FILL_MASTERS
+
+BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: cts grt route finish gds
+
+cts:    $(BUILD_DIR)/5_cts.odb
+grt:    $(BUILD_DIR)/6_grt.odb
+route:  $(BUILD_DIR)/6_route.odb
+finish: $(BUILD_DIR)/final.gds
+gds:    $(BUILD_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/cts.sum: $(BUILD_DIR)/4_repair.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_repair.odb $(BACKEND_TCL) scripts/cts.tcl $(SDC_FILES),$(TIMING_VARS) $(CTS_VARS))
+
+$(STAMPS)/grt.sum: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_cts.odb $(BACKEND_TCL) scripts/route.tcl $(SDC_FILES),$(TIMING_VARS) $(GRT_VARS))
+
+$(STAMPS)/route.sum: $(BUILD_DIR)/6_grt.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_grt.odb $(BACKEND_TCL) scripts/route.tcl $(SDC_FILES),$(TIMING_VARS) $(ROUTE_VARS))
+
+$(STAMPS)/finish.sum: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
+
+$(STAMPS)/gds.sum: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/final.def,)
+
+# ----------------------------------------------------------------------------
+# Clock trees and routing
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sum
+	$(call run_tcl,5_cts,scripts/cts.tcl)
+
+$(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.sum
+	$(call run_tcl,6_grt,scripts/route.tcl,ROUTE_STEP=global)
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sum
+	$(call run_tcl,6_route,scripts/route.tcl,ROUTE_STEP=detail)
+
+# final.def and final.v are written with the database.
+$(BUILD_DIR)/final.odb: $(STAMPS)/finish.sum
+	$(call run_tcl,6_finish,scripts/finish.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The stock flow's method: a layer technology whose LEF paths count from the
+# DEF's folder, and its DEF-to-stream merge with the cells' GDS. The file
+# lists come from the platform's settings.
+STREAM_VARS = TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds.sum
+	@mkdir -p $(LOGS)
+	$(ORFS) -s $(foreach v,$(STREAM_VARS),print-$(v)) \
+	  | sed -n "s/^\([A-Z_]*\): *\(.*\)$$/\1='\2'/p" > $(BUILD_DIR)/stream.env
+	set -a && source $(BUILD_DIR)/stream.env && set +a && \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $$KLAYOUT_TECH_FILE --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(BUILD_DIR) && \
+	$(TIMED) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$$GDS_FILES" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
