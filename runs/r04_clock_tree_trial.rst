@@ -41,4 +41,4 @@ repair then failed to legalize two hold buffers in a full lane fence
 (DPL-0036). The global route of the R03 database, detailed routing, fill and
 GDS have not run.
 
-Sources: ``build/flow/logs/5_cts.log`` and ``build/backend/logs/6_grt.log``.
+Sources: ``build/backend/logs/5_cts.log`` and ``build/backend/logs/6_grt.log``.
