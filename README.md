@@ -25,6 +25,7 @@ it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 | Setup slack at SS, placed | no worse than about -47 ps at this stage | -28.6 ps, on the flow's scan-enable bound; -1.2 ps before it | R03, R02 |
 | Hold slack at FF, placed | 0 ps or better | +13.5 ps | R03 |
 | SLVT share | at most 35% | 30.4% | R02 |
+| Clock skew and insertion per domain | 80 ps, 350 ps | clk_core 37.7 ps and 341 ps on the 4,762 sinks reported, gated branch and SRAM pins not yet measured; lanes 3.6 ps and 107 ps; pclk 23.7 ps and 169 ps | R04 |
 | Static IR drop per rail at SS | 3% | 5.70% VDD, 5.48% VSS, placement estimate | R03 |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | B01 |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | B01 |
@@ -35,8 +36,8 @@ it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## What is open
 
-The block has been placed and repaired, but the clock trees, routing, GDS
-and a whole sign-off run are not yet built by `make`, so no layout check of
+The block has been placed and repaired, and the clock-tree stage has run once
+(R04). Routing, GDS and a whole sign-off run have not, so no layout check of
 sign-off has run. The placement estimate of static IR drop is about twice the
 3% limit, and the grid is to be reworked. The worst setup endpoints of R03 lie
 on the flow's own bound of the scan-enable tree, which sign-off does not time.
