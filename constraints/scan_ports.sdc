@@ -73,13 +73,14 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # ----------------------------------------------------------------------------
 
 # Sign-off holds scan_en and scan_mode constant by case analysis. The flow
-# leaves them free, and there they start on clk_core and are bounded at
-# 900 ps to the registers of every clock, with no hold check, so that the
-# flow builds and repairs their fan-out trees without timing them between
-# clocks.
+# leaves them free so that it builds and repairs their fan-out trees. There
+# they start on a virtual clock of their own, so that no bound between two
+# clocks applies to them, and reach the registers of every clock within
+# 900 ps, with no hold check.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set test_controls [get_ports {scan_en scan_mode}]
-  set_input_delay -clock clk_core 0.0 $test_controls
+  create_clock -name scan_control -period [get_property [get_clocks clk_core] period]
+  set_input_delay -clock scan_control 0.0 $test_controls
   set_max_delay 900.0 -from $test_controls
   set_false_path -hold -from $test_controls
 }

@@ -86,8 +86,10 @@ flag is set whose enable bit is set, one ``pclk`` cycle after the flag.
 In the ``shift`` mode every clock runs at 100 MHz, ``scan_en`` and ``scan_mode``
 are high, and each ``scan_in[c]`` shifts through chain c to ``scan_out[c]``.
 ``scan_mode`` bypasses the reset synchronizers, so the reset pins act directly.
-In the ``func`` mode ``scan_en`` and ``scan_mode`` must be low. In the RTL the
-scan outputs are tied low, and the chains are stitched after placement.
+In the ``func`` mode ``scan_en`` and ``scan_mode`` must be low, and the value of
+``scan_out`` is not specified. In the RTL the scan outputs are tied low, and the
+chains are stitched after placement, so that in the netlist each ``scan_out[c]``
+follows the last register of its chain.
 
 2. Registers
 ============

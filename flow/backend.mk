@@ -17,16 +17,31 @@ export CTS_ROOT_BUFFER         = BUFx24_ASAP7_75t_SL
 export CTS_HOLD_SLACK_MARGIN   = 10
 export HOLD_DELAY_CELLS        = HB*xp67_ASAP7_75t_*
 
+# Slew and capacitance margins in percent for repair on the global routes.
+# Extracted detailed routes came out up to 40% slower in slew than the
+# global-route estimate on the scan enable tree, so the margin is wider here.
+export GRT_SLEW_MARGIN         = 30
+export GRT_CAP_MARGIN          = 20
+
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ITERATIONS = 50
 export ROUTE_END_ITERATION     = 30
+
+# Repair on the extracted routes: margins in percent and in ps
+export ECO_SLEW_MARGIN         = 10
+export ECO_CAP_MARGIN          = 10
+export ECO_SETUP_MARGIN        = 5
+export ECO_HOLD_MARGIN         = 5
+
 export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 
 CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN \
               HOLD_DELAY_CELLS
-GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD SLEW_MARGIN CAP_MARGIN \
+GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW_MARGIN GRT_CAP_MARGIN \
               SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
 ROUTE_VARS  = ROUTE_END_ITERATION
+ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN PLACE_PAD \
+              HOLD_DELAY_CELLS ROUTE_END_ITERATION
 FINISH_VARS = FILL_MASTERS
 
 BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
@@ -35,11 +50,12 @@ BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: cts grt route finish gds
+.PHONY: cts grt route eco finish gds
 
 cts:    $(BUILD_DIR)/5_cts.odb
 grt:    $(BUILD_DIR)/6_grt.odb
 route:  $(BUILD_DIR)/6_route.odb
+eco:    $(BUILD_DIR)/6_eco.odb
 finish: $(BUILD_DIR)/final.gds
 gds:    $(BUILD_DIR)/final.gds
 
@@ -56,8 +72,11 @@ $(STAMPS)/grt.sum: $(BUILD_DIR)/5_cts.odb FORCE
 $(STAMPS)/route.sum: $(BUILD_DIR)/6_grt.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_grt.odb $(BACKEND_TCL) scripts/route.tcl $(SDC_FILES),$(TIMING_VARS) $(ROUTE_VARS))
 
-$(STAMPS)/finish.sum: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
+$(STAMPS)/eco.sum: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco.tcl $(SDC_FILES),$(TIMING_VARS) $(ECO_VARS))
+
+$(STAMPS)/finish.sum: $(BUILD_DIR)/6_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_eco.odb $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
 
 $(STAMPS)/gds.sum: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/final.def,)
@@ -74,6 +93,10 @@ $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.sum
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_tcl,6_route,scripts/route.tcl,ROUTE_STEP=detail)
+
+$(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
+	$(call run_tcl,6_route_extract,scripts/extract.tcl,EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef)
+	$(call run_tcl,6_eco,scripts/eco.tcl)
 
 # final.def and final.v are written with the database.
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish.sum
@@ -100,3 +123,18 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds.sum
 	  -rd in_files="$$GDS_FILES" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Liberty of each mode at SS and FF, the abstract, the constraints, the
+# netlist and the parasitics, all in build/views.
+VIEW_DIR = build/views
+
+.PHONY: views
+views: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	$(foreach m,func shift,$(foreach c,ss ff,$(call run_tcl,views_$(m)_$(c),scripts/views.tcl,VIEW_MODE=$(m) VIEW_CORNER=$(c) VIEW_DIR=$(VIEW_DIR))
+	))
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEW_DIR)/

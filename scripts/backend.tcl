@@ -32,6 +32,9 @@ proc report_clock_trees {file} {
   set out [open $file w]
   puts $out [format "%-9s %6s  %-5s %9s %9s %9s %9s" clock sinks arrival "min ps" "mean ps" "max ps" "skew ps"]
   foreach clock [all_clocks] {
+    if {[get_property $clock is_virtual]} {
+      continue
+    }
     set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
       if {![string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -190,4 +193,63 @@ proc fence_at {inst fences} {
     }
   }
   return {}
+}
+
+# ----------------------------------------------------------------------------
+# Macro pins
+# ----------------------------------------------------------------------------
+
+# The router reaches a macro pin only along a track of the pin's layer. A
+# macro mirrored about its x axis can land its M4 pins between the tracks,
+# and detailed routing then stops on them (DRT-0418, DRT-0255).
+proc check_macro_pins {block} {
+  set off 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set layer [[[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        set tracks [$grid getGridX]
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      set first [lindex $tracks 0]
+      set pitch [expr {[lindex $tracks 1] - $first}]
+      if {($center - $first) % $pitch != 0} {
+        incr count
+      }
+    }
+    if {$count > 0} {
+      puts "  [$inst getName] ([$inst getOrient]): $count signal pins off their layer's tracks"
+      incr off $count
+    }
+  }
+  if {$off > 0} {
+    error "$off macro pins lie off the routing tracks"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Parasitics of the routed wires, read back once for each corner: a SPEF
+# read once serves only the first corner.
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach scene {ss ff} {
+    read_spef -corner $scene $spef
+  }
 }

@@ -136,7 +136,10 @@ set_placement_padding -global -left 0 -right 0
 
 # The constraints are read again with the tree in place, so that the port
 # budgets count from the clock arrival at the registers.
+# The virtual clock of the scan controls is deleted first, because reading
+# the constraints again would ask to propagate it and warn.
 set ::clock_tree_built 1
+delete_clock [get_clocks scan_control]
 read_constraints $::env(FLOW_SDC_FILES)
 estimate_parasitics -placement
 report_slacks "Clock trees built"

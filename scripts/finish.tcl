@@ -7,7 +7,7 @@ source scripts/load.tcl
 source scripts/backend.tcl
 
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/6_route.odb
+load_design $::env(BUILD_DIR)/6_eco.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -56,6 +56,6 @@ write_verilog -remove_cells [dict keys $physical] $::env(BUILD_DIR)/final.v
 # ----------------------------------------------------------------------------
 
 # Extraction drops the router's patches, so it follows the written views.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $::env(BUILD_DIR)/final.spef
 report_slacks "Routed, extracted"
 report_clock_trees $::env(BUILD_DIR)/reports/final_clocks.txt

@@ -224,6 +224,27 @@ puts [format "Lane fences %.3f um wide" $lane_width]
 # In R0 a macro's pins are on its west edge, and MY turns them east. In the
 # north row each macro is mirrored in y as well (MX, R180), which brings its
 # clock and address pins next to the middle band.
+# Mirrored in y, a macro's M4 pins can fall between the routing tracks,
+# and detailed routing then stops on them (DRT-0255). Such a macro is moved
+# down by the pins' offset from the nearest track below.
+proc pin_track_offset {block inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      continue
+    }
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    set pitch  [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set box    [$iterm getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {($center - [lindex $tracks 0]) % $pitch}]
+  }
+  return 0
+}
+
 set lane_edge [expr {$core_lx + $lane_width}]
 set macros {}
 foreach edge {north south} layout [list $north_layout $south_layout] {
@@ -239,12 +260,16 @@ foreach edge {north south} layout [list $north_layout $south_layout] {
     }
     $inst setOrient $orient
     $inst setLocation [dbu [expr {$lane_edge + $offset}]] [dbu $y]
+    set shift [pin_track_offset $block $inst]
+    if {$shift != 0} {
+      $inst setLocation [dbu [expr {$lane_edge + $offset}]] [expr {[dbu $y] - $shift}]
+    }
     $inst setPlacementStatus FIRM
     lappend macros [list $inst $pins $edge]
   }
 }
 
-# Legal placement: inside the core, on the site and row grid, two halos
+# Legal placement: inside the core, on the site grid, pins on tracks, two halos
 # apart, and with the pins on the side planned.
 set halo $::env(MACRO_HALO)
 set core [$block getCoreArea]
@@ -257,9 +282,11 @@ foreach entry $macros {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "macro $name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || \
-      ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
-    error "macro $name is off the placement grid"
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0} {
+    error "macro $name is off the site grid"
+  }
+  if {[pin_track_offset $block $inst] != 0} {
+    error "macro $name has its pins off the routing tracks"
   }
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_side [expr {abs([$pin_box xMin] - [$box xMin]) < abs([$pin_box xMax] - [$box xMax]) ? "west" : "east"}]

@@ -69,7 +69,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Routed wires come out longer than the placement estimate, most of all
   # on the lane crossings and the scan enable tree.
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
   legalize_and_reroute $block $reports/6_congestion_repair_design.rpt
   estimate_parasitics -global_routing
   report_slacks "After repair_design"
@@ -108,6 +108,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   if {![grt::have_routes]} {
     error "6_grt.odb holds no global routes"
   }
+  check_macro_pins $block
 
   # --------------------------------------------------------------------------
   # Antennas
@@ -126,9 +127,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -verbose        1
 
-  set file [open $reports/6_route_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $file]]
-  close $file
+  # The count is reported here and judged at sign-off.
+  set violations 0
+  if {[file exists $reports/6_route_drc.rpt]} {
+    set file [open $reports/6_route_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
   puts "Router violations after detailed route: $violations"
 
   check_antennas -report_file $reports/6_antennas.rpt

@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/asap7/sandbank_tr/base/1_2_yosys.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
@@ -121,6 +121,15 @@ from = ["rst_core_n", "rst_apb_n", "rst_lane*_n"]
 reason = "scan_mode bypasses the reset synchronizers, so the reset pins reach the level synchronizers directly"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -129,3 +138,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+# The state register has seven codes and a synchronous reset to IDLE, and
+# every transition names one of them, so code 7 is never entered.
+[[coverage.exclude]]
+module = "capture"
+text   = ["default: state <= IDLE;"]
+reason = "full case of a seven-state register that resets to IDLE; no transition leads to the unused code"
+
+# Stage 0 pairs points n and n + 128, whose window weights T[n] and
+# T[127-n] add up to 4,095, so half their sum or difference is at most
+# 32 x sqrt(2) x 4,095 / 8 = 23,165 in magnitude. Every later stage halves a
+# sum or difference and rotates by a twiddle of magnitude 2^15, so no point
+# exceeds about 23,200 and neither component reaches the 16-bit limit.
+[[coverage.exclude]]
+module = "fft"
+text   = ["if (!value[17] && value[16:15] != 2'b00)", "else if (value[17] && value[16:15] != 2'b11)", "saturate = 16'h7fff;", "saturate = 16'h8000;"]
+reason = "sat16 of the twiddle product: the window bounds every FFT point to about 23,200 in magnitude, below the 16-bit range"
