@@ -38,7 +38,7 @@ TIMED    = /usr/bin/time -f 'Elapsed time: %E. CPU: user %U sys %S. Peak memory:
 
 .PHONY: all synth floorplan pdn scan place ci-place reports check-floorplan check-floorplan-db clean-flow FORCE
 
-all: place
+all: gds reports
 
 synth:     $(SYNTH_ODB)
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -204,3 +204,61 @@ signoff-early: ci-place
 # ----------------------------------------------------------------------------
 
 -include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# Checks of the routed block
+# ----------------------------------------------------------------------------
+
+# Figures that the sign-off command does not measure, one corner a session.
+# Each report ends in PASS or FAIL, and each miss is a line
+# 'miss KEY VALUE above LIMIT'.
+CHECK_ODB  ?= $(BUILD_DIR)/final.odb
+CHECK_SPEF ?= $(BUILD_DIR)/final.spef
+CHECK_RUN   = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORTS=$(REPORTS) \
+              openroad -exit -no_init -threads 4
+
+.PHONY: check-routed check-clock-trees-ss check-clock-trees-ff check-gray-buses-ss \
+        check-gray-buses-ff check-area test-routed-checks test-scan test-scan-fault
+
+check-routed: check-clock-trees-ss check-clock-trees-ff check-gray-buses-ss check-gray-buses-ff \
+              check-area
+
+check-clock-trees-ss check-clock-trees-ff: check-clock-trees-%: $(CHECK_ODB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	CHECK_CORNER=$* $(CHECK_RUN) scripts/check_clock_trees.tcl 2>&1 | tee $(LOGS)/check_clock_trees_$*.log
+
+check-gray-buses-ss check-gray-buses-ff: check-gray-buses-%: $(CHECK_ODB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	CHECK_CORNER=$* $(CHECK_RUN) scripts/check_gray_buses.tcl 2>&1 | tee $(LOGS)/check_gray_buses_$*.log
+
+check-area: $(CHECK_ODB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(CHECK_RUN) scripts/check_area.tcl 2>&1 | tee $(LOGS)/check_area.log
+
+# Each check on a copy of the block with a planted fault, which it must fail
+test-routed-checks: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) tests/signoff_scripts/run.sh --fault
+
+# Scan shift flush of every chain in the final netlist
+test-scan: $(BUILD_DIR)/final.odb
+	tests/scan/run.sh $(BUILD_DIR)/final.v
+
+test-scan-fault: $(BUILD_DIR)/final.odb
+	tests/scan/run.sh --fault $(BUILD_DIR)/final.v
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage to GDS, the whole sign-off run in both modes, and the project's
+# own checks. Each part runs even when an earlier one fails, and the target
+# fails at the end if any did. The sign-off run exits 0 on SIGNOFF OPEN,
+# where every miss is listed in signoff/pending.
+OWN_CHECKS = test-fourstate test-scan check-routed
+
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

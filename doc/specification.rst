@@ -375,6 +375,15 @@ In the ``shift`` mode every clock runs at 100 MHz with ``scan_en`` and
 to the acquisition engine and its SRAMs. It is enabled by ACQ_ENABLE and during
 a core reset, so that the synchronous reset of the engine takes effect.
 
+In each domain the clock skew is at most 80 ps and the insertion delay at most
+350 ps, at SS and at FF in the ``func`` mode. Insertion is the latest arrival at
+a clock pin, counted from the clock port with its driver, and skew is the
+spread of the latest arrivals over every clock pin of the domain: registers,
+registers behind the clock gate, and the SRAM clock pins. The SRAM clock pins
+are taken off before the tree is built and joined to a leaf of the register
+tree after it, because the tree builder would otherwise clock them on a
+separate and earlier tree. SLVT cells are at most 35% of all standard cells.
+
 6.2 Crossings
 -------------
 

@@ -1,0 +1,240 @@
+# ============================================================================
+# check_clock_trees.tcl
+# Skew and insertion of each clock domain at every sink
+# ============================================================================
+
+source scripts/check_session.tcl
+
+set corner $check_corner
+start_report clock_trees_$corner
+open_corner
+set block [ord::get_db_block]
+
+set domains         {clk_core lclk0 lclk1 lclk2 lclk3 pclk}
+set skew_limit      80.0
+set insertion_limit 350.0
+
+# ----------------------------------------------------------------------------
+# Cell roles
+# ----------------------------------------------------------------------------
+
+# Register clock pins come from Liberty, so the SRAM clock pins count and
+# the clock gate's CLK does not.
+set roles {}
+proc cell_role {master} {
+  if {[dict exists $::roles $master]} {
+    return [dict get $::roles $master]
+  }
+  set role [list other {}]
+  set cell [get_lib_cells -quiet $master]
+  if {$cell ne ""} {
+    set clock_pins {}
+    foreach pin [get_lib_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins [get_name $pin]
+      }
+    }
+    if {[llength $clock_pins] > 0} {
+      set role [list sink $clock_pins]
+    } elseif {[string match "ICG*" $master]} {
+      set role [list gate {}]
+    } elseif {[get_property $cell is_buffer]} {
+      set role [list buffer {}]
+    } elseif {[get_property $cell is_inverter]} {
+      set role [list inverter {}]
+    }
+  }
+  dict set ::roles $master $role
+  return $role
+}
+
+# The output net of a cell, or NULL where it drives nothing
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Every register and SRAM clock pin of the database
+# ----------------------------------------------------------------------------
+
+set clock_pins {}
+foreach inst [$block getInsts] {
+  lassign [cell_role [[$inst getMaster] getName]] role names
+  if {$role eq "sink"} {
+    foreach name $names {
+      dict set clock_pins "[$inst getName]/$name" [$inst getMaster]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock networks, traced from each port
+# ----------------------------------------------------------------------------
+
+# The trace passes buffers and the clock gate and stops at clock pins.
+# Buffers and inverters that drive nothing are the tree builder's dummy
+# loads. Anything
+# else on a clock net fails the check, because it would be a sink that
+# the tree does not balance or an inverted branch.
+proc trace_clock {port} {
+  set sinks    {}
+  set buffers  0
+  set dummies  0
+  set gates    {}
+  set pending  [list [list [[[ord::get_db_block] findBTerm $port] getNet] register]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net kind
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      lassign [cell_role $master] role names
+      set output [output_net $inst]
+      if {$role eq "sink" && $pin in $names} {
+        dict set sinks "[$inst getName]/$pin" [expr {[[$inst getMaster] isBlock] ? "sram" : $kind}]
+      } elseif {$role eq "gate" && $pin eq "CLK" && $output ne "NULL"} {
+        lappend gates [$inst getName]
+        lappend pending [list $output gated]
+      } elseif {$role eq "buffer" && $output ne "NULL"} {
+        incr buffers
+        lappend pending [list $output $kind]
+      } elseif {$role in {buffer inverter} && $output eq "NULL"} {
+        incr dummies
+      } else {
+        defect "$port reaches [$inst getName]/$pin ($master), which is no clock pin, buffer or clock gate"
+      }
+    }
+  }
+  return [list $sinks $buffers $dummies $gates]
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+proc spread {values} {
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $low $mean $high [expr {$high - $low}]]
+}
+
+set reached {}
+set rows {}
+foreach domain $domains {
+  set clock [get_clocks $domain]
+  lassign [trace_clock $domain] sinks buffers dummies gates
+  if {[dict size $sinks] == 0} {
+    defect "$domain reaches no sink"
+    continue
+  }
+
+  set late  {all {} register {} gated {} sram {}}
+  set early {all {} register {} gated {} sram {}}
+  set traced {}
+  dict for {name kind} $sinks {
+    if {[dict exists $reached $name]} {
+      defect "$name is reached from $domain and [dict get $reached $name]"
+    }
+    dict set reached $name $domain
+    set pin [get_pins $name]
+    set pin_clocks [get_property $pin clocks]
+    if {[llength $pin_clocks] != 1 || [get_name [lindex $pin_clocks 0]] ne $domain} {
+      defect "$name is on the $domain network, but the timer sees clocks {[get_name $pin_clocks]} there"
+      continue
+    }
+    dict set traced [get_full_name $pin] 1
+    foreach group [list all $kind] {
+      dict lappend late  $group [get_property $pin arrival_max_rise]
+      dict lappend early $group [get_property $pin arrival_min_rise]
+    }
+  }
+
+  # Cross-check against the timer's own list of registers of the clock
+  set registers [all_registers -clock $clock -clock_pins]
+  foreach pin $registers {
+    if {![dict exists $traced [get_full_name $pin]]} {
+      defect "[get_full_name $pin] is a register of $domain to the timer but off its traced network"
+    }
+  }
+
+  # Arrival at the first stage, which holds the port driver's delay
+  set root 0.0
+  foreach iterm [[[$block findBTerm $domain] getNet] getITerms] {
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    set root [expr {max($root, $arrival)}]
+  }
+  lassign [spread [dict get $late all]]  late_min late_mean late_max late_skew
+  lassign [spread [dict get $early all]] early_min early_mean early_max early_skew
+
+  foreach group {all register gated sram} {
+    if {[llength [dict get $late $group]] == 0} {
+      continue
+    }
+    lassign [spread [dict get $late $group]]  low mean high skew
+    lassign [spread [dict get $early $group]] early_low early_mean early_high early_group_skew
+    lappend rows [format "%-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f   %8.1f %8.1f %8.1f" \
+      $domain $group [llength [dict get $late $group]] $low $mean $high $skew \
+      $early_low $early_high $early_group_skew]
+  }
+
+  figure ${domain}_sinks              [dict size $sinks] %d
+  figure ${domain}_register_sinks     [llength [dict get $late register]] %d
+  figure ${domain}_gated_sinks        [llength [dict get $late gated]] %d
+  figure ${domain}_sram_sinks         [llength [dict get $late sram]] %d
+  figure ${domain}_timer_registers    [llength $registers] %d
+  figure ${domain}_tree_buffers       $buffers %d
+  figure ${domain}_clock_gates        [llength $gates] %d
+  figure ${domain}_dummy_loads        $dummies %d
+  figure ${domain}_root_arrival_${corner}_ps $root
+  judge  ${domain}_insertion_${corner}_ps    $late_max $insertion_limit
+  figure ${domain}_insertion_mean_${corner}_ps $late_mean
+  judge  ${domain}_skew_${corner}_ps         $late_skew $skew_limit
+  figure ${domain}_early_skew_${corner}_ps   $early_skew
+  figure ${domain}_skew_across_derates_${corner}_ps [expr {$late_max - $early_min}]
+}
+
+# Every clock pin of the database belongs to exactly one domain
+set unclocked {}
+dict for {name master} $clock_pins {
+  if {![dict exists $reached $name]} {
+    lappend unclocked $name
+  }
+}
+figure clock_pins_in_database [dict size $clock_pins] %d
+figure clock_pins_reached     [dict size $reached] %d
+figure clock_pins_unreached   [llength $unclocked] %d
+foreach name [lrange $unclocked 0 19] {
+  defect "[string map {\\ {}} $name] is reached by no clock port"
+}
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+say ""
+say "Clock trees of $check_odb with $check_spef, [string toupper $corner], func constraints"
+say "Rising edge at the sink, arrival in ps from the ideal edge at the port (port driver included)."
+say "Insertion is the latest late arrival, skew the late arrivals' spread. Late and early"
+say "arrivals carry the constraints' derates, so skew across them (late max - early min)"
+say "is listed apart and not judged."
+say [format "%-9s %-9s %6s %8s %8s %8s %8s   %8s %8s %8s" \
+  domain group count "late min" "mean" "max" "skew" "early min" "max" "skew"]
+foreach row $rows {
+  say $row
+}
+say ""
+finish_report

@@ -1,0 +1,163 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Routed-design checks, and their failure on bad inputs
+# ============================================================================
+
+# Usage: tests/signoff_scripts/run.sh [--fault]
+# The checks read CHECK_ODB and CHECK_SPEF (default build/flow/final.odb and
+# build/flow/final.spef) and write reports and logs under OUT_DIR (default
+# build/signoff_scripts). With --fault each check runs on a bad copy of those
+# inputs, and this script exits 0 only if every check fails there for the
+# expected reason. The inputs themselves are never changed.
+
+set -u
+cd "$(dirname "$0")/../.." || exit 1
+
+MODE=normal
+case "${1:-}" in
+  "")      ;;
+  --fault) MODE=fault ;;
+  *)       echo "usage: $0 [--fault]"; exit 2 ;;
+esac
+
+# ----------------------------------------------------------------------------
+# Environment, as the Makefile exports it
+# ----------------------------------------------------------------------------
+
+export BUILD_DIR=${BUILD_DIR:-build/flow}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+export CHECK_ODB=${CHECK_ODB:-build/flow/final.odb}
+export CHECK_SPEF=${CHECK_SPEF:-build/flow/final.spef}
+if [ -z "${ADDITIONAL_LIBS:-}" ]; then
+  ADDITIONAL_LIBS=$(make -s --no-print-directory -f flow/config.mk PLATFORM_DIR="$PLATFORM_DIR" \
+    --eval 'print-libs: ; @echo $(ADDITIONAL_LIBS)' print-libs) || exit 1
+  export ADDITIONAL_LIBS
+fi
+
+OUT=${OUT_DIR:-build/signoff_scripts}
+OPENROAD="openroad -exit -no_init -threads 4"
+mkdir -p "$OUT/logs" "$OUT/reports"
+
+# run NAME SCRIPT [VARIABLE=VALUE ...]: one openroad session, its status in $status
+run() {
+  local name=$1 script=$2
+  shift 2
+  env CHECK_REPORTS="$OUT/reports" "$@" timeout 1800 $OPENROAD "$script" > "$OUT/logs/$name.log" 2>&1
+  status=$?
+}
+
+# verdict REPORT: the report's last line
+verdict() {
+  [ -f "$1" ] && tail -n 1 "$1"
+}
+
+# ----------------------------------------------------------------------------
+# Checks on the inputs as they are
+# ----------------------------------------------------------------------------
+
+if [ "$MODE" = normal ]; then
+  passed=0
+  failed=0
+  for check in clock_trees:ss clock_trees:ff gray_buses:ss gray_buses:ff area:-; do
+    name=${check%%:*}
+    corner=${check##*:}
+    report=$OUT/reports/$name.txt
+    [ "$corner" != - ] && report=$OUT/reports/${name}_$corner.txt
+    run "${report##*/}" "scripts/check_$name.tcl" CHECK_CORNER="$corner"
+    if [ $status -eq 0 ] && [ "$(verdict "$report")" = PASS ]; then
+      echo "${report##*/}: PASS"
+      passed=$((passed + 1))
+    else
+      echo "${report##*/}: FAIL (status $status, see $report and $OUT/logs)"
+      grep -E '^(miss|defect) ' "$report" | head -n 10
+      failed=$((failed + 1))
+    fi
+  done
+  echo "$passed passed, $failed failed"
+  [ $failed -eq 0 ]
+  exit
+fi
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+FAULT=$OUT/fault
+mkdir -p "$FAULT"
+caught=0
+missed=0
+
+# expect NAME STATUS REPORT PATTERN...: caught if the check failed and its
+# report holds every pattern (fixed strings)
+expect() {
+  local name=$1 code=$2 report=$3
+  shift 3
+  local ok=1
+  [ "$code" -eq 1 ] && [ "$(verdict "$report")" = FAIL ] || ok=0
+  for pattern in "$@"; do
+    grep -qF -- "$pattern" "$report" || ok=0
+  done
+  if [ $ok -eq 1 ]; then
+    echo "$name: caught"
+    caught=$((caught + 1))
+  else
+    echo "$name: MISSED (status $code, see $report)"
+    missed=$((missed + 1))
+  fi
+}
+
+# An SRAM clock pin and a register clock pin below the clock gate taken off
+# their nets, extracted again
+rm -f "$FAULT/opened_pins.txt"
+run open_clock_pins tests/signoff_scripts/open_clock_pins.tcl FAULT_DIR="$FAULT"
+if [ $status -ne 0 ] || [ ! -s "$FAULT/opened_pins.txt" ]; then
+  echo "open clock pins: could not build the faulty database, see $OUT/logs/open_clock_pins.log"
+  missed=$((missed + 1))
+else
+  mapfile -t pins < "$FAULT/opened_pins.txt"
+  patterns=()
+  for pin in "${pins[@]}"; do
+    patterns+=("defect $pin is reached by no clock port")
+  done
+  run fault_clock_trees scripts/check_clock_trees.tcl CHECK_CORNER=ss CHECK_REPORTS="$FAULT/clock" \
+    CHECK_ODB="$FAULT/open_clock_pins.odb" CHECK_SPEF="$FAULT/open_clock_pins.spef"
+  expect "open clock pins" $status "$FAULT/clock/clock_trees_ss.txt" "${patterns[@]}"
+fi
+
+# Lane 2's pointer bit 1 with its wire's resistance and capacitance
+# 16 times the routed values, as for a detour
+if ! python3 tests/signoff_scripts/detour_spef.py "$CHECK_SPEF" "$FAULT/detour.spef" 'write_gray[9]' 16 \
+     > "$OUT/logs/detour_spef.log" 2>&1; then
+  echo "gray detour: could not write the faulty SPEF, see $OUT/logs/detour_spef.log"
+  missed=$((missed + 1))
+else
+  run fault_gray_buses scripts/check_gray_buses.tcl CHECK_CORNER=ss CHECK_REPORTS="$FAULT/gray" \
+    CHECK_SPEF="$FAULT/detour.spef"
+  expect "gray detour" $status "$FAULT/gray/gray_buses_ss.txt" "miss lane2_gray_skew_ss_ps "
+fi
+
+# Cells swapped to their SLVT twins until 40% are SLVT
+run slvt_swap tests/signoff_scripts/slvt_swap.tcl FAULT_DIR="$FAULT"
+if [ $status -ne 0 ]; then
+  echo "slvt swap: could not build the faulty database, see $OUT/logs/slvt_swap.log"
+  missed=$((missed + 1))
+else
+  run fault_area scripts/check_area.tcl CHECK_REPORTS="$FAULT/area" CHECK_ODB="$FAULT/slvt_swap.odb"
+  expect "slvt swap" $status "$FAULT/area/area.txt" "miss slvt_share_count_pct "
+fi
+
+# A SPEF that does not exist
+rm -f "$FAULT/missing.spef"
+run fault_missing_spef scripts/check_clock_trees.tcl CHECK_CORNER=ff CHECK_REPORTS="$FAULT/missing" \
+  CHECK_SPEF="$FAULT/missing.spef"
+if grep -qF "missing or empty input: $FAULT/missing.spef" "$OUT/logs/fault_missing_spef.log"; then
+  expect "missing spef" $status "$FAULT/missing/clock_trees_ff.txt" "stopped before its verdict"
+else
+  echo "missing spef: MISSED (no message on the missing file in $OUT/logs/fault_missing_spef.log)"
+  missed=$((missed + 1))
+fi
+
+echo "$caught caught, $missed missed"
+[ $missed -eq 0 ] && [ $caught -eq 4 ]
