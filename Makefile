@@ -194,7 +194,7 @@ test-fourstate:
 	tb/run_icarus.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
 
 signoff-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_dpl.odb --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)

@@ -172,3 +172,12 @@ no covering test or run yet.
      - Open. The fix is to take such a seed the other way round the symbol
        period, which needs a wider pending register in the PI stage.
      - open
+   * - R-6
+     - A core reset while tracking was to set TONE_LOST, and no event was to
+       be lost, but the core's event store is itself cleared by that reset,
+       so the event cannot be carried to the APB side.
+     - low
+     - Specification changed: a core reset sets no event and clears the
+       events not yet captured in a snapshot. SNAPSHOT_VALID low shows the
+       reset on the APB side.
+     - bench:acquisition (core reset while tracking, TONE_LOST clear)

@@ -171,7 +171,9 @@ acknowledge toggle. When the ``pclk`` side sees the acknowledge equal to its
 request, it loads the holding register into its status registers, sets the
 captured events in FLAGS and requests the next snapshot. A round trip takes
 about four ``pclk`` cycles. Events that occur while a snapshot is in flight are
-carried in the next one, so none is lost.
+carried in the next one. A core reset clears the core's status and its events
+not yet captured in a snapshot, and sets no event of its own. The ``pclk`` side
+sees the reset as SNAPSHOT_VALID low.
 
 While the core is in reset (as seen by the ``pclk`` side), SNAPSHOT_VALID is 0
 and no snapshot is loaded. The first snapshot completed after the core leaves
@@ -196,7 +198,8 @@ UNDERFLOW[n]   In ALIGNED, the head of lane n showed underflow at a common read.
 MISALIGN       In ALIGNED, the four strobes of a common read differed.
 SKEW_ERROR     In SEARCH, two strobe waits in a row ended in overflow.
 TONE_ACQUIRED  The acquisition state changed from ACQUIRE to TRACK.
-TONE_LOST      The acquisition state changed from TRACK to ACQUIRE, for any cause.
+TONE_LOST      The acquisition state changed from TRACK to ACQUIRE, for any cause
+               but a core reset.
 ============== ====================================================================
 
 5. Port timing

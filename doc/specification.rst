@@ -287,7 +287,8 @@ ALIGNED and on any lane or core reset. The two thresholds give hysteresis, so a
 tone near one threshold does not reseed repeatedly.
 
 The tone unit also measures the number of cycles between consecutive frame
-completions (FRAME_INTERVAL) and counts the windows.
+completions (FRAME_INTERVAL, whose fields stop at 0xFFFF) and counts the
+windows.
 
 5. Timing loop
 ==============

@@ -157,5 +157,5 @@ reason = "full case of a seven-state register that resets to IDLE; no transition
 # exceeds about 23,200 and neither component reaches the 16-bit limit.
 [[coverage.exclude]]
 module = "fft"
-text   = ["if (!value[17] && value[16:15] != 2'b00)", "else if (value[17] && value[16:15] != 2'b11)", "saturate = 16'h7fff;", "saturate = 16'h8000;"]
+text   = ["if (!value[17] && value[16:15] != 2'b00)", "else if (value[17] && value[16:15] != 2'b11)"]
 reason = "sat16 of the twiddle product: the window bounds every FFT point to about 23,200 in magnitude, below the 16-bit range"

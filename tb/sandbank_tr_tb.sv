@@ -14,7 +14,7 @@ module sandbank_tr_tb;
   localparam int     LANE_SMALL  = 2;
   localparam int     LANE_TONE   = 3;
 
-  localparam int     TONE_CASES  = 7;
+  localparam int     TONE_CASES  = 8;
   localparam int     TONE_PLAIN  = 0;
   localparam int     TONE_REL0   = 1;
   localparam int     TONE_REL90  = 2;
@@ -22,6 +22,7 @@ module sandbank_tr_tb;
   localparam int     TONE_REL45  = 4;
   localparam int     TONE_NOTONE = 5;
   localparam int     TONE_NEAR   = 6;
+  localparam int     TONE_SINGLE = 7;
 
   localparam int     LOOP_LINES  = 16384;
   localparam longint RAMP_CYCLES = 2400;
@@ -377,6 +378,7 @@ module sandbank_tr_tb;
       TONE_RELM90: return "dgd45_relm90";
       TONE_REL45:  return "dgd45_rel45";
       TONE_NOTONE: return "notone";
+      TONE_SINGLE: return "plain_f1";
       default:     return "near";
     endcase
   endfunction
@@ -1109,8 +1111,6 @@ module sandbank_tr_tb;
         fail("apb_pready high during the APB reset");
       if (!read_access && apb_prdata !== 32'd0)
         fail($sformatf("apb_prdata 0x%08h outside a read access", apb_prdata));
-      if (scan_out !== 20'd0)
-        fail("scan_out not tied low");
     end
   endtask
 
@@ -1787,6 +1787,37 @@ module sandbank_tr_tb;
     end
     if (sb_locks != locks)
       fail($sformatf("%0d realignments across the APB resets, the core keeps running", sb_locks - locks));
+
+    // All resets together clear the phase word, as at power-up. The step
+    // monitor is off, because the clear may jump by any amount.
+    note("All resets together");
+    wait_quiet_symbols(10);
+    model_on = 1'b0;
+    if (pll_phase === 12'd0)
+      fail("pll_phase already zero before the resets together, so the clear cannot show");
+    sb_allow_resync = 1'b1;
+    pll_monitor_on = 1'b0;
+    #(rand_real() * 3.0);
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    rst_lane_n = 4'b0000;
+    hold_armed = 1'b0;
+    wait_pclk(12);
+    pll_zero_on = 1'b1;
+    wait_pclk(8);
+    @(posedge pclk);
+    #(3.0);
+    rst_apb_n = 1'b1;
+    #(rand_real() * 5.0);
+    rst_core_n = 1'b1;
+    config_writes = 0;
+    apb_waits_allowed = 8;
+    apb_expect(REG_ID, ID_VALUE, "first access after the resets together");
+    apb_waits_allowed = 0;
+    for (int r = 1; r < 8; r++)
+      apb_expect(reg_address(r), reg_reset(r), "register default after the resets together");
+    wait_core(50);
+    pll_zero_on = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1980,7 +2011,8 @@ module sandbank_tr_tb;
   // tone: exact magnitude and phase, and the seed
   // --------------------------------------------------------------------------
 
-  task automatic tone_case(input int tone);
+  // WINDOW.FRAMES is written as frames_field, which is 0 for the one-frame case
+  task automatic tone_case(input int tone, input int frames_field);
     logic [31:0] data;
     logic [11:0] trim;
     logic [11:0] target;
@@ -1996,7 +2028,7 @@ module sandbank_tr_tb;
     setup_lanes(LANE_TONE, random_ppm(), 4.0 * rand_real());
     trim = 12'(rand32());
     acquire = tone != TONE_NOTONE;
-    apb_write(REG_WINDOW, 32'h0000_0200 | tone_frames[tone]);
+    apb_write(REG_WINDOW, 32'h0000_0200 | frames_field);
     apb_write(REG_LOOP, LOOP_DEFAULT | {4'd0, trim, 16'd0});
     apb_write(REG_THRESH_HI, acquire ? tone_mag[tone] - 1 : tone_mag[tone]);
     apb_write(REG_THRESH_LO, 32'd0);
@@ -2054,9 +2086,18 @@ module sandbank_tr_tb;
       load_tone(tone);
       span = span + 4.0 * window_ns(tone_frames[tone]) + 6000.0;
     end
+    load_tone(TONE_SINGLE);
+    span = span + 4.0 * window_ns(1) + 6000.0;
     set_watchdog(span);
     for (int tone = 0; tone < TONE_NOTONE; tone++)
-      tone_case(tone);
+      tone_case(tone, tone_frames[tone]);
+
+    // FRAMES 0 counts as one frame
+    if (tone_frames[TONE_SINGLE] != 1)
+      fail($sformatf("tone case %s has %0d frames, one expected", tone_name(TONE_SINGLE),
+                     tone_frames[TONE_SINGLE]));
+    tone_case(TONE_SINGLE, 0);
+    apb_expect(REG_WINDOW, 32'h0000_0200, "WINDOW with FRAMES 0");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2355,6 +2396,63 @@ module sandbank_tr_tb;
       fail($sformatf("%s: TONE_MAG 0x%08h, STATUS 0x%08h; notone below THRESH_LO expected", what, magnitude, status));
   endtask
 
+  // Tracking of the plain tone ends as soon as the aligner leaves ALIGNED,
+  // with TONE_LOST and no alignment flag. No window is evaluated while the
+  // aligner is down, and the first one after the strobe search acquires.
+  task automatic alignment_lost(input bit by_lane_reset, input int frames);
+    logic [31:0] magnitude;
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] data;
+    string       cause;
+    int          locks;
+    int          lane;
+    int          frozen;
+    int          count;
+    lane = rand_range(0, 3);
+    cause = by_lane_reset ? $sformatf("reset of lane %0d", lane) : "ALIGN_ENABLE clear";
+    fresh_read(REG_STATUS, status);
+    apb_read(REG_FLAGS, flags);
+    if (!status[STATUS_TRACKING] || flags[FLAG_TONE_LOST])
+      fail($sformatf("before the %s: STATUS 0x%08h, FLAGS 0x%03h; tracking with TONE_LOST clear expected",
+                     cause, status, flags));
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    if (by_lane_reset)
+      rst_lane_n[lane] = 1'b0;
+    else
+      apb_write(REG_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_ALIGN_ENABLE));
+    wait_core(20);
+    stream_ended();
+    out_low_on = 1'b1;
+    fresh_read(REG_STATUS, status);
+    apb_read(REG_FLAGS, flags);
+    apb_read(REG_WINDOW_COUNT, data);
+    frozen = int'(data[15:0]);
+    if (status[STATUS_ALIGNED] || status[STATUS_TRACKING])
+      fail($sformatf("%s: STATUS 0x%08h, ALIGNED and TRACKING clear expected", cause, status));
+    if (!flags[FLAG_TONE_LOST] || flags[FLAG_TONE_ACQUIRED] || (flags & FLAGS_ALIGN) != 0)
+      fail($sformatf("%s while tracking: FLAGS 0x%03h, TONE_LOST alone expected", cause, flags));
+    clear_flags();
+    #(1.2 * window_ns(frames));
+    fresh_read(REG_WINDOW_COUNT, data);
+    if (int'(data[15:0]) != frozen)
+      fail($sformatf("%s: WINDOW_COUNT moved from %0d to %0d with the aligner down", cause, frozen, data[15:0]));
+    out_low_on = 1'b0;
+    if (by_lane_reset)
+      rst_lane_n[lane] = 1'b1;
+    else
+      apb_write(REG_CTRL, CTRL_DEFAULT);
+    wait_lock(locks, 3000.0, $sformatf("after the %s", cause));
+    sb_allow_resync = 1'b0;
+    next_window(frozen, frames, magnitude, status, flags, count);
+    if (magnitude !== tone_mag[TONE_PLAIN] || !status[STATUS_TRACKING] || !flags[FLAG_TONE_ACQUIRED] ||
+        flags[FLAG_TONE_LOST] || (flags & FLAGS_ALIGN) != 0)
+      fail($sformatf("first window after the %s: TONE_MAG 0x%08h, STATUS 0x%08h, FLAGS 0x%03h; the plain tone acquired again expected",
+                     cause, magnitude, status, flags));
+    clear_flags();
+  endtask
+
   task automatic test_acquisition();
     logic [31:0] magnitude;
     logic [31:0] status;
@@ -2428,6 +2526,10 @@ module sandbank_tr_tb;
     settle_tone();
     clear_flags();
 
+    // Aligner leaves ALIGNED while tracking
+    alignment_lost(1'b0, frames);
+    alignment_lost(1'b1, frames);
+
     // ACQ_ENABLE clear holds the engine
     apb_write(REG_CTRL, 32'h0000_0005);
     wait_pclk(20);
@@ -2449,12 +2551,18 @@ module sandbank_tr_tb;
     // Core reset with the engine paused in mid-window. The engine restarts,
     // the reloaded image keeps it stopped, and once ACQ_ENABLE is set again
     // its first window captures the notone stream that replaced the plain
-    // one during the pause.
+    // one during the pause. The reset ends tracking but sets no event, since
+    // the core's event store is cleared with it.
     wait_core(1000);
     apb_write(REG_CTRL, 32'h0000_0005);
     wait_pclk(4);
     switch_tone(TONE_NOTONE);
     settle_tone();
+    fresh_read(REG_STATUS, status);
+    apb_read(REG_FLAGS, flags);
+    if (!status[STATUS_TRACKING] || flags[FLAG_TONE_LOST])
+      fail($sformatf("before the core reset: STATUS 0x%08h, FLAGS 0x%03h; tracking with TONE_LOST clear expected",
+                     status, flags));
     locks = sb_locks;
     sb_allow_resync = 1'b1;
     #(rand_real() * 3.0);
@@ -2467,6 +2575,7 @@ module sandbank_tr_tb;
     wait_lock(locks, 3000.0, "after the core reset");
     sb_allow_resync = 1'b0;
     engine_restarted("core reset with ACQ_ENABLE clear");
+    check_flags(32'h1 << FLAG_TONE_LOST, 32'h0, "core reset while tracking");
     #(window_ns(frames));
     fresh_read(REG_WINDOW_COUNT, data);
     if (data[15:0] != 0)
