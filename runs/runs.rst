@@ -15,7 +15,14 @@ R02   placement and repair      e515424         -1.2     -1.2      +14.3    -   
 R03   placement and repair      9bd2fec         -28.6    -632.5    +13.5    -        -     8,894       r03_placement_scan_bound.rst
 R04   clock tree and repair     9bd2fec         +0.6     0         +9.9     -        -     -           r04_clock_tree_trial.rst
 R04a  global route (trial)      e515424         -305.6   -263795   +0.2     0        -     -           r04_clock_tree_trial.rst
+R05   detailed route, GDS       b449fef         -1.4     -1.4      +6.5     0        0     -           r05_first_full_pass.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
+
+R05's slack is extracted from the detailed routes. The RTL is frozen at commit
+2a1023a, the first commit with every function check passing (run
+build/signoff/function_r05). After it, an RTL change needs a reason from a
+report, a review or a failing test, written in its commit message and run
+record.
 
 Areas are standard cells only. The seven macros add 6,113 um2.
 
