@@ -2410,7 +2410,10 @@ module sandbank_tr_tb;
     int          frozen;
     int          count;
     lane = rand_range(0, 3);
-    cause = by_lane_reset ? $sformatf("reset of lane %0d", lane) : "ALIGN_ENABLE clear";
+    if (by_lane_reset)
+      cause = $sformatf("reset of lane %0d", lane);
+    else
+      cause = "ALIGN_ENABLE clear";
     fresh_read(REG_STATUS, status);
     apb_read(REG_FLAGS, flags);
     if (!status[STATUS_TRACKING] || flags[FLAG_TONE_LOST])
