@@ -106,7 +106,9 @@ no covering test or run yet.
      - high
      - One coarse gate, SRAM clock pins hung on the register tree, clock
        wires modelled on M5.
-     - open: skew script on the first routed database
+     - R05 skew script (build/flow/reports): clk_core 4,762 sinks with the
+       gated branch and the 7 SRAM pins, skew 38.2 ps and insertion 317.3 ps
+       at SS, 25.1 ps and 203.2 ps at FF; SRAM pins 309 to 317 ps
    * - DR-12
      - The locked cell count is twice the estimate.
      - medium
@@ -119,12 +121,14 @@ no covering test or run yet.
      - medium
      - Skew, insertion and utilization are measured by the project's own
        scripts. The IR target is stated at SS.
-     - open: static IR at SS from the whole sign-off run
+     - R05 whole sign-off run: static IR 1.03% at SS (6.5 mV), fed over the
+       M7 pins
    * - DR-14
      - Lane inputs timed from the mean clock arrival hide 55 ps of hold at FF.
      - medium
      - Lane inputs are timed against the pin, and hold is closed by delay.
-     - open: hold at FF on every lane input from the first routed database
+     - R05 whole sign-off run: worst hold +6.6 ps at FF over every endpoint,
+       lane inputs timed at the pins included
    * - DR-15
      - The unit table summed to 41,400 cells, and the depth rule would have
        pushed the depth to 10.

@@ -122,3 +122,9 @@ views: $(BUILD_DIR)/final.gds
 	$(foreach m,func shift,$(foreach c,ss ff,$(call run_tcl,views_$(m)_$(c),scripts/views.tcl,VIEW_MODE=$(m) VIEW_CORNER=$(c) VIEW_DIR=$(VIEW_DIR))
 	))
 	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEW_DIR)/
+
+# The routed picture, copied to runs/ by hand for a run record
+.PHONY: picture
+picture: $(BUILD_DIR)/final.gds
+	@mkdir -p $(REPORTS)
+	$(call run_tcl,picture,scripts/picture.tcl,QT_QPA_PLATFORM=offscreen)
