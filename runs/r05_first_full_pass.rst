@@ -54,6 +54,52 @@ to flavour swaps of one footprint crashed in ``repair_timing`` (signal 11).
 The stage was withdrawn, so the final database is the routed one, and the
 setup and slew misses stay open.
 
-Not run or not checked in this record: the figures of the whole sign-off run
-and of the project's own checks on this database are given in the runs table
-once they have run.
+Whole sign-off run
+------------------
+
+The whole ``signoff run`` on this database (``build/signoff/full``, repeated
+with ``--record`` in ``build/signoff/full_record``) passed 26 checks, among
+them bench, coverage, mutants, gatesim, equivalence, crossings, routing, DRC,
+LVS, power and IR, and failed two. The following table gives its figures and
+those of the project's own checks (``build/own_checks_r05.log``).
+
+================================== ========================== ===============
+Figure                             R05                        Target
+================================== ========================== ===============
+Setup slack, SS                    -1.4 ps, one endpoint      0
+Hold slack, FF                     +6.6 ps                    0
+Slew                               24 pins over, worst 467 ps 320 ps
+Static IR drop, SS                 1.03% (6.5 mV)             3%
+Power of the workload              85.8 mW                    -
+clk_core skew / insertion, SS      38.2 / 317.3 ps            80 / 350 ps
+clk_core skew / insertion, FF      25.1 / 203.2 ps            80 / 350 ps
+Lane clocks, worst, SS             9.2 / 107.6 ps             80 / 350 ps
+pclk, SS                           14.6 / 146.4 ps            80 / 350 ps
+Gray delay / skew, worst, SS       220.3 / 86.7 ps            650 / 200 ps
+Gray delay / skew, worst, FF       119.9 / 55.1 ps            650 / 200 ps
+SLVT share of cells                30.2%                      35%
+Scan flush of 20 chains            pass                       pass
+Four-state run                     pass                       pass
+================================== ========================== ===============
+
+The clk_core figures count all 4,762 sinks: 1,710 registers, 3,045 behind the
+clock gate and the 7 SRAM clock pins, which arrive 309 to 317 ps after the
+port at SS. The four-state run first failed to build in Icarus on a string
+ternary of the bench, and passed once that was written as an if-else.
+
+Area and outline
+----------------
+
+The final standard-cell area is 9,514 um2 in 68,637 cells (taps and fillers
+excluded), with 111 um2 of taps and 6,113 um2 of macros. With the core of
+161.84 x 168.75 um that is 57.6% utilization ((cells + taps + macros) / core).
+At 56% the same area gives a core of 164.17 x 171.18 um and a die of
+168.49 x 175.50 um, the outline proposed for the next pass.
+
+Not run or not checked
+----------------------
+
+The fault modes of the own checks (``make test-routed-checks`` and
+``make test-scan-fault``) were run on the routed trial database of R04, not on
+this one. The hand-off views (``make views``) have not been built. Shift-mode
+skew behind the clock gate is not measured by the skew script.

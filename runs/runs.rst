@@ -15,7 +15,7 @@ R02   placement and repair      e515424         -1.2     -1.2      +14.3    -   
 R03   placement and repair      9bd2fec         -28.6    -632.5    +13.5    -        -     8,894       r03_placement_scan_bound.rst
 R04   clock tree and repair     9bd2fec         +0.6     0         +9.9     -        -     -           r04_clock_tree_trial.rst
 R04a  global route (trial)      e515424         -305.6   -263795   +0.2     0        -     -           r04_clock_tree_trial.rst
-R05   detailed route, GDS       b449fef         -1.4     -1.4      +6.5     0        0     -           r05_first_full_pass.rst
+R05   whole sign-off, GDS       b449fef         -1.4     -1.4      +6.6     0        0     9,514       r05_first_full_pass.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 R05's slack is extracted from the detailed routes. The RTL is frozen at commit

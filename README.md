@@ -9,39 +9,45 @@ The block is one flat level, `sandbank_tr`, in ASAP7 at a 1.0625 GHz core
 clock, with seven SRAM macros. It is signed off in the functional and scan-shift
 modes at SS and FF.
 
-![Placement of sandbank_tr](runs/place.png)
+![Routed layout of sandbank_tr](runs/route.png)
 
-The design is not signed off. The table below gives the targets of the
-specification against the results measured so far, each with the run that gave
-it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
+The design is not signed off. The whole sign-off run on the routed database of
+run R05 passes 26 checks and fails two: one setup endpoint misses by 1.4 ps at
+SS, and 24 pins exceed the 320 ps slew limit. Both are listed in
+`signoff/pending`. The table below gives the targets of the specification
+against the results measured so far, each with the run that gave it. The runs
+are recorded in [runs/runs.rst](runs/runs.rst). The RTL is frozen at commit
+2a1023a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps | 941 ps from the first synthesis | R01 |
-| Standard cells at synthesis | about 44,300 logic cells (plan) | 64,597 | R01 |
-| Placed standard cells | about 52,000 (plan) | 63,950 | R03 |
-| Utilization | 56% | 55% | R02 |
-| Outline, height / width | 1.0 to 1.25 | 168.75 / 161.84 um = 1.04 | R02 |
-| Setup slack at SS, placed | no worse than about -47 ps at this stage | -28.6 ps, on the flow's scan-enable bound; -1.2 ps before it | R03, R02 |
-| Hold slack at FF, placed | 0 ps or better | +13.5 ps | R03 |
-| SLVT share | at most 35% | 30.4% | R02 |
-| Clock skew and insertion per domain | 80 ps, 350 ps | clk_core 37.7 ps and 341 ps on the 4,762 sinks reported, gated branch and SRAM pins not yet measured; lanes 3.6 ps and 107 ps; pclk 23.7 ps and 169 ps | R04 |
-| Static IR drop per rail at SS | 3% | 5.70% VDD, 5.48% VSS, placement estimate | R03 |
-| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | B01 |
-| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | B01 |
-| Testbench runs | all pass | 12 of 12 | B01 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | B01 |
-| Four-state run, no unknown control output | pass | pass | B01 |
-| Gray pointer, one bit a step at depths 6 to 10 | pass | pass | B01 |
+| Core clock | 941 ps | setup -1.4 ps at SS on one endpoint, routed and extracted | R05 |
+| Hold | 0 ps or better | +6.6 ps at FF | R05 |
+| Standard cells at synthesis | about 44,300 logic cells (plan) | 64,794 | R05 |
+| Placed standard cells | about 52,000 (plan) | 68,637 after routing | R05 |
+| Utilization ((cells + macros) / core) | 56% | 57.6% | R05 |
+| Outline, height / width | 1.0 to 1.25 | 168.75 / 161.84 um = 1.04; 56% would give a core of 164.17 x 171.18 um | R05 |
+| Area | - | standard cells 9,514 um2, macros 6,113 um2 | R05 |
+| SLVT share | at most 35% | 30.2% of cells | R05 |
+| Clock skew and insertion per domain, SS | 80 ps, 350 ps | clk_core 38.2 ps and 317.3 ps (gated branch and SRAM pins counted); lanes at most 9.2 ps and 107.6 ps; pclk 14.6 ps and 146.4 ps | R05 |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 220.3 ps and 86.7 ps at SS, 119.9 ps and 55.1 ps at FF | R05 |
+| Static IR drop per rail at SS | 3% | 1.03% | R05 |
+| Slew | 320 ps | 24 pins over, worst 467 ps | R05 |
+| Scan shift flush, 20 chains | pass | pass | R05 |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | R05 |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R05 |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R05 |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R05 |
+| Coverage, lines and branches | 90% | 100%, 99.84% | R05 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R05 |
+| Four-state run, no unknown control output | pass | pass | R05 |
 
 ## What is open
 
-The block has been placed and repaired, and the clock-tree stage has run once
-(R04). Routing, GDS and a whole sign-off run have not, so no layout check of
-sign-off has run. The placement estimate of static IR drop is about twice the
-3% limit, and the grid is to be reworked. The worst setup endpoints of R03 lie
-on the flow's own bound of the scan-enable tree, which sign-off does not time.
-The review cases still open are marked in `doc/design_review.rst`.
+The setup and slew misses of R05 are to be repaired by an ECO on the routed
+database. A first ECO met both on its own estimate, but detailed routing of its
+changed nets stopped with DRT-1231 on an untouched pin, so the stage was
+withdrawn. The review cases still open are marked in `doc/design_review.rst`.
 
 ## Layout of the repository
 
@@ -50,7 +56,7 @@ The review cases still open are marked in `doc/design_review.rst`.
 | `rtl/` | Verilog of the block, one module per file, with wrappers for the SRAMs, clock gate and synchronizers, and behavioural models of the SRAM macros in `rtl/macros/` |
 | `tb/` | Self-checking top-level testbench and the four-state run |
 | `model/` | Python reference model and the generator of the test vectors |
-| `tests/` | Test vectors (`tests/cases/`) and the Gray pointer check (`tests/gray/`) |
+| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the scan flush (`tests/scan/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
 | `constraints/` | Timing constraints of the `func` and `shift` modes and of the scan ports |
 | `flow/`, `scripts/` | Flow settings and the Tcl stages from floorplan to GDS |
 | `signoff/` | Sign-off configuration, locked limits and open items |
@@ -71,5 +77,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model checks, the Gray pointer check, the four-state run,
 `signoff run --only lock,design,bench,mutants`, the flow from synthesis to
 detailed placement with the floorplan and scan check, and `signoff run --early`
-on the placed database. It took 23 minutes on 8 threads. `make place` runs the
-placement repair and writes the reports and the picture.
+on the placed database. It took 23 minutes on 8 threads before coverage joined
+it.
+
+`make` builds every stage to GDS. `make signoff` does the same and then runs
+the whole `signoff run` in both modes and the project's own checks: the
+four-state run, the scan flush of every chain (`make test-scan`), and skew and
+insertion per domain, the Gray-bus report, SLVT share, utilization and outline
+(`make check-routed`). `make test-routed-checks` and `make test-scan-fault` show
+each of these checks failing on a planted fault. A full run took about two
+hours on 8 threads, 45 minutes of it in detailed routing.
