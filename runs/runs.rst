@@ -16,6 +16,7 @@ R03   placement and repair      9bd2fec         -28.6    -632.5    +13.5    -   
 R04   clock tree and repair     9bd2fec         +0.6     0         +9.9     -        -     -           r04_clock_tree_trial.rst
 R04a  global route (trial)      e515424         -305.6   -263795   +0.2     0        -     -           r04_clock_tree_trial.rst
 R05   whole sign-off, GDS       b449fef         -1.4     -1.4      +6.6     0        0     9,514       r05_first_full_pass.rst
+R06   make signoff, clean       b507b46         -1.4     -1.4      +6.6     0        0     9,514       r06_clean_checkout.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 R05's slack is extracted from the detailed routes. The RTL is frozen at commit
