@@ -11,36 +11,37 @@ modes at SS and FF.
 
 ![Routed layout of sandbank_tr](runs/route.png)
 
-The design is not signed off. The whole sign-off run on the routed database of
-run R05 passes 26 checks and fails two: one setup endpoint misses by 1.4 ps at
-SS, and 24 pins exceed the 320 ps slew limit. Both are listed in
-`signoff/pending`. The table below gives the targets of the specification
+The design is not signed off. `make signoff` from a clean checkout (run R06)
+takes the block to GDS and runs the whole sign-off: 27 checks pass and two are
+open. One setup endpoint misses by 1.4 ps at SS, and 24 pins exceed the
+320 ps slew limit; both are listed in `signoff/pending`. R06 repeated every
+figure of R05 exactly. The table below gives the targets of the specification
 against the results measured so far, each with the run that gave it. The runs
 are recorded in [runs/runs.rst](runs/runs.rst). The RTL is frozen at commit
 2a1023a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps | setup -1.4 ps at SS on one endpoint, routed and extracted | R05 |
-| Hold | 0 ps or better | +6.6 ps at FF | R05 |
-| Standard cells at synthesis | about 44,300 logic cells (plan) | 64,794 | R05 |
-| Placed standard cells | about 52,000 (plan) | 68,637 after routing | R05 |
-| Utilization ((cells + macros) / core) | 56% | 57.6% | R05 |
-| Outline, height / width | 1.0 to 1.25 | 168.75 / 161.84 um = 1.04; 56% would give a core of 164.17 x 171.18 um | R05 |
-| Area | - | standard cells 9,514 um2, macros 6,113 um2 | R05 |
-| SLVT share | at most 35% | 30.2% of cells | R05 |
-| Clock skew and insertion per domain, SS | 80 ps, 350 ps | clk_core 38.2 ps and 317.3 ps (gated branch and SRAM pins counted); lanes at most 9.2 ps and 107.6 ps; pclk 14.6 ps and 146.4 ps | R05 |
-| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 220.3 ps and 86.7 ps at SS, 119.9 ps and 55.1 ps at FF | R05 |
-| Static IR drop per rail at SS | 3% | 1.03% | R05 |
-| Slew | 320 ps | 24 pins over, worst 467 ps | R05 |
-| Scan shift flush, 20 chains | pass | pass | R05 |
-| DRC, LVS, routing, equivalence, crossings | pass | pass | R05 |
-| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R05 |
-| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R05 |
-| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R05 |
-| Coverage, lines and branches | 90% | 100%, 99.84% | R05 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R05 |
-| Four-state run, no unknown control output | pass | pass | R05 |
+| Core clock | 941 ps | setup -1.4 ps at SS on one endpoint, routed and extracted | R05, R06 |
+| Hold | 0 ps or better | +6.6 ps at FF | R05, R06 |
+| Standard cells at synthesis | about 44,300 logic cells (plan) | 64,794 | R05, R06 |
+| Placed standard cells | about 52,000 (plan) | 68,637 after routing | R05, R06 |
+| Utilization ((cells + macros) / core) | 56% | 57.6% | R05, R06 |
+| Outline, height / width | 1.0 to 1.25 | 168.75 / 161.84 um = 1.04; 56% would give a core of 164.17 x 171.18 um | R05, R06 |
+| Area | - | standard cells 9,514 um2, macros 6,113 um2 | R05, R06 |
+| SLVT share | at most 35% | 30.2% of cells | R05, R06 |
+| Clock skew and insertion per domain, SS | 80 ps, 350 ps | clk_core 38.2 ps and 317.3 ps (gated branch and SRAM pins counted); lanes at most 9.2 ps and 107.6 ps; pclk 14.6 ps and 146.4 ps | R05, R06 |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 220.3 ps and 86.7 ps at SS, 119.9 ps and 55.1 ps at FF | R05, R06 |
+| Static IR drop per rail at SS | 3% | 1.03% | R05, R06 |
+| Slew | 320 ps | 24 pins over, worst 467 ps | R05, R06 |
+| Scan shift flush, 20 chains | pass | pass | R05, R06 |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | R05, R06 |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R05, R06 |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R05, R06 |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R05, R06 |
+| Coverage, lines and branches | 90% | 100%, 99.84% | R05, R06 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R05, R06 |
+| Four-state run, no unknown control output | pass | pass | R05, R06 |
 
 ## What is open
 
@@ -85,5 +86,5 @@ the whole `signoff run` in both modes and the project's own checks: the
 four-state run, the scan flush of every chain (`make test-scan`), and skew and
 insertion per domain, the Gray-bus report, SLVT share, utilization and outline
 (`make check-routed`). `make test-routed-checks` and `make test-scan-fault` show
-each of these checks failing on a planted fault. A full run took about two
-hours on 8 threads, 45 minutes of it in detailed routing.
+each of these checks failing on a planted fault. A full run from a clean checkout
+took 3 h 39 min on 8 threads in R06, 1 h 41 min of it in detailed routing.
