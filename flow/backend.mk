@@ -119,8 +119,10 @@ VIEW_DIR = build/views
 .PHONY: views
 views: $(BUILD_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
-	$(foreach m,func shift,$(foreach c,ss ff,$(call run_tcl,views_$(m)_$(c),scripts/views.tcl,VIEW_MODE=$(m) VIEW_CORNER=$(c) VIEW_DIR=$(VIEW_DIR))
-	))
+	$(call run_tcl,views_func_ss,scripts/views.tcl,VIEW_MODE=func VIEW_CORNER=ss VIEW_DIR=$(VIEW_DIR))
+	$(call run_tcl,views_func_ff,scripts/views.tcl,VIEW_MODE=func VIEW_CORNER=ff VIEW_DIR=$(VIEW_DIR))
+	$(call run_tcl,views_shift_ss,scripts/views.tcl,VIEW_MODE=shift VIEW_CORNER=ss VIEW_DIR=$(VIEW_DIR))
+	$(call run_tcl,views_shift_ff,scripts/views.tcl,VIEW_MODE=shift VIEW_CORNER=ff VIEW_DIR=$(VIEW_DIR))
 	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEW_DIR)/
 
 # The routed picture, copied to runs/ by hand for a run record

@@ -81,5 +81,16 @@ at most 220.3 and 86.7 ps at SS; SLVT 30.2% of cells; utilization 57.63%;
 Not run or not checked
 ----------------------
 
-The fault modes of the own checks were not run again in R06. The hand-off
-views (``make views``) were not built.
+The fault modes of the own checks were not run again in R06.
+
+Hand-off views
+--------------
+
+``make views`` first stopped while make expanded its recipe (an unterminated
+``foreach``), and ran once the four sessions were written out. It built the
+Liberty of each mode at SS and FF, one session a corner, the abstract LEF,
+the constraints of each mode, and copies of the netlist, SPEF and GDS in
+``build/views`` from R06's final database, in about 2.5 minutes a session.
+The clock-to-output of ``pll_phase[0]`` at the smallest load reads 447 ps at
+SS and 270 ps at FF, so the fast view does not carry the slow delays. The
+views were not read back by any other tool.
