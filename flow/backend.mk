@@ -27,6 +27,14 @@ export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ITERATIONS = 50
 export ROUTE_END_ITERATION     = 30
 
+# Repair on the extracted routes: margins in percent and in ps, and the
+# number of detailed-route attempts of the ECO (eco.tcl)
+export ECO_SLEW_MARGIN         = 10
+export ECO_CAP_MARGIN          = 10
+export ECO_SETUP_MARGIN        = 5
+export ECO_HOLD_MARGIN         = 5
+export ECO_ROUTE_ATTEMPTS      = 4
+
 export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 
 CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN \
@@ -34,6 +42,8 @@ CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_
 GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW_MARGIN GRT_CAP_MARGIN \
               SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
 ROUTE_VARS  = ROUTE_END_ITERATION
+ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS \
+              PLACE_PAD HOLD_DELAY_CELLS ROUTE_END_ITERATION
 FINISH_VARS = FILL_MASTERS
 
 BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
@@ -42,11 +52,12 @@ BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: cts grt route finish gds
+.PHONY: cts grt route eco finish gds
 
 cts:    $(BUILD_DIR)/5_cts.odb
 grt:    $(BUILD_DIR)/6_grt.odb
 route:  $(BUILD_DIR)/6_route.odb
+eco:    $(BUILD_DIR)/6_eco.odb
 finish: $(BUILD_DIR)/final.gds
 gds:    $(BUILD_DIR)/final.gds
 
@@ -62,6 +73,9 @@ $(STAMPS)/grt.sum: $(BUILD_DIR)/5_cts.odb FORCE
 
 $(STAMPS)/route.sum: $(BUILD_DIR)/6_grt.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_grt.odb $(BACKEND_TCL) scripts/route.tcl $(SDC_FILES),$(TIMING_VARS) $(ROUTE_VARS))
+
+$(STAMPS)/eco.sum: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco.tcl $(SDC_FILES),$(TIMING_VARS) $(ECO_VARS))
 
 $(STAMPS)/finish.sum: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
@@ -81,6 +95,13 @@ $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.sum
 
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_tcl,6_route,scripts/route.tcl,ROUTE_STEP=detail)
+
+# Repair on the extracted routes, and incremental routing. This stage is not
+# yet in the chain to GDS: finish reads 6_route.odb until a whole sign-off
+# run on the repaired database has been judged.
+$(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
+	$(call run_tcl,6_route_extract,scripts/extract.tcl,EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef)
+	$(call run_tcl,6_eco,scripts/eco.tcl)
 
 # final.def and final.v are written with the database.
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish.sum

@@ -1,0 +1,185 @@
+# ============================================================================
+# eco.tcl
+# Repair on extracted parasitics and incremental routing
+# ============================================================================
+
+source scripts/load.tcl
+source scripts/backend.tcl
+
+set ::clock_tree_built 1
+load_design $::env(BUILD_DIR)/6_route.odb
+set block   [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+
+# Extraction in this session would drop the router's patches, so the
+# parasitics come from a session of their own.
+foreach scene {ss ff} {
+  read_spef -corner $scene $::env(BUILD_DIR)/6_route.spef
+}
+report_slacks "Routed, extracted"
+
+# ----------------------------------------------------------------------------
+# Cells before the repair
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+report_slacks "After repair_design"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
+report_slacks "After repair_timing"
+
+# ----------------------------------------------------------------------------
+# Legal placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Every other cell is locked, so that the routed wires stay where they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $before $name] && \
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+join_fences $block
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+# The wires of every net on a new, moved or resized cell are removed, and
+# those nets are routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && \
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $changed new, moved or resized cells, [dict size $touched] nets routed again"
+
+global_connect
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route, with the wires around a pin without access removed
+# ----------------------------------------------------------------------------
+
+# The router computes pin access again for every cell and can then find no
+# access point on a pin of a net that was not touched, where the existing
+# wires meet the pin (DRT-1231). The wires of that pin's net are then
+# removed, so that the net is routed again, and the route is tried again, up
+# to ECO_ROUTE_ATTEMPTS times. The message names the pin only in the log.
+proc free_pin_net {block pin_name} {
+  set cut  [string last / $pin_name]
+  set name [string range $pin_name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no cell $name for pin $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: pin $pin_name is on no net"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: no access point on $pin_name; wires of net [$net getName] removed"
+}
+
+set attempt 1
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc      $reports/6_eco_drc.rpt \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -verbose         1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "ECO route, attempt $attempt: $message"
+  }
+  foreach pin [lsort -unique $pins] {
+    free_pin_net $block $pin
+  }
+  incr attempt
+}
+puts "ECO route done in $attempt attempts"
+
+set violations 0
+if {[file exists $reports/6_eco_drc.rpt]} {
+  set file [open $reports/6_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+puts "Router violations after the ECO route: $violations"
+
+# Every signal net with two or more pins carries wires.
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr open
+  }
+}
+if {$open > 0} {
+  error "$open signal nets have no wires after the ECO route"
+}
+
+check_supplies
+report_design_area
+write_stage 6_eco.odb
