@@ -17,9 +17,10 @@ R04   clock tree and repair     9bd2fec         +0.6     0         +9.9     -   
 R04a  global route (trial)      e515424         -305.6   -263795   +0.2     0        -     -           r04_clock_tree_trial.rst
 R05   whole sign-off, GDS       b449fef         -1.4     -1.4      +6.6     0        0     9,514       r05_first_full_pass.rst
 R06   make signoff, clean       b507b46         -1.4     -1.4      +6.6     0        0     9,514       r06_clean_checkout.rst
+R07   routed ECO (trial)        b94d16f         -        -         -        -        263   -           r07_eco_trial.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
-R05's slack is extracted from the detailed routes. The RTL is frozen at commit
+R07's DRC figure is the router's count after the ECO route. R05's slack is extracted from the detailed routes. The RTL is frozen at commit
 2a1023a, the first commit with every function check passing (run
 build/signoff/function_r05). After it, an RTL change needs a reason from a
 report, a review or a failing test, written in its commit message and run

@@ -166,6 +166,13 @@ if {[file exists $reports/6_eco_drc.rpt]} {
 }
 puts "Router violations after the ECO route: $violations"
 
+# A route that ends with violations fails the stage. Its database is kept
+# under another name for a look at the markers.
+if {$violations > 0} {
+  write_db $::env(BUILD_DIR)/6_eco_violations.odb
+  error "ECO route ends with $violations violations, see $reports/6_eco_drc.rpt"
+}
+
 # Every signal net with two or more pins carries wires.
 set open 0
 foreach net [$block getNets] {

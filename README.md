@@ -48,10 +48,12 @@ are recorded in [runs/runs.rst](runs/runs.rst). The RTL is frozen at commit
 The setup and slew misses of R05 are to be repaired by an ECO on the routed
 database. A first ECO met both on its own estimate, but detailed routing of its
 changed nets stopped with DRT-1231 on an untouched pin, so the stage was
-withdrawn. It is back as `make eco`, outside the chain to GDS: when the
-router names a pin without access, the wires of that pin's net are removed and
-the route is tried again. Until a whole sign-off run on its database has been
-judged, `finish` reads the routed database as before. The review cases still open are marked in `doc/design_review.rst`.
+withdrawn. It is back as `make eco`, outside the chain to GDS. In its
+trial on R06's database (R07) the router stopped on the same pin; the stage
+removed that net's wires and routed again in the same session, which ended
+with 263 violations, so the stage now fails on any violation left. Until a
+whole sign-off run on an ECO database has been judged, `finish` reads the
+routed database as before. The review cases still open are marked in `doc/design_review.rst`.
 
 ## Layout of the repository
 
