@@ -83,8 +83,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model checks, the Gray pointer check, the four-state run,
 `signoff run --only lock,design,bench,mutants`, the flow from synthesis to
 detailed placement with the floorplan and scan check, and `signoff run --early`
-on the placed database. It took 23 minutes on 8 threads before coverage joined
-it.
+on the placed database. In a fresh clone of commit b94d16f with an empty HOME,
+`.ci/run` passed in 44 minutes on 8 threads.
 
 `make` builds every stage to GDS. `make signoff` does the same and then runs
 the whole `signoff run` in both modes and the project's own checks: the
