@@ -83,3 +83,11 @@ max    = 6
 figure = "loop_latency_spread_cycles"
 value  = "bench_max_loop_latency_cycles - bench_min_loop_latency_cycles"
 max    = 0
+
+# Outline at RTL freeze: 56% utilization of the frozen design
+# (9,514 um2 of cells, 111 um2 of taps, 6,113 um2 of macros) gives a core of
+# 164.17 x 171.18 um and, with the 2.16 um margins, a die of
+# 168.49 x 175.50 um (29,570 um2), rounded up here to the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max    = 29600
