@@ -58,10 +58,12 @@ export MAX_ROUTING_LAYER       = M7
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Utilization in percent: standard cells with scan flops, taps and macros
-# over the core. Aspect is core height over width.
+# The die of 56% utilization for the frozen design: 9,514 um2 of cells,
+# 111 um2 of taps and 6,113 um2 of macros over a core of 164.17 x 171.18 um,
+# with the margins. Aspect is core height over width.
 export CORE_UTILIZATION        = 56
-export CORE_ASPECT_RATIO       = 1.10
+export DIE_WIDTH               = 168.49
+export DIE_HEIGHT              = 175.50
 export CORE_ASPECT_MIN         = 1.00
 export CORE_ASPECT_MAX         = 1.25
 export CORE_MARGIN             = 2.16
@@ -74,8 +76,11 @@ export MACRO_HALO              = 2.16
 export MACRO_CHANNEL           = 10.8
 export MACRO_CHANNEL_SHARED    = 16.2
 
-# Lane fences on the west edge, sized from their cells at this density.
-export LANE_DENSITY            = 0.60
+# Lane fences and read regions on the west edge, sized from their cells at
+# this density, with the hold buffers that R06 added inside the fences
+# (574 um2 after scan, 639 um2 routed).
+export LANE_DENSITY            = 0.62
+export LANE_HOLD_GROWTH        = 0.11
 export TAP_DISTANCE            = 25
 export PIN_LAYER_HORIZONTAL    = M4
 export PIN_LAYER_VERTICAL      = M5
@@ -105,6 +110,9 @@ export PLACE_DENSITY           = 0.65
 export PLACE_PAD               = 1
 export SLEW_MARGIN             = 10
 export CAP_MARGIN              = 10
-export SETUP_SLACK_MARGIN      = 0
+# Setup margin in ps at every repair before routing. Extraction of the
+# detailed routes took 3.1 ps from the global-route estimate in R06, on the
+# worst path, so each repair keeps three times that.
+export SETUP_SLACK_MARGIN      = 10
 # Hold margin in ps at the fast corner, ahead of the clock tree.
 export HOLD_SLACK_MARGIN       = 15

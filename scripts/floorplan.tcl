@@ -98,13 +98,12 @@ set site        [$tap_master getSite]
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 set tap_area    [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-
 # Lane fences hold the write side of lane n (lclkN) and its reset
-# synchronizer, west of the macro rows. Each is a quarter of the core high,
-# lane 0 at the top, next to its pins on the west edge.
-proc lane_members {block lane} {
-  set prefixes [list [format {lane_path\[%d\].u_rx/} $lane] [format {lane_reset\[%d\].u_write_} $lane]]
+# synchronizer on the west edge, lane 0 at the top, next to its pins. The
+# read side of each lane (its pointer logic and word mux, in clk_core) has a
+# region of its own beside the fence, so that only the selected word leaves
+# the lane.
+proc unit_members {block prefixes what} {
   set members {}
   foreach inst [$block getInsts] {
     foreach prefix $prefixes {
@@ -115,18 +114,30 @@ proc lane_members {block lane} {
     }
   }
   if {[llength $members] == 0} {
-    error "no cells found for lane $lane"
+    error "no cells found for $what"
   }
   return $members
 }
 
+proc lane_members {block lane} {
+  unit_members $block [list [format {lane_path\[%d\].u_rx/} $lane] [format {lane_reset\[%d\].u_write_} $lane]] \
+    "lane $lane"
+}
+
+proc read_members {block lane} {
+  unit_members $block [list [format {lane_path\[%d\].u_read/} $lane]] "the read side of lane $lane"
+}
+
 set lane_area {}
+set read_area {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  set area 0.0
-  foreach inst [lane_members $block $lane] {
-    set area [expr {$area + [instance_area $inst] + [scan_growth $inst]}]
+  foreach kind {lane read} {
+    set area 0.0
+    foreach inst [${kind}_members $block $lane] {
+      set area [expr {$area + [instance_area $inst] + [scan_growth $inst]}]
+    }
+    lappend ${kind}_area $area
   }
-  lappend lane_area $area
 }
 
 # A macro row, west to east: a channel at each pin edge (wider where two
@@ -171,32 +182,15 @@ set north_layout [row_layout $block $::env(MACRO_ROW_NORTH)]
 set south_layout [row_layout $block $::env(MACRO_ROW_SOUTH)]
 set rows_width [expr {max([lindex $north_layout 1], [lindex $south_layout 1])}]
 
-# The core follows from the utilization and aspect, widened where the
-# lanes and macro rows need it. Taps are estimated from the row count.
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 5} {incr pass} {
-  set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-  set core_height [expr {$core_area / $core_width}]
-  set lane_width 0.0
-  foreach area $lane_area {
-    set lane_width [expr {max($lane_width, $area / ($core_height / 4.0 * $::env(LANE_DENSITY)))}]
-  }
-  set lane_width [snap_up $lane_width $site_width]
-  if {$core_width < $lane_width + $rows_width} {
-    set core_width  [expr {$lane_width + $rows_width}]
-    set core_height [expr {$core_area / $core_width}]
-  }
-  set taps [expr {$core_height / $row_height * (ceil($core_width / $::env(TAP_DISTANCE)) + 2)}]
-  set core_area [expr {($cell_area + $scan_area + $taps * $tap_area + $macro_area) / $utilization}]
-}
-
-set core_width  [snap_up $core_width $site_width]
-set core_height [snap_up $core_height $row_height]
+# The outline is the one that 56% utilization gives for the frozen design,
+# with the core snapped down to the site and row grid.
+set core_width  [snap_down [expr {$::env(DIE_WIDTH) - 2 * $::env(CORE_MARGIN)}] $site_width]
+set core_height [snap_down [expr {$::env(DIE_HEIGHT) - 2 * $::env(CORE_MARGIN)}] $row_height]
 set aspect [expr {$core_height / $core_width}]
 if {$aspect < $::env(CORE_ASPECT_MIN) || $aspect > $::env(CORE_ASPECT_MAX)} {
-  error [format "aspect %.3f is outside %s to %s, with %.1f um of lanes and macro rows" \
-    $aspect $::env(CORE_ASPECT_MIN) $::env(CORE_ASPECT_MAX) [expr {$lane_width + $rows_width}]]
+  error [format "aspect %.3f is outside %s to %s" $aspect $::env(CORE_ASPECT_MIN) $::env(CORE_ASPECT_MAX)]
 }
+set taps [expr {$core_height / $row_height * (ceil($core_width / $::env(TAP_DISTANCE)) + 2)}]
 
 set core_lx [snap_up $::env(CORE_MARGIN) $site_width]
 set core_ly [snap_up $::env(CORE_MARGIN) $row_height]
@@ -215,7 +209,6 @@ set_parasitics_model
 puts [format "Core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
 puts [format "Cells %.1f um2, scan growth %.1f um2, taps about %.1f um2, macros %.1f um2" \
   $cell_area $scan_area [expr {$taps * $tap_area}] $macro_area]
-puts [format "Lane fences %.3f um wide" $lane_width]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -245,7 +238,11 @@ proc pin_track_offset {block inst} {
   return 0
 }
 
-set lane_edge [expr {$core_lx + $lane_width}]
+# The macro rows end at the east edge of the core, and the lane column
+# takes the rest of the width.
+set lane_edge [expr {$core_ux - [snap_up $rows_width $site_width]}]
+set lane_width [expr {$lane_edge - $core_lx}]
+puts [format "Lane column %.3f um wide" $lane_width]
 set macros {}
 foreach edge {north south} layout [list $north_layout $south_layout] {
   foreach entry [lindex $layout 0] {
@@ -376,13 +373,34 @@ proc place_side {block side lo hi names} {
   }
 }
 
-# West: one band for each lane, lane 0 at the top, its clock in the middle
-set band_height [snap_down [expr {$core_height / 4.0}] $row_height]
-set lane_bands {}
+# West: one band for each lane, lane 0 at the top. Lanes 0 and 3 take the
+# height of the macro rows with their halos, and lanes 1 and 2 share the
+# middle.
+proc snap_row {y direction} {
+  set offset [expr {$y - $::core_ly}]
+  set offset [expr {$direction eq "down" ? [snap_down $offset $::row_height] : [snap_up $offset $::row_height]}]
+  expr {$::core_ly + $offset}
+}
+
+set north_bottom $core_uy
+set south_top    $core_ly
+foreach entry $macros {
+  lassign $entry inst pins edge
+  set box [$inst getBBox]
+  if {$edge eq "north"} {
+    set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+  } else {
+    set south_top [expr {max($south_top, [microns [$box yMax]])}]
+  }
+}
+set upper_edge  [snap_row [expr {$north_bottom - $halo}] down]
+set lower_edge  [snap_row [expr {$south_top + $halo}] up]
+set middle_edge [snap_row [expr {($upper_edge + $lower_edge) / 2.0}] down]
+set lane_bands [list [list $upper_edge $core_uy] [list $middle_edge $upper_edge] \
+                     [list $lower_edge $middle_edge] [list $core_ly $lower_edge]]
+
 for {set lane 0} {$lane < 4} {incr lane} {
-  set top    [expr {$lane == 0 ? $core_uy : $core_uy - $lane * $band_height}]
-  set bottom [expr {$lane == 3 ? $core_ly : $core_uy - ($lane + 1) * $band_height}]
-  lappend lane_bands [list $bottom $top]
+  lassign [lindex $lane_bands $lane] bottom top
   set data [ports $block lane${lane}_data]
   set names [concat [lrange $data 0 47] [ports $block [list lane${lane}_strobe lclk$lane rst_lane${lane}_n]] \
                     [lrange $data 48 end]]
@@ -419,14 +437,23 @@ foreach bterm [$block getBTerms] {
 # Lane fences
 # ----------------------------------------------------------------------------
 
-# A lane's port buffers join its fence, so that they stay between the pins
-# and the lane's registers.
+# Each fence and read region is sized for its cells after scan, with the
+# hold buffers that the lane's paths take (LANE_HOLD_GROWTH), at the density
+# LANE_DENSITY. Beside a macro row the read region ends at the lane column's
+# edge and the fence takes the rest, while lanes 1 and 2 extend into the
+# middle band as far as they need. A lane's port buffers join its fence, so
+# that they stay between the pins and the lane's registers.
+set growth [expr {1.0 + $::env(LANE_HOLD_GROWTH)}]
 for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lindex $lane_bands $lane] bottom top
-  set region [odb::dbRegion_create $block lane$lane]
-  odb::dbBox_create $region [dbu $core_lx] [dbu $bottom] [dbu $lane_edge] [dbu $top]
-  $region setRegionType EXCLUSIVE
-  set group [odb::dbGroup_create $region lane$lane]
+  set height [expr {$top - $bottom}]
+  set read_width [snap_up [expr {[lindex $read_area $lane] * $growth / ($height * $::env(LANE_DENSITY))}] $site_width]
+  set fence_width [snap_up [expr {[lindex $lane_area $lane] * $growth / ($height * $::env(LANE_DENSITY))}] $site_width]
+  if {$lane == 0 || $lane == 3} {
+    set fence_edge [expr {$lane_edge - $read_width}]
+  } else {
+    set fence_edge [expr {$core_lx + $fence_width}]
+  }
 
   set members [lane_members $block $lane]
   foreach port [ports $block [list lane${lane}_data lane${lane}_strobe rst_lane${lane}_n]] {
@@ -437,13 +464,25 @@ for {set lane 0} {$lane < 4} {incr lane} {
       }
     }
   }
-  set area 0.0
-  foreach inst $members {
-    $group addInst $inst
-    set area [expr {$area + [instance_area $inst] + [scan_growth $inst]}]
+  foreach name [list lane$lane read$lane] lx [list $core_lx $fence_edge] \
+          ux [list $fence_edge [expr {$fence_edge + $read_width}]] \
+          cells [list $members [read_members $block $lane]] {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [dbu $lx] [dbu $bottom] [dbu $ux] [dbu $top]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    foreach inst $cells {
+      $group addInst $inst
+      set area [expr {$area + [instance_area $inst] + [scan_growth $inst]}]
+    }
+    set density [expr {$area * $growth / (($ux - $lx) * $height)}]
+    puts [format "Region %-6s x %7.3f to %7.3f, y %7.3f to %7.3f: %4d cells, %6.1f um2 with scan flops, %.2f with hold buffers" \
+      $name $lx $ux $bottom $top [llength $cells] $area $density]
+    if {$density > $::env(LANE_DENSITY) + 0.05} {
+      error "region $name would be filled to [format %.2f $density]"
+    }
   }
-  puts [format "Lane %d fence y %.3f to %.3f: %d cells, %.1f um2 with scan flops, density %.2f" \
-    $lane $bottom $top [llength $members] $area [expr {$area / (($top - $bottom) * $lane_width)}]]
 }
 
 write_stage 2_floorplan.odb
