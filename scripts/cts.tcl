@@ -126,6 +126,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
   puts "Lane $lane tree: $joined buffers joined fence lane$lane"
 }
 
+# Leaf buffers of clk_core that the tree builder put inside a read region
+# join it the same way, or the legalizer finds no room for them outside.
+join_fences $block
+
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 set_placement_padding -global -left 0 -right 0
