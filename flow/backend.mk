@@ -27,13 +27,11 @@ export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ITERATIONS = 50
 export ROUTE_END_ITERATION     = 30
 
-# Repair on the extracted routes: margins in percent and in ps, and the
-# number of detailed-route attempts of the ECO (eco.tcl)
+# Repair on the extracted routes (eco.tcl): margins in percent and in ps
 export ECO_SLEW_MARGIN         = 10
 export ECO_CAP_MARGIN          = 10
 export ECO_SETUP_MARGIN        = 5
 export ECO_HOLD_MARGIN         = 5
-export ECO_ROUTE_ATTEMPTS      = 4
 
 export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 
@@ -42,7 +40,7 @@ CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_
 GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW_MARGIN GRT_CAP_MARGIN \
               SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
 ROUTE_VARS  = ROUTE_END_ITERATION
-ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS \
+ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
               PLACE_PAD HOLD_DELAY_CELLS ROUTE_END_ITERATION
 FINISH_VARS = FILL_MASTERS
 
@@ -151,3 +149,15 @@ views: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/final.gds
 	@mkdir -p $(REPORTS)
 	$(call run_tcl,picture,scripts/picture.tcl,QT_QPA_PLATFORM=offscreen)
+
+# Congestion estimate of the global-route database, the west side and the
+# whole die, and the cells and area of each unit in the final database
+.PHONY: congestion units
+congestion: $(BUILD_DIR)/6_grt.odb
+	@mkdir -p $(REPORTS)
+	$(call run_tcl,congestion,scripts/congestion.tcl,QT_QPA_PLATFORM=offscreen CONGESTION_DB=$(BUILD_DIR)/6_grt.odb \
+	  CONGESTION_PNG=$(REPORTS)/congestion_west.png)
+
+units: $(BUILD_DIR)/final.odb
+	@mkdir -p $(REPORTS)
+	$(call run_tcl,units,scripts/report_units.tcl,UNITS_ODB=$(BUILD_DIR)/final.odb UNITS_REPORT=$(REPORTS)/units.txt)

@@ -102,61 +102,51 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route, with the wires around a pin without access removed
+# Scan-enable nets
 # ----------------------------------------------------------------------------
 
-# The router computes pin access again for every cell and can then find no
-# access point on a pin of a net that was not touched, where the existing
-# wires meet the pin (DRT-1231). The wires of that pin's net are then
-# removed, so that the net is routed again, and the route is tried again, up
-# to ECO_ROUTE_ATTEMPTS times. The message names the pin only in the log.
-proc free_pin_net {block pin_name} {
-  set cut  [string last / $pin_name]
-  set name [string range $pin_name 0 [expr {$cut - 1}]]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+# Read back from a routed database, the router computes pin access again
+# with every wire in place. The SE pin of a scan flop (SDFH*) has an M2 strap
+# across the cell and its only access point on M1 at the far end. The main
+# route often joins the strap directly on M2, which leaves that point free,
+# and other nets' M2 wires may then cover it. The router later stops with
+# DRT-1231 on such a pin, even with nothing changed (R06's database, lane 2).
+# The wires of every net on an SE pin are therefore removed, and those nets
+# are routed again through their access points.
+set scan_enable [dict create]
+foreach inst [$block getInsts] {
+  if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+    continue
   }
-  if {$inst eq "NULL"} {
-    error "ECO: no cell $name for pin $pin_name"
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set scan_enable [$net getName] $net
   }
-  set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO: pin $pin_name is on no net"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO: no access point on $pin_name; wires of net [$net getName] removed"
 }
+foreach net [dict values $scan_enable] {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: wires of [dict size $scan_enable] scan-enable nets removed"
 
-set attempt 1
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc      $reports/6_eco_drc.rpt \
-      -droute_end_iter $::env(ROUTE_END_ITERATION) \
-      -verbose         1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins {}
-  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    lappend pins $pin
-  }
-  if {[llength $pins] == 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
-    error "ECO route, attempt $attempt: $message"
-  }
-  foreach pin [lsort -unique $pins] {
-    free_pin_net $block $pin
-  }
-  incr attempt
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# A route that stops on a pin without access leaves the router's state
+# broken for a second attempt in this session, so the stage ends with the
+# pins named instead.
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -output_drc      $reports/6_eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -verbose         1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
+  error "ECO route: $message [join $pins {; }]"
 }
-puts "ECO route done in $attempt attempts"
 
 set violations 0
 if {[file exists $reports/6_eco_drc.rpt]} {
