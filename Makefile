@@ -209,23 +209,28 @@ signoff-early: ci-place
 # Checks of the routed block
 # ----------------------------------------------------------------------------
 
-# Figures that the sign-off command does not measure, one corner a session.
-# Each report ends in PASS or FAIL, and each miss is a line
-# 'miss KEY VALUE above LIMIT'.
+# Figures that the sign-off command does not measure, one corner and mode a
+# session. Each report ends in PASS or FAIL, and each miss is a line
+# 'miss KEY VALUE above LIMIT' or 'miss KEY VALUE below LIMIT'.
 CHECK_ODB  ?= $(BUILD_DIR)/final.odb
 CHECK_SPEF ?= $(BUILD_DIR)/final.spef
 CHECK_RUN   = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORTS=$(REPORTS) \
               openroad -exit -no_init -threads 4
 
-.PHONY: check-routed check-clock-trees-ss check-clock-trees-ff check-gray-buses-ss \
-        check-gray-buses-ff check-area test-routed-checks test-scan test-scan-fault
+.PHONY: check-routed check-clock-trees-ss check-clock-trees-ff check-clock-trees-shift-ss \
+        check-clock-trees-shift-ff check-gray-buses-ss check-gray-buses-ff check-area \
+        test-routed-checks test-scan test-scan-fault
 
-check-routed: check-clock-trees-ss check-clock-trees-ff check-gray-buses-ss check-gray-buses-ff \
-              check-area
+check-routed: check-clock-trees-ss check-clock-trees-ff check-clock-trees-shift-ss \
+              check-clock-trees-shift-ff check-gray-buses-ss check-gray-buses-ff check-area
 
 check-clock-trees-ss check-clock-trees-ff: check-clock-trees-%: $(CHECK_ODB)
 	@mkdir -p $(LOGS) $(REPORTS)
 	CHECK_CORNER=$* $(CHECK_RUN) scripts/check_clock_trees.tcl 2>&1 | tee $(LOGS)/check_clock_trees_$*.log
+
+check-clock-trees-shift-ss check-clock-trees-shift-ff: check-clock-trees-shift-%: $(CHECK_ODB)
+	@mkdir -p $(LOGS) $(REPORTS)
+	CHECK_MODE=shift CHECK_CORNER=$* $(CHECK_RUN) scripts/check_clock_trees.tcl 2>&1 | tee $(LOGS)/check_clock_trees_shift_$*.log
 
 check-gray-buses-ss check-gray-buses-ff: check-gray-buses-%: $(CHECK_ODB)
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 
 set slvt_limit         35.0
 set utilization_target 56.0
+set die_area_limit     29600.0
 set aspect_range       {1.0 1.25}
 
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
@@ -75,6 +76,7 @@ set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
 set core_area   [expr {$core_width * $core_height}]
 set aspect      [expr {$core_height / $core_width}]
+set die_area    [expr {$die_width * $die_height}]
 
 set standard    [expr {[dict get $area cell] + [dict get $area tap]}]
 set macros      [dict get $area macro]
@@ -95,7 +97,7 @@ set slvt_area_share  [expr {100.0 * [dict get $flavor_area SL] / [dict get $area
 
 figure die_width_um                [expr {$die_width}]   %.2f
 figure die_height_um               [expr {$die_height}]  %.2f
-figure die_area_um2                [expr {$die_width * $die_height}]
+judge  die_area_um2                $die_area $die_area_limit
 figure core_width_um               $core_width           %.2f
 figure core_height_um              $core_height          %.2f
 figure core_area_um2               $core_area
@@ -115,6 +117,8 @@ figure target_core_width_um        $target_width         %.2f
 figure target_core_height_um       $target_height        %.2f
 figure target_die_width_um         [expr {$target_width + $margin_x}]  %.2f
 figure target_die_height_um        [expr {$target_height + $margin_y}] %.2f
+figure target_die_area_um2          [expr {($target_width + $margin_x) * ($target_height + $margin_y)}]
+figure die_area_limit_um2          $die_area_limit
 foreach flavor {L R SL} {
   set name [dict get {L lvt R rvt SL slvt} $flavor]
   figure ${name}_cells             [dict get $flavor_count $flavor] %d
@@ -123,6 +127,10 @@ foreach flavor {L R SL} {
 judge  slvt_share_count_pct        $slvt_count_share $slvt_limit %.2f
 figure slvt_share_area_pct         $slvt_area_share      %.2f
 
+# A lower utilization means a larger die than the target asks for
+if {$utilization < $utilization_target} {
+  lappend ::misses [format "miss utilization_pct %.2f below %.1f" $utilization $utilization_target]
+}
 if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
   lappend ::misses [format "miss core_aspect %.3f outside %s to %s" $aspect {*}$aspect_range]
 }
@@ -139,6 +147,8 @@ say [format "%-34s %7.2f x %7.2f %7.2f x %7.2f" "core, width x height (um)" \
 say [format "%-34s %7.2f x %7.2f %7.2f x %7.2f" "die, width x height (um)" \
   $die_width $die_height [expr {$target_width + $margin_x}] [expr {$target_height + $margin_y}]]
 say [format "%-34s %17.1f %17.1f" "core area (um2)" $core_area $target_area]
+say [format "%-34s %17.1f %17.1f" "die area (um2)" $die_area \
+  [expr {($target_width + $margin_x) * ($target_height + $margin_y)}]]
 say [format "%-34s %16.2f%% %16.2f%%" "(cells + taps + macros) / core" $utilization $utilization_target]
 say [format "%-34s %16.2f%%" "(cells + taps) / (core - macros)" $free_share]
 say [format "%-34s %17d" "standard cells (no taps, no fill)" $cells]
@@ -146,7 +156,8 @@ say [format "%-34s %17.1f" "standard-cell area (um2)" [dict get $area cell]]
 say [format "%-34s %17.1f" "tap area (um2)" [dict get $area tap]]
 say [format "%-34s %17.1f" "macro area (um2), [dict get $count macro] macros" $macros]
 say [format "%-34s %16.2f%% of cells, %.2f%% of their area" "SLVT share" $slvt_count_share $slvt_area_share]
-say "Utilization is reported against its target and not judged. The SLVT limit"
-say "applies to the share of cells, and the aspect (core height / width) to $aspect_range."
+say "Utilization must be at least [format %.0f $utilization_target]% and the die area at most [format %.0f $die_area_limit] um2."
+say "The SLVT limit applies to the share of cells, and the aspect (core height / width)"
+say "to $aspect_range."
 say ""
 finish_report

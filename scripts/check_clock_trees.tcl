@@ -6,9 +6,26 @@
 source scripts/check_session.tcl
 
 set corner $check_corner
-start_report clock_trees_$corner
-open_corner
+set mode   [lookup [array get ::env] CHECK_MODE func]
+start_report clock_trees_${mode}_$corner
+if {$mode ni {func shift}} {
+  error "CHECK_MODE is '$mode', not func or shift"
+}
+
+# ----------------------------------------------------------------------------
+# Routed design in one mode
+# ----------------------------------------------------------------------------
+
+require_file $check_odb
+require_file $check_spef
+read_corner_libraries $corner
+read_db $check_odb
 set block [ord::get_db_block]
+
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_constraints [list constraints/$mode.sdc constraints/scan_ports.sdc]
+read_parasitics $check_spef
 
 set domains         {clk_core lclk0 lclk1 lclk2 lclk3 pclk}
 set skew_limit      80.0
@@ -60,6 +77,50 @@ proc output_net {inst} {
     }
   }
   return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates in the shift mode
+# ----------------------------------------------------------------------------
+
+# The ICG has its only rising CLK to GCLK arc without a condition. OpenSTA
+# drops that arc once the conditional one (ENA + !ENA * SE) is constant true,
+# so with SE held high no rising edge reaches the gated branch. The constant
+# is therefore moved from the scan_en port to every leaf of its buffer tree
+# except the clock gates' SE pins, which stay free as in the func mode.
+set held_pins  {}
+set freed_pins {}
+if {$mode eq "shift"} {
+  set pending [list [get_nets [[[$block findBTerm scan_en] getNet] getName]]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set role [lindex [cell_role [get_property $cell ref_name]] 0]
+      if {$role eq "buffer"} {
+        lappend pending {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {$role eq "gate" && [get_name $pin] eq "SE"} {
+        lappend freed_pins $pin
+      } else {
+        lappend held_pins $pin
+      }
+    }
+  }
+  if {[llength $held_pins] == 0} {
+    error "scan_en reaches no pin through its buffers"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $held_pins
+  foreach pin $held_pins {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+      defect "[get_full_name $pin] is not held high in the shift mode"
+    }
+  }
+  foreach pin $freed_pins {
+    if {[sta::pin_sim_logic_value $pin] ne "X"} {
+      defect "[get_full_name $pin] is still constant, so the gated branch gets no rising edge"
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -132,11 +193,14 @@ proc spread {values} {
   return [list $low $mean $high [expr {$high - $low}]]
 }
 
-set reached {}
-set rows {}
+set tag       ${mode}_$corner
+set reached   {}
+set rows      {}
+set all_gates {}
 foreach domain $domains {
   set clock [get_clocks $domain]
   lassign [trace_clock $domain] sinks buffers dummies gates
+  lappend all_gates {*}$gates
   if {[dict size $sinks] == 0} {
     defect "$domain reaches no sink"
     continue
@@ -157,9 +221,16 @@ foreach domain $domains {
       continue
     }
     dict set traced [get_full_name $pin] 1
+    set late_arrival  [get_property $pin arrival_max_rise]
+    set early_arrival [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late_arrival] || ![string is double -strict $early_arrival] ||
+        abs($late_arrival) > 1e6 || abs($early_arrival) > 1e6} {
+      defect "no rising edge of $domain reaches $name in the $mode mode"
+      continue
+    }
     foreach group [list all $kind] {
-      dict lappend late  $group [get_property $pin arrival_max_rise]
-      dict lappend early $group [get_property $pin arrival_min_rise]
+      dict lappend late  $group $late_arrival
+      dict lappend early $group $early_arrival
     }
   }
 
@@ -177,18 +248,29 @@ foreach domain $domains {
     set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
     set root [expr {max($root, $arrival)}]
   }
+  if {[llength [dict get $late all]] == 0} {
+    defect "$domain has no timed sink in the $mode mode"
+    continue
+  }
   lassign [spread [dict get $late all]]  late_min late_mean late_max late_skew
   lassign [spread [dict get $early all]] early_min early_mean early_max early_skew
 
+  # Each group against the domain's targets
+  set group_figures {}
   foreach group {all register gated sram} {
     if {[llength [dict get $late $group]] == 0} {
       continue
     }
     lassign [spread [dict get $late $group]]  low mean high skew
     lassign [spread [dict get $early $group]] early_low early_mean early_high early_group_skew
-    lappend rows [format "%-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f   %8.1f %8.1f %8.1f" \
+    set result [expr {$high <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
+    lappend rows [format "%-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f   %8.1f %8.1f %8.1f   %s" \
       $domain $group [llength [dict get $late $group]] $low $mean $high $skew \
-      $early_low $early_high $early_group_skew]
+      $early_low $early_high $early_group_skew $result]
+    if {$group ne "all"} {
+      lappend group_figures ${domain}_${group}_insertion_${tag}_ps $high $insertion_limit
+      lappend group_figures ${domain}_${group}_skew_${tag}_ps      $skew $skew_limit
+    }
   }
 
   figure ${domain}_sinks              [dict size $sinks] %d
@@ -199,12 +281,15 @@ foreach domain $domains {
   figure ${domain}_tree_buffers       $buffers %d
   figure ${domain}_clock_gates        [llength $gates] %d
   figure ${domain}_dummy_loads        $dummies %d
-  figure ${domain}_root_arrival_${corner}_ps $root
-  judge  ${domain}_insertion_${corner}_ps    $late_max $insertion_limit
-  figure ${domain}_insertion_mean_${corner}_ps $late_mean
-  judge  ${domain}_skew_${corner}_ps         $late_skew $skew_limit
-  figure ${domain}_early_skew_${corner}_ps   $early_skew
-  figure ${domain}_skew_across_derates_${corner}_ps [expr {$late_max - $early_min}]
+  figure ${domain}_root_arrival_${tag}_ps   $root
+  judge  ${domain}_insertion_${tag}_ps      $late_max $insertion_limit
+  figure ${domain}_insertion_mean_${tag}_ps $late_mean
+  judge  ${domain}_skew_${tag}_ps           $late_skew $skew_limit
+  figure ${domain}_early_skew_${tag}_ps     $early_skew
+  figure ${domain}_skew_across_derates_${tag}_ps [expr {$late_max - $early_min}]
+  foreach {key value limit} $group_figures {
+    judge $key $value $limit
+  }
 }
 
 # Every clock pin of the database belongs to exactly one domain
@@ -217,6 +302,22 @@ dict for {name master} $clock_pins {
 figure clock_pins_in_database [dict size $clock_pins] %d
 figure clock_pins_reached     [dict size $reached] %d
 figure clock_pins_unreached   [llength $unclocked] %d
+
+# Every clock gate must take scan_en at SE, or it stops its branch while the
+# chains shift
+if {$mode eq "shift"} {
+  set freed_gates {}
+  foreach pin $freed_pins {
+    lappend freed_gates [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach gate $all_gates {
+    if {[string map {\\ {}} $gate] ni $freed_gates} {
+      defect "clock gate [string map {\\ {}} $gate] does not take scan_en at SE, so it is not transparent in the shift mode"
+    }
+  }
+  figure scan_en_pins_held       [llength $held_pins] %d
+  figure clock_gate_pins_freed   [llength $freed_pins] %d
+}
 foreach name [lrange $unclocked 0 19] {
   defect "[string map {\\ {}} $name] is reached by no clock port"
 }
@@ -226,13 +327,18 @@ foreach name [lrange $unclocked 0 19] {
 # ----------------------------------------------------------------------------
 
 say ""
-say "Clock trees of $check_odb with $check_spef, [string toupper $corner], func constraints"
+say "Clock trees of $check_odb with $check_spef, [string toupper $corner], $mode constraints"
 say "Rising edge at the sink, arrival in ps from the ideal edge at the port (port driver included)."
 say "Insertion is the latest late arrival, skew the late arrivals' spread. Late and early"
 say "arrivals carry the constraints' derates, so skew across them (late max - early min)"
-say "is listed apart and not judged."
-say [format "%-9s %-9s %6s %8s %8s %8s %8s   %8s %8s %8s" \
-  domain group count "late min" "mean" "max" "skew" "early min" "max" "skew"]
+say "is listed apart and not judged. Every group is held to the domain's targets"
+say "([format %.0f $insertion_limit] ps insertion, [format %.0f $skew_limit] ps skew)."
+if {$mode eq "shift"} {
+  say "scan_en is held high at every pin it reaches except the clock gates' SE pins,"
+  say "which stay free so that the timer passes the rising edge through the gates."
+}
+say [format "%-9s %-9s %6s %8s %8s %8s %8s   %8s %8s %8s   %s" \
+  domain group count "late min" "mean" "max" "skew" "early min" "max" "skew" result]
 foreach row $rows {
   say $row
 }

@@ -7,9 +7,10 @@
 # Usage: tests/signoff_scripts/run.sh [--fault]
 # The checks read CHECK_ODB and CHECK_SPEF (default build/flow/final.odb and
 # build/flow/final.spef) and write reports and logs under OUT_DIR (default
-# build/signoff_scripts). With --fault each check runs on a bad copy of those
-# inputs, and this script exits 0 only if every check fails there for the
-# expected reason. The inputs themselves are never changed.
+# build/signoff_scripts), each openroad session with CHECK_THREADS threads
+# (default 4). With --fault each check runs on a bad copy of those inputs, and
+# this script exits 0 only if every check fails there for the expected
+# reason. The inputs themselves are never changed.
 
 set -u
 cd "$(dirname "$0")/../.." || exit 1
@@ -37,7 +38,7 @@ if [ -z "${ADDITIONAL_LIBS:-}" ]; then
 fi
 
 OUT=${OUT_DIR:-build/signoff_scripts}
-OPENROAD="openroad -exit -no_init -threads 4"
+OPENROAD="openroad -exit -no_init -threads ${CHECK_THREADS:-4}"
 mkdir -p "$OUT/logs" "$OUT/reports"
 
 # run NAME SCRIPT [VARIABLE=VALUE ...]: one openroad session, its status in $status
@@ -60,12 +61,14 @@ verdict() {
 if [ "$MODE" = normal ]; then
   passed=0
   failed=0
-  for check in clock_trees:ss clock_trees:ff gray_buses:ss gray_buses:ff area:-; do
-    name=${check%%:*}
-    corner=${check##*:}
-    report=$OUT/reports/$name.txt
-    [ "$corner" != - ] && report=$OUT/reports/${name}_$corner.txt
-    run "${report##*/}" "scripts/check_$name.tcl" CHECK_CORNER="$corner"
+  for check in clock_trees:func:ss clock_trees:func:ff clock_trees:shift:ss clock_trees:shift:ff \
+               gray_buses:-:ss gray_buses:-:ff area:-:-; do
+    IFS=: read -r name mode corner <<< "$check"
+    report=$OUT/reports/$name
+    [ "$mode" != - ] && report=${report}_$mode
+    [ "$corner" != - ] && report=${report}_$corner
+    report=$report.txt
+    run "${report##*/}" "scripts/check_$name.tcl" CHECK_MODE="$mode" CHECK_CORNER="$corner"
     if [ $status -eq 0 ] && [ "$(verdict "$report")" = PASS ]; then
       echo "${report##*/}: PASS"
       passed=$((passed + 1))
@@ -123,7 +126,37 @@ else
   done
   run fault_clock_trees scripts/check_clock_trees.tcl CHECK_CORNER=ss CHECK_REPORTS="$FAULT/clock" \
     CHECK_ODB="$FAULT/open_clock_pins.odb" CHECK_SPEF="$FAULT/open_clock_pins.spef"
-  expect "open clock pins" $status "$FAULT/clock/clock_trees_ss.txt" "${patterns[@]}"
+  expect "open clock pins" $status "$FAULT/clock/clock_trees_func_ss.txt" "${patterns[@]}"
+fi
+
+# The largest leaf net behind the clock gate with its wire 24 times the
+# routed length, seen in the shift mode
+rm -f "$FAULT/gated_net.txt"
+run gated_leaf_net tests/signoff_scripts/gated_leaf_net.tcl FAULT_DIR="$FAULT"
+if [ $status -ne 0 ] || [ ! -s "$FAULT/gated_net.txt" ]; then
+  echo "gated detour: could not find the net, see $OUT/logs/gated_leaf_net.log"
+  missed=$((missed + 1))
+elif ! python3 tests/signoff_scripts/detour_spef.py "$CHECK_SPEF" "$FAULT/gated_detour.spef" \
+       "$(cat "$FAULT/gated_net.txt")" 24 > "$OUT/logs/gated_detour_spef.log" 2>&1; then
+  echo "gated detour: could not write the faulty SPEF, see $OUT/logs/gated_detour_spef.log"
+  missed=$((missed + 1))
+else
+  run fault_gated_detour scripts/check_clock_trees.tcl CHECK_MODE=shift CHECK_CORNER=ss \
+    CHECK_REPORTS="$FAULT/gated" CHECK_SPEF="$FAULT/gated_detour.spef"
+  expect "gated detour" $status "$FAULT/gated/clock_trees_shift_ss.txt" \
+    "miss clk_core_gated_skew_shift_ss_ps " "miss clk_core_skew_shift_ss_ps "
+fi
+
+# The clock gate's SE taken off scan_en, extracted again
+run open_gate_enable tests/signoff_scripts/open_gate_enable.tcl FAULT_DIR="$FAULT"
+if [ $status -ne 0 ]; then
+  echo "open gate enable: could not build the faulty database, see $OUT/logs/open_gate_enable.log"
+  missed=$((missed + 1))
+else
+  run fault_open_gate_enable scripts/check_clock_trees.tcl CHECK_MODE=shift CHECK_CORNER=ff \
+    CHECK_REPORTS="$FAULT/enable" CHECK_ODB="$FAULT/open_gate_enable.odb" CHECK_SPEF="$FAULT/open_gate_enable.spef"
+  expect "open gate enable" $status "$FAULT/enable/clock_trees_shift_ff.txt" \
+    "defect clock gate u_acq_clock_gate/u_icg does not take scan_en at SE"
 fi
 
 # Lane 2's pointer bit 1 with its wire's resistance and capacitance
@@ -148,16 +181,26 @@ else
   expect "slvt swap" $status "$FAULT/area/area.txt" "miss slvt_share_count_pct "
 fi
 
+# Die and core 10% wider and higher, cells unchanged
+run enlarge_die tests/signoff_scripts/enlarge_die.tcl FAULT_DIR="$FAULT"
+if [ $status -ne 0 ]; then
+  echo "enlarged die: could not build the faulty database, see $OUT/logs/enlarge_die.log"
+  missed=$((missed + 1))
+else
+  run fault_enlarged_die scripts/check_area.tcl CHECK_REPORTS="$FAULT/outline" CHECK_ODB="$FAULT/enlarged_die.odb"
+  expect "enlarged die" $status "$FAULT/outline/area.txt" "miss utilization_pct " "miss die_area_um2 "
+fi
+
 # A SPEF that does not exist
 rm -f "$FAULT/missing.spef"
 run fault_missing_spef scripts/check_clock_trees.tcl CHECK_CORNER=ff CHECK_REPORTS="$FAULT/missing" \
   CHECK_SPEF="$FAULT/missing.spef"
 if grep -qF "missing or empty input: $FAULT/missing.spef" "$OUT/logs/fault_missing_spef.log"; then
-  expect "missing spef" $status "$FAULT/missing/clock_trees_ff.txt" "stopped before its verdict"
+  expect "missing spef" $status "$FAULT/missing/clock_trees_func_ff.txt" "stopped before its verdict"
 else
   echo "missing spef: MISSED (no message on the missing file in $OUT/logs/fault_missing_spef.log)"
   missed=$((missed + 1))
 fi
 
 echo "$caught caught, $missed missed"
-[ $missed -eq 0 ] && [ $caught -eq 4 ]
+[ $missed -eq 0 ] && [ $caught -eq 7 ]
