@@ -181,8 +181,42 @@ SIGNOFF_OUT    = build/signoff
 
 .PHONY: ci test-model test-gray test-fourstate signoff-function signoff-early
 
-# The test command of CI
-ci: test-model test-gray test-fourstate signoff-function signoff-early
+# The test command of CI. Its parts run side by side within 15 cores: the
+# flow on NUM_CORES threads, the function checks on 4 jobs and each small test
+# on one. Every part runs to its end even when another fails, and its output
+# goes to its own log. The logs and a table of results are printed at the end.
+CI_LOGS  = build/ci
+CI_PARTS = test-model test-gray test-fourstate signoff-function ci-flow
+
+.PHONY: ci-flow
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@echo "CI parts started: $(CI_PARTS)"
+	@mkdir -p $(CI_LOGS); \
+	for part in $(CI_PARTS); do \
+	  ( start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; \
+	    code=$$?; seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$code $$seconds" > $(CI_LOGS)/$$part.status; \
+	    echo "$$part ended with status $$code after $$(( seconds / 60 )) min" ) & \
+	done; \
+	wait
+	@for part in $(CI_PARTS); do \
+	  printf '\n==== %s\n' $$part; \
+	  cat $(CI_LOGS)/$$part.log; \
+	done
+	@failed=""; \
+	printf '\n==== CI results\n'; \
+	for part in $(CI_PARTS); do \
+	  code=none; seconds=0; \
+	  read code seconds < $(CI_LOGS)/$$part.status; \
+	  if [ "$$code" = 0 ]; then result=pass; else result=FAIL; failed="$$failed $$part"; fi; \
+	  printf '%-18s %-5s %3d min %02d s   %s\n' $$part $$result $$(( seconds / 60 )) $$(( seconds % 60 )) \
+	    $(CI_LOGS)/$$part.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
 
 test-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -196,7 +230,13 @@ test-fourstate:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
 
-signoff-early: ci-place
+# Stages through detailed placement one after another, then the floorplan and
+# scan check beside the early sign-off run, both on the placed database
+ci-flow:
+	$(MAKE) --no-print-directory $(BUILD_DIR)/4_dpl.odb
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-place signoff-early
+
+signoff-early: $(BUILD_DIR)/4_dpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_dpl.odb --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)
 
 # ----------------------------------------------------------------------------
