@@ -144,6 +144,12 @@ views: $(BUILD_DIR)/final.gds
 	$(call run_tcl,views_shift_ff,scripts/views.tcl,VIEW_MODE=shift VIEW_CORNER=ff VIEW_DIR=$(VIEW_DIR))
 	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(VIEW_DIR)/
 
+# The views read back: GDS and LEF in KLayout, each Liberty model in OpenSTA
+# against the flat timing of the final database
+.PHONY: check-views
+check-views: views
+	tests/views/run.sh $(VIEW_DIR) $(BUILD_DIR)/final.odb
+
 # The routed picture, copied to runs/ by hand for a run record
 .PHONY: picture
 picture: $(BUILD_DIR)/final.gds

@@ -25,15 +25,26 @@ read_db $::env(BUILD_DIR)/final.odb
 # Constraints of the mode
 # ----------------------------------------------------------------------------
 
+# The model would count the clock ports' driving cell into every arc, and
+# set_drive does not take it off again, so the mode's constraints are read
+# from a copy whose driving cell leaves the clock ports out.
+set source [open constraints/$mode.sdc]
+set text [read $source]
+close $source
+set count [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
+if {$count == 0} {
+  error "constraints/$mode.sdc sets no driving cell on \[all_inputs\]"
+}
+set copy [open $views/${mode}_${corner}_model.sdc w]
+puts $copy $text
+close $copy
+
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $views/${mode}_${corner}_model.sdc
 read_sdc constraints/scan_ports.sdc
 read_spef $::env(BUILD_DIR)/final.spef
-
-# The model would count the clock ports' driving cell into every arc, so
-# the clock ports are driven ideally here.
-set_drive 0 [get_ports {clk_core lclk0 lclk1 lclk2 lclk3 pclk}]
+file delete $views/${mode}_${corner}_model.sdc
 
 # ----------------------------------------------------------------------------
 # Views
