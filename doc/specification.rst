@@ -331,8 +331,9 @@ reset the stored predecessors have zero soft values and zero decision levels.
 
 The loop works in units of 2^-12 code. The phase accumulator ACC has 24 bits,
 and ``pll_phase`` is ACC[23:12], one symbol period (250 ps) in 4,096 codes. The
-stage limit is L = 3 x 4096, three codes a cycle (0.18 ps), which keeps the
-steered sampling clock within 200 ppm.
+stage limit is L = 12,632, or 3.084 codes a cycle. At the 941.18 ps core cycle
+it steers the sampling clock by at most 199.99 ppm, so the steered lane clocks
+stay within the 999.8 ps period of their constraint (section 6.1).
 
 Stage 4 forms P = (e << 8) >>> KP_SHIFT and I = (e << 8) >>> KI_SHIFT.
 Stage 5 then computes, every cycle, with the loop active when it is tracking
@@ -343,14 +344,79 @@ Stage 5 then computes, every cycle, with the loop active when it is tracking
 * T = clamp(PENDING, -L - F, L - F)
 * ACC = ACC + F + T, modulo 2^24, and PENDING = PENDING - T.
 
-A seed sets PENDING to the seed offset, read as a signed 12-bit value, times
-4096, so the accumulator approaches the measured phase at the remaining slew.
-The change of ``pll_phase`` between any two cycles is therefore at most three
-codes, seed included. A seed is taken in the first cycle of its pulse. Note that
-with the integrator at the limit in the direction of the seed no headroom is
-left, and the offset then stays pending. Outside tracking the integrator holds, and the phase
-word keeps ramping at the integrator's last frequency, so that the phase of the
-tone does not drift against the symbols while the loop reacquires.
+A seed sets PENDING, a 25-bit register, to the seed offset, read as a signed
+12-bit value, times 4096, so the accumulator approaches the measured phase at
+the remaining slew. A seed is taken in the first cycle of its pulse. A seed of
+the same sign as INTEG, while |INTEG| exceeds L/2 (6,316), is taken the other
+way round the symbol period. PENDING is then the seed offset times 4096 minus
+2^24 for a positive seed, or plus 2^24 for a negative one, which is the seed
+with bit 24 inverted. The slew therefore has at least L/2 of headroom in the
+seed's direction, or 1.5 L against it, and every seed drains within
+2048 x 4096 / (L/2) = 1,329 cycles. Note that a reversed seed ends on the
+same sampling phase one symbol period away, so the symbol stream shifts by one
+symbol.
+
+Because |F + T| never exceeds L, ``pll_phase`` changes by at most four codes
+between any two cycles, seed included. Outside tracking the integrator holds,
+and the phase word keeps ramping at the integrator's last frequency, so that
+the phase of the tone does not drift against the symbols while the loop
+reacquires.
+
+5.4 Closed-loop behaviour
+-------------------------
+
+The loop is specified closed through the sampling phase. Symbol words arrive at
+the aligned word rate of 0.94118 words a core cycle (941.18 ps against four
+symbols of 250 ps), and ``sym_valid`` is low in the other cycles. The pattern
+is fixed. An accumulator adds 94,118 every cycle, and a cycle carries a word
+when the sum reaches 100,000, which is then subtracted. At a frequency offset
+of x ppm the symbol phase s advances by 4x 10^-6 UI with each word. The timing
+error of a word is e = p / 4096 - s, where p is ``pll_phase`` in the cycle
+that carries the word, counted without wrapping, so a larger ``pll_phase``
+delays the sampling clock. A late sample (e > 0) gives a negative detector
+error, about -5,120 e for small e, and the feedback is therefore negative. Each
+soft value is its 16QAM level times 32, plus the first-order ISI
+32 sin(2 pi e) / (2 pi) times the next level less the previous one, plus
+Gaussian noise of 6 LSB rms, and the decisions are sliced from it.
+
+Up to the seed the acquisition state is ACQUIRE and the integrator holds. A
+window starts at power-up and whenever the state returns to ACQUIRE, and its
+seed is taken 14,958 cycles later (68 cycles of capture, seven frames of
+2,060 cycles and 470 cycles of read-out and CORDIC). The capture holds one
+period of dual-polarization 16QAM with root-raised-cosine pulses of roll-off
+0.3, at 8 LSB rms and delayed by -e of the centre of the capture, rounded to
+1/64 UI. The seed is its tone phase with the default registers (seven frames,
+THRESH_HI 0x300, PHASE_TRIM 0). With the integrator at zero the phase word
+stands still during the window, so the seed is stale by the drift since the
+capture, 0.056 UI per ppm of offset. Above about 9 ppm the loop therefore
+pulls in from an arbitrary phase. A held integrator carries the noise of the
+loop into the ramp, which also leaves the seed stale, by 0.19 UI for the
+INTEG of 214 held at 0 ppm in the runs below.
+
+The loop is locked from the first word of a stretch of 2,000 cycles in which
+every |e| is at most 1/16 UI (256 codes). A slip is a change of the whole UI
+nearest to the unwrapped e after lock. With KP_SHIFT 4 and KI_SHIFT 10, at
+every offset up to 200 ppm either way, the loop must
+
+* lock within 5,000 cycles of the seed,
+* then hold |e| within the lock bound for 40,000 cycles without a slip,
+
+from power-up, after a core reset alone (integrator cleared, accumulator
+kept) and after a return to ACQUIRE with the integrator held (reacquire). In
+every cycle |F + T| is at most L and ``pll_phase`` moves by at most four
+codes.
+
+Near the steering limit only L less the offset's own rate, 63.16 units a cycle
+per ppm, is left to move the phase, so the pull-in slows. At an offset of x ppm
+half a symbol of phase error takes at least 2^23 / (L - 63.16 x) cycles to
+remove, 2,656 cycles at 150 ppm. At 200 ppm the offset's own rate is
+12,632.3 units a cycle, just beyond L, so the phase error that is left when
+the integrator reaches L is never removed. A seed taken with the integrator at
+zero, after power-up or a core reset, is stale by the drift of the window and
+leaves such an error. Note that the loop as specified here therefore meets
+the lock requirement at 200 ppm only after a reacquire, where the held
+integrator keeps the seed fresh. The runs of the closed-loop model are
+recorded in run record B02.
 
 6. Clocks, crossings and resets
 ===============================

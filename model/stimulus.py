@@ -121,8 +121,8 @@ class SymbolSource:
                 isi = slope * (window[n + 2] - window[n])
                 noise = self.rng.normal(0, self.noise, 2)
                 value = level * SOFT_SCALE + isi
-                parts = [int(np.clip(math.floor(value.real + noise[0] + 0.5), -128, 127)),
-                         int(np.clip(math.floor(value.imag + noise[1] + 0.5), -128, 127))]
+                parts = [max(-128, min(127, math.floor(value.real + noise[0] + 0.5))),
+                         max(-128, min(127, math.floor(value.imag + noise[1] + 0.5)))]
                 if self.first and n == 0:
                     # first word after reset: X0 and Y0 zero, so the reset predecessors add nothing
                     parts = [0, 0]

@@ -9,11 +9,14 @@ import os
 import shutil
 
 import numpy as np
+import pytest
 
+import closed_loop
 import make_cases
 import sandbank_model as model
 import stimulus
-from timing_loop import TimingLoop, error_of_word
+from closed_loop import FROZEN_RULES, NEW_RULES
+from timing_loop import ACC_BITS, STEP_LIMIT, TimingLoop, error_of_word
 
 CASES_DIR = os.path.join(make_cases.REPO_ROOT, "tests", "cases")
 REGEN_DIR = os.path.join(make_cases.REPO_ROOT, "build", "model", "regenerated")
@@ -263,14 +266,20 @@ def test_loop_step_limit_and_seed():
             loop.seed(0x800)
         soft = int(rng.integers(0, 1 << 63)) | (int(rng.integers(0, 1 << 63)) << 64)
         phase = loop.step(rng.random() < 0.9, soft, int(rng.integers(0, 1 << 32)))
-        assert abs(phase_difference(phase, previous)) <= 3
+        assert abs(loop.last_f + loop.last_t) <= STEP_LIMIT
+        assert abs(phase_difference(phase, previous)) <= 4
         previous = phase
 
     # a seed moves the phase by its offset at the step limit while the loop holds
     loop = TimingLoop(4, 10)
     loop.seed(0x800)
-    trace = [loop.step(False, 0, 0) for _ in range(700)]
-    assert max(abs(phase_difference(b, a)) for a, b in zip(trace, trace[1:])) == 3
+    trace = []
+    for cycle in range(700):
+        trace.append(loop.step(False, 0, 0))
+        if loop.pending:
+            assert loop.last_f + loop.last_t == -STEP_LIMIT
+    steps = [abs(phase_difference(b, a)) for a, b in zip(trace, trace[1:])]
+    assert max(steps) == 4 and sorted(set(steps[1:660])) == [3, 4]
     assert trace[-1] == 2048 and loop.pending == 0 and loop.integ == 0
 
 
@@ -295,16 +304,134 @@ def read_loop_case(name):
 
 
 def test_loop_cases_from_files():
+    # largest pll_phase step of each case, four codes where the limit binds
+    largest = {"loop_random": 4, "loop_bubble17": 3, "loop_clamp": 4}
     for name in ("loop_random", "loop_bubble17", "loop_clamp"):
         rows, (kp, ki, cycles) = read_loop_case(name)
         for reset_level in (0, -3):
             loop = TimingLoop(kp, ki)
             loop.previous = [(0, 0, reset_level, reset_level)] * 2
+            increments = []
             for cycle, (valid, dec, soft, expected) in enumerate(rows):
                 assert loop.step(valid, soft, dec) == expected, (name, cycle, reset_level)
+                increments.append(loop.last_f + loop.last_t)
+            assert max(abs(value) for value in increments) <= STEP_LIMIT, name
+            if name == "loop_clamp":
+                assert min(increments) == -STEP_LIMIT and max(increments) == STEP_LIMIT
         steps = [abs(phase_difference(b[3], a[3])) for a, b in zip(rows, rows[1:])]
-        assert max(steps) <= 3, name
-        assert max(steps) == 3, name
+        assert max(steps) == largest[name], name
+
+
+# ----------------------------------------------------------------------------
+# Seed direction
+# ----------------------------------------------------------------------------
+
+def drain_seed(rules, integ, offset, cycles):
+    # integrator held at integ, bubbles only; returns the cycles to drain or None
+    loop = TimingLoop(4, 10, **rules)
+    loop.integ = integ
+    loop.acc = 0x123456
+    loop.seed(offset)
+    pending = loop.pending
+    start = loop.acc
+    for cycle in range(cycles):
+        loop.step(False, 0, 0)
+        assert abs(loop.last_f + loop.last_t) <= rules["step_limit"], (integ, offset, cycle)
+        if loop.pending == 0:
+            moved = (loop.acc - start - (cycle + 1) * integ) % (1 << ACC_BITS)
+            assert moved == pending % (1 << ACC_BITS) == (offset << 12) % (1 << ACC_BITS), (integ, offset)
+            return cycle + 1, pending
+    return None, pending
+
+
+def check_seeds_drain(rules):
+    limit = rules["step_limit"]
+    half = limit // 2
+    bound = -(-2048 * 4096 // half)
+    for integ in (limit, half + 1, half, 0, -half, -half - 1, -limit):
+        for offset in (1, 0x7FF, 0x800, 0xFFF):
+            cycles, pending = drain_seed(rules, integ, offset, 20 * bound)
+            assert cycles is not None, f"seed 0x{offset:03x} with INTEG {integ} never drains"
+            assert cycles <= bound, (integ, offset, cycles)
+            seed = model.to_signed(offset, 12)
+            reversed_seed = (seed > 0 and integ > half) or (seed < 0 and integ < -half)
+            assert (pending != seed * 4096) == reversed_seed, (integ, offset)
+    return bound
+
+
+def test_seeds_drain():
+    assert check_seeds_drain(NEW_RULES) == 1329
+
+    # a reversed seed with INTEG at +L drains at 2L a cycle
+    cycles, pending = drain_seed(NEW_RULES, STEP_LIMIT, 1, 1000)
+    assert pending == 4096 - (1 << ACC_BITS) and cycles == -(-pending // (-2 * STEP_LIMIT))
+
+
+def test_seed_check_fails_on_frozen_rules():
+    try:
+        check_seeds_drain(FROZEN_RULES)
+    except AssertionError as error:
+        assert "never drains" in str(error)
+    else:
+        raise AssertionError("the frozen rules drain every seed")
+
+
+# ----------------------------------------------------------------------------
+# Closed loop
+# ----------------------------------------------------------------------------
+
+def check_lock(ppm, start, rules=NEW_RULES, phase=None):
+    # One tone frame a window, with THRESH_HI scaled to it, and 3,000 tracked
+    # cycles keep the run short.
+    result = closed_loop.run_case(ppm, start, rules, seed=7, track_cycles=3000, frames=1,
+                                  thresh_hi=closed_loop.THRESH_HI // 7, phase=phase)
+    limit = rules["step_limit"]
+    assert result["worst_acc_step"] <= limit and result["worst_phase_step"] <= -(-limit // 4096)
+    assert result["lock_time"] is not None, f"{ppm:+d} ppm {start}: no lock, PENDING {result['pending']}"
+    assert result["lock_time"] <= closed_loop.LOCK_BUDGET
+    return result
+
+
+def check_hold(result):
+    assert result["worst_error"] <= closed_loop.LOCK_BOUND, result["worst_error"]
+    assert not result["slips"], result["slips"]
+
+
+def test_closed_loop_locks():
+    for ppm, phase in ((0, 0.5), (150, 0.25), (-150, 0.75)):
+        check_hold(check_lock(ppm, "power-up", phase=phase))
+
+
+def test_closed_loop_core_reset():
+    # With INTEG cleared the phase word stands still through the window, and
+    # at 150 ppm the seed is stale by 1.45 UI of drift, -0.45 UI wrapped.
+    result = check_lock(150, "core reset")
+    check_hold(result)
+    assert result["integ_at_seed"] == 0 and abs(result["error_at_seed"]) > 0.25
+
+
+def test_closed_loop_reacquire_at_limit():
+    result = check_lock(200, "reacquire")
+    check_hold(result)
+    assert result["integ_at_seed"] == STEP_LIMIT and result["reversed"]
+
+
+def test_closed_loop_check_fails_on_frozen_rules():
+    # the seed meets INTEG on the limit in its own direction and never drains
+    try:
+        check_lock(200, "reacquire", FROZEN_RULES)
+    except AssertionError as error:
+        assert "no lock" in str(error) and "PENDING 0" not in str(error), str(error)
+    else:
+        raise AssertionError("the frozen rules lock after reacquisition at +200 ppm")
+
+
+# Listed miss: the requirement stands, and the loop does not meet it (design
+# review R-1). strict makes the test fail once the design meets it.
+@pytest.mark.xfail(strict=True, reason="open: no lock at +-200 ppm from power-up, run record B02")
+def test_closed_loop_locks_at_200ppm():
+    for ppm in (200, -200):
+        check_hold(check_lock(ppm, "power-up"))
 
 
 # ----------------------------------------------------------------------------

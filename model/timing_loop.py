@@ -5,7 +5,8 @@
 
 from sandbank_model import clamp, to_signed
 
-STEP_LIMIT = 3 * 4096
+# 3.084 codes a cycle, 199.99 ppm of the 941.18 ps cycle
+STEP_LIMIT = 12632
 ACC_BITS   = 24
 SYMBOLS    = 8
 
@@ -21,11 +22,16 @@ def symbol_fields(soft, dec, index):
 
 class TimingLoop:
 
-    def __init__(self, kp_shift=4, ki_shift=10, force_track=True, loop_enable=True):
+    def __init__(self, kp_shift=4, ki_shift=10, force_track=True, loop_enable=True,
+                 step_limit=STEP_LIMIT, reverse_seeds=True):
+        # The rules before the 12,632 limit were step_limit 3 x 4096 without
+        # reversed seeds.
         self.kp_shift = kp_shift
         self.ki_shift = ki_shift
         self.force_track = force_track
         self.loop_enable = loop_enable
+        self.step_limit = step_limit
+        self.reverse_seeds = reverse_seeds
         self.tracking = False
         self.acc = 0
         self.phase = 0
@@ -49,7 +55,15 @@ class TimingLoop:
         self.core_reset()
 
     def seed(self, offset):
-        self.pending = to_signed(offset, 12) * 4096
+        # A seed in the direction in which the integrator is past half the
+        # limit is taken the other way round the symbol period.
+        pending = to_signed(offset, 12) * 4096
+        half = self.step_limit // 2
+        if self.reverse_seeds and pending > 0 and self.integ > half:
+            pending -= 1 << ACC_BITS
+        elif self.reverse_seeds and pending < 0 and self.integ < -half:
+            pending += 1 << ACC_BITS
+        self.pending = pending
 
     def active(self):
         return (self.tracking or self.force_track) and self.loop_enable and self.pending == 0
@@ -77,11 +91,12 @@ class TimingLoop:
         gain_valid, proportional, integral = self.gain_stage
         active = self.active()
         use = gain_valid and active
+        limit = self.step_limit
         integ = self.integ
         if use:
-            integ = clamp(integ + integral, -STEP_LIMIT, STEP_LIMIT)
-        f = clamp(integ + (proportional if use else 0), -STEP_LIMIT, STEP_LIMIT)
-        t = clamp(self.pending, -STEP_LIMIT - f, STEP_LIMIT - f)
+            integ = clamp(integ + integral, -limit, limit)
+        f = clamp(integ + (proportional if use else 0), -limit, limit)
+        t = clamp(self.pending, -limit - f, limit - f)
         self.integ = integ
         self.acc = (self.acc + f + t) % (1 << ACC_BITS)
         self.pending -= t

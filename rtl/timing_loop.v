@@ -21,10 +21,13 @@ module timing_loop (
   output [19:0]  frequency
 );
 
-  // stage limit L = 3 x 4096 at the widths of its sums
-  localparam signed [16:0] LIMIT_17     = 17'sd12288;
-  localparam signed [17:0] LIMIT_18     = 18'sd12288;
-  localparam        [23:0] LIMIT_24     = 24'd12288;
+  // Stage limit L = 12,632 (3.084 codes a cycle, 199.99 ppm at 941.18 ps)
+  // at the widths of its sums, and the half limit that decides the
+  // direction of a seed.
+  localparam signed [16:0] LIMIT_17     = 17'sd12632;
+  localparam signed [17:0] LIMIT_18     = 18'sd12632;
+  localparam        [24:0] LIMIT_25     = 25'd12632;
+  localparam signed [16:0] HALF_17      = 17'sd6316;
 
   // Addend of a soft value y times the level 2c - 3 of a decision code c,
   // given y and 3y. A negative product is sent inverted, and the 1 that
@@ -269,7 +272,7 @@ module timing_loop (
   // F = -L. A sum that lands exactly on a rail gives the rail either way, so
   // each rail test is a sign bit.
   reg signed [14:0] integ;
-  reg signed [23:0] pending;
+  reg signed [24:0] pending;
   reg        [23:0] accumulator;
   reg               seed_seen;
 
@@ -284,7 +287,7 @@ module timing_loop (
       loop_mode <= (tracking | force_track) & loop_enable;
   end
 
-  wire pending_zero = (pending == 24'd0);
+  wire pending_zero = (pending == 25'd0);
   wire loop_active  = loop_mode & pending_zero;
   wire loop_update  = valid_s4 & loop_active;
 
@@ -298,8 +301,9 @@ module timing_loop (
   wire signed [17:0] pending_18 = {pending[16], pending[16:0]};
 
   // Rail tests, of which only the sign bits are used. A pending offset of
-  // 2^15 or more in size always hits a rail, so the slew tests take 18-bit
-  // sums and otherwise the sign of PENDING.
+  // 2^15 or more in size always hits a rail, since |INTEG - L| is at most
+  // 2L = 25,264, so the slew tests take 18-bit sums and otherwise the sign
+  // of PENDING.
   /* verilator lint_off UNUSEDSIGNAL */
   wire signed [16:0] integ_over   = step_17 + (integ_17 - LIMIT_17);
   wire signed [16:0] integ_under  = step_17 + (integ_17 + LIMIT_17);
@@ -309,19 +313,19 @@ module timing_loop (
   wire signed [17:0] slew_under   = pending_18 + (integ_18 + LIMIT_18);
   /* verilator lint_on UNUSEDSIGNAL */
 
-  wire pending_small = (pending[23:16] == {8{pending[15]}});
+  wire pending_small = (pending[24:16] == {9{pending[15]}});
 
   wire integ_high  = !integ_over[16];
   wire integ_low   = integ_under[16];
   wire filter_high = !filter_over[17];
   wire filter_low  = filter_under[17];
-  wire slew_high   = pending_small ? !slew_over[17] : !pending[23];
-  wire slew_low    = pending_small ? slew_under[17] : pending[23];
+  wire slew_high   = pending_small ? !slew_over[17] : !pending[24];
+  wire slew_low    = pending_small ? slew_under[17] : pending[24];
 
   // pending offset after a slew step on a rail
-  wire [23:0] integ_24       = {{9{integ[14]}}, integ};
-  wire [23:0] pending_high   = pending + (integ_24 - LIMIT_24);
-  wire [23:0] pending_low    = pending + (integ_24 + LIMIT_24);
+  wire [24:0] integ_25       = {{10{integ[14]}}, integ};
+  wire [24:0] pending_high   = pending + (integ_25 - LIMIT_25);
+  wire [24:0] pending_low    = pending + (integ_25 + LIMIT_25);
 
   // Accumulator candidates. F + T lies within +-L, so only the low 15
   // bits of ACC take a full sum. Each candidate is formed on 17 bits, where
@@ -372,9 +376,9 @@ module timing_loop (
       integ <= 15'sd0;
     else if (loop_update) begin
       if (integ_high)
-        integ <= 15'sd12288;
+        integ <= 15'sd12632;
       else if (integ_low)
-        integ <= -15'sd12288;
+        integ <= -15'sd12632;
       else
         integ <= integ_sum;
     end
@@ -389,17 +393,33 @@ module timing_loop (
       seed_seen <= seed_valid;
   end
 
+  // A seed in the direction in which the integrator is past half the limit
+  // would drain at less than L/2 a cycle, and not at all with the
+  // integrator on the limit. It is then taken the other way round the
+  // symbol period, as the seed offset minus or plus 2^24, which is the seed
+  // with bit 24 inverted. The slew then has at least 1.5 L of headroom.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [16:0] integ_minus_half = integ_17 - HALF_17;
+  wire [16:0] integ_plus_half  = integ_17 + HALF_17;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        integ_past_high  = !integ_minus_half[16] && (integ_minus_half != 17'd0);
+  wire        integ_past_low   = integ_plus_half[16];
+  wire        seed_positive    = !seed_offset[11] && (seed_offset != 12'd0);
+  wire        seed_negative    = seed_offset[11];
+  wire        seed_reverse     = (seed_positive && integ_past_high) || (seed_negative && integ_past_low);
+  wire [24:0] seed_pending     = {seed_offset[11] ^ seed_reverse, seed_offset, 12'd0};
+
   always @(posedge clk) begin
     if (!rst_n)
-      pending <= 24'sd0;
+      pending <= 25'sd0;
     else if (seed_valid && !seed_seen)
-      pending <= {seed_offset, 12'd0};
+      pending <= seed_pending;
     else if (slew_high)
       pending <= pending_high;
     else if (slew_low)
       pending <= pending_low;
     else
-      pending <= 24'sd0;
+      pending <= 25'sd0;
   end
 
   // accumulator, held through a core reset
