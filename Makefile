@@ -291,6 +291,14 @@ test-scan: $(BUILD_DIR)/final.odb
 test-scan-fault: $(BUILD_DIR)/final.odb
 	tests/scan/run.sh --fault $(BUILD_DIR)/final.v
 
+# Lane runs with the crossing delays in, and their fault cases
+.PHONY: test-lanes test-lanes-fault
+test-lanes:
+	tests/lanes/run.sh
+
+test-lanes-fault:
+	tests/lanes/run.sh --fault
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -299,7 +307,8 @@ test-scan-fault: $(BUILD_DIR)/final.odb
 # own checks. Each part runs even when an earlier one fails, and the target
 # fails at the end if any did. The sign-off run exits 0 on SIGNOFF OPEN,
 # where every miss is listed in signoff/pending.
-OWN_CHECKS = test-fourstate test-scan check-routed
+OWN_CHECKS = test-fourstate test-scan check-routed test-routed-checks test-scan-fault \
+             test-lanes test-lanes-fault check-views units
 
 .PHONY: signoff
 signoff: gds

@@ -35,6 +35,10 @@ export ECO_HOLD_MARGIN         = 5
 
 export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 
+# Routed database that the final views start from: 6_route.odb, or
+# 6_eco.odb once an ECO run on it has passed a whole sign-off run
+export FINISH_DB               = 6_route.odb
+
 CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN \
               HOLD_DELAY_CELLS
 GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW_MARGIN GRT_CAP_MARGIN \
@@ -42,7 +46,7 @@ GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW
 ROUTE_VARS  = ROUTE_END_ITERATION
 ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
               PLACE_PAD HOLD_DELAY_CELLS ROUTE_END_ITERATION
-FINISH_VARS = FILL_MASTERS
+FINISH_VARS = FILL_MASTERS FINISH_DB
 
 BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
 
@@ -75,8 +79,8 @@ $(STAMPS)/route.sum: $(BUILD_DIR)/6_grt.odb FORCE
 $(STAMPS)/eco.sum: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco.tcl $(SDC_FILES),$(TIMING_VARS) $(ECO_VARS))
 
-$(STAMPS)/finish.sum: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
+$(STAMPS)/finish.sum: $(BUILD_DIR)/$(FINISH_DB) FORCE
+	$(call stamp,$(BUILD_DIR)/$(FINISH_DB) $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
 
 $(STAMPS)/gds.sum: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/final.def,)

@@ -7,7 +7,7 @@ source scripts/load.tcl
 source scripts/backend.tcl
 
 set ::clock_tree_built 1
-load_design $::env(BUILD_DIR)/6_route.odb
+load_design $::env(BUILD_DIR)/$::env(FINISH_DB)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
