@@ -299,6 +299,14 @@ test-lanes:
 test-lanes-fault:
 	tests/lanes/run.sh --fault
 
+# Closed-loop runs of the timing loop, and the run on the old stage limit
+.PHONY: test-loop test-loop-fault
+test-loop:
+	tests/loop/run.sh --cores 0-14 --jobs 4
+
+test-loop-fault:
+	tests/loop/run.sh --cores 0-14 --jobs 1 --fault
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -308,7 +316,7 @@ test-lanes-fault:
 # fails at the end if any did. The sign-off run exits 0 on SIGNOFF OPEN,
 # where every miss is listed in signoff/pending.
 OWN_CHECKS = test-fourstate test-scan check-routed test-routed-checks test-scan-fault \
-             test-lanes test-lanes-fault check-views units
+             test-lanes test-lanes-fault test-loop test-loop-fault check-views units
 
 .PHONY: signoff
 signoff: gds

@@ -13,6 +13,7 @@ module sandbank_tr_tb;
   localparam int     LANE_RANDOM = 1;
   localparam int     LANE_SMALL  = 2;
   localparam int     LANE_TONE   = 3;
+  localparam int     LANE_LOOP   = 4;
 
   localparam int     TONE_CASES  = 8;
   localparam int     TONE_PLAIN  = 0;
@@ -26,8 +27,19 @@ module sandbank_tr_tb;
 
   localparam int     LOOP_LINES  = 16384;
   localparam longint RAMP_CYCLES = 2400;
-  localparam longint LIMIT       = 3 * 4096;
+  localparam longint LIMIT       = 12632;
+  localparam int     STEP_CODES  = 4;
+  localparam int     SPAN_SHORT  = 64;
+  localparam int     SPAN_LONG   = 1024;
   localparam real    PCLK_PERIOD = 10.0;
+
+  localparam int     CAPTURE_STEPS = 64;
+  localparam int     WORD_RATE     = 94118;
+  localparam int     RATE_SCALE    = 100000;
+  localparam real    LOCK_BOUND    = 1.0 / 16.0;
+  localparam longint LOCK_HOLD     = 2000;
+  localparam longint LOCK_BUDGET   = 5000;
+  localparam longint DRAIN_CYCLES  = 1329;
 
   // ==========================================================================
   // Device under test
@@ -141,6 +153,53 @@ module sandbank_tr_tb;
   logic [179:0] loop_lines  [0:LOOP_LINES-1];
   logic [35:0]  loop_config [0:3];
 
+  logic [99:0]  capture_words  [0:CAPTURE_STEPS*256-1];
+  logic [47:0]  capture_expect [0:CAPTURE_STEPS-1];
+  bit           captures_loaded;
+  int           capture_select [0:3];
+  longint       capture_period;
+
+  // Closed loop: sampling phase, symbol words, lock and slips
+  bit           cl_on;
+  real          cl_symbol_phase;
+  real          cl_drift;
+  longint       cl_unwrapped;
+  logic [11:0]  cl_last;
+  int           cl_rate;
+  int           cl_level [0:7];
+  real          cl_recent [0:63];
+  bit           cl_waiting;
+  longint       cl_ramp_acc;
+  longint       cl_ramp_frequency;
+  longint       cl_ramp_low;
+  longint       cl_ramp_high;
+  bit           cl_seeded;
+  longint       cl_seed_cycle;
+  real          cl_seed_error;
+  bit           cl_locked;
+  longint       cl_stretch;
+  longint       cl_lock_cycle;
+  longint       cl_whole;
+  int           cl_slips;
+  int           cl_excursions;
+  real          cl_worst;
+  longint       cl_tail_from;
+  real          cl_tail_worst;
+  longint       cl_words;
+  bit           closed_request;
+  real          closed_ppm;
+  int           closed_start;
+  longint       closed_hold;
+  int           closed_frames;
+  bit           closed_required;
+
+  longint       pll_unwrapped;
+  longint       pll_samples;
+  longint       pll_history [0:SPAN_LONG-1];
+  int           pll_worst_step;
+  longint       pll_worst_short;
+  longint       pll_worst_long;
+
   // ==========================================================================
   // Run control and reporting
   // ==========================================================================
@@ -153,6 +212,9 @@ module sandbank_tr_tb;
   logic [31:0] lane_key;
 
   task automatic finish_run();
+    if (pll_samples > 0 || pll_worst_step > 0)
+      note($sformatf("largest pll_phase travel: %0d codes in a cycle, %0d in %0d cycles, %0d in %0d cycles",
+                     pll_worst_step, pll_worst_short, SPAN_SHORT, pll_worst_long, SPAN_LONG));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -169,6 +231,12 @@ module sandbank_tr_tb;
     if (errors >= 10)
       finish_run();
   endtask
+
+  function automatic string verdict(input bit good);
+    if (good)
+      return "ok";
+    return "failed";
+  endfunction
 
   task automatic note(input string message);
     $display("note: %s [%0.3f ns, core cycle %0d]", message, $realtime, core_cycle);
@@ -283,6 +351,7 @@ module sandbank_tr_tb;
         table_index = (index >= tone_switch_index) ? tone_next : tone_now;
         return tone_words[table_index * 256 + int'(index[5:0]) * 4 + lane][95:0];
       end
+      LANE_LOOP:   return capture_words[capture_for(index >>> 6) * 256 + int'(index[5:0]) * 4 + lane][95:0];
       default:     return 96'd0;
     endcase
   endfunction
@@ -493,6 +562,9 @@ module sandbank_tr_tb;
   bit           sym_near_decisions;
   int           sym_force_valid;
   int           sym_bias;
+  bit           exact_request;
+  int           exact_value;
+  int           seed_cases;
   bit           impulse_request;
   longint       impulse_cycle;
   longint       impulse_edge;
@@ -562,6 +634,211 @@ module sandbank_tr_tb;
       decision = rand32();
       error = direction * stored_error(soft_values, decision);
     end while (error < 200 || error > 1500);
+  endtask
+
+  // Exact integrator steps. With zero stored predecessors, a word whose only
+  // nonzero soft value is yI of X1 = v, with X0 at level +1 and X2 at -1,
+  // has the error 2v, so KI_SHIFT 9 adds exactly v to INTEG.
+  task automatic exact_word(input int value, output logic [127:0] soft_values, output logic [31:0] decision);
+    soft_values = 128'd0;
+    decision = rand32();
+    soft_values[23:16] = value[7:0];
+    decision[1:0] = 2'd2;
+    decision[9:8] = 2'd1;
+  endtask
+
+  // ==========================================================================
+  // Closed loop
+  // ==========================================================================
+
+  // The timing error of a symbol word is the sampling phase set by
+  // pll_phase, in UI, less the phase of the symbols, which moves by
+  // 4 x ppm x 1e-6 UI a word. Words come at 0.94118 a core cycle.
+
+  task automatic load_captures();
+    string lanes_path;
+    string expect_path;
+    if (captures_loaded)
+      return;
+    lanes_path = "tests/cases/closed_loop_lanes.hex";
+    expect_path = "tests/cases/closed_loop_expect.hex";
+    require_file(lanes_path);
+    require_file(expect_path);
+    for (int i = 0; i < CAPTURE_STEPS * 256; i++)
+      capture_words[i] = {1'b1, 99'd0};
+    $readmemh(lanes_path, capture_words);
+    for (int i = 0; i < CAPTURE_STEPS * 256; i++)
+      if (capture_words[i][99:96] !== 4'd0) begin
+        fail($sformatf("%s: line %0d missing or wider than 96 bits", lanes_path, i));
+        finish_run();
+      end
+    for (int i = 0; i < CAPTURE_STEPS; i++)
+      capture_expect[i] = {1'b1, 47'd0};
+    $readmemh(expect_path, capture_expect);
+    for (int i = 0; i < CAPTURE_STEPS; i++)
+      if (capture_expect[i][47:44] !== 4'd0) begin
+        fail($sformatf("%s: line %0d missing or wider than 44 bits", expect_path, i));
+        finish_run();
+      end
+    captures_loaded = 1'b1;
+  endtask
+
+  function automatic real wrap_ui(input real value);
+    return value - $floor(value + 0.5);
+  endfunction
+
+  function automatic real cl_error();
+    return real'(cl_unwrapped) / 4096.0 - cl_symbol_phase;
+  endfunction
+
+  // The capture of the period from word 64 x period is chosen when the
+  // first lane reaches it, from the timing error at its centre, 34 cycles
+  // on, extrapolated from the last 64 cycles. A late sample sees the stream
+  // early, so the capture delay is -e.
+  function automatic int capture_for(input longint period);
+    real error;
+    int  step;
+    if (period > capture_period) begin
+      capture_period = period;
+      error = cl_error();
+      error = error + (error - cl_recent[int'((core_cycle + 1) % 64)]) * 34.0 / 63.0;
+      step = $rtoi($floor(-error * CAPTURE_STEPS + 0.5));
+      capture_select[int'(period & 3)] = ((step % CAPTURE_STEPS) + CAPTURE_STEPS) % CAPTURE_STEPS;
+    end
+    return capture_select[int'(period & 3)];
+  endfunction
+
+  function automatic real gaussian();
+    real first;
+    real second;
+    first = (real'(rand32()) + 0.5) / 4294967296.0;
+    second = rand_real();
+    return $sqrt(-2.0 * $ln(first)) * $cos(6.283185307179586 * second);
+  endfunction
+
+  function automatic logic [1:0] slice(input int value);
+    if (value < -64)
+      return 2'd0;
+    if (value < 0)
+      return 2'd1;
+    if (value < 64)
+      return 2'd2;
+    return 2'd3;
+  endfunction
+
+  // Level x 32, the first-order ISI of the timing error and noise of 6 LSB.
+  // Each rail (XI, XQ, YI, YQ) keeps its last two levels, and a word sends
+  // the older one and the first three new ones.
+  task automatic cl_word(input real error, output logic [127:0] soft_values, output logic [31:0] decision);
+    real    slope;
+    real    value;
+    int     window [0:5];
+    int     part;
+    int     symbol;
+    slope = 32.0 * $sin(6.283185307179586 * wrap_ui(error)) / 6.283185307179586;
+    for (int rail = 0; rail < 4; rail++) begin
+      window[0] = cl_level[2*rail];
+      window[1] = cl_level[2*rail + 1];
+      for (int n = 2; n < 6; n++)
+        window[n] = 2 * int'(rand32() % 4) - 3;
+      for (int n = 0; n < 4; n++) begin
+        symbol = 4 * (rail / 2) + n;
+        value = 32.0 * window[n + 1] + slope * (window[n + 2] - window[n]) + 6.0 * gaussian();
+        part = int'(clamp(longint'($rtoi($floor(value + 0.5))), -128, 127));
+        soft_values[16*symbol + 8*(rail % 2) +: 8] = part[7:0];
+        decision[4*symbol + 2*(rail % 2) +: 2] = slice(part);
+      end
+      cl_level[2*rail] = window[4];
+      cl_level[2*rail + 1] = window[5];
+    end
+  endtask
+
+  // Lock is the first word of the earliest LOCK_HOLD cycles with |e| within
+  // LOCK_BOUND. From lock on, a change of the nearest whole UI of e is a slip.
+  task automatic cl_observe(input real error);
+    real    offset;
+    longint nearest;
+    if (!cl_seeded)
+      return;
+    cl_words = cl_words + 1;
+    offset = wrap_ui(error);
+    if (cl_words == 1)
+      cl_seed_error = offset;
+    offset = (offset < 0.0) ? -offset : offset;
+    if (core_cycle >= cl_tail_from && offset > cl_tail_worst)
+      cl_tail_worst = offset;
+    nearest = longint'($rtoi($floor(error + 0.5)));
+    if (!cl_locked) begin
+      if (offset > LOCK_BOUND) begin
+        cl_stretch = -1;
+      end else if (cl_stretch < 0) begin
+        cl_stretch = core_cycle;
+        cl_worst = offset;
+      end else begin
+        if (offset > cl_worst)
+          cl_worst = offset;
+        if (core_cycle - cl_stretch >= LOCK_HOLD) begin
+          cl_locked = 1'b1;
+          cl_lock_cycle = cl_stretch;
+          cl_whole = nearest;
+          cl_worst = offset;
+        end
+      end
+      return;
+    end
+    if (offset > cl_worst)
+      cl_worst = offset;
+    if (offset > LOCK_BOUND) begin
+      cl_excursions = cl_excursions + 1;
+      if (cl_excursions == 1)
+        fail($sformatf("timing error %0.4f UI %0d cycles after lock, beyond the lock bound of 1/16 UI",
+                       error - real'(cl_whole), core_cycle - cl_lock_cycle));
+    end
+    if (nearest != cl_whole) begin
+      cl_slips = cl_slips + 1;
+      if (cl_slips <= 3)
+        fail($sformatf("cycle slip %0d cycles after lock: timing error %0.4f UI, whole UI %0d to %0d",
+                       core_cycle - cl_lock_cycle, error, cl_whole, nearest));
+      cl_whole = nearest;
+    end
+  endtask
+
+  // Until the seed the phase word ramps at the held INTEG, so ACC is
+  // cl_ramp_acc + x with x in [cl_ramp_low, cl_ramp_high]. The first phase
+  // word off that ramp marks the seed.
+  task automatic cl_arm(input longint frequency);
+    cl_waiting = 1'b1;
+    cl_ramp_frequency = frequency;
+    cl_ramp_acc = cl_unwrapped * 4096 + frequency;
+    cl_ramp_low = 0;
+    cl_ramp_high = 4095;
+    cl_seeded = 1'b0;
+    cl_seed_cycle = -1;
+    cl_seed_error = 0.0;
+    cl_locked = 1'b0;
+    cl_stretch = -1;
+    cl_lock_cycle = -1;
+    cl_slips = 0;
+    cl_excursions = 0;
+    cl_worst = 0.0;
+    cl_tail_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    cl_tail_worst = 0.0;
+    cl_words = 0;
+  endtask
+
+  task automatic cl_start(input real ppm);
+    cl_symbol_phase = rand_real();
+    cl_drift = 4.0 * ppm * 1.0e-6;
+    cl_unwrapped = longint'(pll_phase);
+    cl_last = pll_phase;
+    cl_rate = 0;
+    for (int i = 0; i < 8; i++)
+      cl_level[i] = 2 * int'(rand32() % 4) - 3;
+    capture_period = -1;
+    for (int i = 0; i < 64; i++)
+      cl_recent[i] = cl_error();
+    cl_arm(0);
+    cl_on = 1'b1;
   endtask
 
   // ==========================================================================
@@ -938,6 +1215,18 @@ module sandbank_tr_tb;
   int           ramp_misses;
   int           ramp_words;
 
+  // Seed drain record, against the free ramp at INTEG
+  bit           drain_request;
+  bit           drain_on;
+  longint       drain_acc;
+  longint       drain_frequency;
+  logic [11:0]  drain_last_offset;
+  longint       drain_travel;
+  longint       drain_first;
+  longint       drain_last;
+  int           drain_turns;
+  int           drain_last_step;
+
   // Seed slew record
   bit           seed_watch_on;
   int           seed_moves;
@@ -947,6 +1236,41 @@ module sandbank_tr_tb;
   int           seed_last_step;
   longint       seed_last_move;
 
+  // Travel of pll_phase over a span of cycles. ACC moves at most L a
+  // cycle, so the phase word moves at most ceil(span x L / 4096) codes plus
+  // one for the fraction. The long span shows a limit a few units too large.
+  function automatic longint span_bound(input int span);
+    return (longint'(span) * LIMIT + 4095) / 4096 + 1;
+  endfunction
+
+  task automatic span_check(input int step);
+    longint travel;
+    if (pll_samples == 0)
+      pll_unwrapped = 0;
+    else
+      pll_unwrapped = pll_unwrapped + longint'(step);
+    if (pll_samples >= SPAN_SHORT) begin
+      travel = pll_unwrapped - pll_history[int'((pll_samples - SPAN_SHORT) % SPAN_LONG)];
+      travel = (travel < 0) ? -travel : travel;
+      if (travel > pll_worst_short)
+        pll_worst_short = travel;
+      if (travel > span_bound(SPAN_SHORT))
+        fail($sformatf("pll_phase moved %0d codes in %0d cycles, more than %0d", travel, SPAN_SHORT,
+                       span_bound(SPAN_SHORT)));
+    end
+    if (pll_samples >= SPAN_LONG) begin
+      travel = pll_unwrapped - pll_history[int'((pll_samples - SPAN_LONG) % SPAN_LONG)];
+      travel = (travel < 0) ? -travel : travel;
+      if (travel > pll_worst_long)
+        pll_worst_long = travel;
+      if (travel > span_bound(SPAN_LONG))
+        fail($sformatf("pll_phase moved %0d codes in %0d cycles, more than %0d", travel, SPAN_LONG,
+                       span_bound(SPAN_LONG)));
+    end
+    pll_history[int'(pll_samples % SPAN_LONG)] = pll_unwrapped;
+    pll_samples = pll_samples + 1;
+  endtask
+
   task automatic core_step();
     logic [127:0] soft_values;
     logic [31:0]  decision;
@@ -954,6 +1278,8 @@ module sandbank_tr_tb;
     bit           impulse;
     int           step;
     logic [179:0] line;
+    logic [11:0]  offset;
+    real          error;
 
     // Outputs of this cycle
     if (x_checks_on) begin
@@ -963,14 +1289,20 @@ module sandbank_tr_tb;
       if (out_valid === 1'b1 && $isunknown(out_data))
         fail("unknown bits in out_data with out_valid high");
     end
+    if (!pll_monitor_on)
+      pll_samples = 0;
     if (pll_monitor_on) begin
       step = phase_step(pll_phase, pll_last);
-      if (step > 3 || step < -3)
+      if (step > STEP_CODES || step < -STEP_CODES)
         fail($sformatf("pll_phase stepped by %0d codes (0x%03h to 0x%03h)", step, pll_last, pll_phase));
+      if (step > pll_worst_step || -step > pll_worst_step)
+        pll_worst_step = (step < 0) ? -step : step;
+      span_check(step);
       if (seed_watch_on && step != 0) begin
         if (seed_moves > 0 && ((step > 0) != (seed_last_step > 0)))
           seed_reversals = seed_reversals + 1;
-        if (seed_moves > 0 && seed_last_step != 3 && seed_last_step != -3)
+        if (seed_moves > 0 && (seed_last_step > STEP_CODES || seed_last_step < -STEP_CODES ||
+                               (seed_last_step < 3 && seed_last_step > -3)))
           seed_odd_steps = seed_odd_steps + 1;
         seed_moves = seed_moves + 1;
         seed_displacement = seed_displacement + step;
@@ -979,6 +1311,23 @@ module sandbank_tr_tb;
       end
     end
     pll_last = pll_phase;
+    if (cl_on) begin
+      cl_unwrapped = cl_unwrapped + longint'(phase_step(pll_phase, cl_last));
+      cl_last = pll_phase;
+      cl_recent[int'(core_cycle % 64)] = cl_error();
+      if (cl_waiting) begin
+        if (cl_unwrapped * 4096 - cl_ramp_acc > cl_ramp_low)
+          cl_ramp_low = cl_unwrapped * 4096 - cl_ramp_acc;
+        if (cl_unwrapped * 4096 - cl_ramp_acc + 4095 < cl_ramp_high)
+          cl_ramp_high = cl_unwrapped * 4096 - cl_ramp_acc + 4095;
+        if (cl_ramp_low > cl_ramp_high) begin
+          cl_waiting = 1'b0;
+          cl_seeded = 1'b1;
+          cl_seed_cycle = core_cycle;
+        end
+        cl_ramp_acc = cl_ramp_acc + cl_ramp_frequency;
+      end
+    end
     if (pll_hold_on && pll_phase !== pll_hold_value) begin
       fail($sformatf("pll_phase moved to 0x%03h while it must hold 0x%03h", pll_phase, pll_hold_value));
       pll_hold_on = 1'b0;
@@ -1023,6 +1372,40 @@ module sandbank_tr_tb;
         ramp_words = 0;
       end
     end
+    // Seed drain: pll_phase against the free ramp from the exact model
+    if (drain_request) begin
+      drain_request = 1'b0;
+      if (!model_on || model_low != model_high) begin
+        fail("drain record started while the loop model does not know the accumulator exactly");
+      end else begin
+        drain_on = 1'b1;
+        drain_acc = model_acc[0] + model_low;
+        drain_frequency = model_integ[0];
+        drain_last_offset = 12'd0;
+        drain_travel = 0;
+        drain_first = -1;
+        drain_last = -1;
+        drain_turns = 0;
+        drain_last_step = 0;
+        model_on = 1'b0;
+      end
+    end
+    if (drain_on) begin
+      offset = pll_phase - 12'((drain_acc >>> 12) & 4095);
+      step = phase_step(offset, drain_last_offset);
+      drain_last_offset = offset;
+      if (step != 0) begin
+        if (drain_last_step != 0 && ((step > 0) != (drain_last_step > 0)))
+          drain_turns = drain_turns + 1;
+        if (drain_first < 0)
+          drain_first = core_cycle;
+        drain_last = core_cycle;
+        drain_last_step = step;
+        drain_travel = drain_travel + longint'(step);
+      end
+      drain_acc = drain_acc + drain_frequency;
+    end
+
     if (ramp_on) begin
       if (ramp_cycles > 0)
         ramp_travel = ramp_travel + longint'(phase_step(pll_phase, ramp_last));
@@ -1046,6 +1429,19 @@ module sandbank_tr_tb;
       soft_values = line[139:12];
       if (core_cycle - playback_start + 1 == longint'(playback_lines))
         playback_on = 1'b0;
+    end else if (cl_on) begin
+      cl_rate = cl_rate + WORD_RATE;
+      valid = cl_rate >= RATE_SCALE;
+      if (valid) begin
+        cl_rate = cl_rate - RATE_SCALE;
+        error = cl_error();
+        cl_word(error, soft_values, decision);
+        cl_observe(error);
+        cl_symbol_phase = cl_symbol_phase + cl_drift;
+      end else begin
+        soft_values = random_soft();
+        decision = rand32();
+      end
     end else begin
       if (sym_near_decisions)
         near_symbols(soft_values, decision);
@@ -1071,8 +1467,13 @@ module sandbank_tr_tb;
         impulse_cycle = core_cycle;
         impulse_error = stored_error(soft_values, decision);
       end
-      if (valid && !impulse && sym_bias != 0)
+      if (exact_request) begin
+        exact_request = 1'b0;
+        exact_word(exact_value, soft_values, decision);
+        valid = 1'b1;
+      end else if (valid && !impulse && sym_bias != 0) begin
         biased_word(sym_bias, soft_values, decision);
+      end
     end
     sym_soft = soft_values;
     sym_dec = decision;
@@ -1262,6 +1663,8 @@ module sandbank_tr_tb;
     sym_force_valid = 0;
     sym_bias = 0;
     ramp_on = 1'b0;
+    drain_on = 1'b0;
+    cl_on = 1'b0;
     playback_on = 1'b0;
     rst_core_n = 1'b0;
     rst_apb_n = 1'b0;
@@ -2012,6 +2415,23 @@ module sandbank_tr_tb;
   // --------------------------------------------------------------------------
 
   // WINDOW.FRAMES is written as frames_field, which is 0 for the one-frame case
+  // Cycles in which pll_phase changes while PENDING drains from ACC = 0 at
+  // L a cycle. The last one may leave the phase word as it is.
+  function automatic int slew_moves(input longint pending);
+    longint acc;
+    longint next;
+    int     moves;
+    acc = 0;
+    moves = 0;
+    while (acc != pending) begin
+      next = acc + clamp(pending - acc, -LIMIT, LIMIT);
+      if ((next >>> 12) != (acc >>> 12))
+        moves = moves + 1;
+      acc = next;
+    end
+    return moves;
+  endfunction
+
   task automatic tone_case(input int tone, input int frames_field);
     logic [31:0] data;
     logic [11:0] trim;
@@ -2045,10 +2465,11 @@ module sandbank_tr_tb;
     apb_expect(REG_TONE_MAG, tone_mag[tone], $sformatf("TONE_MAG of %s", tone_name(tone)));
     apb_expect(REG_TONE_PHASE, {20'd0, tone_phase[tone]}, $sformatf("TONE_PHASE of %s", tone_name(tone)));
 
-    // Seed: the shorter way round at three codes a cycle
+    // Seed: the shorter way round at L a cycle, so every step but the last
+    // is three or four codes
     target = tone_phase[tone] + trim;
     offset = phase_step(target, 12'd0);
-    expected_moves = acquire ? (((offset < 0) ? -offset : offset) + 2) / 3 : 0;
+    expected_moves = acquire ? slew_moves(longint'(offset) * 4096) : 0;
     limit = $realtime + 3000.0;
     while (seed_moves < expected_moves && $realtime < limit)
       wait_core(50);
@@ -2262,6 +2683,145 @@ module sandbank_tr_tb;
     reacquire_ramp(loop_value, 32'h0000_0008, 1'b1, -1, "LOOP_ENABLE clear");
   endtask
 
+  // Steps INTEG onto target with exact words at KI_SHIFT 9
+  task automatic set_integrator(input longint target);
+    longint limit;
+    longint difference;
+    limit = core_cycle + 4000;
+    sym_valid_mode = SYM_NONE;
+    sym_bias = 0;
+    while (model_on && model_integ[0] != target && core_cycle < limit) begin
+      difference = clamp(target - model_integ[0], -120, 120);
+      exact_value = int'(difference);
+      exact_request = 1'b1;
+      wait_core(10);
+    end
+    wait_quiet_symbols(12);
+    if (!model_on || model_integ[0] != target)
+      fail($sformatf("integrator at %0d after exact words, %0d expected", model_integ[0], target));
+  endtask
+
+  // A seed of the same sign as INTEG with |INTEG| > L/2 is taken the other
+  // way round the symbol period, and every seed drains within 1,329
+  // cycles. The window seeds offset (the plain tone at one frame, trimmed);
+  // no symbols come during the drain, so the phase word must end exactly
+  // PENDING / 4096 codes off the free ramp at INTEG.
+  task automatic seed_drain_case(input longint target, input int offset, input string what);
+    logic [31:0] data;
+    logic [11:0] trim;
+    longint      pending;
+    longint      headroom;
+    longint      cycles;
+    longint      limit;
+    longint      held;
+    longint      moved;
+    longint      span;
+    bit          reverse;
+    string       way;
+    int          direction;
+    int          errors_before;
+    errors_before = errors;
+    direction = (target < 0) ? -1 : 1;
+    power_up();
+    tone_now = TONE_SINGLE;
+    tone_next = TONE_SINGLE;
+    tone_switch_index = 64'h7FFF_FFFF_FFFF_FFFF;
+    setup_lanes(LANE_TONE, random_ppm(), 4.0 * rand_real());
+    trim = 12'(offset) - tone_phase[TONE_SINGLE];
+    apb_write(REG_WINDOW, 32'h0000_0201);
+    apb_write(REG_THRESH_HI, tone_mag[TONE_SINGLE] - 1);
+    apb_write(REG_THRESH_LO, 32'd0);
+    apb_write(REG_LOOP, {4'd0, trim, 16'h009F});
+    apb_write(REG_CTRL, 32'h0000_000D);
+    model_kp = 15;
+    model_ki = 9;
+    model_active = 1'b1;
+    settle_config(REG_CTRL, 32'h0000_000D);
+    model_request = MODEL_EXACT;
+    wait_core(2);
+    scoreboard_reset(LANE_TONE);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, what);
+
+    // INTEG onto the rail or next to L/2, then a free ramp at INTEG
+    if (target == LIMIT || target == -LIMIT) begin
+      drive_frequency(direction, LIMIT);
+    end else begin
+      drive_frequency(direction, direction * target - 5000);
+      set_integrator(target);
+    end
+    wait_quiet_symbols(8);
+    if (!model_on || model_integ[0] != target) begin
+      fail($sformatf("%s: integrator at %0d, %0d expected before the seed", what, model_integ[0], target));
+      return;
+    end
+    drain_request = 1'b1;
+    wait (!drain_request);
+    if (!drain_on)
+      return;
+    apb_write(REG_CTRL, 32'h0000_000F);
+
+    // Spec rule for PENDING and the drain time at the headroom of INTEG
+    pending = longint'(offset) * 4096;
+    reverse = (offset > 0 && target > LIMIT / 2) || (offset < 0 && target < -(LIMIT / 2));
+    way = reverse ? "taken the other way round" : "taken as it is";
+    if (reverse)
+      pending = pending - ((offset > 0) ? 1 : -1) * (longint'(1) << 24);
+    headroom = (pending > 0) ? LIMIT - target : LIMIT + target;
+    cycles = (((pending < 0) ? -pending : pending) + headroom - 1) / headroom;
+
+    limit = core_cycle + longint'(3.0 * window_ns(1) / core_period);
+    while (drain_first < 0 && core_cycle < limit)
+      wait_core(16);
+    if (drain_first < 0) begin
+      fresh_read(REG_STATUS, data);
+      fail($sformatf("%s: seed never drained; pll_phase stayed on the free ramp at INTEG %0d, TRACKING %0b",
+                     what, target, data[STATUS_TRACKING]));
+    end else begin
+      wait_core(int'(DRAIN_CYCLES) + 40);
+      span = drain_last - drain_first + 1;
+      if (drain_travel != pending / 4096 || drain_turns != 0)
+        fail($sformatf("%s: seed %0d moved pll_phase %0d codes off the free ramp with %0d turns; %0d expected (%s)",
+                       what, offset, drain_travel, drain_turns, pending / 4096, way));
+      if (span > cycles || span > DRAIN_CYCLES)
+        fail($sformatf("%s: seed drained over %0d cycles, at most %0d expected at INTEG %0d",
+                       what, span, cycles, target));
+    end
+    drain_on = 1'b0;
+
+    // Loop active again: biased symbols against INTEG move FREQUENCY
+    fresh_read(REG_FREQUENCY, data);
+    held = longint'($signed(data[19:0]));
+    if (held != target)
+      fail($sformatf("%s: FREQUENCY %0d after the seed, INTEG %0d held expected", what, held, target));
+    sym_near_decisions = 1'b0;
+    sym_bias = -direction;
+    sym_valid_mode = SYM_ALL;
+    wait_core(40);
+    wait_quiet_symbols(12);
+    sym_bias = 0;
+    fresh_read(REG_FREQUENCY, data);
+    moved = longint'($signed(data[19:0]));
+    if (direction * (held - moved) < 100)
+      fail($sformatf("%s: FREQUENCY %0d to %0d under biased symbols after the seed; the loop stayed inactive",
+                     what, held, moved));
+    $display("R-5 seed: INTEG %0d, seed %0d, PENDING %0d x 4096, drained %0d codes over %0d cycles (at most %0d), FREQUENCY %0d to %0d %s",
+             target, offset, pending / 4096, drain_travel, (drain_first < 0) ? 0 : span, cycles,
+             held, moved, verdict(errors == errors_before));
+  endtask
+
+  // The cases run from one call site, since every call of a task that
+  // waits is compiled as a copy of its body.
+  task automatic loop_seed_drain();
+    longint targets [0:4];
+    int     offsets [0:4];
+    targets = '{LIMIT, -LIMIT, LIMIT / 2 + 1, LIMIT / 2, -(LIMIT / 2)};
+    offsets = '{1000, -1000, 1000, 1000, -2048};
+    load_tone(TONE_SINGLE);
+    for (int c = 0; c < seed_cases; c++)
+      seed_drain_case(targets[c], offsets[c], $sformatf("seed %0d at INTEG %0d", offsets[c], targets[c]));
+  endtask
+
   task automatic test_loop();
     string names [0:2];
     int    kp;
@@ -2269,7 +2829,7 @@ module sandbank_tr_tb;
     int    lines;
     int    latency;
     int    density;
-    set_watchdog(60000.0);
+    set_watchdog(140000.0);
     names[0] = "loop_random";
     names[1] = "loop_bubble17";
     names[2] = "loop_clamp";
@@ -2330,6 +2890,23 @@ module sandbank_tr_tb;
 
     // Free ramp while the loop reacquires
     loop_reacquire();
+
+    // Seeds against a saturated or half-saturated integrator
+    loop_seed_drain();
+
+    // Closed loop at +200 ppm with one-frame windows, relocked after a
+    // return to ACQUIRE with INTEG on L
+    load_captures();
+    power_up();
+    apb_write(REG_WINDOW, 32'h0000_0201);
+    apb_write(REG_THRESH_HI, 32'h0000_0080);
+    apb_write(REG_THRESH_LO, 32'h0000_0040);
+    closed_ppm = 200.0;
+    closed_start = 2;
+    closed_hold = 4000;
+    closed_frames = 1;
+    closed_required = 1'b1;
+    closed_request = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2752,6 +3329,153 @@ module sandbank_tr_tb;
     pll_zero_on = 1'b0;
   endtask
 
+  // --------------------------------------------------------------------------
+  // closed: acquisition and tracking with the sampling phase in the loop
+  // --------------------------------------------------------------------------
+
+  // Waits for the seed, then for lock within LOCK_BUDGET cycles of it
+  task automatic closed_loop_lock(input string what, input longint seed_timeout, input bit required);
+    longint limit;
+    limit = core_cycle + seed_timeout;
+    while (!cl_seeded && core_cycle < limit)
+      wait_core(16);
+    if (!cl_seeded) begin
+      fail($sformatf("closed loop %s: no seed within %0d cycles", what, seed_timeout));
+      return;
+    end
+    cl_tail_from = cl_seed_cycle + LOCK_BUDGET + LOCK_HOLD;
+    while (!cl_locked && core_cycle < cl_seed_cycle + LOCK_BUDGET + LOCK_HOLD)
+      wait_core(16);
+    if (cl_locked && cl_lock_cycle - cl_seed_cycle <= LOCK_BUDGET)
+      note($sformatf("closed loop %s: seed at cycle %0d, error at the seed %0.4f UI, lock %0d cycles later",
+                     what, cl_seed_cycle, cl_seed_error, cl_lock_cycle - cl_seed_cycle));
+    else if (required)
+      fail($sformatf("closed loop %s: no lock within %0d cycles of the seed (error at the seed %0.4f UI)",
+                     what, LOCK_BUDGET, cl_seed_error));
+    else
+      note($sformatf("closed loop %s: seed at cycle %0d, error at the seed %0.4f UI, no lock within %0d cycles, as specified for this offset",
+                     what, cl_seed_cycle, cl_seed_error, LOCK_BUDGET));
+  endtask
+
+  // start 0 is power-up, 1 a core reset alone and 2 a return to ACQUIRE
+  // with the integrator held, each after the first seed and LOCK_BUDGET +
+  // 3,000 cycles
+  task automatic closed_loop_run(input real ppm, input int start, input longint hold, input int frames,
+                                 input bit required);
+    logic [31:0] data;
+    longint      seed_timeout;
+    longint      end_cycle;
+    int          phases;
+    string       how;
+    string       what;
+    string       need;
+    case (start)
+      1:       how = "after a core reset";
+      2:       how = "after a return to ACQUIRE";
+      default: how = "from power-up";
+    endcase
+    seed_timeout = longint'(3.0 * window_ns(frames) / core_period);
+    scoreboard_reset(LANE_IDLE);
+    cl_start(ppm);
+    setup_lanes(LANE_LOOP, ppm, 4.0 * rand_real());
+    release_lanes();
+    poll(REG_STATUS, 32'h2, 32'h2, 3000.0, "ALIGNED with the closed-loop lanes");
+    phases = (start == 0) ? 1 : 2;
+    what = "from power-up";
+    need = "not required at this offset";
+    if (required)
+      need = "required";
+    for (int phase = 0; phase < phases; phase++) begin
+      if (phase == 1) begin
+        if (!cl_seeded)
+          break;
+        while (core_cycle < cl_seed_cycle + LOCK_BUDGET + 3000)
+          wait_core(16);
+        if (start == 1) begin
+          note("core reset alone");
+          #(rand_real() * 3.0);
+          rst_core_n = 1'b0;
+          wait_core(6);
+          cl_arm(0);
+          wait_core(100);
+          @(posedge clk_core);
+          #(0.5 * core_period);
+          rst_core_n = 1'b1;
+          poll(REG_STATUS, 32'h1, 32'h1, 2000.0, "SNAPSHOT_VALID after the core reset");
+          fresh_read(REG_FREQUENCY, data);
+          if (data != 32'd0)
+            fail($sformatf("FREQUENCY 0x%08h after the core reset, 0 expected", data));
+        end else begin
+          note("alignment dropped and restarted: the state returns to ACQUIRE");
+          apb_write(REG_CTRL, CTRL_DEFAULT & ~(32'h1 << CTRL_ALIGN_ENABLE));
+          poll(REG_STATUS, 32'h6, 32'h0, 2000.0, "ALIGNED and TRACKING clear");
+          fresh_read(REG_FREQUENCY, data);
+          cl_arm(longint'($signed(data)));
+          apb_write(REG_CTRL, CTRL_DEFAULT);
+        end
+      end
+      if (phase == 1)
+        what = how;
+      closed_loop_lock(what, seed_timeout, required && (phase == 1 || start == 0));
+    end
+
+    if (cl_locked)
+      end_cycle = cl_lock_cycle + hold;
+    else
+      end_cycle = cl_tail_from + hold;
+    while (core_cycle < end_cycle)
+      wait_core(64);
+    fresh_read(REG_STATUS, data);
+    if (cl_locked && !data[STATUS_TRACKING])
+      fail($sformatf("STATUS 0x%08h at the end of the closed-loop run, TRACKING expected", data));
+    if (cl_locked)
+      $display("closed loop: %0.0f ppm %s, seed at cycle %0d, error at the seed %0.4f UI, lock %0d cycles after the seed, %0d cycles held, %0d slips, worst |e| %0.4f UI after lock, worst step %0d codes",
+               ppm, how, cl_seed_cycle, cl_seed_error, cl_lock_cycle - cl_seed_cycle,
+               core_cycle - cl_lock_cycle, cl_slips, cl_worst, pll_worst_step);
+    else
+      $display("closed loop: %0.0f ppm %s, seed at cycle %0d, error at the seed %0.4f UI, no lock (%s), worst |e| %0.4f UI over the last %0d cycles, worst step %0d codes",
+               ppm, how, cl_seed_cycle, cl_seed_error, need,
+               cl_tail_worst, hold, pll_worst_step);
+    cl_on = 1'b0;
+  endtask
+
+  // The specification requires lock up to 150 ppm from every start, and at
+  // 200 ppm only after a return to ACQUIRE with the integrator held on L.
+  task automatic test_closed();
+    real    ppm;
+    string  start;
+    int     hold;
+    int     kind;
+    if (!$value$plusargs("ppm=%f", ppm))
+      ppm = 0.0;
+    if (!$value$plusargs("start=%s", start))
+      start = "power";
+    if (!$value$plusargs("hold=%d", hold))
+      hold = 40000;
+    if (start == "power")
+      kind = 0;
+    else if (start == "reset")
+      kind = 1;
+    else if (start == "reacquire")
+      kind = 2;
+    else begin
+      fail($sformatf("unknown closed-loop start %s", start));
+      return;
+    end
+    load_captures();
+    set_watchdog((real'(hold) + 150000.0) * core_period);
+    power_up();
+    closed_ppm = ppm;
+    closed_start = kind;
+    closed_hold = longint'(hold);
+    closed_frames = 7;
+    // Lock is required at every offset up to 200 ppm. The runs that the
+    // design misses (200 ppm from power-up and after a core reset) stay in
+    // and fail as listed misses.
+    closed_required = 1'b1;
+    closed_request = 1'b1;
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2789,6 +3513,28 @@ module sandbank_tr_tb;
     sym_near_decisions = 1'b0;
     sym_force_valid = 0;
     sym_bias = 0;
+    exact_request = 1'b0;
+    exact_value = 0;
+    seed_cases = 5;
+    drain_request = 1'b0;
+    drain_on = 1'b0;
+    captures_loaded = 1'b0;
+    capture_period = -1;
+    for (int i = 0; i < 4; i++)
+      capture_select[i] = 0;
+    cl_on = 1'b0;
+    cl_symbol_phase = 0.0;
+    cl_drift = 0.0;
+    cl_unwrapped = 0;
+    cl_last = 12'd0;
+    cl_rate = 0;
+    cl_arm(0);
+    closed_request = 1'b0;
+    closed_ppm = 0.0;
+    closed_start = 0;
+    closed_hold = 0;
+    closed_frames = 7;
+    closed_required = 1'b0;
     impulse_request = 1'b0;
     impulse_cycle = 0;
     impulse_edge = -1;
@@ -2830,6 +3576,11 @@ module sandbank_tr_tb;
     x_checks_on = 1'b0;
     pll_monitor_on = 1'b0;
     pll_last = 12'd0;
+    pll_unwrapped = 0;
+    pll_samples = 0;
+    pll_worst_step = 0;
+    pll_worst_short = 0;
+    pll_worst_long = 0;
     pll_hold_on = 1'b0;
     pll_hold_value = 12'd0;
     pll_zero_on = 1'b0;
@@ -2901,8 +3652,13 @@ module sandbank_tr_tb;
       test_near();
     else if (test_name == "fourstate")
       test_fourstate();
+    else if (test_name == "closed")
+      test_closed();
+
     else
       fail($sformatf("unknown test %s", test_name));
+    if (closed_request)
+      closed_loop_run(closed_ppm, closed_start, closed_hold, closed_frames, closed_required);
     finish_run();
   end
 
