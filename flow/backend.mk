@@ -35,9 +35,11 @@ export ECO_HOLD_MARGIN         = 5
 
 export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 
-# Routed database that the final views start from: 6_route.odb, or
-# 6_eco.odb once an ECO run on it has passed a whole sign-off run
-export FINISH_DB               = 6_route.odb
+# Routed database that the final views start from: 6_route.odb, the
+# threshold swaps on it (6_swap.odb), or 6_eco.odb once a routed ECO has
+# passed a whole sign-off run
+export FINISH_DB               = 6_swap.odb
+export ECO_SWAPS               = flow/eco_swaps.txt
 
 CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN \
               HOLD_DELAY_CELLS
@@ -79,6 +81,9 @@ $(STAMPS)/route.sum: $(BUILD_DIR)/6_grt.odb FORCE
 $(STAMPS)/eco.sum: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco.tcl $(SDC_FILES),$(TIMING_VARS) $(ECO_VARS))
 
+$(STAMPS)/swap.sum: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco_swap.tcl $(ECO_SWAPS) $(SDC_FILES),$(TIMING_VARS))
+
 $(STAMPS)/finish.sum: $(BUILD_DIR)/$(FINISH_DB) FORCE
 	$(call stamp,$(BUILD_DIR)/$(FINISH_DB) $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
 
@@ -106,6 +111,12 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call run_tcl,6_eco,scripts/eco.tcl)
 
 # final.def and final.v are written with the database.
+# Threshold-flavour swaps on the routed database, listed in ECO_SWAPS.
+# They keep every footprint, so no routing is needed.
+$(BUILD_DIR)/6_swap.odb: $(STAMPS)/swap.sum
+	$(call run_tcl,6_route_extract,scripts/extract.tcl,EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef)
+	$(call run_tcl,6_swap,scripts/eco_swap.tcl,ECO_SWAPS=$(ECO_SWAPS))
+
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish.sum
 	$(call run_tcl,6_finish,scripts/finish.tcl)
 

@@ -160,8 +160,9 @@ else
 fi
 
 # Lane 2's pointer bit 1 with its wire's resistance and capacitance
-# 16 times the routed values, as for a detour
-if ! python3 tests/signoff_scripts/detour_spef.py "$CHECK_SPEF" "$FAULT/detour.spef" 'write_gray[9]' 16 \
+# 48 times the routed values, as for a detour. With the read regions beside
+# the fences the wire is short, and 16 times it gave only 110 ps of skew.
+if ! python3 tests/signoff_scripts/detour_spef.py "$CHECK_SPEF" "$FAULT/detour.spef" 'write_gray[9]' 48 \
      > "$OUT/logs/detour_spef.log" 2>&1; then
   echo "gray detour: could not write the faulty SPEF, see $OUT/logs/detour_spef.log"
   missed=$((missed + 1))
