@@ -8,7 +8,7 @@ Sandbank-TR Design Review
 The plan was reviewed before design work by reviewers who had no part in it.
 Each worked concrete cases through the plan and reported only faults that it
 could show. A second reading of the plan and the requirements added the cases
-R-1 to R-4. The following table gives each failing case, its severity, the fix
+R-1 to R-6, and a review of the first full pass added DR-16 to DR-22. The following table gives each failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. A test named
 ``bench:NAME`` is a run of the top-level testbench, and a row marked open has
 no covering test or run yet.
@@ -43,7 +43,8 @@ no covering test or run yet.
        beyond the 0.2 ps a cycle that 200 ppm allows.
      - medium
      - The seed is a pending offset, and the step of the accumulator is
-       clamped to three codes a cycle in the PI stage, with no added latency.
+       clamped to L a cycle in the PI stage (three codes, 3.084 codes since
+       DR-16), with no added latency.
      - bench:tone and bench:loop check the step on every cycle, seed included
    * - DR-4
      - A bubble either stalls the loop (seven cycles of latency) or integrates
@@ -136,6 +137,59 @@ no covering test or run yet.
      - Corrected table and additions by item. The depth is set within 8 to 10
        from the measured count.
      - run record R01 (64,597 cells at the first synthesis, depth kept at 8)
+   * - DR-16
+     - A stage limit of three codes a cycle steers at most 194.6 ppm, so a
+       symbol stream 200 ppm off slips a symbol (every 17,476 to 17,683
+       cycles in the closed-loop model).
+     - medium
+     - L = 12,632 (3.084 codes a cycle, 199.99 ppm), which keeps the lane
+       clocks at 999.8 ps or more. This does not give lock at 200 ppm from
+       power-up or a core reset (see R-1).
+     - run record B02, tests/loop/run.sh, bench:loop (step at most four codes
+       a cycle and ceil(k x 12632 / 4096) + 1 over k cycles)
+   * - DR-17
+     - All 24 slew misses of R06 are buffer outputs of lanes 0 and 3 that
+       cross the west side to read muxes near mid-height.
+     - medium
+     - Each lane's read side has a region beside its fence, and fences and
+       read regions are sized for their hold buffers.
+     - run record R09: no pin over 320 ps (worst 263.5 ps); congestion
+       estimates of the west side before and after in runs/
+   * - DR-18
+     - The repairs before routing keep no setup margin, and extraction took
+       3.1 ps from the global-route estimate (-1.4 ps in R06).
+     - medium
+     - SETUP_SLACK_MARGIN of 10 ps at every repair before routing.
+     - run record R09: setup +11.2 ps at SS, routed and extracted
+   * - DR-19
+     - Every routed ECO stopped with DRT-1231 on an untouched pin.
+     - medium
+     - The cause is the routed database read back (R08): pin access is
+       computed again with every wire in place, and a pin that its net joins
+       away from its access point can lose it. Freeing the scan-enable nets
+       passed the first pin, but the route then stopped on an SI pin (R09).
+       Open: last violations are fixed by threshold swaps, which need no
+       routing.
+     - run records R08 and R09; open for a routed ECO
+   * - DR-20
+     - Utilization is reported but not judged, and the outline is not the
+       56% one.
+     - low
+     - Die of 168.48 x 175.50 um; the area check judges 56% or more and the
+       die at 29,600 um2 or less.
+     - run record R09: die 29,568 um2; utilization 55.94%, a miss of one row
+       of core height (open)
+   * - DR-21
+     - Skew behind the clock gate is measured in the func mode only.
+     - low
+     - The clock-tree check runs in both modes at SS and FF.
+     - run record R09: every domain and group passes in both modes
+   * - DR-22
+     - CI takes 44 minutes against an aim of about 20.
+     - low
+     - Independent parts run side by side; long simulations are in
+       ``make signoff``.
+     - run record R09 (CI rehearsal)
    * - R-1
      - Holding the phase word during reacquisition lets the sampling phase
        drift by 91 ppm against the symbols, so the seed is stale, and a window
@@ -145,7 +199,13 @@ no covering test or run yet.
        window is confined to one capture (at most seven frames). The drift
        after a core reset, which clears the integrator, is not estimated.
      - bench:loop (ramp at +1.43 and -1.44 codes a cycle held exactly over
-       2,434 cycles out of tracking); open: drift after a core reset
+       2,434 cycles out of tracking); tests/loop/run.sh and run record B02:
+       lock at -100 to +100 ppm from power-up and after a core reset, and at
+       +-200 ppm after a reacquire. Open: at +-200 ppm from power-up or
+       after a core reset the seed is stale (0.056 UI per ppm) and no
+       headroom is left above the offset's own rate, so the loop does not
+       lock (worst |e| 597 to 1,756 codes in B02). A frequency estimate at
+       acquisition is the candidate fix.
    * - R-2
      - A reset synchronizer releases synchronously but asserts at any time,
        so running logic in another domain can load part of a word.
@@ -166,16 +226,21 @@ no covering test or run yet.
      - medium
      - The flag is guaranteed only from D - 2 words (six), and between four
        and six words the outcome is unspecified.
-     - bench:skew (six words flagged); open: lane simulation with Gray, data
-       and tag path delays
+     - bench:skew (six words flagged); run record B03: 32 runs at four
+       words with every Gray, data and lap-tag bit delayed within the bounds,
+       -200 to +200 ppm and the core phase swept, no wrong word, no flag;
+       six words flagged in every run
    * - R-5
      - With the integrator at its limit of three codes a cycle and a seed of
        the same sign, the pending offset has no headroom and never drains, so
        the loop stays inactive.
      - medium
-     - Open. The fix is to take such a seed the other way round the symbol
-       period, which needs a wider pending register in the PI stage.
-     - open
+     - PENDING has 25 bits, and a seed of the same sign as INTEG while
+       |INTEG| exceeds L/2 is taken the other way round the symbol period,
+       so every seed drains within 1,329 cycles.
+     - bench:loop (five seeds with INTEG at +-L and near L/2, each drained
+       within its bound; on the frozen RTL the seeds at +-L never drained),
+       run record B02
    * - R-6
      - A core reset while tracking was to set TONE_LOST, and no event was to
        be lost, but the core's event store is itself cleared by that reset,

@@ -61,7 +61,8 @@ which ``sym_valid`` is high. Words are ignored during a core reset.
 --------------
 
 ``pll_phase`` is one symbol period (250 ps) in 4,096 codes and wraps. It changes
-by at most three codes (modulo 4,096) from one core cycle to the next. A symbol
+by at most four codes (modulo 4,096) from one core cycle to the next, and by at
+most 3.084 codes a cycle on average over any stretch of cycles. A symbol
 word sampled at a rising edge of ``clk_core`` takes effect in ``pll_phase`` after
 the fifth following edge: six register stages, counting the input register and
 the output register, with no dependence on bubbles. ``pll_phase`` is zero after
