@@ -15,12 +15,16 @@ set dbu   [$block getDbUnitsPerMicron]
 # Targets
 # ----------------------------------------------------------------------------
 
-# The core is sized for 56% with taps estimated from the row count. The
-# estimate and the snapping of the outline to rows and sites stay within
-# one point; the other point covers the tie cells and port buffers added
-# after sizing.
+# The outline is the one that 56% gives for the routed design. Before the
+# clock tree and hold repair, which added 2.8 points in R09, the placed
+# design is expected within one point of 56% less that growth. The routed
+# utilization itself is judged by check_area.tcl. The die is held to the
+# locked 29,600 um2.
 set utilization_target    56.0
 set utilization_tolerance 2.0
+set utilization_growth    2.8
+set placed_tolerance      1.0
+set die_area_limit        29600.0
 set aspect_range          {1.0 1.25}
 set channel_min           10.0
 set top_layer             M7
@@ -80,8 +84,14 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 set aspect [expr {double([$core dy]) / [$core dx]}]
 check {$unplaced == 0} "every instance placed ($unplaced not)"
-check {abs($utilization - $utilization_target) <= $utilization_tolerance} \
-  [format "utilization %.2f%% is %.0f +- %.0f" $utilization $utilization_target $utilization_tolerance]
+set die [$block getDieArea]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+set placed_target [expr {$utilization_target - $utilization_growth}]
+check {abs($utilization - $placed_target) <= $placed_tolerance} \
+  [format "placed utilization %.2f%% is %.1f +- %.0f" $utilization $placed_target $placed_tolerance]
+check {$die_area <= $die_area_limit} \
+  [format "die %.2f x %.2f um, %.1f um2 at most %.0f um2" [microns [$die dx]] [microns [$die dy]] \
+    $die_area $die_area_limit]
 check {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]} \
   [format "core %.2f x %.2f um, aspect %.3f within %s" [microns [$core dx]] [microns [$core dy]] $aspect $aspect_range]
 
