@@ -13,7 +13,9 @@ tracks that phase with a Mueller-Muller loop that drives the interpolator of the
 sampling PLL through a 12-bit phase word.
 
 The block is one flat level, ``sandbank_tr``, in ASAP7 at a 1.0625 GHz core
-clock. It contains about 52,000 placed cells and seven SRAM macros.
+clock. It contains about 69,000 placed cells in 9,500 um2 of standard cells,
+and seven SRAM macros. The elastic buffers are eight entries deep (D = 8), the
+least depth that absorbs four words of lane skew.
 
 Lanes 0 and 1 carry the X polarization (in-phase, quadrature) and lanes 2 and 3
 the Y polarization. Each lane word holds sixteen 6-bit two's complement samples,
@@ -53,6 +55,31 @@ tone            acquisition state, Stokes bases, CORDIC            clk_acq   1
 timing_loop     Mueller-Muller detector, PI filter, accumulator    clk_core  1
 apb_regs        registers, configuration and status handshakes     pclk      1
 =============== ================================================== ========= ===========
+
+The measured size of each unit in the routed database of run R09 is given in
+the following table, for all instances of a unit together. Buffers that the
+clock tree, hold repair and the port buffering add belong to no unit.
+
+=================================== ======== ===========
+Unit or group                       Cells    Area (um2)
+=================================== ======== ===========
+lane_rx (4)                         13,592   2,208.1
+lane_read (4)                       2,529    326.6
+aligner                             3,890    539.1
+capture (2)                         7,123    883.4
+fft (2)                             12,287   1,729.3
+band_edge                           6,747    942.7
+tone                                7,001    896.7
+timing_loop                         6,099    822.2
+apb_regs                            2,213    344.1
+reset synchronizers                 210      31.9
+SRAM and clock gate wrappers        391      29.6
+clock tree                          1,576    273.5
+hold buffers                        2,634    235.8
+port buffers                        1,034    75.6
+other repair buffers                1,159    155.3
+total                               68,485   9,493.7
+=================================== ======== ===========
 
 3. Lane alignment
 =================

@@ -18,9 +18,12 @@ R04a  global route (trial)      e515424         -305.6   -263795   +0.2     0   
 R05   whole sign-off, GDS       b449fef         -1.4     -1.4      +6.6     0        0     9,514       r05_first_full_pass.rst
 R06   make signoff, clean       b507b46         -1.4     -1.4      +6.6     0        0     9,514       r06_clean_checkout.rst
 R07   routed ECO (trial)        b94d16f         -        -         -        -        263   -           r07_eco_trial.rst
+R08   routed ECO probe          b94d16f         -        -         -        -        -     -           r08_eco_probe.rst
+R09   whole sign-off, GDS       a40e7ee         +11.2    0         +0.6     0        0     9,494       r09_closure_pass.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
-R07's DRC figure is the router's count after the ECO route. R05's slack is extracted from the detailed routes. The RTL is frozen at commit
+R07's DRC figure is the router's count after the ECO route. R09's hold is
+after the threshold-swap ECO; the routed database before it gave -0.6 ps. R05's slack is extracted from the detailed routes. The RTL is frozen at commit
 2a1023a, the first commit with every function check passing (run
 build/signoff/function_r05). After it, an RTL change needs a reason from a
 report, a review or a failing test, written in its commit message and run
@@ -28,4 +31,6 @@ record.
 
 Areas are standard cells only. The seven macros add 6,113 um2.
 
-The testbench and function checks are recorded in ``b01_function.rst``.
+The testbench and function checks are recorded in ``b01_function.rst``, the
+closed-loop model of the timing loop in ``b02_closed_loop.rst`` and the lane
+runs with crossing delays in ``b03_lane_crossings.rst``.

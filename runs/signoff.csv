@@ -4,17 +4,17 @@ sandbank_tr,bench_frame_cycles,2060
 sandbank_tr,bench_loop_latency_cycles,6
 sandbank_tr,bench_traffic_end_ns,11221
 sandbank_tr,bench_traffic_start_ns,741
-sandbank_tr,cell_area_um2,9513.73
-sandbank_tr,core_area_um2,27310.2
-sandbank_tr,die_area_um2,28757
+sandbank_tr,cell_area_um2,9493.68
+sandbank_tr,core_area_um2,28100.9
+sandbank_tr,die_area_um2,29568.2
 sandbank_tr,excepted_endpoints,3904
 sandbank_tr,exceptions,32
-sandbank_tr,hold_slack_ns,0.006594
+sandbank_tr,hold_slack_ns,0.000627
 sandbank_tr,loop_latency_spread_cycles,0
 sandbank_tr,max_delays_ns,0.65
 sandbank_tr,period_ns,0.941
-sandbank_tr,power_mw,85.7809
-sandbank_tr,setup_slack_ns,-0.001363
-sandbank_tr,synth_cells,64794
-sandbank_tr,timed_endpoints,37258
-sandbank_tr,wire_length_um,574987
+sandbank_tr,power_mw,85.4468
+sandbank_tr,setup_slack_ns,0.011161
+sandbank_tr,synth_cells,65068
+sandbank_tr,timed_endpoints,37262
+sandbank_tr,wire_length_um,461805
