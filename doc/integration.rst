@@ -1,0 +1,542 @@
+=====================================
+Sandbank-TR Integration
+=====================================
+
+1. Design
+=========
+
+Sandbank-TR (``sandbank_tr``) is the lane alignment and timing-acquisition
+front end of a 100G coherent-lite receiver DSP. It is delivered as one flat
+hard block in ASAP7 with seven SRAM macros. Four ADC lanes enter on the west
+edge with their forwarded clocks, and the 384-bit aligned word leaves on the
+east edge. The equalizer's symbols enter on the east edge, and the 12-bit phase
+word for the sampling PLL leaves on the north edge. The APB port, the scan
+ports, the core clock and the core reset are on the south edge. The function,
+the ports and the registers are specified in the Sandbank-TR Specification and
+the Sandbank-TR Interface. This document gives what the chip needs to place,
+connect, clock, power and test the block.
+
+The block is not signed off yet, and the items still open are listed in
+section 10. Every measured figure names the run that gave it. R09 is the
+current run, a whole sign-off on the outline of section 2. R06 is the earlier
+whole sign-off run, on an outline of 166.158 x 173.070 um, and the hand-off
+views checked so far are R06's. A figure that R09 has not produced yet is
+marked as not yet measured.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle with its origin at the lower-left corner of the die.
+Its figures are given in the following table.
+
+==================== ================================================= =====
+Figure               Value                                             Run
+==================== ================================================= =====
+Die                  168.480 x 175.500 um                              R09
+Core                 164.160 x 171.180 um, (2.160, 2.160) to           R09
+                     (166.320, 173.340) um
+Core margin          2.160 um on every side                            R09
+Rows                 634 rows of 0.270 um, site width 0.054 um         R09
+SRAM macros          three in a row along the north core edge, four    R09
+                     along the south core edge
+==================== ================================================= =====
+
+The die width is the 168.49 um of the flow settings less 0.01 um, because the
+core is snapped down to the site grid. The outline gives a core height of 1.04
+times its width.
+
+2.2 Pins
+--------
+
+Every signal port has one pin, a rectangle 0.024 um wide and 0.2 um deep at
+the die edge, centred on a routing track. Pins on the west and east edges are
+on M4, and pins on the north and south edges are on M5. Within a group the
+ports are spread evenly in the order listed, from south to north on the west
+and east edges and from west to east on the north and south edges. Buses run
+in bit order, bit 0 first. The groups are given in the following table, with
+the pin centres of the R09 floorplan.
+
+====== ===== ============================================== ==================== ==============
+Edge   Layer Ports, in order                                Span of centres (um) Pitch (um)
+====== ===== ============================================== ==================== ==============
+west   M4    ``lane3_data[0:47]``, ``lane3_strobe``,        y 2.412 to 51.036    0.480 to 0.528
+             ``lclk3``, ``rst_lane3_n``,
+             ``lane3_data[48:95]``
+west   M4    lane 2, in the same order                      y 51.468 to 87.564   0.336 to 0.384
+west   M4    lane 1, in the same order                      y 87.948 to 123.996  0.336 to 0.384
+west   M4    lane 0, in the same order                      y 124.428 to 173.100 0.480 to 0.528
+east   M4    ``out_data[0:383]``, ``out_valid``,            y 2.268 to 87.660    0.192 to 0.240
+             ``out_strobe``
+east   M4    ``sym_valid``, ``sym_dec[0:31]``,              y 87.996 to 173.052  0.528 to 0.576
+             ``sym_soft[0:127]``
+north  M5    ``pll_phase[0:11]``                            x 124.092 to 164.460 3.648 to 3.696
+south  M5    ``scan_in[0:19]``, ``scan_out[0:19]``,         x 3.084 to 79.308    1.824 to 1.872
+             ``scan_en``, ``scan_mode``
+south  M5    ``clk_core``                                   x 84.252             -
+south  M5    ``rst_core_n``                                 x 86.748             -
+south  M5    ``pclk``, ``rst_apb_n``, ``apb_psel``,         x 88.716 to 165.852  0.912 to 0.960
+             ``apb_penable``, ``apb_pwrite``,
+             ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
+             ``apb_prdata[0:31]``, ``apb_pready``,
+             ``apb_pslverr``, ``apb_irq``
+====== ===== ============================================== ==================== ==============
+
+Each lane has a band of the west edge next to its own logic, lane 0 at the top.
+The bands are y 124.200 to 173.340 um (lane 0), 87.750 to 124.200 um (lane 1),
+51.300 to 87.750 um (lane 2) and 2.160 to 51.300 um (lane 3). The lane clock
+pins lie mid-band, at y 148.764, 105.996, 69.516 and 26.748 um for ``lclk0`` to
+``lclk3``. The edges carry 396 pins (west), 547 (east), 12 (north) and 128
+(south), 1,083 signal pins in all. The supply pins are described in section 7.
+
+3. Layers and keep-outs
+=======================
+
+The block routes its signals on M2 to M7 and its clocks on M4 to M7. Its power
+grid has rails on M1 and M2 under the standard-cell rows, straps on M5, M6 and
+M7 over the whole core, and finer M5 straps over the SRAMs, whose own supply
+rails are on M4. The abstract of the block obstructs M1 to M7 over the whole
+outline, so the chip may route over the block on M8 and M9 only. R09 has no
+wire of its own on M8 or M9. The use of each layer is given in the following
+table.
+
+===== ========== ============================================================ ======================
+Layer Direction  Use inside the block                                         Free to the chip over
+                                                                              the block
+===== ========== ============================================================ ======================
+M1    vertical   cell pins, VDD and VSS rails of 0.018 um under the rows      no
+M2    horizontal signals, VDD and VSS rails of 0.018 um                       no
+M3    vertical   signals                                                      no
+M4    horizontal signals and clocks, west and east pins, SRAM pins and SRAM   no
+                 supply rails
+M5    vertical   signals and clocks, north and south pins, straps of 0.120 um no
+                 with a VDD and VSS pair every 5.4 um (every 2.7 um over the
+                 SRAMs)
+M6    horizontal signals and clocks, straps of 0.288 um with a pair every     no
+                 5.4 um
+M7    vertical   signals and clocks, straps of 0.544 um with a pair every     vias onto the supply
+                 10.8 um, which are the supply pins                           pins only
+M8    horizontal not used                                                     yes
+M9    vertical   not used                                                     yes
+===== ========== ============================================================ ======================
+
+Inside the block each SRAM keeps a halo of 2.16 um, and the standard cells
+keep the core margin of 2.16 um from the die edge. No halo outside the outline
+was set or checked for the block. Because M4 and M5 are obstructed inside the
+outline, the chip must reach every signal pin from outside the die edge.
+
+4. Clocks
+=========
+
+4.1 Clock ports
+---------------
+
+The block has six clock ports, listed with their constraints in the following
+table. The periods and uncertainties are those of the Sandbank-TR
+Specification, section 10.1.
+
+============ ================= ============== ============= ================== ================
+Clock        Pin               Period (func)  Period        Setup uncertainty  Hold uncertainty
+                                              (shift)       (func)
+============ ================= ============== ============= ================== ================
+clk_core     south, x 84.252   941.0 ps       10 ns         28.3 ps            8 ps
+lclk0..3     west, mid-band    999.8 ps       10 ns         30 ps              8 ps
+pclk         south, x 88.716   10 ns          10 ns         300 ps             8 ps
+============ ================= ============== ============= ================== ================
+
+In the ``shift`` mode the setup uncertainty is 300 ps on every clock. The lane
+clocks share the frequency of the sampling PLL, steered within 200 ppm, and
+their constraint takes the fastest period. No phase relation between the
+clocks is needed, because every crossing inside the block is synchronized.
+The chip balances each clock only against the partners of its own interfaces.
+
+``clk_acq`` has no port. It is ``clk_core`` after the one clock gate at the end
+of the core trunk, which feeds the acquisition engine and its SRAMs. The gate
+is enabled by ACQ_ENABLE and during a core reset, and ``scan_en`` is its test
+enable, so the gated clock runs in the ``shift`` mode.
+
+4.2 Insertion delay
+-------------------
+
+Insertion delay is counted from the ideal edge at the clock port, with the
+``BUFx4_ASAP7_75t_R`` that drives the port in the constraints. Late arrivals
+carry the derate of 1.05 and early arrivals that of 0.95. The insertion of a
+domain is its latest late arrival, and its skew is the spread of the late
+arrivals over every clock pin of the domain (registers, registers behind the
+clock gate and SRAM clock pins). The first stage is the arrival at the inputs
+that the clock pin drives, so it holds the driver's delay and the pin's wire.
+The figures at SS are given in the following table, in ps. They come from the
+block's own clock-tree check of R09, in the ``func`` mode, and the ``shift``
+mode gave the same figures.
+
+========================= ====== ===== ========= ========= ========= ====== ========= =========
+Clock (SS, R09)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+                                 stage
+========================= ====== ===== ========= ========= ========= ====== ========= =========
+clk_core, all sinks       4,763  40.4  266.5     286.6     316.7     50.1   232.7     271.7
+clk_core, registers       1,711  -     266.5     277.7     296.6     30.1   232.7     258.7
+clk_acq (gated)           3,045  -     280.0     291.5     312.5     32.5   239.6     267.9
+clk_core, SRAM clock pins 7      -     301.4     306.2     316.7     15.3   258.4     271.7
+lclk0                     901    9.7   100.3     103.4     106.6     6.3    85.3      90.0
+lclk1                     901    10.1  98.7      102.6     106.0     7.4    83.9      89.4
+lclk2                     901    10.2  100.4     102.8     106.4     6.0    85.4      89.9
+lclk3                     901    9.3   99.4      102.3     106.7     7.3    84.4      90.0
+pclk                      281    20.8  124.7     132.8     144.7     20.0   107.8     124.9
+========================= ====== ===== ========= ========= ========= ====== ========= =========
+
+The figures at FF, from the same check, are given in the following table.
+
+========================= ====== ===== ========= ========= ========= ====== ========= =========
+Clock (FF, R09)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+                                 stage
+========================= ====== ===== ========= ========= ========= ====== ========= =========
+clk_core, all sinks       4,763  25.3  171.7     182.9     202.3     30.6   150.8     175.4
+clk_core, registers       1,711  -     171.7     180.3     194.6     22.9   150.8     170.3
+clk_acq (gated)           3,045  -     175.8     184.3     198.2     22.4   152.1     171.7
+clk_core, SRAM clock pins 7      -     190.2     193.7     202.3     12.1   164.8     175.4
+lclk0                     901    5.4   65.5      68.7      71.9      6.4    56.4      61.4
+lclk1                     901    5.5   63.7      67.8      71.5      7.8    54.9      60.9
+lclk2                     901    5.5   65.1      67.8      71.5      6.4    56.0      61.1
+lclk3                     901    5.2   65.1      68.0      72.5      7.4    56.0      61.8
+pclk                      281    11.8  80.5      88.6      98.8      18.3   69.7      85.6
+========================= ====== ===== ========= ========= ========= ====== ========= =========
+
+Every domain met the specification's limits of 350 ps insertion and 80 ps skew
+in R09. The budgets of the symbol, output, phase, APB and scan ports count from
+a reference register of the block whose arrival is nearest the mean arrival of
+its clock (section 5). The chip meets those budgets as written when it clocks
+its own registers on these interfaces at that same arrival. The Liberty models
+of section 9 carry the insertion in their arcs, so a timer of the chip that
+reads them accounts for any difference itself.
+
+5. Port budgets
+===============
+
+The budgets are the external delays of the block's constraints, the part of
+each path that lies outside the block. For an input the maximum is the latest
+arrival at the pin after the clock edge. For an output it is the time that the
+path outside the block takes, with the setup of the register that captures it.
+The minimum is 0 ps on every port. Each budget counts either from the clock edge at a
+clock pin or from the mean arrival at the block's registers (section 4.2). The
+budgets are given in the following table, with the time that each leaves inside
+the block in the ``func`` mode from the Sandbank-TR Specification, section
+10.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 10 8 6 18 26
+
+   * - Ports
+     - Dir.
+     - Clock
+     - Max
+     - Min
+     - Counts from
+     - Inside the block (func)
+   * - ``laneN_data``, ``laneN_strobe``
+     - in
+     - lclkN
+     - 450 ps
+     - 0 ps
+     - ``lclkN`` pin (func), mean arrival (shift)
+     - 519.8 ps plus the lane tree insertion
+   * - ``sym_soft``, ``sym_dec``, ``sym_valid``
+     - in
+     - clk_core
+     - 470 ps
+     - 0 ps
+     - mean arrival
+     - 442.7 ps
+   * - ``out_data``, ``out_valid``, ``out_strobe``
+     - out
+     - clk_core
+     - 400 ps
+     - 0 ps
+     - mean arrival
+     - 512.7 ps
+   * - ``pll_phase``
+     - out
+     - clk_core
+     - 510 ps
+     - 0 ps
+     - mean arrival
+     - 402.7 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - in
+     - pclk
+     - 4 ns
+     - 0 ns
+     - mean arrival
+     - 5.7 ns, and 1.7 ns from an input to ``apb_prdata``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - out
+     - pclk
+     - 4 ns
+     - 0 ns
+     - mean arrival
+     - 5.7 ns
+   * - ``scan_in``, ``scan_out``
+     - both
+     - clock of the chain
+     - 300 ps
+     - 0 ps
+     - mean arrival
+     - both modes
+
+The same budgets apply in the ``shift`` mode, where every clock runs at
+100 MHz. There the lane ports count from the mean arrival like the other
+ports, because no lane word is captured while the chains shift. A scan port is
+timed on the clock of the register at its end of the chain (section 8).
+
+A lane word may therefore change at the pins from the rising edge of its
+``lclkN`` at the pin and must be stable 450 ps after that edge. Hold at the lane
+input registers is met inside the block, whose lane inputs carry delay cells
+of about the lane tree's insertion. Because every minimum is 0 ps, the chip's
+own paths must cover the hold time of the chip's registers that capture the
+block's outputs.
+
+The reset pins (``rst_core_n``, ``rst_apb_n``, ``rst_lane0_n`` to
+``rst_lane3_n``) are asynchronous and need no timing against any clock. Inside
+the block each is bounded at 650 ps to its synchronizers, with no hold check.
+``scan_en`` and ``scan_mode`` are static in each mode. ``apb_paddr[1:0]`` are
+not decoded and have no timing.
+
+Every budget assumes that each input, clock inputs included, is driven by
+``BUFx4_ASAP7_75t_R`` and that each output carries 4 fF. A weaker driver or a
+larger load must be timed at the chip with the block's Liberty models.
+
+The chip must also keep the conditions of the Sandbank-TR Interface, sections
+1.1 and 1.2. The four lane clocks share one frequency within 200 ppm, and the
+lane skew between the strobe words at the pins must not exceed four words at
+the default elastic depth of 8. The aligned output has no back pressure. The
+4 fF load of ``pll_phase`` leaves its route across the die to the PLL side
+(Sandbank-TR Specification, section 10.2).
+
+6. Resets
+=========
+
+Every reset is active low. It asserts asynchronously into a two-flop reset
+synchronizer in each domain that observes it, followed by a two-flop level
+synchronizer. All other flops that need a reset have a synchronous one, so a
+reset takes effect only while the clock of its domain runs, two to three
+cycles of the observing clock after the pin falls. With ``scan_mode`` high the
+reset synchronizers are bypassed and the pins act directly. The effect of each
+reset alone is given in the following table, from the Sandbank-TR
+Specification, section 6.3.
+
+=============== ===============================================================
+Reset           Effect
+=============== ===============================================================
+``rst_core_n``  The aligner goes to DOWN, every lane buffer restarts, the
+                acquisition engine restarts in ACQUIRE, and the loop's
+                integrator and pipeline clear. ``pll_phase`` takes the step
+                already in the accumulator and then holds. Symbols are ignored
+                and ``out_valid`` is low. After release the core loads the
+                whole configuration image from the APB side.
+``rst_laneN_n`` Lane N stops writing and its buffer restarts. The aligner goes
+                to DOWN and discards the other lanes, and the acquisition
+                returns to ACQUIRE. The phase word keeps ramping at the last
+                frequency. After release the strobe search restarts on all
+                four lanes.
+``rst_apb_n``   The registers return to their defaults, FLAGS clears and
+                ``apb_pready`` is low. After release the core takes the
+                default configuration. The core keeps running.
+all together    As above, and the phase accumulator and ``pll_phase`` clear to
+                zero. This clear and the clear of the handshake toggles take
+                place only while ``rst_core_n`` and ``rst_apb_n`` are both low.
+=============== ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The order at
+power-up is as follows.
+
+1. Start every clock (``clk_core``, ``lclk0`` to ``lclk3`` and ``pclk``) with
+   ``scan_en`` and ``scan_mode`` low.
+2. Hold every reset low together until every observing domain has seen it,
+   so that ``pll_phase`` clears to zero. At three cycles of the observing
+   clock (Sandbank-TR Specification, section 6.3) that is 30 ns of ``pclk``.
+   The testbench holds them for 60 ns.
+3. Release ``rst_apb_n`` and ``rst_core_n``. The specification sets no order
+   between them, and the testbench releases ``rst_apb_n`` first. Then program
+   the registers over APB.
+4. Release the lane resets, in any order, once the lane clocks run. The strobe
+   search starts when all four lanes are out of reset and ALIGN_ENABLE is set.
+
+A reset of one domain alone may be applied at any time later, as in the table.
+``pll_phase`` is zero after power-up and holds through a core reset alone.
+
+7. Power
+========
+
+The block has one supply domain, with the nets VDD and VSS. Its supply pins
+are the M7 straps of its grid, each 0.544 um wide and running the height of
+the core from y 2.151 to 173.349 um, 10.8 um apart for each net, with VSS
+5.4 um from VDD. In R09 VDD has 15 straps, from x 8.288 um, and VSS has 16,
+from x 2.888 um (left edges). The chip should connect every strap, because the
+IR-drop figure below assumes an ideal supply on every pin shape. M8 straps of
+the chip, crossing the M7 straps, reach all of them. Inside the block the M7
+straps connect down through M6 and M5 to the M2 and M1 rails, and the SRAMs'
+M4 rails connect to M5 straps over each macro.
+
+The sign-off limit is 3% static IR drop per rail at SS (0.63 V, 100 C), and
+the part that the block does not take is left to the chip's grid. The block's
+share of that limit and its power are given in the following table.
+
+===================================== ============================== =======
+Figure                                Value                          Run
+===================================== ============================== =======
+Static IR drop, VDD, SS               0.87% (5.47 mV)                R09
+Static IR drop, VSS, SS               0.88% (5.55 mV)                R09
+Left to the chip's grid, worst rail   2.12% (13.3 mV)                R09
+Power of the sustained workload       85.4 mW                        R09
+(``func``, SS)
+of which SRAM macros                  50.2 mW                        R09
+of which clock network                11.1 mW                        R09
+of which leakage                      2.7 mW                         R09
+===================================== ============================== =======
+
+The worst drop of both rails lies at the SRAM ``u_fft_y1``. R06, on its
+narrower outline with 15 pin shapes for each net, gave 1.03% (6.52 mV) on VDD
+and 85.8 mW. The power comes from the activity of the testbench's sustained
+workload run without cell delays, so glitch power is left out. The SRAM macros
+have no power model beyond what their Liberty view and the sign-off
+configuration state, so the macro power and the IR drop are estimates.
+
+8. Scan
+=======
+
+The block has 20 scan chains, built per clock domain after placement, so that
+no chain crosses a domain and no lock-up latch is needed. Reset synchronizer
+flops and the first stage of every synchronizer are left out of the chains.
+The scan ports are given in the following table.
+
+=================== ===== ==============================================================
+Port                Dir.  Function
+=================== ===== ==============================================================
+``scan_en``         in    shift enable of every scan flop, and test enable of the clock
+                          gate
+``scan_mode``       in    bypasses the reset synchronizers, so the reset pins act
+                          directly
+``scan_in[19:0]``   in    chain inputs, ``scan_in[c]`` feeds chain c
+``scan_out[19:0]``  out   chain outputs, ``scan_out[c]`` follows the last flop of chain c
+=================== ===== ==============================================================
+
+Two modes are constrained and signed off. In the ``func`` mode ``scan_en`` and
+``scan_mode`` are low, and the value of ``scan_out`` is not specified. In the
+``shift`` mode both are high and every clock runs at 100 MHz. No other setting
+of the two controls is constrained. The chains are given in the following
+table. A chain marked inverting gives at ``scan_out`` the complement of the
+bit shifted into ``scan_in``.
+
+============ ========== ============== ==========
+Chains       Clock      Length (R09)   scan_out
+============ ========== ============== ==========
+0, 1         lclk0      449 flops each inverting
+2, 3         lclk1      449 flops each inverting
+4, 5         lclk2      449 flops each inverting
+6, 7         lclk3      449 flops each inverting
+8            pclk       262 flops      true
+9 to 18      clk_core   430 flops each true
+19           clk_core   420 flops      true
+============ ========== ============== ==========
+
+The chains hold 8,574 flops in R09, none over the limit of 1,000. The order of
+the flops, and with it the inversion of a chain, is set by the stitching of
+each run, so the test program must take both from the netlist of the release.
+In R06 the ``clk_core`` chains held 429 flops each and were inverting. In R09
+the shift flush of every chain passed in a simulation of the final netlist
+without cell delays, with all six clocks driven by one 100 MHz clock.
+
+9. Hand-off views
+=================
+
+``make views`` writes the hand-off views to ``build/views`` from the final
+database, one session for each mode and corner. ``make check-views`` reads them
+back with ``tests/views/run.sh``, KLayout for the layout and OpenSTA for the
+timing. The files are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - File
+     - Content
+     - Check
+   * - ``final.gds``
+     - layout of the block
+     - KLayout: one top cell, bounding box and die boundary equal to the die,
+       a label and a pin shape for every signal pin
+   * - ``sandbank_tr.lef``
+     - abstract, class BLOCK, signal pins, VDD and VSS on M7, M1 to M7
+       obstructed
+     - name, size and every signal pin's edge, layer and shape against the
+       database and the GDS
+   * - ``sandbank_tr_func_ss.lib``, ``sandbank_tr_func_ff.lib``,
+       ``sandbank_tr_shift_ss.lib``, ``sandbank_tr_shift_ff.lib``
+     - Liberty timing model of each mode at SS and FF
+     - OpenSTA: the model in a wrapper against the flat netlist with its
+       parasitics, every port, 10 ps tolerance
+   * - ``sandbank_tr_func.sdc``, ``sandbank_tr_shift.sdc``
+     - the block's constraints of each mode, as applied
+     - read by the model sessions, not checked on their own
+   * - ``final.v``
+     - netlist
+     - ports against the abstract and the database
+   * - ``final.spef``
+     - parasitics
+     - read by the flat side of the timing check
+
+The views of R06 are the only ones built so far. Their layout check passed,
+with all 1,083 signal pins on their planned edges and layers. Their timing
+check failed with 70 misses over the four models. The views of R09 are not yet
+built. The GDS holds the SRAM macros (``fakeram7_64x256`` and
+``fakeram7_128x64``) as empty cells, because the platform has no layout for
+them. The hand-off constraints refer to register clock pins inside the block,
+so they serve the flat netlist and not the chip's own constraints. The known
+limits of the Liberty models, found by the check on R06's views, are given in
+the following table, with what the chip must allow for.
+
+====================================== ================================================================
+Limit                                  What the chip must allow for
+====================================== ================================================================
+No on-chip variation derates           The block's own timing derates cells and nets by 5% (10% on the
+                                       SRAMs). The models leave this out, so at SS they ask 18 to
+                                       24 ps less setup than the block needs on the lane and symbol
+                                       inputs, and up to 34 ps less on the APB inputs.
+No minimum clock-to-output             Each output has the clock-to-output of its longest path only,
+                                       so hold at the chip is optimistic, by up to 257 ps at SS on
+                                       ``apb_prdata[10]`` (567.9 ps in the model, 310.9 ps in the
+                                       block).
+Clock port driver in every arc         R06's views count the ``BUFx4_ASAP7_75t_R`` on the clock ports
+                                       into every arc. ``scripts/views.tcl`` leaves it out of every
+                                       view built after R06.
+Untimed scan ports in ``shift``        The ``shift`` models have no arcs on ``scan_in[11]`` to
+                                       ``scan_in[17]``, ``scan_out[10]`` to ``scan_out[17]`` and
+                                       ``scan_out[19]``, whose chain ends lie behind the clock gate,
+                                       because OpenSTA passes no edge through a gate with its test
+                                       enable held high. Sign-off times these paths.
+Supply pins                            VDD and VSS are plain input pins in the models, not pg_pins.
+SRAM timing                            The SRAMs have a typical view only, so every figure through an
+                                       SRAM is an estimate.
+====================================== ================================================================
+
+10. Open items
+==============
+
+The block is not signed off. R09's final database (after the threshold swap of
+``flow/eco_swaps.txt``) passed the whole sign-off run, SIGNOFF PASS with 28
+checks passed, but the following items are open.
+
+* Utilization is 55.94% against at least 56% on the target outline, so the
+  die is one core row taller than the routed cells need.
+* The timing loop does not lock at +-200 ppm from power-up or after a core
+  reset (Sandbank-TR Design Review, case R-1). It locks at -100 to +100 ppm
+  from every start and at +-200 ppm after a return to ACQUIRE.
+* A routed ECO on the final database is not proven (case DR-19). A metal or
+  cell change after hand-off therefore needs a new route of the block.
+* R09 ran stage by stage. One ``make signoff`` from a clean checkout has not
+  been run on this state.
+* The hand-off views of R09 and their read-back are built by ``make views`` and
+  ``make check-views``; the figures of section 9 are R06's.

@@ -6,54 +6,66 @@ and leave as one 384-bit aligned word. An FFT-based tone estimator finds the
 sampling phase from the aligned stream, and a Mueller-Muller loop on the
 equalizer's symbols tracks it through a 12-bit phase word to the sampling PLL.
 The block is one flat level, `sandbank_tr`, in ASAP7 at a 1.0625 GHz core
-clock, with seven SRAM macros. It is signed off in the functional and scan-shift
+clock, with seven SRAM macros. Sign-off covers the functional and scan-shift
 modes at SS and FF.
 
 ![Routed layout of sandbank_tr](runs/route.png)
 
-The design is not signed off. `make signoff` from a clean checkout (run R06)
-takes the block to GDS and runs the whole sign-off: 27 checks pass and two are
-open. One setup endpoint misses by 1.4 ps at SS, and 24 pins exceed the
-320 ps slew limit; both are listed in `signoff/pending`. R06 repeated every
-figure of R05 exactly. The table below gives the targets of the specification
-against the results measured so far, each with the run that gave it. The runs
-are recorded in [runs/runs.rst](runs/runs.rst). The RTL is frozen at commit
-2a1023a.
+The design is not signed off. Run R09 (commit a40e7ee, stage by stage in one
+work tree, not yet from a clean checkout) took the block with the timing-loop
+change of DR-16 and R-5 to GDS on the 56% outline, and its whole sign-off run
+gave SIGNOFF PASS, with 28 checks passed, after a threshold-swap ECO on the
+routed database closed its one miss (hold at FF, 0.6 ps). The own checks pass
+except utilization, 55.94% against at least 56%, a miss of one row of core
+height.
+The closed-loop runs of the timing loop do not lock at +-200 ppm from power-up
+or after a core reset (design review R-1), and a routed ECO still stops on a
+pin without access (DR-19). The table below gives the targets of the
+specification against the results, each with the run that gave it. The runs
+are recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps | setup -1.4 ps at SS on one endpoint, routed and extracted | R05, R06 |
-| Hold | 0 ps or better | +6.6 ps at FF | R05, R06 |
-| Standard cells at synthesis | about 44,300 logic cells (plan) | 64,794 | R05, R06 |
-| Placed standard cells | about 52,000 (plan) | 68,637 after routing | R05, R06 |
-| Utilization ((cells + macros) / core) | 56% | 57.6% | R05, R06 |
-| Outline, height / width | 1.0 to 1.25 | 168.75 / 161.84 um = 1.04; 56% would give a core of 164.17 x 171.18 um | R05, R06 |
-| Area | - | standard cells 9,514 um2, macros 6,113 um2 | R05, R06 |
-| SLVT share | at most 35% | 30.2% of cells | R05, R06 |
-| Clock skew and insertion per domain, SS | 80 ps, 350 ps | clk_core 38.2 ps and 317.3 ps (gated branch and SRAM pins counted); lanes at most 9.2 ps and 107.6 ps; pclk 14.6 ps and 146.4 ps | R05, R06 |
-| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 220.3 ps and 86.7 ps at SS, 119.9 ps and 55.1 ps at FF | R05, R06 |
-| Static IR drop per rail at SS | 3% | 1.03% | R05, R06 |
-| Slew | 320 ps | 24 pins over, worst 467 ps | R05, R06 |
-| Scan shift flush, 20 chains | pass | pass | R05, R06 |
-| DRC, LVS, routing, equivalence, crossings | pass | pass | R05, R06 |
-| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R05, R06 |
-| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R05, R06 |
-| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R05, R06 |
-| Coverage, lines and branches | 90% | 100%, 99.84% | R05, R06 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R05, R06 |
-| Four-state run, no unknown control output | pass | pass | R05, R06 |
+| Core clock, setup at SS | 941 ps | +11.2 ps, both modes, routed and extracted | R09 |
+| Hold at FF and SS | 0 ps or better | +0.6 ps at FF after the swap ECO (-0.6 ps before it) | R09 |
+| Placed standard cells | about 69,000 | 68,485 (65,068 at synthesis) | R09 |
+| Standard-cell area | about 9,500 um2 | 9,493.7 um2, macros 6,112.9 um2 | R09 |
+| Die area | at most 29,600 um2 | 168.48 x 175.50 um = 29,568 um2, aspect 1.043 | R09 |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 55.94% (miss) | R09 |
+| SLVT share | at most 35% | 29.92% of cells | R09 |
+| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 50.1 ps and 316.7 ps (gated branch 32.5 ps); lanes at most 7.4 ps and 106.7 ps; pclk 20.0 ps and 144.7 ps | R09 |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 175.1 ps and 85.9 ps at SS, 92.8 ps and 47.8 ps at FF | R09 |
+| Slew | 320 ps | worst 263.5 ps | R09 |
+| Static IR drop per rail at SS | 3% | 0.88% | R09 |
+| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R09 |
+| Scan shift flush, 20 chains | pass | pass | R09 |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | R09 |
+| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass; six words flagged | B03 |
+| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 11 of 15 runs; no lock at +-200 ppm from power-up or after a core reset (miss) | B02, `make test-loop` |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R09 |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R09 |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R09 |
+| Coverage, lines and branches | 90% | 100%, 99.84% | R09 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R09 |
+| Four-state run, no unknown control output | pass | pass | R09 |
+
+![Congestion estimate before and after the read regions](runs/congestion_r09.png)
 
 ## What is open
 
-The setup and slew misses of R05 are to be repaired by an ECO on the routed
-database. A first ECO met both on its own estimate, but detailed routing of its
-changed nets stopped with DRT-1231 on an untouched pin, so the stage was
-withdrawn. It is back as `make eco`, outside the chain to GDS. In its
-trial on R06's database (R07) the router stopped on the same pin; the stage
-removed that net's wires and routed again in the same session, which ended
-with 263 violations, so the stage now fails on any violation left. Until a
-whole sign-off run on an ECO database has been judged, `finish` reads the
-routed database as before. The review cases still open are marked in `doc/design_review.rst`.
+- Lock of the timing loop at +-200 ppm from power-up and after a core reset
+  (review case R-1). The stage limit of 12,632 units is the offset's own rate
+  at 200 ppm, so no headroom is left to remove the error of a stale seed. The
+  four runs stay in `make test-loop` and in the model tests as listed misses.
+  A frequency estimate at acquisition is the candidate fix, and needs a
+  review of the plan before it is built.
+- Utilization of 55.94% on the target outline, with 20 um2 fewer cells than
+  the frozen design that set it. One row less of core height gives 56.03%.
+- A routed ECO: R08 found why the router loses pin access on a routed
+  database read back, and freeing the scan-enable nets passed that pin, but
+  R09's ECO stopped on an SI pin (DR-19). The last violation of R09 was
+  closed by a threshold swap, which needs no routing.
+- A `make signoff` from a clean checkout with all of the above.
 
 ## Layout of the repository
 
@@ -81,15 +93,21 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model checks, the Gray pointer check, the four-state run,
-`signoff run --only lock,design,bench,mutants`, the flow from synthesis to
-detailed placement with the floorplan and scan check, and `signoff run --early`
-on the placed database. In a fresh clone of commit b94d16f with an empty HOME,
-`.ci/run` passed in 44 minutes on 8 threads.
+`signoff run --only lock,design,bench,coverage,mutants` and the flow from
+synthesis to detailed placement, followed by the floorplan and scan check and
+`signoff run --early` on the placed database. These parts run side by side,
+each into its own log under `build/ci/`, and a table at the end names any part
+that failed. CI_TIME_LINE
 
-`make` builds every stage to GDS. `make signoff` does the same and then runs
-the whole `signoff run` in both modes and the project's own checks: the
-four-state run, the scan flush of every chain (`make test-scan`), and skew and
-insertion per domain, the Gray-bus report, SLVT share, utilization and outline
-(`make check-routed`). `make test-routed-checks` and `make test-scan-fault` show
-each of these checks failing on a planted fault. A full run from a clean checkout
-took 3 h 39 min on 8 threads in R06, 1 h 41 min of it in detailed routing.
+`make` builds every stage to GDS, the last one from the routed database after
+the threshold swaps of `flow/eco_swaps.txt` (`scripts/eco_swap.tcl`, which needs
+no routing). `make signoff` does the same and then runs the whole `signoff run`
+in both modes and the project's own checks: the four-state run, the scan flush
+of every chain, skew and insertion per domain in both modes, the Gray-bus
+report, SLVT share, utilization and die area (`make check-routed`), the fault
+cases of these checks, the lane runs with crossing delays (`make test-lanes`),
+the closed-loop runs of the timing loop (`make test-loop`), the hand-off views
+with their read-back (`make check-views`) and the size of each unit
+(`make units`). `make eco` is the routed ECO, outside the chain to GDS. A full
+run from a clean checkout took 3 h 39 min on 8 threads in R06; in R09 detailed
+routing took 1 h 23 min.
