@@ -189,7 +189,8 @@ no covering test or run yet.
      - low
      - Independent parts run side by side; long simulations are in
        ``make signoff``.
-     - run record R09 (CI rehearsal)
+     - CI rehearsal in a fresh clone of 87ee70e: 29 minutes, every part
+       passed; open against the aim of 20 minutes
    * - R-1
      - Holding the phase word during reacquisition lets the sampling phase
        drift by 91 ppm against the symbols, so the seed is stale, and a window

@@ -66,6 +66,8 @@ are recorded in [runs/runs.rst](runs/runs.rst).
   R09's ECO stopped on an SI pin (DR-19). The last violation of R09 was
   closed by a threshold swap, which needs no routing.
 - A `make signoff` from a clean checkout with all of the above.
+- CI takes 29 minutes against an aim of about 20 (DR-22); global placement is
+  most of the flow part.
 
 ## Layout of the repository
 
@@ -97,7 +99,9 @@ It runs the model checks, the Gray pointer check, the four-state run,
 synthesis to detailed placement, followed by the floorplan and scan check and
 `signoff run --early` on the placed database. These parts run side by side,
 each into its own log under `build/ci/`, and a table at the end names any part
-that failed. CI_TIME_LINE
+that failed. In a fresh clone of commit 87ee70e with an empty HOME, `.ci/run`
+passed in 29 minutes (1,728 s) on 11 cores, with another run sharing four of
+them; the flow part set that time.
 
 `make` builds every stage to GDS, the last one from the routed database after
 the threshold swaps of `flow/eco_swaps.txt` (`scripts/eco_swap.tcl`, which needs
