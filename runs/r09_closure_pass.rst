@@ -116,7 +116,8 @@ than the frozen design that set it. The core that 56% gives for these cells
 is 164.07 x 171.08 um, one row less in height. In the fault cases on the
 routed database before the swap, six of seven were caught; the Gray detour
 was missed, because the read regions shortened the pointer wire, and its
-factor was raised from 16 to 48.
+factor was raised from 16 to 48. On the final database all seven were
+caught, and the scan flush's fault cases failed as they must.
 
 Not done
 --------
