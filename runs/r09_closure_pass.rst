@@ -119,6 +119,12 @@ was missed, because the read regions shortened the pointer wire, and its
 factor was raised from 16 to 48. On the final database all seven were
 caught, and the scan flush's fault cases failed as they must.
 
+The hand-off views of the final database were built and read back
+(``make check-views``): GDS and LEF pass, and the timing of the Liberty
+models fails against flat timing on most port groups, for example lane data
+setup 288.4 ps in the model against 304.0 ps flat (lane2_data[30], func SS),
+because the models carry no OCV derates and no minimum clock-to-output.
+
 Not done
 --------
 
