@@ -15,12 +15,12 @@ The design is not signed off. Run R09 (commit a40e7ee, stage by stage in one
 work tree, not yet from a clean checkout) took the block with the timing-loop
 change of DR-16 and R-5 to GDS on the 56% outline, and its whole sign-off run
 gave SIGNOFF PASS, with 28 checks passed, after a threshold-swap ECO on the
-routed database closed its one miss (hold at FF, 0.6 ps). The own checks pass
-except utilization, 55.94% against at least 56%, a miss of one row of core
-height.
-The closed-loop runs of the timing loop do not lock at +-200 ppm from power-up
-or after a core reset (design review R-1), and a routed ECO still stops on a
-pin without access (DR-19). The table below gives the targets of the
+routed database closed its one miss (hold at FF, 0.6 ps). Of the own checks, utilization misses (55.94% against at least 56%, one row
+of core height), the closed-loop runs of the timing loop do not lock at
++-200 ppm from power-up or after a core reset (design review R-1), and the
+Liberty models of the views differ from flat timing (no OCV derates, no
+minimum clock-to-output); the others pass. These three are listed in
+`signoff/pending`. A routed ECO still stops on a pin without access (DR-19). The table below gives the targets of the
 specification against the results, each with the run that gave it. The runs
 are recorded in [runs/runs.rst](runs/runs.rst).
 
