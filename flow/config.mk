@@ -58,12 +58,15 @@ export MAX_ROUTING_LAYER       = M7
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The die of 56% utilization for the frozen design: 9,514 um2 of cells,
-# 111 um2 of taps and 6,113 um2 of macros over a core of 164.17 x 171.18 um,
-# with the margins. Aspect is core height over width.
+# The die of 56% utilization for the frozen design is 168.49 x 175.50 um:
+# 9,514 um2 of cells, 111 um2 of taps and 6,113 um2 of macros over a core of
+# 164.17 x 171.18 um, with the margins. The routed design of R09 came out
+# 20 um2 smaller (55.94%), so the core is two rows lower, 164.16 x 170.64 um,
+# which gives 56.12% at R09's cell area and leaves about 30 um2 for the
+# spread between runs. Aspect is core height over width.
 export CORE_UTILIZATION        = 56
 export DIE_WIDTH               = 168.49
-export DIE_HEIGHT              = 175.50
+export DIE_HEIGHT              = 174.96
 export CORE_ASPECT_MIN         = 1.00
 export CORE_ASPECT_MAX         = 1.25
 export CORE_MARGIN             = 2.16
