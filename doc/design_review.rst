@@ -143,10 +143,10 @@ no covering test or run yet.
        cycles in the closed-loop model).
      - medium
      - L = 12,632 (3.084 codes a cycle, 199.99 ppm), which keeps the lane
-       clocks at 999.8 ps or more. This does not give lock at 200 ppm from
-       power-up or a core reset (see R-1).
-     - run record B02, tests/loop/run.sh, bench:loop (step at most four codes
-       a cycle and ceil(k x 12632 / 4096) + 1 over k cycles)
+       clocks at 999.8 ps or more. Lock at 200 ppm from power-up or a core
+       reset also needs the reseed on the rail (see R-1).
+     - run record B02, tests/loop/run.sh (15 runs), bench:loop (step at most
+       four codes a cycle and ceil(k x 12632 / 4096) + 1 over k cycles)
    * - DR-17
      - All 24 slew misses of R06 are buffer outputs of lanes 0 and 3 that
        cross the west side to read muxes near mid-height.
@@ -197,16 +197,19 @@ no covering test or run yet.
        over two captures can cancel the tone.
      - high
      - The phase word keeps ramping at the integrator's last frequency, and a
-       window is confined to one capture (at most seven frames). The drift
-       after a core reset, which clears the integrator, is not estimated.
+       window is confined to one capture (at most seven frames). After
+       power-up or a core reset the integrator starts from zero and the seed
+       is stale (0.056 UI per ppm). At 200 ppm no headroom is left above the
+       offset's own rate, so the error that the stale seed leaves in the
+       rail's direction stays. A window in TRACK reseeds the loop when the
+       loop has stayed on its rail (|INTEG| at least L - 64) through the
+       window and the phase lies beyond the lock bound. Lock is required
+       within two windows and 5,000 cycles of the first seed.
      - bench:loop (ramp at +1.43 and -1.44 codes a cycle held exactly over
-       2,434 cycles out of tracking); tests/loop/run.sh and run record B02:
-       lock at -100 to +100 ppm from power-up and after a core reset, and at
-       +-200 ppm after a reacquire. Open: at +-200 ppm from power-up or
-       after a core reset the seed is stale (0.056 UI per ppm) and no
-       headroom is left above the offset's own rate, so the loop does not
-       lock (worst |e| 597 to 1,756 codes in B02). A frequency estimate at
-       acquisition is the candidate fix.
+       2,434 cycles out of tracking; +200 ppm from power-up locked by a
+       reseed); tests/loop/run.sh, 15 runs at -200 to +200 ppm from every
+       start, all locked, and run record B02, which also gives the three
+       rules tried before this one and how each failed.
    * - R-2
      - A reset synchronizer releases synchronously but asserts at any time,
        so running logic in another domain can load part of a word.

@@ -203,6 +203,10 @@ TONE_LOST      The acquisition state changed from TRACK to ACQUIRE, for any caus
                but a core reset.
 ============== ====================================================================
 
+A reseed in TRACK (Sandbank-TR Specification, section 4.6) sets no flag. It
+shows as a step of ``pll_phase`` at the slew limit after the window, and as a
+change of TONE_PHASE.
+
 5. Port timing
 ==============
 

@@ -313,6 +313,17 @@ WINDOW.LOWER_COUNT consecutive windows (0 counts as 1), when the aligner leaves
 ALIGNED and on any lane or core reset. The two thresholds give hysteresis, so a
 tone near one threshold does not reseed repeatedly.
 
+Windows follow each other in TRACK as in ACQUIRE. A window in TRACK whose
+magnitude is not below THRESH_LO reseeds the loop with the same sum when all
+of the following hold:
+
+* the loop was on its rail when the window started (ON_RAIL, section 5.3),
+* INTEG stayed beyond L/2 in size and no seed was pending through the window,
+* the loop is on its rail at the window's end,
+* the seed lies beyond the lock bound, above 256 and below 3,840.
+
+A reseed keeps the state in TRACK and gives no event.
+
 The tone unit also measures the number of cycles between consecutive frame
 completions (FRAME_INTERVAL, whose fields stop at 0xFFFF) and counts the
 windows.
@@ -389,6 +400,13 @@ and the phase word keeps ramping at the integrator's last frequency, so that
 the phase of the tone does not drift against the symbols while the loop
 reacquires.
 
+The loop is on its rail (ON_RAIL) when |INTEG| is at least L - 64 = 12,568,
+which is within 1 ppm of the limit, and no seed is pending. On the rail the
+loop cannot remove an error in the rail's direction, since that needs a step
+beyond L, and the tone unit then reseeds it (section 4.6). The flag and a
+second one for |INTEG| beyond L/2 with no seed pending are registered, and
+both are low during a core reset.
+
 5.4 Closed-loop behaviour
 -------------------------
 
@@ -425,7 +443,8 @@ every |e| is at most 1/16 UI (256 codes). A slip is a change of the whole UI
 nearest to the unwrapped e after lock. With KP_SHIFT 4 and KI_SHIFT 10, at
 every offset up to 200 ppm either way, the loop must
 
-* lock within 5,000 cycles of the seed,
+* lock within 2 W + 5,000 cycles of the seed that starts TRACK, where W is
+  the window length (34,916 cycles at seven frames),
 * then hold |e| within the lock bound for 40,000 cycles without a slip,
 
 from power-up, after a core reset alone (integrator cleared, accumulator
@@ -438,12 +457,17 @@ per ppm, is left to move the phase, so the pull-in slows. At an offset of x ppm
 half a symbol of phase error takes at least 2^23 / (L - 63.16 x) cycles to
 remove, 2,656 cycles at 150 ppm. At 200 ppm the offset's own rate is
 12,632.3 units a cycle, just beyond L, so the phase error that is left when
-the integrator reaches L is never removed. A seed taken with the integrator at
-zero, after power-up or a core reset, is stale by the drift of the window and
-leaves such an error. Note that the loop as specified here therefore meets
-the lock requirement at 200 ppm only after a reacquire, where the held
-integrator keeps the seed fresh. The runs of the closed-loop model are
-recorded in run record B02.
+the integrator reaches L is never removed by the loop. A seed taken with the
+integrator at zero, after power-up or a core reset, is stale by the drift of
+the window and leaves such an error. The reseed of section 4.6 removes it.
+The window that starts with the first seed still sees the seed pending, so
+the second window after the seed is the first that can reseed, and the lock
+time above allows for it. A reseed is stale by the part of the error that the
+loop removed during the window, at most W times L less the offset's own rate,
+so what is left after it lies against the rail's direction, where the loop
+removes it at full gain. A reseed in the rail's direction is taken the other
+way round, as any seed. The runs of
+the closed-loop model are recorded in run record B02.
 
 6. Clocks, crossings and resets
 ===============================

@@ -42,7 +42,7 @@ DELAY_STEPS = 64
 # Lock and observation
 LOCK_BOUND   = 1 / 16
 LOCK_HOLD    = 2000
-LOCK_BUDGET  = 5000
+SEED_LOCK    = 5000
 TRACK_CYCLES = 40000
 RESTART_AFTER = 3000
 
@@ -57,6 +57,15 @@ def window_cycles(frames):
     return CAPTURE_CYCLES + frames * FRAME_CYCLES + TAIL_CYCLES
 
 
+def lock_budget(frames):
+    # A loop left on its rail outside the lock bound is reseeded by the
+    # second window after the seed, whose capture starts on the rail.
+    return 2 * window_cycles(frames) + SEED_LOCK
+
+
+LOCK_BUDGET = lock_budget(7)
+
+
 # ----------------------------------------------------------------------------
 # Sampling phase, symbols and acquisition around the loop
 # ----------------------------------------------------------------------------
@@ -64,11 +73,12 @@ def window_cycles(frames):
 class ClosedLoop:
 
     def __init__(self, ppm, rules=NEW_RULES, seed=1, kp_shift=4, ki_shift=10,
-                 frames=7, thresh_hi=THRESH_HI, noise=NOISE_LSB, true_seed=False, phase=None):
+                 frames=7, thresh_hi=THRESH_HI, thresh_lo=THRESH_LO, noise=NOISE_LSB, true_seed=False,
+                 phase=None):
         self.rng = np.random.RandomState(seed)
         self.source = stimulus.SymbolSource(self.rng, noise)
         self.loop = TimingLoop(kp_shift, ki_shift, force_track=False, **rules)
-        self.state = model.AcquisitionState(thresh_hi, THRESH_LO, LOWER_COUNT)
+        self.state = model.AcquisitionState(thresh_hi, thresh_lo, LOWER_COUNT)
         self.frames = frames
         self.true_seed = true_seed
         self.word_drift = 4 * ppm * 1e-6
@@ -82,6 +92,9 @@ class ClosedLoop:
         self.seed_cycle = None
         self.seed_offset = None
         self.seed_pending = None
+        self.reseeds = []
+        self.losses = []
+        self.rail_held = False
         self.worst_acc_step = 0
         self.worst_phase_step = 0
 
@@ -94,21 +107,32 @@ class ClosedLoop:
         self.capture_error = None
 
     def end_window(self):
+        # Windows follow each other in TRACK too, where a window can reseed
+        # the loop. The first seed after ACQUIRE starts TRACK.
         error = wrap(self.capture_error)
+        tracking = self.state.state == model.TRACK
+        on_rail = self.rail_held and self.loop.on_rail()
         if self.true_seed:
-            offset = self.state.window(self.state.thresh_hi + 1, math.floor(-error * 4096 + 0.5) % 4096)
+            offset = self.state.window(self.state.thresh_hi + 1, math.floor(-error * 4096 + 0.5) % 4096,
+                                       on_rail=on_rail)
         else:
             delay = math.floor(-error * DELAY_STEPS + 0.5) / DELAY_STEPS
             field = stimulus.channel_field(self.rng, LANE_ROLLOFF, delay)
             samples, _ = stimulus.quantize(field, LANE_RMS)
             tone = model.run_window(stimulus.lane_words(samples), self.frames)
-            offset = self.state.window(tone["magnitude"], tone["phase"])
+            offset = self.state.window(tone["magnitude"], tone["phase"], on_rail=on_rail)
+        self.start_window()
+        if tracking and self.state.state == model.ACQUIRE:
+            # weak tone for LOWER_COUNT windows: the integrator holds
+            self.loop.tracking = False
+            self.losses.append(self.cycle)
         if offset is None:
-            self.start_window()
             return
-        self.window_start = None
         self.loop.tracking = True
         self.loop.seed(offset)
+        if tracking:
+            self.reseeds.append(self.cycle)
+            return
         self.seed_cycle = self.cycle
         self.seed_offset = offset
         self.seed_pending = self.loop.pending
@@ -120,10 +144,17 @@ class ClosedLoop:
         self.loop.tracking = False
         self.state.drop()
         self.seed_cycle = None
+        self.reseeds = []
         self.start_window()
 
     def step(self):
         if self.window_start is not None:
+            # The loop must be on its rail when the window starts and at its
+            # end, and must not come back below L/2 or take a seed between.
+            if self.cycle == self.window_start + 1:
+                self.rail_held = self.loop.on_rail()
+            elif not self.loop.past_half():
+                self.rail_held = False
             if self.cycle == self.window_start + CAPTURE_CYCLES // 2:
                 self.capture_error = self.timing_error()
             if self.cycle == self.window_start + window_cycles(self.frames):
@@ -218,12 +249,13 @@ def run_case(ppm, start, rules=NEW_RULES, seed=1, track_cycles=TRACK_CYCLES, **o
     seed_cycle = system.seed_cycle
     integ_at_seed = system.loop.integ
     error_at_seed = wrap(system.timing_error())
-    system.run(LOCK_BUDGET + track_cycles)
+    budget = lock_budget(system.frames)
+    system.run(budget + track_cycles)
 
     # Worst |e| from the end of the lock stretch, which lies within the bound,
     # and slips from lock, both up to the end of the run.
     lock = lock_cycle(system.errors, seed_cycle)
-    if lock is not None and lock - seed_cycle > LOCK_BUDGET:
+    if lock is not None and lock - seed_cycle > budget:
         lock = None
     since = system.cycle - track_cycles if lock is None else lock + LOCK_HOLD
     worst = max(abs(wrap(error)) for cycle, error in system.errors if cycle >= since)
@@ -238,12 +270,15 @@ def run_case(ppm, start, rules=NEW_RULES, seed=1, track_cycles=TRACK_CYCLES, **o
         "reversed":         system.seed_pending != model.to_signed(system.seed_offset, 12) * 4096,
         "error_at_seed":    error_at_seed,
         "lock_time":        None if lock is None else lock - seed_cycle,
+        "lock_budget":      budget,
         "worst_error":      worst,
         "slips":            slips,
         "worst_acc_step":   system.worst_acc_step,
         "worst_phase_step": system.worst_phase_step,
         "pending":          system.loop.pending,
-        "passed":           (lock is not None and worst <= LOCK_BOUND and not slips
+        "reseeds":          [cycle - seed_cycle for cycle in system.reseeds],
+        "losses":           [cycle - seed_cycle for cycle in system.losses],
+        "passed":           (lock is not None and worst <= LOCK_BOUND and not slips and not system.losses
                              and system.worst_acc_step <= limit
                              and system.worst_phase_step <= -(-limit // 4096)),
     }
@@ -257,7 +292,9 @@ def format_result(result):
             f"{' reversed' if result['reversed'] else '         '}"
             f"  lock {lock}  worst |e| {result['worst_error'] * 4096:6.1f}"
             f"  slips {len(result['slips'])}  worst F+T {result['worst_acc_step']:5d}"
-            f"  worst step {result['worst_phase_step']}  {'pass' if result['passed'] else 'FAIL'}")
+            f"  worst step {result['worst_phase_step']}  reseeds {result['reseeds']}"
+            f"{'  losses ' + str(result['losses']) if result['losses'] else ''}"
+            f"  {'pass' if result['passed'] else 'FAIL'}")
 
 
 def main():

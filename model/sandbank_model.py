@@ -346,6 +346,9 @@ def run_window(aligned_words, frames, twiddle=TWIDDLE, compare_full_x=False):
 ACQUIRE = 0
 TRACK   = 1
 
+# Reseed in TRACK: tone phase beyond 1/16 UI
+RESEED_BOUND = 256
+
 
 class AcquisitionState:
 
@@ -362,21 +365,27 @@ class AcquisitionState:
         self.state = ACQUIRE
         self.low_windows = 0
 
-    def window(self, magnitude, phase, used=True):
-        # returns the seed offset when the state changes to TRACK, else None
+    def window(self, magnitude, phase, used=True, on_rail=False):
+        # returns the seed offset when the state changes to TRACK, or of a
+        # reseed in TRACK, else None
         if not used:
             return None
+        offset = (phase + self.phase_trim) % 4096
         if self.state == ACQUIRE:
             if magnitude > self.thresh_hi:
                 self.state = TRACK
                 self.low_windows = 0
-                return (phase + self.phase_trim) % 4096
+                return offset
             return None
         if magnitude < self.thresh_lo:
             self.low_windows += 1
             if self.low_windows >= self.lower_count:
                 self.state = ACQUIRE
                 self.low_windows = 0
-        else:
-            self.low_windows = 0
+            return None
+        self.low_windows = 0
+        # With the integrator on its rail the loop cannot remove an error in
+        # the rail's direction, so a window outside the lock bound reseeds.
+        if on_rail and RESEED_BOUND < offset < 4096 - RESEED_BOUND:
+            return offset
         return None

@@ -188,6 +188,20 @@ def test_acquisition_hysteresis():
     assert state.window(10, 0) is None and state.state == model.ACQUIRE
 
 
+def test_acquisition_reseed():
+    # In TRACK a window reseeds only with the loop on its rail and the trimmed
+    # phase beyond 256 codes either way
+    state = model.AcquisitionState(thresh_hi=100, thresh_lo=50, lower_count=2, phase_trim=16)
+    assert state.window(101, 0, on_rail=True) == 16
+    assert state.window(80, 300, on_rail=False) is None
+    assert state.window(80, 240, on_rail=True) is None
+    assert state.window(80, 241, on_rail=True) == 257
+    assert state.window(80, 3824, on_rail=True) is None
+    assert state.window(80, 3823, on_rail=True) == 3839
+    assert state.window(40, 1000, on_rail=True) is None and state.state == model.TRACK
+    assert state.state == model.TRACK
+
+
 # ----------------------------------------------------------------------------
 # Timing loop
 # ----------------------------------------------------------------------------
@@ -381,14 +395,15 @@ def test_seed_check_fails_on_frozen_rules():
 # ----------------------------------------------------------------------------
 
 def check_lock(ppm, start, rules=NEW_RULES, phase=None):
-    # One tone frame a window, with THRESH_HI scaled to it, and 3,000 tracked
+    # One tone frame a window, with both thresholds scaled to it, and 3,000 tracked
     # cycles keep the run short.
     result = closed_loop.run_case(ppm, start, rules, seed=7, track_cycles=3000, frames=1,
-                                  thresh_hi=closed_loop.THRESH_HI // 7, phase=phase)
+                                  thresh_hi=closed_loop.THRESH_HI // 7,
+                                  thresh_lo=closed_loop.THRESH_LO // 7, phase=phase)
     limit = rules["step_limit"]
     assert result["worst_acc_step"] <= limit and result["worst_phase_step"] <= -(-limit // 4096)
     assert result["lock_time"] is not None, f"{ppm:+d} ppm {start}: no lock, PENDING {result['pending']}"
-    assert result["lock_time"] <= closed_loop.LOCK_BUDGET
+    assert result["lock_time"] <= result["lock_budget"]
     return result
 
 
@@ -426,12 +441,28 @@ def test_closed_loop_check_fails_on_frozen_rules():
         raise AssertionError("the frozen rules lock after reacquisition at +200 ppm")
 
 
-# Listed miss: the requirement stands, and the loop does not meet it (design
-# review R-1). strict makes the test fail once the design meets it.
-@pytest.mark.xfail(strict=True, reason="open: no lock at +-200 ppm from power-up, run record B02")
 def test_closed_loop_locks_at_200ppm():
+    # From power-up the seed is stale and the loop stops on its rail; the
+    # second window reseeds it.
     for ppm in (200, -200):
-        check_hold(check_lock(ppm, "power-up"))
+        result = check_lock(ppm, "power-up")
+        check_hold(result)
+        assert result["lock_time"] > 2 * closed_loop.window_cycles(1)
+        assert result["reseeds"] == [2 * closed_loop.window_cycles(1)], result["reseeds"]
+
+
+def test_closed_loop_check_fails_without_reseed():
+    # The same run with the reseed bound beyond every phase does not lock.
+    bound = model.RESEED_BOUND
+    model.RESEED_BOUND = 2048
+    try:
+        check_lock(200, "power-up")
+    except AssertionError as error:
+        assert "no lock" in str(error) or "lock_time" in str(error), str(error)
+    else:
+        raise AssertionError("the loop locks at +200 ppm from power-up without a reseed")
+    finally:
+        model.RESEED_BOUND = bound
 
 
 # ----------------------------------------------------------------------------

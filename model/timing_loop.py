@@ -7,6 +7,8 @@ from sandbank_model import clamp, to_signed
 
 # 3.084 codes a cycle, 199.99 ppm of the 941.18 ps cycle
 STEP_LIMIT = 12632
+# INTEG within 64 of a limit counts as on the rail (1 ppm)
+RAIL_MARGIN = 64
 ACC_BITS   = 24
 SYMBOLS    = 8
 
@@ -64,6 +66,14 @@ class TimingLoop:
         elif self.reverse_seeds and pending < 0 and self.integ < -half:
             pending += 1 << ACC_BITS
         self.pending = pending
+
+    def on_rail(self):
+        # INTEG near a limit, with no seed pending
+        return abs(self.integ) >= self.step_limit - RAIL_MARGIN and self.pending == 0
+
+    def past_half(self):
+        # INTEG beyond half the limit, with no seed pending
+        return abs(self.integ) > self.step_limit // 2 and self.pending == 0
 
     def active(self):
         return (self.tracking or self.force_track) and self.loop_enable and self.pending == 0

@@ -228,6 +228,8 @@ module sandbank_tr #(
   wire [31:0] tone_magnitude;
   wire [11:0] tone_phase;
   wire [19:0] loop_frequency;
+  wire        loop_on_rail;
+  wire        loop_past_half;
   wire [15:0] frame_interval_last;
   wire [15:0] frame_interval_max;
   wire [15:0] window_count;
@@ -547,6 +549,8 @@ module sandbank_tr #(
     .sum_read_en         (sum_read_en),
     .sum_read_addr       (sum_read_addr),
     .sum_read_data       (sum_read_data),
+    .loop_on_rail        (loop_on_rail),
+    .loop_past_half      (loop_past_half),
     .tracking            (tracking),
     .seed_valid          (seed_valid),
     .seed_offset         (seed_offset),
@@ -578,7 +582,9 @@ module sandbank_tr #(
     .kp_shift       (cfg_kp_shift),
     .ki_shift       (cfg_ki_shift),
     .pll_phase      (pll_phase),
-    .frequency      (loop_frequency)
+    .frequency      (loop_frequency),
+    .on_rail        (loop_on_rail),
+    .past_half      (loop_past_half)
   );
 
   // --------------------------------------------------------------------------

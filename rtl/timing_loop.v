@@ -18,7 +18,9 @@ module timing_loop (
   input  [3:0]   kp_shift,
   input  [3:0]   ki_shift,
   output [11:0]  pll_phase,
-  output [19:0]  frequency
+  output [19:0]  frequency,
+  output         on_rail,
+  output         past_half
 );
 
   // Stage limit L = 12,632 (3.084 codes a cycle, 199.99 ppm at 941.18 ps)
@@ -28,6 +30,7 @@ module timing_loop (
   localparam signed [17:0] LIMIT_18     = 18'sd12632;
   localparam        [24:0] LIMIT_25     = 25'd12632;
   localparam signed [16:0] HALF_17      = 17'sd6316;
+  localparam signed [14:0] RAIL_15      = 15'sd12568;
 
   // Addend of a soft value y times the level 2c - 3 of a decision code c,
   // given y and 3y. A negative product is sent inverted, and the 1 that
@@ -445,7 +448,30 @@ module timing_loop (
       phase_s6 <= accumulator[23:12];
   end
 
+  // ==========================================================================
+  // Rail flag
+  // ==========================================================================
+
+  // INTEG within 64 of a limit (1 ppm), and INTEG beyond L/2, each with no
+  // seed pending. On the rail the loop cannot remove an error in the rail's
+  // direction, so the tone unit reseeds it from a window outside the lock
+  // bound.
+  reg rail;
+  reg half;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rail <= 1'b0;
+      half <= 1'b0;
+    end else begin
+      rail <= pending_zero & ((integ >= RAIL_15) | (integ <= -RAIL_15));
+      half <= pending_zero & (integ_past_high | integ_past_low);
+    end
+  end
+
   assign pll_phase = phase_s6;
   assign frequency = {{5{integ[14]}}, integ};
+  assign on_rail   = rail;
+  assign past_half = half;
 
 endmodule

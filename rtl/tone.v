@@ -24,6 +24,8 @@ module tone (
   output         sum_read_en,
   output [5:0]   sum_read_addr,
   input  [255:0] sum_read_data,
+  input          loop_on_rail,
+  input          loop_past_half,
   output         tracking,
   output         seed_valid,
   output [11:0]  seed_offset,
@@ -405,12 +407,30 @@ module tone (
   reg [31:0] magnitude_out;
   reg [11:0] phase_out;
   reg [15:0] windows;
+  reg        rail_held;
 
-  wire       evaluate    = (phase == PHASE_UPDATE) & !spoiled & stream_up;
-  wire [3:0] lower_limit = (cfg_lower_count == 4'd0) ? 4'd1 : cfg_lower_count;
-  wire [3:0] lower_next  = lower_windows + 4'd1;
-  wire       above_high  = best_magnitude > cfg_thresh_hi;
-  wire       below_low   = best_magnitude < cfg_thresh_lo;
+  wire        evaluate    = (phase == PHASE_UPDATE) & !spoiled & stream_up;
+  wire [3:0]  lower_limit = (cfg_lower_count == 4'd0) ? 4'd1 : cfg_lower_count;
+  wire [3:0]  lower_next  = lower_windows + 4'd1;
+  wire        above_high  = best_magnitude > cfg_thresh_hi;
+  wire        below_low   = best_magnitude < cfg_thresh_lo;
+  wire [11:0] trimmed     = best_phase + cfg_phase_trim;
+
+  // Reseed in TRACK: the loop was on its rail when the window started and
+  // is at its end, and the phase lies beyond the lock bound of 256 codes.
+  // A loop that came back below L/2 or took a seed during the window has
+  // moved by itself, and the window's phase is then stale.
+  wire        outside     = (trimmed > 12'd256) & (trimmed < 12'd3840);
+  wire        reseed      = track & rail_held & loop_on_rail & outside;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      rail_held <= 1'b0;
+    else if (start_pulse)
+      rail_held <= loop_on_rail;
+    else if (!loop_past_half)
+      rail_held <= 1'b0;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -450,15 +470,17 @@ module tone (
             lower_windows <= 4'd0;
           end else
             lower_windows <= lower_next;
-        end else
+        end else begin
           lower_windows <= 4'd0;
+          seed_pulse    <= reseed;
+        end
       end
     end
   end
 
   always @(posedge clk) begin
-    if (evaluate && !track)
-      seed <= best_phase + cfg_phase_trim;
+    if (evaluate && (!track || reseed))
+      seed <= trimmed;
   end
 
   assign tracking       = track;

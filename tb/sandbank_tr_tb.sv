@@ -38,7 +38,6 @@ module sandbank_tr_tb;
   localparam int     RATE_SCALE    = 100000;
   localparam real    LOCK_BOUND    = 1.0 / 16.0;
   localparam longint LOCK_HOLD     = 2000;
-  localparam longint LOCK_BUDGET   = 5000;
   localparam longint DRAIN_CYCLES  = 1329;
 
   // ==========================================================================
@@ -192,6 +191,7 @@ module sandbank_tr_tb;
   longint       closed_hold;
   int           closed_frames;
   bit           closed_required;
+  longint       cl_lock_budget;
 
   longint       pll_unwrapped;
   longint       pll_samples;
@@ -2894,8 +2894,8 @@ module sandbank_tr_tb;
     // Seeds against a saturated or half-saturated integrator
     loop_seed_drain();
 
-    // Closed loop at +200 ppm with one-frame windows, relocked after a
-    // return to ACQUIRE with INTEG on L
+    // Closed loop at +200 ppm with one-frame windows: locked from power-up by
+    // a reseed, and relocked after a return to ACQUIRE with INTEG on L
     load_captures();
     power_up();
     apb_write(REG_WINDOW, 32'h0000_0201);
@@ -3333,7 +3333,7 @@ module sandbank_tr_tb;
   // closed: acquisition and tracking with the sampling phase in the loop
   // --------------------------------------------------------------------------
 
-  // Waits for the seed, then for lock within LOCK_BUDGET cycles of it
+  // Waits for the seed, then for lock within cl_lock_budget cycles of it
   task automatic closed_loop_lock(input string what, input longint seed_timeout, input bit required);
     longint limit;
     limit = core_cycle + seed_timeout;
@@ -3343,22 +3343,22 @@ module sandbank_tr_tb;
       fail($sformatf("closed loop %s: no seed within %0d cycles", what, seed_timeout));
       return;
     end
-    cl_tail_from = cl_seed_cycle + LOCK_BUDGET + LOCK_HOLD;
-    while (!cl_locked && core_cycle < cl_seed_cycle + LOCK_BUDGET + LOCK_HOLD)
+    cl_tail_from = cl_seed_cycle + cl_lock_budget + LOCK_HOLD;
+    while (!cl_locked && core_cycle < cl_seed_cycle + cl_lock_budget + LOCK_HOLD)
       wait_core(16);
-    if (cl_locked && cl_lock_cycle - cl_seed_cycle <= LOCK_BUDGET)
+    if (cl_locked && cl_lock_cycle - cl_seed_cycle <= cl_lock_budget)
       note($sformatf("closed loop %s: seed at cycle %0d, error at the seed %0.4f UI, lock %0d cycles later",
                      what, cl_seed_cycle, cl_seed_error, cl_lock_cycle - cl_seed_cycle));
     else if (required)
       fail($sformatf("closed loop %s: no lock within %0d cycles of the seed (error at the seed %0.4f UI)",
-                     what, LOCK_BUDGET, cl_seed_error));
+                     what, cl_lock_budget, cl_seed_error));
     else
       note($sformatf("closed loop %s: seed at cycle %0d, error at the seed %0.4f UI, no lock within %0d cycles, as specified for this offset",
-                     what, cl_seed_cycle, cl_seed_error, LOCK_BUDGET));
+                     what, cl_seed_cycle, cl_seed_error, cl_lock_budget));
   endtask
 
   // start 0 is power-up, 1 a core reset alone and 2 a return to ACQUIRE
-  // with the integrator held, each after the first seed and LOCK_BUDGET +
+  // with the integrator held, each after the first seed, the lock budget and
   // 3,000 cycles
   task automatic closed_loop_run(input real ppm, input int start, input longint hold, input int frames,
                                  input bit required);
@@ -3375,6 +3375,9 @@ module sandbank_tr_tb;
       default: how = "from power-up";
     endcase
     seed_timeout = longint'(3.0 * window_ns(frames) / core_period);
+    // two windows of the specification's length and 5,000 cycles, which
+    // leaves room for a reseed by the second window after the seed
+    cl_lock_budget = 2 * (538 + 2060 * longint'(frames)) + 5000;
     scoreboard_reset(LANE_IDLE);
     cl_start(ppm);
     setup_lanes(LANE_LOOP, ppm, 4.0 * rand_real());
@@ -3389,7 +3392,7 @@ module sandbank_tr_tb;
       if (phase == 1) begin
         if (!cl_seeded)
           break;
-        while (core_cycle < cl_seed_cycle + LOCK_BUDGET + 3000)
+        while (core_cycle < cl_seed_cycle + cl_lock_budget + 3000)
           wait_core(16);
         if (start == 1) begin
           note("core reset alone");
@@ -3416,7 +3419,7 @@ module sandbank_tr_tb;
       end
       if (phase == 1)
         what = how;
-      closed_loop_lock(what, seed_timeout, required && (phase == 1 || start == 0));
+      closed_loop_lock(what, seed_timeout, required);
     end
 
     if (cl_locked)
@@ -3439,8 +3442,8 @@ module sandbank_tr_tb;
     cl_on = 1'b0;
   endtask
 
-  // The specification requires lock up to 150 ppm from every start, and at
-  // 200 ppm only after a return to ACQUIRE with the integrator held on L.
+  // The specification requires lock at every offset up to 200 ppm from every
+  // start.
   task automatic test_closed();
     real    ppm;
     string  start;
@@ -3463,15 +3466,13 @@ module sandbank_tr_tb;
       return;
     end
     load_captures();
-    set_watchdog((real'(hold) + 150000.0) * core_period);
+    set_watchdog((real'(hold) + 200000.0) * core_period);
     power_up();
     closed_ppm = ppm;
     closed_start = kind;
     closed_hold = longint'(hold);
     closed_frames = 7;
-    // Lock is required at every offset up to 200 ppm. The runs that the
-    // design misses (200 ppm from power-up and after a core reset) stay in
-    // and fail as listed misses.
+    // Lock is required at every offset up to 200 ppm
     closed_required = 1'b1;
     closed_request = 1'b1;
   endtask
