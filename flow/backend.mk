@@ -39,7 +39,13 @@ export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 # threshold swaps on it (6_swap.odb), or 6_eco.odb once a routed ECO has
 # passed a whole sign-off run
 export FINISH_DB               = 6_swap.odb
+
+# Threshold swaps: hold margin at FF and setup margin at SS in ps, the bound
+# on the number of swaps, and the file of forced swaps
 export ECO_SWAPS               = flow/eco_swaps.txt
+export ECO_SWAP_HOLD_MARGIN    = 2
+export ECO_SWAP_SETUP_MARGIN   = 5
+export ECO_SWAP_LIMIT          = 200
 
 CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER PLACE_PAD SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN \
               HOLD_DELAY_CELLS
@@ -48,6 +54,7 @@ GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW
 ROUTE_VARS  = ROUTE_END_ITERATION
 ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
               PLACE_PAD HOLD_DELAY_CELLS ROUTE_END_ITERATION
+SWAP_VARS   = ECO_SWAP_HOLD_MARGIN ECO_SWAP_SETUP_MARGIN ECO_SWAP_LIMIT
 FINISH_VARS = FILL_MASTERS FINISH_DB
 
 BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
@@ -82,7 +89,7 @@ $(STAMPS)/eco.sum: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco.tcl $(SDC_FILES),$(TIMING_VARS) $(ECO_VARS))
 
 $(STAMPS)/swap.sum: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco_swap.tcl $(ECO_SWAPS) $(SDC_FILES),$(TIMING_VARS))
+	$(call stamp,$(BUILD_DIR)/6_route.odb $(BACKEND_TCL) scripts/extract.tcl scripts/eco_swap.tcl $(ECO_SWAPS) $(SDC_FILES),$(TIMING_VARS) $(SWAP_VARS))
 
 $(STAMPS)/finish.sum: $(BUILD_DIR)/$(FINISH_DB) FORCE
 	$(call stamp,$(BUILD_DIR)/$(FINISH_DB) $(BACKEND_TCL) scripts/finish.tcl $(SDC_FILES),$(TIMING_VARS) $(FINISH_VARS))
@@ -111,7 +118,8 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call run_tcl,6_eco,scripts/eco.tcl)
 
 # final.def and final.v are written with the database.
-# Threshold-flavour swaps on the routed database, listed in ECO_SWAPS.
+# Threshold-flavour swaps on the routed database, chosen for each hold
+# endpoint at FF below ECO_SWAP_HOLD_MARGIN, after any listed in ECO_SWAPS.
 # They keep every footprint, so no routing is needed.
 $(BUILD_DIR)/6_swap.odb: $(STAMPS)/swap.sum
 	$(call run_tcl,6_route_extract,scripts/extract.tcl,EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef)
