@@ -565,11 +565,13 @@ module lanes_tb;
                      events[3:0], events[7:4], events[8], events[9]));
     // Registers only, because the delayed nets of the two delay models
     // differ between edges
+`ifndef LANES_NETLIST
     if (trace_on)
       $display("trace %0d %b %h %h %h %h %b %h %b %b %h %b", core_cycle, dut.head_available,
                dut.lane_path[0].u_read.u_rtl.gray_q, dut.lane_path[1].u_read.u_rtl.gray_q,
                dut.lane_path[2].u_read.u_rtl.gray_q, dut.lane_path[3].u_read.u_rtl.gray_q,
                dut.stream_valid, fold(dut.stream_data), out_valid, out_strobe, fold(out_data), events);
+`endif
     if (dut.aligned === 1'b1 && !aligned_last)
       design_locks++;
     aligned_last = dut.aligned === 1'b1;
@@ -662,6 +664,11 @@ module lanes_tb;
     if (!$value$plusargs("lap_ps=%f", lap_from_ps))
       lap_from_ps = 450.0;
     trace_on = $test$plusargs("trace");
+`ifdef LANES_NETLIST
+    // The netlist keeps no RTL register for the trace
+    if (trace_on)
+      $fatal(1, "no trace on the netlist");
+`endif
     expect_flag = $test$plusargs("expect_flag");
     first_flag_time = -1.0;
     flag_words = -1.0;

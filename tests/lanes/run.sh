@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# RTL lane runs, crossing nets delayed by a wrapper
+# Lane runs, crossing nets delayed on the RTL or the netlist
 # ============================================================================
 
-# Usage: tests/lanes/run.sh [--fault | --crosscheck]
-# SEED sets the first seed (default 1). Logs and the build are written to
-# build/lanes/. Every run is Verilator on the RTL, with lane_read replaced by
-# tests/lanes/lane_read_delayed.v around a renamed copy of rtl/lane_read.v.
+# Usage: tests/lanes/run.sh [--fault | --crosscheck] [--netlist [NETLIST]]
+# SEED sets the first seed (default 1), CPUS the cores (default 8-14) and
+# JOBS the build jobs (default 2). Without --netlist, logs and the build are
+# written to build/lanes/, and every run is Verilator on the RTL, with
+# lane_read replaced by tests/lanes/lane_read_delayed.v around a renamed
+# copy of rtl/lane_read.v.
 # Each Gray, data and lap tag bit gets its own delay, drawn from the seed in a
 # 200 ps window of its bus. Gray and lap tag windows are 450 to 650 ps, and
 # data windows either the same or 0 to 200 ps.
@@ -22,23 +24,53 @@
 # --crosscheck the fast delay model is compared cycle by cycle with per-bit
 # transport delays (tests/lanes/lane_read_transport.v), which take about ten
 # minutes to build and run.
+#
+# With --netlist the same bench runs on the flat gate-level netlist (default
+# build/flow/final.v), with cell models made from the ASAP7 Liberty as in
+# tests/scan/run.sh, and logs and the build go to build/lanes_netlist/.
+# tests/lanes/netlist_taps.py finds the crossing nets from the lane write
+# registers and Gray synchronizers that synthesis keeps, refuses a netlist
+# in which a lane has more or fewer of them than the RTL, and writes a copy
+# in which every core-side load of those nets is fed by
+# tests/lanes/lane_taps_delayed.v with the delays of the RTL runs. The build
+# takes about ten minutes. --netlist runs the normal set, and --netlist
+# --fault the four faults on the netlist and two copies with renamed
+# registers that the tap search must refuse.
 
 set -u
 cd "$(dirname "$0")/../.." || exit 1
 
+usage() {
+  echo "usage: $0 [--fault | --crosscheck] [--netlist [NETLIST]]"
+  exit 2
+}
+
 MODE=normal
-case "${1:-}" in
-  "")           ;;
-  --fault)      MODE=fault ;;
-  --crosscheck) MODE=crosscheck ;;
-  *)            echo "usage: $0 [--fault | --crosscheck]"; exit 2 ;;
-esac
-[ $# -gt 1 ] && { echo "usage: $0 [--fault | --crosscheck]"; exit 2; }
+DESIGN=rtl
+NETLIST=build/flow/final.v
+while [ $# -gt 0 ]; do
+  case $1 in
+    --fault)      [ $MODE = normal ] || usage; MODE=fault ;;
+    --crosscheck) [ $MODE = normal ] || usage; MODE=crosscheck ;;
+    --netlist)
+      [ $DESIGN = rtl ] || usage
+      DESIGN=netlist
+      if [ $# -gt 1 ] && [ "${2#-}" = "$2" ]; then
+        NETLIST=$2
+        shift
+      fi ;;
+    *) usage ;;
+  esac
+  shift
+done
+[ $MODE = crosscheck ] && [ $DESIGN = netlist ] && usage
 
 BUILD=build/lanes
+[ $DESIGN = netlist ] && BUILD=build/lanes_netlist
 SEED=${SEED:-1}
 CYCLES=40000
-CPUS=8-14
+CPUS=${CPUS:-8-14}
+JOBS=${JOBS:-2}
 
 # ----------------------------------------------------------------------------
 # Tools and sources
@@ -76,7 +108,7 @@ build() {
   local folder=$2
   mkdir -p "$folder"
   rm -rf "$folder/obj"
-  if ! timeout 1800 taskset -c $CPUS verilator --binary --timing --timescale 1ns/1fs --build-jobs 2 \
+  if ! timeout 1800 taskset -c $CPUS verilator --binary --timing --timescale 1ns/1fs --build-jobs $JOBS \
        -Wno-lint -Wno-style -Wno-ZERODLY --top-module lanes_tb -Mdir "$folder/obj" -o lanes_sim \
        tests/lanes/lanes_tb.sv "tests/lanes/lane_read_$model.v" "$BUILD/lane_read_rtl.v" $SOURCES \
        rtl/macros/*.v tb/models/ICGx1_ASAP7_75t_R.v > "$folder/build.log" 2>&1; then
@@ -90,7 +122,10 @@ simulate() {
   local folder=$1
   local name=$2
   shift 2
-  timeout 600 taskset -c $CPUS "$folder/obj/lanes_sim" "$@" > "$folder/$name.log" 2>&1
+  {
+    [ $DESIGN = netlist ] && echo "design: netlist $NETLIST"
+    timeout 600 taskset -c $CPUS "$folder/obj/lanes_sim" "$@"
+  } > "$folder/$name.log" 2>&1
 }
 
 # field LOG KEY prints the value after KEY on the result line
@@ -154,10 +189,105 @@ if [ $MODE = crosscheck ]; then
 fi
 
 # ----------------------------------------------------------------------------
+# Netlist taps
+# ----------------------------------------------------------------------------
+
+MODELS=(tb/models/ICGx1_ASAP7_75t_R.v rtl/macros/fakeram7_128x64.v rtl/macros/fakeram7_64x256.v)
+
+# taps NETLIST FOLDER writes FOLDER/taps.log, and the tapped copy only if
+# every crossing net was found
+taps() {
+  mkdir -p "$2"
+  rm -f "$2/final_taps.v" "$2/taps.txt"
+  timeout 600 taskset -c $CPUS python3 tests/lanes/netlist_taps.py "$1" "$BUILD/cells.v" "${MODELS[@]}" \
+    --depth "$depth" --table "$2/taps.txt" --output "$2/final_taps.v" > "$2/taps.log" 2>&1
+}
+
+if [ $DESIGN = netlist ]; then
+  command -v yosys > /dev/null || { echo "yosys not found"; echo FAIL; exit 1; }
+  for file in "$NETLIST" "${MODELS[@]}" rtl/sandbank_tr.v tests/lanes/netlist_taps.py \
+              tests/lanes/lane_taps_delayed.v; do
+    [ -f "$file" ] || { echo "missing file: $file"; echo FAIL; exit 1; }
+  done
+  echo "lane runs on the gate-level netlist $NETLIST, logs in $BUILD"
+
+  # The bench and the taps take the buffer depth of the RTL
+  depth=$(sed -n 's/^ *parameter ELASTIC_DEPTH *= *\([0-9][0-9]*\).*/\1/p' rtl/sandbank_tr.v)
+  bench_depth=$(sed -n 's/^ *localparam int *DEPTH *= *\([0-9][0-9]*\);.*/\1/p' tests/lanes/lanes_tb.sv)
+  if [ -z "$depth" ] || [ "$depth" != "$bench_depth" ]; then
+    echo "buffer depth '$depth' of rtl/sandbank_tr.v and '$bench_depth' of the bench differ"; echo FAIL; exit 1
+  fi
+
+  # Typical-corner views of every Vt, which give the same functions as SS and FF
+  PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+  LIB_DIR=$PLATFORM_DIR/lib/NLDM
+  script=""
+  for vt in LVT RVT SLVT; do
+    for group in AO INVBUF OA SIMPLE SEQ; do
+      found=$(ls "$LIB_DIR"/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib* 2> /dev/null | head -n 1)
+      [ -n "$found" ] || { echo "no $group $vt TT Liberty in $LIB_DIR"; echo FAIL; exit 1; }
+      script="$script read_liberty -ignore_miss_func $found;"
+    done
+  done
+  if ! timeout 300 taskset -c $CPUS yosys -q -l "$BUILD/cells.log" \
+       -p "$script write_verilog -noattr $BUILD/cells.v" > /dev/null 2>&1; then
+    echo "cell models failed, see $BUILD/cells.log"; echo FAIL; exit 1
+  fi
+fi
+
+# Copies with one data register of lane 2 and the Gray synchronizer of lane
+# 3 renamed, which the tap search must refuse
+refused=0
+if [ $DESIGN = netlist ] && [ $MODE = fault ]; then
+  for copy in data gray; do
+    folder=$BUILD/refuse_$copy
+    case $copy in
+      data)
+        pattern='s/\(lane_path\[2\][./]u_rx[./]buffer\[5\][./]\)word_q\[40\]/\1word_d[40]/'
+        expected='^error: lane 2 data: 775 sources and 775 tapped, 776 expected' ;;
+      gray)
+        pattern='s/\(lane_path\[3\][./]u_read[./]u_sync_gray[./]\)meta\[/\1first[/'
+        expected='^error: lane 3 gray: 0 sources and 0 tapped, [0-9]+ expected' ;;
+    esac
+    mkdir -p "$folder"
+    sed "$pattern" "$NETLIST" > "$folder/final.v"
+    echo "copy $copy: $(diff "$NETLIST" "$folder/final.v" | grep -c '^>') lines changed"
+    taps "$folder/final.v" "$folder"
+    status=$?
+    if [ $status -ne 0 ] && grep -Eq "$expected" "$folder/taps.log" && [ ! -f "$folder/final_taps.v" ]; then
+      echo "copy $copy refused: $(grep -E "$expected" "$folder/taps.log")"
+      refused=$((refused + 1))
+    else
+      echo "copy $copy not refused (status $status), see $folder/taps.log"
+    fi
+  done
+fi
+
+if [ $DESIGN = netlist ]; then
+  taps "$NETLIST" "$BUILD"
+  status=$?
+  grep -E '^(netlist|lane|[0-9] |crossing|rewritten|error)' "$BUILD/taps.log"
+  if [ $status -ne 0 ] || [ ! -f "$BUILD/final_taps.v" ]; then
+    echo "tap search failed (status $status), see $BUILD/taps.log"; echo FAIL; exit 1
+  fi
+fi
+
+# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
-build delayed "$BUILD" || { echo FAIL; exit 1; }
+if [ $DESIGN = netlist ]; then
+  rm -rf "$BUILD/obj"
+  echo "building the netlist bench, about ten minutes"
+  if ! timeout 3600 taskset -c $CPUS verilator --binary --timing --timescale 1ns/1fs --build-jobs $JOBS \
+       -DLANES_NETLIST -Wno-lint -Wno-style -Wno-ZERODLY --top-module lanes_tb -Mdir "$BUILD/obj" \
+       -o lanes_sim tests/lanes/lanes_tb.sv tests/lanes/lane_taps_delayed.v "$BUILD/final_taps.v" \
+       "$BUILD/cells.v" "${MODELS[@]}" > "$BUILD/build.log" 2>&1; then
+    echo "verilator build failed, see $BUILD/build.log"; echo FAIL; exit 1
+  fi
+else
+  build delayed "$BUILD" || { echo FAIL; exit 1; }
+fi
 
 # ----------------------------------------------------------------------------
 # Fault runs
@@ -198,6 +328,11 @@ if [ $MODE = fault ]; then
       echo "fault $fault missed, see $log"
     fi
   done
+  if [ $DESIGN = netlist ]; then
+    [ $caught -eq 4 ] && [ $refused -eq 2 ] && { echo "all four faults caught, both copies refused"; exit 0; }
+    echo "a fault was missed or a copy was accepted"
+    exit 1
+  fi
   [ $caught -eq 4 ] && { echo "all four faults caught"; exit 0; }
   echo "a fault was missed"
   exit 1
