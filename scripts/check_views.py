@@ -720,7 +720,8 @@ def write_faults(views, out):
     (out / f"{TOP}_func_ff.lib").write_text(text.replace(f'pin("{pin}")', f'pin("{pin}_q")'))
     faults.append(f"fault timing {pin} renamed {pin}_q in the func FF model")
 
-    # One clock-to-output made 50 ps slower
+    # One clock-to-output made 50 ps slower, in its late arc and in the
+    # min-delay twin of that arc
     text = (views / f"{TOP}_shift_ff.lib").read_text()
     pin = "pll_phase[0]"
     start, end = pin_span(text, pin)
@@ -731,8 +732,8 @@ def write_faults(views, out):
 
     body, count = re.subn(r'(cell_(?:rise|fall)\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
                           slower, text[start:end])
-    if count != 2:
-        raise CheckError(f"{pin}: {count} delay tables found, expected 2")
+    if count != 4:
+        raise CheckError(f"{pin}: {count} delay tables found, expected 4")
     (out / f"{TOP}_shift_ff.lib").write_text(text[:start] + body + text[end:])
     faults.append(f"fault timing {pin} clock-to-output 50 ps slower in the shift FF model")
     return faults

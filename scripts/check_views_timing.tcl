@@ -159,13 +159,26 @@ foreach port $inputs {
 # block the search starts at every register clock pin, because the APB read
 # paths from the inputs rank ahead of the registers at apb_prdata. In the
 # wrapper a search from the model's clock pins stops sta, so it takes enough
-# paths an endpoint to pass the model's few input-to-output arcs.
+# paths an endpoint to pass the model's few input-to-output arcs. Those paths
+# must not be made unique: the rise and the fall clock-to-output arc of the
+# model pass the same pins, and a unique search keeps one of them, not
+# always the worse. An endpoint that fills its path count fails the check.
+set path_count 256
 if {$side eq "flat"} {
   set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_outputs] -path_delay min_max \
               -group_path_count 100000 -endpoint_path_count 1]
 } else {
   set ends [find_timing_paths -to [all_outputs] -path_delay min_max -group_path_count 100000 \
-              -endpoint_path_count 64 -unique_paths_to_endpoint]
+              -endpoint_path_count $path_count]
+  set counts [dict create]
+  foreach path_end $ends {
+    dict incr counts "[get_full_name [$path_end pin]] [$path_end min_max]"
+  }
+  dict for {end count} $counts {
+    if {$count >= $path_count} {
+      error "$end: $count paths, the clock-to-output paths may lie beyond them"
+    }
+  }
 }
 foreach path_end $ends {
   if {![$path_end is_output_delay] || [[[[$path_end path] start_path] pin] is_top_level_port]} {
