@@ -64,10 +64,28 @@ The fast delay model samples each delayed bit just before each core edge.
 of each data window and 672 cycles of the Gray fault, with equal registered
 state in every cycle.
 
+Gate-level netlist
+------------------
+
+``tests/lanes/run.sh --netlist`` runs the same cases on the flat final
+netlist, with cell models from the Liberty and zero delay. The crossing nets
+are found by the register names that synthesis keeps (the ``word_q`` entries,
+and the Gray sources traced back from ``u_sync_gray/meta``) and counted
+against the elastic depth: per lane 4 Gray nets, 776 data nets and 16 lap tag
+nets, whose 3,184 core-clock loads in all are moved onto delay taps of the
+same windows. On R09's netlist (``build/flow/final.v`` of commit a40e7ee,
+SEED 1) the 32 judged runs passed, with the same lock, result and flag lines
+as the RTL runs of the same seeds, and the words, bubbles, latency and slack
+of the table above. ``--netlist --fault`` caught the four faults and refused
+two copies of the netlist with one crossing register renamed. The run on the
+released netlist is in the release record.
+
 Not simulated
 -------------
 
 Metastability, delays beyond the bounds outside the fault cases, other delay
 windows, lanes at different offsets, jitter, lane resets or clock stops during
-a run, the configuration, status and reset crossings, the gate-level netlist,
-and one seed per configuration. The acquisition engine and the loop were off.
+a run, the configuration, status and reset crossings, and one seed per
+configuration. The acquisition engine and the loop were off. The netlist
+runs take no gate or wire delay from the layout, and the transport-delay
+cross-check was run on the RTL only.
