@@ -179,14 +179,16 @@ $(REPORTS)/place.png: $(STAMPS)/reports.sum
 SIGNOFF_CONFIG = signoff/sandbank_tr.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: ci test-model test-gray test-fourstate signoff-function signoff-early
+.PHONY: ci test-model test-gray test-fourstate signoff-function signoff-mutants signoff-early
 
 # The test command of CI. Its parts run side by side within 15 cores: the
-# flow on NUM_CORES threads, the function checks on 4 jobs and each small test
-# on one. Every part runs to its end even when another fails, and its output
-# goes to its own log. The logs and a table of results are printed at the end.
+# flow on NUM_CORES threads, the mutants on 4 jobs, the other function checks
+# on 3 and each small test on one. The small tests end within the first
+# minutes, while synthesis runs on one thread. Every part runs to its end
+# even when another fails, and its output goes to its own log. The logs and a
+# table of results are printed at the end.
 CI_LOGS  = build/ci
-CI_PARTS = test-model test-gray test-fourstate signoff-function ci-flow
+CI_PARTS = test-model test-gray test-fourstate signoff-function signoff-mutants ci-flow
 
 .PHONY: ci-flow
 
@@ -228,7 +230,10 @@ test-fourstate:
 	tb/run_icarus.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/function -j 3
+
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 4
 
 # Stages through detailed placement one after another, then the floorplan and
 # scan check beside the early sign-off run, both on the placed database
@@ -291,13 +296,20 @@ test-scan: $(BUILD_DIR)/final.odb
 test-scan-fault: $(BUILD_DIR)/final.odb
 	tests/scan/run.sh --fault $(BUILD_DIR)/final.v
 
-# Lane runs with the crossing delays in, and their fault cases
-.PHONY: test-lanes test-lanes-fault
+# Lane runs with the crossing delays in, on the RTL and on the final
+# netlist, and their fault cases
+.PHONY: test-lanes test-lanes-fault test-lanes-netlist test-lanes-netlist-fault
 test-lanes:
 	tests/lanes/run.sh
 
 test-lanes-fault:
 	tests/lanes/run.sh --fault
+
+test-lanes-netlist: $(BUILD_DIR)/final.odb
+	tests/lanes/run.sh --netlist $(BUILD_DIR)/final.v
+
+test-lanes-netlist-fault: $(BUILD_DIR)/final.odb
+	tests/lanes/run.sh --netlist $(BUILD_DIR)/final.v --fault
 
 # Closed-loop runs of the timing loop, and the run on the old stage limit
 .PHONY: test-loop test-loop-fault
@@ -316,7 +328,8 @@ test-loop-fault:
 # fails at the end if any did. The sign-off run exits 0 on SIGNOFF OPEN,
 # where every miss is listed in signoff/pending.
 OWN_CHECKS = test-fourstate test-scan check-routed test-routed-checks test-scan-fault \
-             test-lanes test-lanes-fault test-loop test-loop-fault check-views units
+             test-lanes test-lanes-fault test-lanes-netlist test-lanes-netlist-fault \
+             test-loop test-loop-fault check-views units
 
 .PHONY: signoff
 signoff: gds

@@ -66,8 +66,9 @@ are recorded in [runs/runs.rst](runs/runs.rst).
   R09's ECO stopped on an SI pin (DR-19). The last violation of R09 was
   closed by a threshold swap, which needs no routing.
 - A `make signoff` from a clean checkout with all of the above.
-- CI takes 29 minutes against an aim of about 20 (DR-22); global placement is
-  most of the flow part.
+- CI takes about 29 minutes against an aim of about 20 (DR-22). Global
+  placement, with its timing-driven rebuffering, is most of the flow part,
+  which sets the time.
 
 ## Layout of the repository
 
@@ -94,14 +95,23 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model checks, the Gray pointer check, the four-state run,
-`signoff run --only lock,design,bench,coverage,mutants` and the flow from
-synthesis to detailed placement, followed by the floorplan and scan check and
-`signoff run --early` on the placed database. These parts run side by side,
-each into its own log under `build/ci/`, and a table at the end names any part
-that failed. In a fresh clone of commit 87ee70e with an empty HOME, `.ci/run`
-passed in 29 minutes (1,728 s) on 11 cores, with another run sharing four of
-them; the flow part set that time.
+It runs the model checks, the Gray pointer check, the four-state run, two
+sign-off runs of the function checks (`signoff run --only
+lock,design,bench,coverage` and `signoff run --only mutants`, each with its
+own output folder) and the flow from synthesis to detailed placement,
+followed by the floorplan and scan check and `signoff run --early` on the
+placed database. These parts run side by side, each into its own log under
+`build/ci/`, and a table at the end names any part that failed.
+
+The flow part sets the time of CI, and its global placement takes about
+20 minutes, 13 of them in the first timing-driven rebuffering. A global
+placement without the timing- and routability-driven passes took 2 minutes,
+but the floorplan check then missed its placed utilization (54.48% against
+53.2 +- 1), because that target allows for the buffers that the
+timing-driven passes remove, so CI keeps the full placement. Before the
+mutants got a run of their own, `.ci/run` passed in 29 minutes (1,728 s) in a
+fresh clone of commit 87ee70e with an empty HOME, on 11 cores with another
+run sharing four of them.
 
 `make` builds every stage to GDS, the last one from the routed database after
 the threshold swaps of `flow/eco_swaps.txt` (`scripts/eco_swap.tcl`, which needs
