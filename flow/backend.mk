@@ -40,9 +40,10 @@ export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 # passed a whole sign-off run
 export FINISH_DB               = 6_swap.odb
 
-# Threshold swaps: hold margin at FF and setup margin at SS in ps, the bound
-# on the number of swaps, and the file of forced swaps
+# Threshold swaps: setup target at SS, hold margin at FF and setup margin at
+# SS in ps, the bound on the number of swaps, and the file of forced swaps
 export ECO_SWAPS               = flow/eco_swaps.txt
+export ECO_SWAP_SETUP_TARGET   = 1
 export ECO_SWAP_HOLD_MARGIN    = 2
 export ECO_SWAP_SETUP_MARGIN   = 5
 export ECO_SWAP_LIMIT          = 200
@@ -54,7 +55,7 @@ GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW
 ROUTE_VARS  = ROUTE_END_ITERATION
 ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
               PLACE_PAD HOLD_DELAY_CELLS ROUTE_END_ITERATION
-SWAP_VARS   = ECO_SWAP_HOLD_MARGIN ECO_SWAP_SETUP_MARGIN ECO_SWAP_LIMIT
+SWAP_VARS   = ECO_SWAP_SETUP_TARGET ECO_SWAP_HOLD_MARGIN ECO_SWAP_SETUP_MARGIN ECO_SWAP_LIMIT
 FINISH_VARS = FILL_MASTERS FINISH_DB
 
 BACKEND_TCL = $(COMMON_TCL) scripts/backend.tcl
@@ -111,15 +112,28 @@ $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_tcl,6_route,scripts/route.tcl,ROUTE_STEP=detail)
 
 # Repair on the extracted routes, and incremental routing. This stage is not
-# yet in the chain to GDS: finish reads 6_route.odb until a whole sign-off
-# run on the repaired database has been judged.
+# yet in the chain to GDS: finish reads 6_swap.odb until a whole sign-off run
+# on the repaired database has been judged. When the router stops on pins
+# without an access point (DRT-1231), eco.tcl adds their nets to the list of
+# nets to free, and the stage is run again from the routed database, at most
+# ECO_ATTEMPTS times.
+export ECO_ATTEMPTS            = 4
+
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
 	$(call run_tcl,6_route_extract,scripts/extract.tcl,EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef)
-	$(call run_tcl,6_eco,scripts/eco.tcl)
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $(REPORTS)/6_eco_free_nets.txt
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  $(TIMED) $(OPENROAD) scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco_$$attempt.log && exit 0; \
+	  grep -q 'DRT-1231' $(LOGS)/6_eco_$$attempt.log || exit 1; \
+	  echo "ECO attempt $$attempt stopped on DRT-1231, run again"; \
+	done; \
+	exit 1
 
 # final.def and final.v are written with the database.
-# Threshold-flavour swaps on the routed database, chosen for each hold
-# endpoint at FF below ECO_SWAP_HOLD_MARGIN, after any listed in ECO_SWAPS.
+# Threshold-flavour swaps on the routed database, chosen for each setup
+# endpoint at SS below ECO_SWAP_SETUP_TARGET and then each hold endpoint at
+# FF below ECO_SWAP_HOLD_MARGIN, after any listed in ECO_SWAPS.
 # They keep every footprint, so no routing is needed.
 $(BUILD_DIR)/6_swap.odb: $(STAMPS)/swap.sum
 	$(call run_tcl,6_route_extract,scripts/extract.tcl,EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef)

@@ -128,6 +128,30 @@ foreach net [dict values $scan_enable] {
 }
 puts "ECO: wires of [dict size $scan_enable] scan-enable nets removed"
 
+# Other pins can lose their access point the same way (an SI pin in R09).
+# The router names them when it stops (DRT-1231), and the stage is then run
+# again with their nets freed as well, listed in ECO_FREE_NETS.
+set free_file $reports/6_eco_free_nets.txt
+set freed 0
+if {[file exists $free_file]} {
+  set file [open $free_file]
+  foreach name [split [read $file] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO route: no net $name in $free_file"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  close $file
+}
+puts "ECO: wires of $freed nets from earlier attempts removed"
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -145,6 +169,20 @@ set failed [catch {
 set log [utl::teeStringEnd]
 if {$failed} {
   set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $log]]
+  set nets {}
+  foreach pin $pins {
+    regexp {Pin (\S+) does not} $pin -> name
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  if {[llength $nets] > 0} {
+    set file [open $free_file a]
+    puts $file [join [lsort -unique $nets] "\n"]
+    close $file
+    puts "ECO: [llength $nets] nets added to $free_file for the next attempt"
+  }
   error "ECO route: $message [join $pins {; }]"
 }
 

@@ -46,6 +46,18 @@ proc slower_master {master} {
   return $slower
 }
 
+# The next faster threshold flavour of a master (R, L, SL), or NULL
+proc faster_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base flavour]} {
+    return NULL
+  }
+  set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $flavour]]
+  if {$faster eq "NULL" || ![same_footprint $master $faster]} {
+    return NULL
+  }
+  return $faster
+}
+
 # A swap keeps the footprint and every pin shape, so the routed wires stay
 # as they are and no routing is needed.
 proc swap_master {inst master} {
@@ -63,14 +75,16 @@ proc swap_master {inst master} {
 # ----------------------------------------------------------------------------
 
 set hold_margin  [expr {[info exists ::env(ECO_SWAP_HOLD_MARGIN)] ? $::env(ECO_SWAP_HOLD_MARGIN) : 2}]
+set setup_target [expr {[info exists ::env(ECO_SWAP_SETUP_TARGET)] ? $::env(ECO_SWAP_SETUP_TARGET) : 1}]
 set setup_margin [expr {[info exists ::env(ECO_SWAP_SETUP_MARGIN)] ? $::env(ECO_SWAP_SETUP_MARGIN) : 5}]
 set swap_limit   [expr {[info exists ::env(ECO_SWAP_LIMIT)] ? $::env(ECO_SWAP_LIMIT) : 200}]
 
 file mkdir $::env(BUILD_DIR)/reports
 set record [open $::env(BUILD_DIR)/reports/eco_swaps.txt w]
-puts $record "Threshold-flavour swaps on 6_route.odb, hold margin $hold_margin ps at ff,\
-  setup margin $setup_margin ps at ss. Slacks in ps: hold at ff on the endpoint,\
-  worst setup at ss through the cell."
+puts $record "Threshold-flavour swaps on 6_route.odb, setup target $setup_target ps at ss,\
+  hold margin $hold_margin ps at ff, setup margin $setup_margin ps at ss. Slacks in ps:\
+  for a setup swap, worst hold at ff through the cell and setup at ss on the endpoint;\
+  for a hold swap, hold at ff on the endpoint and worst setup at ss through the cell."
 puts $record ""
 puts $record [format "%-6s %-22s %-22s %8s %8s %8s %8s  %s" \
   source from to "hold" "after" "setup" "after" "instance / endpoint"]
@@ -135,6 +149,72 @@ if {$listed ne ""} {
   if {$swaps > 0} {
     report_slacks "After $swaps listed swaps"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Setup swaps
+# ----------------------------------------------------------------------------
+
+# The worst setup endpoint at ss is mended one cell at a time, the same way
+# as hold below but one flavour faster, while it is below the setup target.
+# The capture flop is a candidate too, since a faster flop has a shorter
+# setup time. A swap must leave hold at ff through the cell above the hold
+# margin.
+while {1} {
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "ECO swaps: no setup path at ss"
+  }
+  set end   [lindex $ends 0]
+  set setup [expr {1e12 * [$end slack]}]
+  if {$setup >= $setup_target} {
+    break
+  }
+  set endpoint [$end pin]
+  set endpoint_name [get_full_name $endpoint]
+  if {$swaps >= $swap_limit} {
+    error [format "ECO swaps: %d swaps made, %s still at %.1f ps setup at ss" $swaps $endpoint_name $setup]
+  }
+
+  set cells [dict create]
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
+      continue
+    }
+    dict set cells [get_full_name [$pin instance]] [$pin instance]
+  }
+
+  set best {}
+  foreach cell [dict values $cells] {
+    set inst   [sta::sta_to_db_inst $cell]
+    set old    [$inst getMaster]
+    set faster [faster_master $old]
+    if {$faster eq "NULL"} {
+      continue
+    }
+    set pins [get_pins -of_objects $cell]
+    set hold [path_slack -path_delay min -scenes ff -through $pins]
+    swap_master $inst $faster
+    set setup_after [path_slack -path_delay max -scenes ss -to $endpoint]
+    set hold_after  [path_slack -path_delay min -scenes ff -through [get_pins -of_objects $cell]]
+    swap_master $inst $old
+    if {$setup_after <= $setup + 0.01 || $hold_after < $hold_margin} {
+      continue
+    }
+    if {$best eq "" || $setup_after > [lindex $best 3]} {
+      set best [list $inst $faster $hold $setup_after $hold_after]
+    }
+  }
+  if {$best eq ""} {
+    error [format "ECO swaps: no cell on the setup path to %s (%.1f ps at ss) can take a faster flavour\
+      and keep %s ps of hold at ff" $endpoint_name $setup $hold_margin]
+  }
+
+  lassign $best inst faster hold setup_after hold_after
+  set old [$inst getMaster]
+  swap_master $inst $faster
+  record_swap setup $inst $old $endpoint_name $hold $hold_after $setup $setup_after
 }
 
 # ----------------------------------------------------------------------------
