@@ -168,27 +168,35 @@ no covering test or run yet.
        computed again with every wire in place, and a pin that its net joins
        away from its access point can lose it. Freeing the scan-enable nets
        passed the first pin, but the route then stopped on an SI pin (R09).
-       Open: last violations are fixed by threshold swaps, which need no
-       routing.
-     - run records R08 and R09; open for a routed ECO
+       The ECO now frees the scan-enable nets and, when the router still
+       names pins without access, their nets too, and runs again.
+     - run record R11: the routed ECO on R11's database routed to 0
+       violations in its first attempt and its whole sign-off run gave
+       SIGNOFF PASS; the release keeps the swap ECO in its chain
    * - DR-20
      - Utilization is reported but not judged, and the outline is not the
        56% one.
      - low
-     - Die of 168.48 x 175.50 um; the area check judges 56% or more and the
-       die at 29,600 um2 or less.
-     - run record R09: die 29,568 um2; utilization 55.94%, a miss of one row
-       of core height (open)
+     - Die of 168.48 x 175.50 um for the frozen design; the area check judges
+       56% or more and the die at 29,600 um2 or less. R09's routed cells came
+       out 20 um2 smaller (55.94%), so the core is two rows lower.
+     - run record R11: die 168.48 x 174.96 um (29,477 um2), utilization
+       56.17%, the area check passes
    * - DR-21
      - Skew behind the clock gate is measured in the func mode only.
      - low
      - The clock-tree check runs in both modes at SS and FF.
-     - run record R09: every domain and group passes in both modes
+     - run records R09 and R11: every domain and group passes in both modes
+       (R11: clk_core 70.1 ps skew, 319.8 ps insertion at SS)
    * - DR-22
      - CI takes 44 minutes against an aim of about 20.
      - low
-     - Independent parts run side by side; long simulations are in
-       ``make signoff``.
+     - Independent parts run side by side, the mutants in a sign-off run of
+       their own; long simulations are in ``make signoff``. Global placement
+       (about 20 minutes, 13 of them in the first timing-driven rebuffering)
+       sets the time. A placement without the timing-driven passes took
+       2 minutes but missed the floorplan check's placed utilization, so CI
+       keeps the full placement.
      - CI rehearsal in a fresh clone of 87ee70e: 29 minutes, every part
        passed; open against the aim of 20 minutes
    * - R-1

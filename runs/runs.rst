@@ -20,8 +20,14 @@ R06   make signoff, clean       b507b46         -1.4     -1.4      +6.6     0   
 R07   routed ECO (trial)        b94d16f         -        -         -        -        263   -           r07_eco_trial.rst
 R08   routed ECO probe          b94d16f         -        -         -        -        -     -           r08_eco_probe.rst
 R09   whole sign-off, GDS       a40e7ee         +11.2    0         +0.6     0        0     9,494       r09_closure_pass.rst
+R10   clock tree (trial)        fc9bf52         +11.8    0         +10.0    -        -     -           runs.rst
+R11   make signoff, clean       dd0f4b1         +11.5    0         +2.3     0        0     9,510       r11_release.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
+R10 took the two rows lower core through the clock tree on the RTL before
+the reseed rule, to see the outline's timing, and was stopped in global
+routing once that RTL was replaced. R11 started in a fresh clone at 068aaf8
+and ran its swap ECO and everything after it at dd0f4b1 (run record R11).
 R07's DRC figure is the router's count after the ECO route. R09's hold is
 after the threshold-swap ECO; the routed database before it gave -0.6 ps. R05's slack is extracted from the detailed routes. The RTL is frozen at commit
 2a1023a, the first commit with every function check passing (run

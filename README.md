@@ -11,64 +11,55 @@ modes at SS and FF.
 
 ![Routed layout of sandbank_tr](runs/route.png)
 
-The design is not signed off. Run R09 (commit a40e7ee, stage by stage in one
-work tree, not yet from a clean checkout) took the block with the timing-loop
-change of DR-16 and R-5 to GDS on the 56% outline, and its whole sign-off run
-gave SIGNOFF PASS, with 28 checks passed, after a threshold-swap ECO on the
-routed database closed its one miss (hold at FF, 0.6 ps). Of the own checks, utilization misses (55.94% against at least 56%, one row
-of core height), the closed-loop runs of the timing loop do not lock at
-+-200 ppm from power-up or after a core reset (design review R-1), and the
-Liberty models of the views differ from flat timing (no OCV derates, no
-minimum clock-to-output); the others pass. These three are listed in
-`signoff/pending`. A routed ECO still stops on a pin without access (DR-19). The table below gives the targets of the
-specification against the results, each with the run that gave it. The runs
-are recorded in [runs/runs.rst](runs/runs.rst).
+Release 1.0 is the commit that carries this README. Its layout is run R11, one `make
+signoff` in a fresh clone (run record
+[runs/r11_release.rst](runs/r11_release.rst)), and the whole sign-off run gave
+SIGNOFF PASS in the `func` and `shift` modes at SS and FF, with 29 checks
+passed. All own checks passed on the final database but one: the Liberty models of the hand-off views differ from flat timing by more than 10 ps on six port figures at SS (listed in `signoff/pending`), so the block is signed off by the `signoff` command and the views carry that one listed miss. The table below gives the targets of the
+specification against the results of R11, or of the run named. The runs are
+recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +11.2 ps, both modes, routed and extracted | R09 |
-| Hold at FF and SS | 0 ps or better | +0.6 ps at FF after the swap ECO (-0.6 ps before it) | R09 |
-| Placed standard cells | about 69,000 | 68,485 (65,068 at synthesis) | R09 |
-| Standard-cell area | about 9,500 um2 | 9,493.7 um2, macros 6,112.9 um2 | R09 |
-| Die area | at most 29,600 um2 | 168.48 x 175.50 um = 29,568 um2, aspect 1.043 | R09 |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 55.94% (miss) | R09 |
-| SLVT share | at most 35% | 29.92% of cells | R09 |
-| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 50.1 ps and 316.7 ps (gated branch 32.5 ps); lanes at most 7.4 ps and 106.7 ps; pclk 20.0 ps and 144.7 ps | R09 |
-| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 175.1 ps and 85.9 ps at SS, 92.8 ps and 47.8 ps at FF | R09 |
-| Slew | 320 ps | worst 263.5 ps | R09 |
-| Static IR drop per rail at SS | 3% | 0.88% | R09 |
-| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R09 |
-| Scan shift flush, 20 chains | pass | pass | R09 |
-| DRC, LVS, routing, equivalence, crossings | pass | pass | R09 |
-| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass; six words flagged | B03 |
-| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 11 of 15 runs; no lock at +-200 ppm from power-up or after a core reset (miss) | B02, `make test-loop` |
-| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R09 |
-| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R09 |
-| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R09 |
-| Coverage, lines and branches | 90% | 100%, 99.84% | R09 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R09 |
-| Four-state run, no unknown control output | pass | pass | R09 |
-
-![Congestion estimate before and after the read regions](runs/congestion_r09.png)
+| Core clock, setup at SS | 941 ps | +11.5 ps (func), +26.0 ps (shift), routed and extracted | R11 |
+| Hold at FF and SS, both modes | 0 ps or better | +2.3 ps at FF, +9.4 ps at SS | R11 |
+| Placed standard cells | about 69,000 | 68,601 (65,117 at synthesis) | R11 |
+| Standard-cell area | about 9,500 um2 | 9,509.5 um2, macros 6,112.9 um2 | R11 |
+| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | R11 |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 56.17% | R11 |
+| SLVT share | at most 35% | 29.66% of cells | R11 |
+| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.1 ps and 319.8 ps; lanes at most 6.4 ps and 105.4 ps; pclk 14.4 ps and 143.0 ps | R11 |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 191.1 ps and 102.4 ps at SS, 102.5 ps and 57.3 ps at FF | R11 |
+| Slew | 320 ps | worst 308.8 ps (SE pin of a lane register) | R11 |
+| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | R11 |
+| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R11 |
+| Scan shift flush, 20 chains | pass | pass | R11 |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | R11 |
+| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | R11 |
+| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | R11 |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R11 |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R11 |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R11 |
+| Coverage, lines and branches | 90% | 100%, 99.85% | R11 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R11 |
+| Four-state run, no unknown control output | pass | pass | R11 |
+| Hand-off views read back | pass | GDS and LEF pass; Liberty misses 6 port figures at SS (miss) | R11 |
 
 ## What is open
 
-- Lock of the timing loop at +-200 ppm from power-up and after a core reset
-  (review case R-1). The stage limit of 12,632 units is the offset's own rate
-  at 200 ppm, so no headroom is left to remove the error of a stale seed. The
-  four runs stay in `make test-loop` and in the model tests as listed misses.
-  A frequency estimate at acquisition is the candidate fix, and needs a
-  review of the plan before it is built.
-- Utilization of 55.94% on the target outline, with 20 um2 fewer cells than
-  the frozen design that set it. One row less of core height gives 56.03%.
-- A routed ECO: R08 found why the router loses pin access on a routed
-  database read back, and freeing the scan-enable nets passed that pin, but
-  R09's ECO stopped on an SI pin (DR-19). The last violation of R09 was
-  closed by a threshold swap, which needs no routing.
-- A `make signoff` from a clean checkout with all of the above.
+- The Liberty models of the views: six port figures at SS differ from flat
+  timing by 10.2 to 11.6 ps, against the 10 ps allowed, on ports with a long
+  wire from the pin (`scan_in[1]`, `apb_paddr[5]`). Three ways of writing
+  the models were tried (run record R11); moving the input buffers closer
+  to those pins needs a new layout.
 - CI takes about 29 minutes against an aim of about 20 (DR-22). Global
   placement, with its timing-driven rebuffering, is most of the flow part,
-  which sets the time.
+  which sets the time. CI was not timed again after the mutants got their
+  own sign-off run.
+- The routed ECO passed a whole sign-off run on R11's database (DR-19), but
+  `make signoff` keeps the threshold-swap ECO, which R11 was signed off
+  with.
+- Three mutants survive the testbench, with the reasons in run record B01.
 
 ## Layout of the repository
 
@@ -114,8 +105,8 @@ fresh clone of commit 87ee70e with an empty HOME, on 11 cores with another
 run sharing four of them.
 
 `make` builds every stage to GDS, the last one from the routed database after
-the threshold swaps of `flow/eco_swaps.txt` (`scripts/eco_swap.tcl`, which needs
-no routing). `make signoff` does the same and then runs the whole `signoff run`
+the threshold swaps that `scripts/eco_swap.tcl` chooses for setup at SS and
+hold at FF, which need no routing. `make signoff` does the same and then runs the whole `signoff run`
 in both modes and the project's own checks: the four-state run, the scan flush
 of every chain, skew and insertion per domain in both modes, the Gray-bus
 report, SLVT share, utilization and die area (`make check-routed`), the fault
@@ -123,5 +114,6 @@ cases of these checks, the lane runs with crossing delays (`make test-lanes`),
 the closed-loop runs of the timing loop (`make test-loop`), the hand-off views
 with their read-back (`make check-views`) and the size of each unit
 (`make units`). `make eco` is the routed ECO, outside the chain to GDS. A full
-run from a clean checkout took 3 h 39 min on 8 threads in R06; in R09 detailed
-routing took 1 h 23 min.
+run from a clean checkout took 3 h 39 min on 8 threads in R06. In R11 the
+stages to GDS took about 2 h 20 min on 8 threads (detailed routing 1 h 18 min),
+the sign-off run 32 min and the own checks 1 h 33 min.
