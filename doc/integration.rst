@@ -16,12 +16,13 @@ the ports and the registers are specified in the Sandbank-TR Specification and
 the Sandbank-TR Interface. This document gives what the chip needs to place,
 connect, clock, power and test the block.
 
-The block is not signed off yet, and the items still open are listed in
-section 10. Every measured figure names the run that gave it. R09 is the
-current run, a whole sign-off on the outline of section 2. R06 is the earlier
-whole sign-off run, on an outline of 166.158 x 173.070 um, and the hand-off
-views checked so far are R06's. A figure that R09 has not produced yet is
-marked as not yet measured.
+Every measured figure names the run that gave it. R11 is the release run,
+one ``make signoff`` in a clean clone on the outline of section 2. It started
+at commit 068aaf8 and was continued at dd0f4b1, where the stages through
+detailed routing were reused by their content stamps and the threshold-swap
+ECO and every later stage ran again. Its whole sign-off run ended in SIGNOFF
+PASS, and the hand-off views of section 9 are R11's. The views' timing
+read-back still fails, so the items of section 10 stay open.
 
 2. Outline and pins
 ===================
@@ -35,18 +36,42 @@ Its figures are given in the following table.
 ==================== ================================================= =====
 Figure               Value                                             Run
 ==================== ================================================= =====
-Die                  168.480 x 175.500 um                              R09
-Core                 164.160 x 171.180 um, (2.160, 2.160) to           R09
-                     (166.320, 173.340) um
-Core margin          2.160 um on every side                            R09
-Rows                 634 rows of 0.270 um, site width 0.054 um         R09
-SRAM macros          three in a row along the north core edge, four    R09
+Die                  168.480 x 174.960 um                              R11
+Core                 164.160 x 170.640 um, (2.160, 2.160) to           R11
+                     (166.320, 172.800) um
+Core margin          2.160 um on every side                            R11
+Rows                 632 rows of 0.270 um, site width 0.054 um         R11
+SRAM macros          three in a row along the north core edge, four    R11
                      along the south core edge
 ==================== ================================================= =====
 
 The die width is the 168.49 um of the flow settings less 0.01 um, because the
-core is snapped down to the site grid. The outline gives a core height of 1.04
+core is snapped down to the site grid. The die height is the 174.96 um of the
+flow settings, which holds a whole number of rows. The core height is 1.04
 times its width.
+
+The SRAM macros are placed as given in the following table, in R11's final
+database.
+
+=================== ================== ====== ====================== ==========
+Macro               Master             Orient Lower left to upper    Pins
+                                              right (um)
+=================== ================== ====== ====================== ==========
+``u_cap_x``         fakeram7_64x256    R180   (28.512, 125.784) to   east
+                                              (61.762, 172.584)
+``u_fft_x0``        fakeram7_128x64    R180   (72.576, 151.176) to   east
+                                              (89.296, 172.776)
+``u_fft_x1``        fakeram7_128x64    MX     (105.516, 151.176) to  west
+                                              (122.236, 172.776)
+``u_cap_y``         fakeram7_64x256    MY     (28.512, 2.160) to     east
+                                              (61.762, 48.960)
+``u_fft_y0``        fakeram7_128x64    MY     (72.576, 2.160) to     east
+                                              (89.296, 23.760)
+``u_fft_y1``        fakeram7_128x64    R0     (105.516, 2.160) to    west
+                                              (122.236, 23.760)
+``u_tone``          fakeram7_64x256    R0     (133.056, 2.160) to    west
+                                              (166.306, 48.960)
+=================== ================== ====== ====================== ==========
 
 2.2 Pins
 --------
@@ -57,7 +82,7 @@ on M4, and pins on the north and south edges are on M5. Within a group the
 ports are spread evenly in the order listed, from south to north on the west
 and east edges and from west to east on the north and south edges. Buses run
 in bit order, bit 0 first. The groups are given in the following table, with
-the pin centres of the R09 floorplan.
+the pin centres of R11's final database.
 
 ====== ===== ============================================== ==================== ==============
 Edge   Layer Ports, in order                                Span of centres (um) Pitch (um)
@@ -65,12 +90,12 @@ Edge   Layer Ports, in order                                Span of centres (um)
 west   M4    ``lane3_data[0:47]``, ``lane3_strobe``,        y 2.412 to 51.036    0.480 to 0.528
              ``lclk3``, ``rst_lane3_n``,
              ``lane3_data[48:95]``
-west   M4    lane 2, in the same order                      y 51.468 to 87.564   0.336 to 0.384
-west   M4    lane 1, in the same order                      y 87.948 to 123.996  0.336 to 0.384
-west   M4    lane 0, in the same order                      y 124.428 to 173.100 0.480 to 0.528
-east   M4    ``out_data[0:383]``, ``out_valid``,            y 2.268 to 87.660    0.192 to 0.240
+west   M4    lane 2, in the same order                      y 51.468 to 87.036   0.336 to 0.384
+west   M4    lane 1, in the same order                      y 87.372 to 123.228  0.336 to 0.384
+west   M4    lane 0, in the same order                      y 123.660 to 172.572 0.480 to 0.528
+east   M4    ``out_data[0:383]``, ``out_valid``,            y 2.268 to 87.372    0.192 to 0.240
              ``out_strobe``
-east   M4    ``sym_valid``, ``sym_dec[0:31]``,              y 87.996 to 173.052  0.528 to 0.576
+east   M4    ``sym_valid``, ``sym_dec[0:31]``,              y 87.756 to 172.524  0.528 to 0.576
              ``sym_soft[0:127]``
 north  M5    ``pll_phase[0:11]``                            x 124.092 to 164.460 3.648 to 3.696
 south  M5    ``scan_in[0:19]``, ``scan_out[0:19]``,         x 3.084 to 79.308    1.824 to 1.872
@@ -85,11 +110,11 @@ south  M5    ``pclk``, ``rst_apb_n``, ``apb_psel``,         x 88.716 to 165.852 
 ====== ===== ============================================== ==================== ==============
 
 Each lane has a band of the west edge next to its own logic, lane 0 at the top.
-The bands are y 124.200 to 173.340 um (lane 0), 87.750 to 124.200 um (lane 1),
-51.300 to 87.750 um (lane 2) and 2.160 to 51.300 um (lane 3). The lane clock
-pins lie mid-band, at y 148.764, 105.996, 69.516 and 26.748 um for ``lclk0`` to
+The bands are y 123.390 to 172.800 um (lane 0), 87.210 to 123.390 um (lane 1),
+51.300 to 87.210 um (lane 2) and 2.160 to 51.300 um (lane 3). The lane clock
+pins lie mid-band, at y 148.092, 105.324, 69.276 and 26.748 um for ``lclk0`` to
 ``lclk3``. The edges carry 396 pins (west), 547 (east), 12 (north) and 128
-(south), 1,083 signal pins in all. The supply pins are described in section 7.
+(south), 1,083 signal pins in all, each on its planned edge and layer in R11. The supply pins are described in section 7.
 
 3. Layers and keep-outs
 =======================
@@ -98,7 +123,7 @@ The block routes its signals on M2 to M7 and its clocks on M4 to M7. Its power
 grid has rails on M1 and M2 under the standard-cell rows, straps on M5, M6 and
 M7 over the whole core, and finer M5 straps over the SRAMs, whose own supply
 rails are on M4. The abstract of the block obstructs M1 to M7 over the whole
-outline, so the chip may route over the block on M8 and M9 only. R09 has no
+outline, so the chip may route over the block on M8 and M9 only. R11 has no
 wire of its own on M8 or M9. The use of each layer is given in the following
 table.
 
@@ -168,43 +193,43 @@ arrivals over every clock pin of the domain (registers, registers behind the
 clock gate and SRAM clock pins). The first stage is the arrival at the inputs
 that the clock pin drives, so it holds the driver's delay and the pin's wire.
 The figures at SS are given in the following table, in ps. They come from the
-block's own clock-tree check of R09, in the ``func`` mode, and the ``shift``
-mode gave the same figures.
+block's own clock-tree check of R11 (``make check-routed``) in the ``func``
+mode, and the ``shift`` mode gave the same figures at both corners.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (SS, R09)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (SS, R11)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,763  40.4  266.5     286.6     316.7     50.1   232.7     271.7
-clk_core, registers       1,711  -     266.5     277.7     296.6     30.1   232.7     258.7
-clk_acq (gated)           3,045  -     280.0     291.5     312.5     32.5   239.6     267.9
-clk_core, SRAM clock pins 7      -     301.4     306.2     316.7     15.3   258.4     271.7
-lclk0                     901    9.7   100.3     103.4     106.6     6.3    85.3      90.0
-lclk1                     901    10.1  98.7      102.6     106.0     7.4    83.9      89.4
-lclk2                     901    10.2  100.4     102.8     106.4     6.0    85.4      89.9
-lclk3                     901    9.3   99.4      102.3     106.7     7.3    84.4      90.0
-pclk                      281    20.8  124.7     132.8     144.7     20.0   107.8     124.9
+clk_core, all sinks       4,767  42.9  249.6     291.1     319.8     70.1   218.3     274.2
+clk_core, registers       1,713  -     249.6     279.2     291.6     42.0   218.3     252.5
+clk_acq (gated)           3,047  -     279.2     297.8     315.7     36.5   239.6     270.5
+clk_core, SRAM clock pins 7      -     309.2     313.8     319.8     10.6   265.3     274.2
+lclk0                     901    9.1   99.0      101.5     105.4     6.4    84.2      89.1
+lclk1                     901    11.0  100.7     103.0     105.0     4.3    85.5      88.8
+lclk2                     901    9.6   99.2      101.8     105.2     6.0    84.0      88.8
+lclk3                     901    9.1   98.8      101.2     104.1     5.3    83.9      88.0
+pclk                      281    22.0  128.6     135.2     143.0     14.4   110.8     124.2
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 The figures at FF, from the same check, are given in the following table.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (FF, R09)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (FF, R11)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,763  25.3  171.7     182.9     202.3     30.6   150.8     175.4
-clk_core, registers       1,711  -     171.7     180.3     194.6     22.9   150.8     170.3
-clk_acq (gated)           3,045  -     175.8     184.3     198.2     22.4   152.1     171.7
-clk_core, SRAM clock pins 7      -     190.2     193.7     202.3     12.1   164.8     175.4
-lclk0                     901    5.4   65.5      68.7      71.9      6.4    56.4      61.4
-lclk1                     901    5.5   63.7      67.8      71.5      7.8    54.9      60.9
-lclk2                     901    5.5   65.1      67.8      71.5      6.4    56.0      61.1
-lclk3                     901    5.2   65.1      68.0      72.5      7.4    56.0      61.8
-pclk                      281    11.8  80.5      88.6      98.8      18.3   69.7      85.6
+clk_core, all sinks       4,767  26.8  162.0     185.4     204.8     42.7   142.3     177.2
+clk_core, registers       1,713  -     162.0     180.4     194.4     32.4   142.3     169.0
+clk_acq (gated)           3,047  -     174.2     188.2     201.2     26.9   151.0     173.9
+clk_core, SRAM clock pins 7      -     193.5     198.9     204.8     11.2   167.6     177.2
+lclk0                     901    4.9   64.4      67.1      71.2      6.8    55.5      60.9
+lclk1                     901    6.2   65.6      68.0      70.3      4.7    56.4      60.1
+lclk2                     901    5.2   64.6      67.5      71.0      6.4    55.6      60.6
+lclk3                     901    5.1   64.6      67.2      70.2      5.6    55.6      59.9
+pclk                      281    12.4  83.8      90.3      97.8      14.0   72.5      83.8
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
-Every domain met the specification's limits of 350 ps insertion and 80 ps skew
-in R09. The budgets of the symbol, output, phase, APB and scan ports count from
+Every domain and group met the specification's limits of 350 ps insertion and
+80 ps skew in R11, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
 a reference register of the block whose arrival is nearest the mean arrival of
 its clock (section 5). The chip meets those budgets as written when it clocks
 its own registers on these interfaces at that same arrival. The Liberty models
@@ -372,8 +397,8 @@ A reset of one domain alone may be applied at any time later, as in the table.
 
 The block has one supply domain, with the nets VDD and VSS. Its supply pins
 are the M7 straps of its grid, each 0.544 um wide and running the height of
-the core from y 2.151 to 173.349 um, 10.8 um apart for each net, with VSS
-5.4 um from VDD. In R09 VDD has 15 straps, from x 8.288 um, and VSS has 16,
+the core from y 2.151 to 172.809 um, 10.8 um apart for each net, with VSS
+5.4 um from VDD. In R11 VDD has 15 straps, from x 8.288 um, and VSS has 16,
 from x 2.888 um (left edges). The chip should connect every strap, because the
 IR-drop figure below assumes an ideal supply on every pin shape. M8 straps of
 the chip, crossing the M7 straps, reach all of them. Inside the block the M7
@@ -387,19 +412,19 @@ share of that limit and its power are given in the following table.
 ===================================== ============================== =======
 Figure                                Value                          Run
 ===================================== ============================== =======
-Static IR drop, VDD, SS               0.87% (5.47 mV)                R09
-Static IR drop, VSS, SS               0.88% (5.55 mV)                R09
-Left to the chip's grid, worst rail   2.12% (13.3 mV)                R09
-Power of the sustained workload       85.4 mW                        R09
+Static IR drop, VDD, SS               0.87% (5.47 mV)                R11
+Static IR drop, VSS, SS               0.90% (5.67 mV)                R11
+Left to the chip's grid, worst rail   2.10% (13.2 mV)                R11
+Power of the sustained workload       85.4 mW                        R11
 (``func``, SS)
-of which SRAM macros                  50.2 mW                        R09
-of which clock network                11.1 mW                        R09
-of which leakage                      2.7 mW                         R09
+of which SRAM macros                  50.2 mW                        R11
+of which clock network                11.2 mW                        R11
+of which leakage                      2.7 mW                         R11
 ===================================== ============================== =======
 
-The worst drop of both rails lies at the SRAM ``u_fft_y1``. R06, on its
-narrower outline with 15 pin shapes for each net, gave 1.03% (6.52 mV) on VDD
-and 85.8 mW. The power comes from the activity of the testbench's sustained
+The worst drop on VDD lies at the SRAM ``u_fft_y1`` (113.876, 12.960 um), and
+the worst drop on VSS at the clock buffer ``clkbuf_5_11_0_clk_acq``
+(130.248, 45.900 um). The power comes from the activity of the testbench's sustained
 workload run without cell delays, so glitch power is left out. The SRAM macros
 have no power model beyond what their Liberty view and the sign-off
 configuration state, so the macro power and the IR drop are estimates.
@@ -431,7 +456,7 @@ table. A chain marked inverting gives at ``scan_out`` the complement of the
 bit shifted into ``scan_in``.
 
 ============ ========== ============== ==========
-Chains       Clock      Length (R09)   scan_out
+Chains       Clock      Length (R11)   scan_out
 ============ ========== ============== ==========
 0, 1         lclk0      449 flops each inverting
 2, 3         lclk1      449 flops each inverting
@@ -439,15 +464,16 @@ Chains       Clock      Length (R09)   scan_out
 6, 7         lclk3      449 flops each inverting
 8            pclk       262 flops      true
 9 to 18      clk_core   430 flops each true
-19           clk_core   420 flops      true
+19           clk_core   424 flops      true
 ============ ========== ============== ==========
 
-The chains hold 8,574 flops in R09, none over the limit of 1,000. The order of
+The chains hold 8,578 flops in R11, none over the limit of 1,000. The order of
 the flops, and with it the inversion of a chain, is set by the stitching of
 each run, so the test program must take both from the netlist of the release.
-In R06 the ``clk_core`` chains held 429 flops each and were inverting. In R09
+The lengths and inversions above are traced from R11's final netlist. In R11
 the shift flush of every chain passed in a simulation of the final netlist
-without cell delays, with all six clocks driven by one 100 MHz clock.
+without cell delays, with all six clocks driven by one 100 MHz clock
+(``make test-scan``).
 
 9. Hand-off views
 =================
@@ -488,35 +514,51 @@ timing. The files are listed in the following table.
      - parasitics
      - read by the flat side of the timing check
 
-The views of R06 are the only ones built so far. Their layout check passed,
-with all 1,083 signal pins on their planned edges and layers. Their timing
-check failed with 70 misses over the four models. The views of R09 are not yet
-built. The GDS holds the SRAM macros (``fakeram7_64x256`` and
-``fakeram7_128x64``) as empty cells, because the platform has no layout for
-them. The hand-off constraints refer to register clock pins inside the block,
-so they serve the flat netlist and not the chip's own constraints. The known
-limits of the Liberty models, found by the check on R06's views, are given in
-the following table, with what the chip must allow for.
+The views of R11 were built and read back by its ``make signoff``. The layout
+check passed with no miss: the LEF size and the GDS bounding box equal the die
+of 168.480 x 174.960 um, and all 1,083 signal pins lie on their planned edges
+and layers. The timing check failed with 6 misses, all at SS and none at FF.
+They are given in the following table, each found in both the ``func`` and
+the ``shift`` model. The check was not taken further for R11, so the cause of
+these misses is not established.
+
+================== =========================== ============ ============ ==============
+Figure             Ports over 10 ps            Model (ps)   Flat (ps)    Worst port
+================== =========================== ============ ============ ==============
+APB in2out_max     1 of 13                     681.8        671.6        ``apb_paddr[5]``
+scan setup         2 of 20 (13 in ``shift``)   69.5         57.9         ``scan_in[1]``
+scan hold          2 of 20 (13 in ``shift``)   -14.5        -3.2         ``scan_in[1]``
+================== =========================== ============ ============ ==============
+
+The GDS holds the SRAM macros (``fakeram7_64x256`` and ``fakeram7_128x64``) as
+empty cells, because the platform has no layout for them. The hand-off
+constraints refer to register clock pins inside the block, so they serve the
+flat netlist and not the chip's own constraints. The known limits of the
+Liberty models are given in the following table, with what the chip must
+allow for.
 
 ====================================== ================================================================
 Limit                                  What the chip must allow for
 ====================================== ================================================================
-No on-chip variation derates           The block's own timing derates cells and nets by 5% (10% on the
-                                       SRAMs). The models leave this out, so at SS they ask 18 to
-                                       24 ps less setup than the block needs on the lane and symbol
-                                       inputs, and up to 34 ps less on the APB inputs.
-No minimum clock-to-output             Each output has the clock-to-output of its longest path only,
-                                       so hold at the chip is optimistic, by up to 257 ps at SS on
-                                       ``apb_prdata[10]`` (567.9 ps in the model, 310.9 ps in the
-                                       block).
-Clock port driver in every arc         R06's views count the ``BUFx4_ASAP7_75t_R`` on the clock ports
-                                       into every arc. ``scripts/views.tcl`` leaves it out of every
-                                       view built after R06.
-Untimed scan ports in ``shift``        The ``shift`` models have no arcs on ``scan_in[11]`` to
-                                       ``scan_in[17]``, ``scan_out[10]`` to ``scan_out[17]`` and
-                                       ``scan_out[19]``, whose chain ends lie behind the clock gate,
-                                       because OpenSTA passes no edge through a gate with its test
-                                       enable held high. Sign-off times these paths.
+Nominal delay arcs                     The delay arcs hold nominal delays, and the setup and hold arcs
+                                       carry the block's derates of 5% on cells and nets (10% on the
+                                       SRAMs). The chip must derate the delay arcs with its own
+                                       on-chip variation.
+Minimum clock-to-output                Each delay arc has a min-delay twin from the earliest arrival at
+                                       the output, at the output's own load. An arc without an earliest
+                                       arrival (a hold false path) keeps its late table for both.
+Clock port driver                      The ``BUFx4_ASAP7_75t_R`` of the constraints is left out of every
+                                       arc, and each input keeps the slew that it gives.
+Untimed scan ports in ``shift``        The ``shift`` models have no arcs on ``scan_in[11]``,
+                                       ``scan_in[13]`` to ``scan_in[17]``, ``scan_in[19]``,
+                                       ``scan_out[10]``, ``scan_out[12]`` to ``scan_out[17]`` and
+                                       ``scan_out[19]`` in R11, whose chain ends lie behind the clock
+                                       gate, because OpenSTA passes no edge through a gate with its
+                                       test enable held high. The read-back does not compare them, and
+                                       sign-off times these paths flat.
+Read-back misses                       The ports of the table above differ from the flat timing by up to
+                                       11.6 ps at SS, and their figures must be taken from the flat
+                                       netlist until the misses are closed.
 Supply pins                            VDD and VSS are plain input pins in the models, not pg_pins.
 SRAM timing                            The SRAMs have a typical view only, so every figure through an
                                        SRAM is an estimate.
@@ -525,18 +567,20 @@ SRAM timing                            The SRAMs have a typical view only, so ev
 10. Open items
 ==============
 
-The block is not signed off. R09's final database (after the threshold swap of
-``flow/eco_swaps.txt``) passed the whole sign-off run, SIGNOFF PASS with 28
-checks passed, but the following items are open.
+R11's final database (after the threshold swaps of its routed database)
+passed the whole sign-off run. The run ended in SIGNOFF PASS with 29 checks
+passed and 5 not applicable (frozen, antenna, rebuilt, levels and faults), and
+it was not run with the release bars (``--release``). Utilization is 56.17%,
+and the block's area check passes. In R11's runs of the timing loop
+(``make test-loop``) all 15 runs lock, at -200 to +200 ppm from power-up,
+after a core reset and after a return to ACQUIRE (Sandbank-TR Design Review,
+case R-1). The following items are open.
 
-* Utilization is 55.94% against at least 56% on the target outline, so the
-  die is one core row taller than the routed cells need.
-* The timing loop does not lock at +-200 ppm from power-up or after a core
-  reset (Sandbank-TR Design Review, case R-1). It locks at -100 to +100 ppm
-  from every start and at +-200 ppm after a return to ACQUIRE.
-* A routed ECO on the final database is not proven (case DR-19). A metal or
-  cell change after hand-off therefore needs a new route of the block.
-* R09 ran stage by stage. One ``make signoff`` from a clean checkout has not
-  been run on this state.
-* The hand-off views of R09 and their read-back are built by ``make views`` and
-  ``make check-views``; the figures of section 9 are R06's.
+* The timing read-back of the hand-off views fails with the 6 misses of
+  section 9.
+* The routed ECO (case DR-19) routed clean on R11's routed database and its
+  whole sign-off run passed, but the hand-off views come from the swap
+  database, and the routed ECO is not in the chain of ``make signoff``.
+* R11 was started at commit 068aaf8 and continued at dd0f4b1, with the stages
+  through detailed routing reused by content. No single uninterrupted
+  ``make signoff`` has been run at dd0f4b1.
