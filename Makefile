@@ -323,17 +323,25 @@ test-loop-fault:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Every stage to GDS, the whole sign-off run in both modes, and the project's
-# own checks. Each part runs even when an earlier one fails, and the target
-# fails at the end if any did. The sign-off run exits 0 on SIGNOFF OPEN,
-# where every miss is listed in signoff/pending.
+# Every stage to GDS, then the whole sign-off run in both modes beside the
+# project's own checks, which run one after another. Each part runs even
+# when another fails, and the target fails at the end if any did. The
+# sign-off run writes its output to build/signoff/full.log, printed at the
+# end; it exits 0 on SIGNOFF OPEN, where every miss is listed in
+# signoff/pending.
 OWN_CHECKS = test-fourstate test-scan check-routed test-routed-checks test-scan-fault \
              test-lanes test-lanes-fault test-lanes-netlist test-lanes-netlist-fault \
              test-loop test-loop-fault check-views units
 
 .PHONY: signoff
 signoff: gds
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) \
+	  > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	wait $$signoff_pid || status=1; \
+	printf '\n==== signoff run\n'; cat $(SIGNOFF_OUT)/full.log; \
+	[ $$status = 0 ] && echo "make signoff: sign-off run and own checks pass" \
+	  || echo "make signoff: FAIL in the sign-off run or an own check"; \
 	exit $$status

@@ -36,9 +36,11 @@ export ECO_HOLD_MARGIN         = 5
 export FILL_MASTERS            = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 
 # Routed database that the final views start from: 6_route.odb, the
-# threshold swaps on it (6_swap.odb), or 6_eco.odb once a routed ECO has
-# passed a whole sign-off run
-export FINISH_DB               = 6_swap.odb
+# threshold swaps on it (6_swap.odb), or the routed ECO (6_eco.odb). The
+# routed ECO is in the chain since its whole sign-off run on the database of
+# run R11 gave SIGNOFF PASS with hold at FF 2.8 ps better than the swaps
+# (run record R11, routed ECO).
+export FINISH_DB               = 6_eco.odb
 
 # Threshold swaps: setup target at SS, hold margin at FF and setup margin at
 # SS in ps, the bound on the number of swaps, and the file of forced swaps
@@ -111,9 +113,8 @@ $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.sum
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_tcl,6_route,scripts/route.tcl,ROUTE_STEP=detail)
 
-# Repair on the extracted routes, and incremental routing. This stage is not
-# yet in the chain to GDS: finish reads 6_swap.odb until a whole sign-off run
-# on the repaired database has been judged. When the router stops on pins
+# Repair on the extracted routes, and incremental routing; finish reads its
+# database (FINISH_DB). When the router stops on pins
 # without an access point (DRT-1231), eco.tcl adds their nets to the list of
 # nets to free, and the stage is run again from the routed database, at most
 # ECO_ATTEMPTS times.
@@ -134,7 +135,8 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
 # Threshold-flavour swaps on the routed database, chosen for each setup
 # endpoint at SS below ECO_SWAP_SETUP_TARGET and then each hold endpoint at
 # FF below ECO_SWAP_HOLD_MARGIN, after any listed in ECO_SWAPS.
-# They keep every footprint, so no routing is needed.
+# They keep every footprint, so no routing is needed. Out of the chain while
+# FINISH_DB names 6_eco.odb; kept for a routed database that needs only swaps.
 $(BUILD_DIR)/6_swap.odb: $(STAMPS)/swap.sum
 	$(call run_tcl,6_route_extract,scripts/extract.tcl,EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef)
 	$(call run_tcl,6_swap,scripts/eco_swap.tcl,ECO_SWAPS=$(ECO_SWAPS))
