@@ -60,10 +60,19 @@ foreach kind {cell net} {
 # ----------------------------------------------------------------------------
 
 # The integration's own driver feeds each pin of the model, so the arcs
-# start at the pin. Every input, clocks included, keeps the slew that the
-# mode's driving cell gives it and loses the cell's delay. OpenSTA has no
-# command that removes a driving cell, but setting one without a cell does.
+# start at the pin. A clock input keeps the slew that the mode's driving
+# cell gives it and loses the cell's delay. OpenSTA has no command that
+# removes a driving cell, but setting one without a cell does.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    continue
+  }
   set slews {}
   foreach min_max {min max} {
     foreach edge {rise fall} {
@@ -75,6 +84,14 @@ foreach port [all_inputs] {
     set_input_transition -$edge -$min_max $slew $port
   }
 }
+
+# A data input keeps the driving cell on its routed net, because the cell
+# and the net's resistance set the wire delay and the slew at the first
+# cell together. Timed from an ideal ramp at the pin instead, a long port
+# net makes the arcs slower than the flat block with the same driver, by
+# more than the views check allows. The driving cell's delay into the model
+# pin's capacitance, which the integration adds in front of the arcs, is
+# taken off them further down.
 
 # ----------------------------------------------------------------------------
 # Delay arcs
@@ -264,6 +281,139 @@ set derated_lib $views/${mode}_${corner}_derated.lib
 write_timing_model -library_name sandbank_tr_${mode}_${corner} $derated_lib
 
 # ----------------------------------------------------------------------------
+# Driving cell delay at the pin capacitance
+# ----------------------------------------------------------------------------
+
+# Each data input's driving cell is timed into the model pin's capacitance
+# alone. A load set on the net takes precedence over its parasitics. The
+# delay sits on the port's wire arcs, so it takes the net derates.
+proc pin_capacitances {file} {
+  set source [open $file]
+  set capacitances [dict create]
+  set pin ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^    pin\("(.+)"\) \{$} $line -> pin]} {
+      continue
+    }
+    if {$pin ne "" && [regexp {^      capacitance : ([0-9.]+);$} $line -> capacitance]} {
+      dict set capacitances $pin $capacitance
+      set pin ""
+    }
+  }
+  close $source
+  return $capacitances
+}
+
+sta::remove_delay_slew_annotations
+set capacitances [pin_capacitances $nominal_lib]
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} {
+    error "input $name: no net of the same name"
+  }
+  set_load -subtract_pin_load [dict get $capacitances $name] $net
+  lappend data_inputs $name
+}
+sta::find_delays
+
+# Nominal driving cell delay of each data input: {port {rise|fall {min max}}}
+set pin_drive [dict create]
+set vertices [sta::vertex_iterator]
+while {[$vertices has_next]} {
+  set vertex [$vertices next]
+  set pin [$vertex pin]
+  if {![$pin is_top_level_port] || [get_full_name $pin] ni $data_inputs} {
+    continue
+  }
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ne "wire"} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      set rise_fall [$arc to_edge_name]
+      set key [list [get_full_name $pin] $rise_fall]
+      set early [ps [$edge arc_delay $arc $scene min]]
+      set late  [ps [$edge arc_delay $arc $scene max]]
+      if {[dict exists $pin_drive {*}$key]} {
+        lassign [dict get $pin_drive {*}$key] held_early held_late
+        set early [expr {min($early, $held_early)}]
+        set late  [expr {max($late, $held_late)}]
+      }
+      dict set pin_drive {*}$key [list $early $late]
+    }
+  }
+  $edges finish
+}
+$vertices finish
+
+# Driving cell delay of an input for one table: check tables follow the
+# data edge, delay tables the output edge through the timing sense, and a
+# non-unate arc takes the larger delay late and the smaller early.
+proc drive_delay {input table sense side} {
+  set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+  if {[string match cell_* $table]} {
+    set other [expr {$edge eq "rise" ? "fall" : "rise"}]
+    if {$sense eq "negative_unate"} {
+      set edge $other
+    } elseif {$sense ne "positive_unate"} {
+      set edge [list $edge $other]
+    }
+  }
+  set index [expr {$side eq "early" ? 0 : 1}]
+  foreach rise_fall $edge {
+    if {![dict exists $::pin_drive $input $rise_fall]} {
+      error "input $input: no $rise_fall delay of its driving cell"
+    }
+  }
+  set delays [lmap rise_fall $edge {lindex [dict get $::pin_drive $input $rise_fall] $index}]
+  if {$side eq "early"} {
+    return [tcl::mathfunc::min {*}$delays]
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+# A timing group with the driving cell delay of its input taken off each
+# delay or check table, times factor
+proc without_drive {group input side factor} {
+  set sense ""
+  regexp {timing_sense : (\w+);} $group -> sense
+  set text ""
+  set shift ""
+  foreach line [split [string trimright $group \n] \n] {
+    if {[regexp {^        (cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{$} $line -> table]} {
+      set shift [expr {-$factor * [drive_delay $input $table $sense $side]}]
+    } elseif {$line eq "        \}"} {
+      set shift ""
+    } elseif {$shift ne "" && [regexp {^          values\("([^"]*)"\);$} $line -> values]} {
+      set line "          values(\"[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]\");"
+    }
+    append text $line\n
+  }
+  return $text
+}
+
+# The earliest arrivals from an input with its driving cell delay taken off
+proc early_without_drive {group pin input} {
+  set sense ""
+  regexp {timing_sense : (\w+);} $group -> sense
+  set earliest $::earliest
+  foreach edge {rise fall} {
+    set key [list $pin $input $edge]
+    if {[dict exists $earliest $key]} {
+      dict set earliest $key [expr {[dict get $earliest $key] - [drive_delay $input cell_$edge $sense early]}]
+    }
+  }
+  return $earliest
+}
+
+# ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
 
@@ -305,8 +455,13 @@ while {[gets $source line] >= 0} {
     if {$line eq "      \}"} {
       regexp {timing_type : (\w+);} $group -> type
       regexp {related_pin : "([^"]+)";} $group -> related
-      if {$type in {rising_edge combinational}} {
+      if {$type eq "combinational" && $related in $data_inputs} {
+        set group [without_drive $group $related late 1]
+        set twin [min_delay_group $group $pin $related $load [early_without_drive $group $pin $related]]
+      } elseif {$type in {rising_edge combinational}} {
         set twin [min_delay_group $group $pin $related $load $earliest]
+      }
+      if {$type in {rising_edge combinational}} {
         if {$twin eq ""} {
           lappend without_twin "$related>$pin"
         }
@@ -319,7 +474,10 @@ while {[gets $source line] >= 0} {
   } elseif {$pin ne "" && $line eq "    \}"} {
     foreach entry [dict get $checks $pin] {
       lassign $entry type related text
-      if {[is_check $type]} {
+      if {[is_check $type] && $pin in $data_inputs} {
+        set factor [expr {$type eq "setup_rising" ? [dict get $derates net late] : -[dict get $derates net early]}]
+        puts -nonewline $model [without_drive $text $pin [expr {$type eq "setup_rising" ? "late" : "early"}] $factor]
+      } elseif {[is_check $type]} {
         puts -nonewline $model $text
       }
     }
