@@ -16,13 +16,12 @@ the ports and the registers are specified in the Sandbank-TR Specification and
 the Sandbank-TR Interface. This document gives what the chip needs to place,
 connect, clock, power and test the block.
 
-Every measured figure names the run that gave it. R11 is the release run,
-one ``make signoff`` in a clean clone on the outline of section 2. It started
-at commit 068aaf8 and was continued at dd0f4b1, where the stages through
-detailed routing were reused by their content stamps and the threshold-swap
-ECO and every later stage ran again. Its whole sign-off run ended in SIGNOFF
-PASS, and the hand-off views of section 9 are R11's. The views' timing
-read-back still fails, so the items of section 10 stay open.
+Every measured figure names the run that gave it. R12 is the release run,
+one uninterrupted ``make signoff`` in a clean clone of commit 6da252a on the
+outline of section 2, with the routed ECO in the chain to GDS. Its whole
+sign-off run ended in SIGNOFF PASS. The hand-off views of section 9 were
+built from R12's final database at commit 4b9f4b7. Up to detailed routing, R12
+repeats R11 exactly (the same inputs and the same stage logs).
 
 2. Outline and pins
 ===================
@@ -36,12 +35,12 @@ Its figures are given in the following table.
 ==================== ================================================= =====
 Figure               Value                                             Run
 ==================== ================================================= =====
-Die                  168.480 x 174.960 um                              R11
-Core                 164.160 x 170.640 um, (2.160, 2.160) to           R11
+Die                  168.480 x 174.960 um                              R12
+Core                 164.160 x 170.640 um, (2.160, 2.160) to           R12
                      (166.320, 172.800) um
-Core margin          2.160 um on every side                            R11
-Rows                 632 rows of 0.270 um, site width 0.054 um         R11
-SRAM macros          three in a row along the north core edge, four    R11
+Core margin          2.160 um on every side                            R12
+Rows                 632 rows of 0.270 um, site width 0.054 um         R12
+SRAM macros          three in a row along the north core edge, four    R12
                      along the south core edge
 ==================== ================================================= =====
 
@@ -50,7 +49,7 @@ core is snapped down to the site grid. The die height is the 174.96 um of the
 flow settings, which holds a whole number of rows. The core height is 1.04
 times its width.
 
-The SRAM macros are placed as given in the following table, in R11's final
+The SRAM macros are placed as given in the following table, in R12's final
 database.
 
 =================== ================== ====== ====================== ==========
@@ -82,7 +81,7 @@ on M4, and pins on the north and south edges are on M5. Within a group the
 ports are spread evenly in the order listed, from south to north on the west
 and east edges and from west to east on the north and south edges. Buses run
 in bit order, bit 0 first. The groups are given in the following table, with
-the pin centres of R11's final database.
+the pin centres of R12's final database.
 
 ====== ===== ============================================== ==================== ==============
 Edge   Layer Ports, in order                                Span of centres (um) Pitch (um)
@@ -114,7 +113,7 @@ The bands are y 123.390 to 172.800 um (lane 0), 87.210 to 123.390 um (lane 1),
 51.300 to 87.210 um (lane 2) and 2.160 to 51.300 um (lane 3). The lane clock
 pins lie mid-band, at y 148.092, 105.324, 69.276 and 26.748 um for ``lclk0`` to
 ``lclk3``. The edges carry 396 pins (west), 547 (east), 12 (north) and 128
-(south), 1,083 signal pins in all, each on its planned edge and layer in R11. The supply pins are described in section 7.
+(south), 1,083 signal pins in all, each on its planned edge and layer in R12. The supply pins are described in section 7.
 
 3. Layers and keep-outs
 =======================
@@ -123,7 +122,7 @@ The block routes its signals on M2 to M7 and its clocks on M4 to M7. Its power
 grid has rails on M1 and M2 under the standard-cell rows, straps on M5, M6 and
 M7 over the whole core, and finer M5 straps over the SRAMs, whose own supply
 rails are on M4. The abstract of the block obstructs M1 to M7 over the whole
-outline, so the chip may route over the block on M8 and M9 only. R11 has no
+outline, so the chip may route over the block on M8 and M9 only. R12 has no
 wire of its own on M8 or M9. The use of each layer is given in the following
 table.
 
@@ -193,43 +192,45 @@ arrivals over every clock pin of the domain (registers, registers behind the
 clock gate and SRAM clock pins). The first stage is the arrival at the inputs
 that the clock pin drives, so it holds the driver's delay and the pin's wire.
 The figures at SS are given in the following table, in ps. They come from the
-block's own clock-tree check of R11 (``make check-routed``) in the ``func``
-mode, and the ``shift`` mode gave the same figures at both corners.
+block's own clock-tree check of R12 (``make check-routed``) in the ``func``
+mode, and the ``shift`` mode gave the same figures at both corners. The first
+stage was measured on R11's database, which has the same clock tree before
+the routed ECO.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (SS, R11)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (SS, R12)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,767  42.9  249.6     291.1     319.8     70.1   218.3     274.2
-clk_core, registers       1,713  -     249.6     279.2     291.6     42.0   218.3     252.5
-clk_acq (gated)           3,047  -     279.2     297.8     315.7     36.5   239.6     270.5
-clk_core, SRAM clock pins 7      -     309.2     313.8     319.8     10.6   265.3     274.2
-lclk0                     901    9.1   99.0      101.5     105.4     6.4    84.2      89.1
-lclk1                     901    11.0  100.7     103.0     105.0     4.3    85.5      88.8
-lclk2                     901    9.6   99.2      101.8     105.2     6.0    84.0      88.8
-lclk3                     901    9.1   98.8      101.2     104.1     5.3    83.9      88.0
-pclk                      281    22.0  128.6     135.2     143.0     14.4   110.8     124.2
+clk_core, all sinks       4,767  42.9  249.6     291.4     320.2     70.7   218.3     274.6
+clk_core, registers       1,713  -     249.6     279.2     291.6     42.0   218.3     252.4
+clk_acq (gated)           3,047  -     279.7     298.2     316.1     36.5   240.0     270.9
+clk_core, SRAM clock pins 7      -     309.5     314.2     320.2     10.7   265.6     274.6
+lclk0                     901    9.1   99.0      101.6     105.4     6.4    84.2      89.1
+lclk1                     901    11.0  100.9     103.2     105.2     4.4    85.7      89.0
+lclk2                     901    9.6   99.3      101.9     105.5     6.2    84.3      89.1
+lclk3                     901    9.1   98.7      101.3     104.1     5.4    83.9      88.0
+pclk                      281    22.0  128.7     135.3     143.0     14.4   110.9     124.2
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 The figures at FF, from the same check, are given in the following table.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (FF, R11)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (FF, R12)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,767  26.8  162.0     185.4     204.8     42.7   142.3     177.2
-clk_core, registers       1,713  -     162.0     180.4     194.4     32.4   142.3     169.0
-clk_acq (gated)           3,047  -     174.2     188.2     201.2     26.9   151.0     173.9
-clk_core, SRAM clock pins 7      -     193.5     198.9     204.8     11.2   167.6     177.2
+clk_core, all sinks       4,767  26.8  162.0     185.7     205.3     43.2   142.3     177.6
+clk_core, registers       1,713  -     162.0     180.5     194.5     32.4   142.3     169.0
+clk_acq (gated)           3,047  -     174.8     188.6     201.7     26.9   151.5     174.4
+clk_core, SRAM clock pins 7      -     193.9     199.4     205.3     11.3   167.9     177.6
 lclk0                     901    4.9   64.4      67.1      71.2      6.8    55.5      60.9
-lclk1                     901    6.2   65.6      68.0      70.3      4.7    56.4      60.1
-lclk2                     901    5.2   64.6      67.5      71.0      6.4    55.6      60.6
-lclk3                     901    5.1   64.6      67.2      70.2      5.6    55.6      59.9
-pclk                      281    12.4  83.8      90.3      97.8      14.0   72.5      83.8
+lclk1                     901    6.2   65.7      68.1      70.5      4.8    56.5      60.2
+lclk2                     901    5.2   64.7      67.6      71.2      6.5    55.6      60.8
+lclk3                     901    5.1   64.6      67.2      70.3      5.7    55.6      60.0
+pclk                      281    12.4  83.9      90.4      98.0      14.1   72.6      84.0
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 Every domain and group met the specification's limits of 350 ps insertion and
-80 ps skew in R11, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
+80 ps skew in R12, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
 a reference register of the block whose arrival is nearest the mean arrival of
 its clock (section 5). The chip meets those budgets as written when it clocks
 its own registers on these interfaces at that same arrival. The Liberty models
@@ -398,7 +399,7 @@ A reset of one domain alone may be applied at any time later, as in the table.
 The block has one supply domain, with the nets VDD and VSS. Its supply pins
 are the M7 straps of its grid, each 0.544 um wide and running the height of
 the core from y 2.151 to 172.809 um, 10.8 um apart for each net, with VSS
-5.4 um from VDD. In R11 VDD has 15 straps, from x 8.288 um, and VSS has 16,
+5.4 um from VDD. In R12 VDD has 15 straps, from x 8.288 um, and VSS has 16,
 from x 2.888 um (left edges). The chip should connect every strap, because the
 IR-drop figure below assumes an ideal supply on every pin shape. M8 straps of
 the chip, crossing the M7 straps, reach all of them. Inside the block the M7
@@ -412,14 +413,14 @@ share of that limit and its power are given in the following table.
 ===================================== ============================== =======
 Figure                                Value                          Run
 ===================================== ============================== =======
-Static IR drop, VDD, SS               0.87% (5.47 mV)                R11
-Static IR drop, VSS, SS               0.90% (5.67 mV)                R11
-Left to the chip's grid, worst rail   2.10% (13.2 mV)                R11
-Power of the sustained workload       85.4 mW                        R11
+Static IR drop, VDD, SS               0.87% (5.47 mV)                R12
+Static IR drop, VSS, SS               0.90% (5.67 mV)                R12
+Left to the chip's grid, worst rail   2.10% (13.2 mV)                R12
+Power of the sustained workload       85.4 mW                        R12
 (``func``, SS)
-of which SRAM macros                  50.2 mW                        R11
-of which clock network                11.2 mW                        R11
-of which leakage                      2.7 mW                         R11
+of which SRAM macros                  50.2 mW                        R12
+of which clock network                11.2 mW                        R12
+of which leakage                      2.7 mW                         R12
 ===================================== ============================== =======
 
 The worst drop on VDD lies at the SRAM ``u_fft_y1`` (113.876, 12.960 um), and
@@ -456,7 +457,7 @@ table. A chain marked inverting gives at ``scan_out`` the complement of the
 bit shifted into ``scan_in``.
 
 ============ ========== ============== ==========
-Chains       Clock      Length (R11)   scan_out
+Chains       Clock      Length (R12)   scan_out
 ============ ========== ============== ==========
 0, 1         lclk0      449 flops each inverting
 2, 3         lclk1      449 flops each inverting
@@ -467,10 +468,10 @@ Chains       Clock      Length (R11)   scan_out
 19           clk_core   424 flops      true
 ============ ========== ============== ==========
 
-The chains hold 8,578 flops in R11, none over the limit of 1,000. The order of
+The chains hold 8,578 flops in R12, none over the limit of 1,000. The order of
 the flops, and with it the inversion of a chain, is set by the stitching of
 each run, so the test program must take both from the netlist of the release.
-The lengths and inversions above are traced from R11's final netlist. In R11
+The lengths and inversions above are traced from R12's final netlist. In R12
 the shift flush of every chain passed in a simulation of the final netlist
 without cell delays, with all six clocks driven by one 100 MHz clock
 (``make test-scan``).
@@ -514,21 +515,30 @@ timing. The files are listed in the following table.
      - parasitics
      - read by the flat side of the timing check
 
-The views of R11 were built and read back by its ``make signoff``. The layout
-check passed with no miss: the LEF size and the GDS bounding box equal the die
-of 168.480 x 174.960 um, and all 1,083 signal pins lie on their planned edges
-and layers. The timing check failed with 6 misses, all at SS and none at FF.
-They are given in the following table, each found in both the ``func`` and
-the ``shift`` model. The check was not taken further for R11, so the cause of
-these misses is not established.
+The views were built from R12's final database at commit 4b9f4b7 and read
+back (``make check-views``). The layout check passed with no miss: the LEF
+size and the GDS bounding box equal the die of 168.480 x 174.960 um, and all
+1,083 signal pins lie on their planned edges and layers. The timing check
+passed in both modes at SS and FF. The largest port differences (model less
+flat) at SS are given in the following table, the same in both modes. At FF
+no port differs by more than 6.6 ps.
 
-================== =========================== ============ ============ ==============
-Figure             Ports over 10 ps            Model (ps)   Flat (ps)    Worst port
-================== =========================== ============ ============ ==============
-APB in2out_max     1 of 13                     681.8        671.6        ``apb_paddr[5]``
-scan setup         2 of 20 (13 in ``shift``)   69.5         57.9         ``scan_in[1]``
-scan hold          2 of 20 (13 in ``shift``)   -14.5        -3.2         ``scan_in[1]``
-================== =========================== ============ ============ ==============
+================== =============== ==================
+Figure             Difference      Port
+================== =============== ==================
+symbols setup      -8.3 ps         ``sym_dec[27]``
+scan setup         -8.3 ps         ``scan_in[9]``
+out_data c2q_min   +8.1 ps         ``out_data[297]``
+APB in2out_max     -1.0 ps         ``apb_paddr[7]``
+================== =============== ==================
+
+The same views written at 6da252a, in R12's ``make signoff``, missed on six
+port figures at SS by up to 11.6 ps (``scan_in[1]``, ``apb_paddr[5]``). Those
+models timed each data input from an ideal ramp at the pin, so that a long
+port net came out slower than with the real driver. The writer now keeps the
+driving cell of the constraints on each data input while the model is
+characterised, and takes its delay into the model pin's capacitance off the
+arcs.
 
 The GDS holds the SRAM macros (``fakeram7_64x256`` and ``fakeram7_128x64``) as
 empty cells, because the platform has no layout for them. The hand-off
@@ -547,18 +557,21 @@ Nominal delay arcs                     The delay arcs hold nominal delays, and t
 Minimum clock-to-output                Each delay arc has a min-delay twin from the earliest arrival at
                                        the output, at the output's own load. An arc without an earliest
                                        arrival (a hold false path) keeps its late table for both.
-Clock port driver                      The ``BUFx4_ASAP7_75t_R`` of the constraints is left out of every
-                                       arc, and each input keeps the slew that it gives.
+Port driver                            The ``BUFx4_ASAP7_75t_R`` of the constraints is taken off every
+                                       arc. Data inputs are characterised with it on their routed net,
+                                       clock inputs with its slew alone. With another driver the input
+                                       figures moved by -4.2 to +3.5 ps against flat timing (BUFx2 to
+                                       BUFx24, on R11's routed ECO database).
 Untimed scan ports in ``shift``        The ``shift`` models have no arcs on ``scan_in[11]``,
                                        ``scan_in[13]`` to ``scan_in[17]``, ``scan_in[19]``,
                                        ``scan_out[10]``, ``scan_out[12]`` to ``scan_out[17]`` and
-                                       ``scan_out[19]`` in R11, whose chain ends lie behind the clock
+                                       ``scan_out[19]`` in R12, whose chain ends lie behind the clock
                                        gate, because OpenSTA passes no edge through a gate with its
                                        test enable held high. The read-back does not compare them, and
                                        sign-off times these paths flat.
-Read-back misses                       The ports of the table above differ from the flat timing by up to
-                                       11.6 ps at SS, and their figures must be taken from the flat
-                                       netlist until the misses are closed.
+Clock-timed ports                      Figures against ``clk_core`` read about 8 ps pessimistic for
+                                       setup and clock-to-output, because the clock input is still
+                                       characterised without its driver.
 Supply pins                            VDD and VSS are plain input pins in the models, not pg_pins.
 SRAM timing                            The SRAMs have a typical view only, so every figure through an
                                        SRAM is an estimate.
@@ -567,20 +580,13 @@ SRAM timing                            The SRAMs have a typical view only, so ev
 10. Open items
 ==============
 
-R11's final database (after the threshold swaps of its routed database)
-passed the whole sign-off run. The run ended in SIGNOFF PASS with 29 checks
-passed and 5 not applicable (frozen, antenna, rebuilt, levels and faults), and
-it was not run with the release bars (``--release``). Utilization is 56.17%,
-and the block's area check passes. In R11's runs of the timing loop
-(``make test-loop``) all 15 runs lock, at -200 to +200 ppm from power-up,
-after a core reset and after a return to ACQUIRE (Sandbank-TR Design Review,
-case R-1). The following items are open.
+R12's final database (after the routed ECO) passed the whole sign-off run.
+The run ended in SIGNOFF PASS with 29 checks passed and 5 not applicable
+(frozen, antenna, rebuilt, levels and faults), and it was not run with the
+release bars (``--release``). Utilization is 56.18%, and the block's area
+check passes. The following items are open.
 
-* The timing read-back of the hand-off views fails with the 6 misses of
-  section 9.
-* The routed ECO (case DR-19) routed clean on R11's routed database and its
-  whole sign-off run passed, but the hand-off views come from the swap
-  database, and the routed ECO is not in the chain of ``make signoff``.
-* R11 was started at commit 068aaf8 and continued at dd0f4b1, with the stages
-  through detailed routing reused by content. No single uninterrupted
-  ``make signoff`` has been run at dd0f4b1.
+* The flow's own bound of 900 ps on ``scan_en`` is missed by 15.9 ps at nine
+  APB registers. Sign-off does not time it, since ``scan_en`` is static in
+  each mode, and the chip must hold it so.
+* The clock-input offset of the Liberty models given in section 9.

@@ -56,29 +56,30 @@ timing_loop     Mueller-Muller detector, PI filter, accumulator    clk_core  1
 apb_regs        registers, configuration and status handshakes     pclk      1
 =============== ================================================== ========= ===========
 
-The measured size of each unit in the routed database of run R09 is given in
+The measured size of each unit in the routed database of run R12 is given in
 the following table, for all instances of a unit together. Buffers that the
-clock tree, hold repair and the port buffering add belong to no unit.
+clock tree, hold repair and the port buffering add belong to no unit, and
+tap cells are not counted.
 
 =================================== ======== ===========
 Unit or group                       Cells    Area (um2)
 =================================== ======== ===========
-lane_rx (4)                         13,592   2,208.1
-lane_read (4)                       2,529    326.6
-aligner                             3,890    539.1
-capture (2)                         7,123    883.4
-fft (2)                             12,287   1,729.3
-band_edge                           6,747    942.7
-tone                                7,001    896.7
-timing_loop                         6,099    822.2
-apb_regs                            2,213    344.1
-reset synchronizers                 210      31.9
-SRAM and clock gate wrappers        391      29.6
-clock tree                          1,576    273.5
-hold buffers                        2,634    235.8
+lane_rx (4)                         13,594   2,213.2
+lane_read (4)                       2,524    325.4
+aligner                             3,867    535.7
+capture (2)                         7,080    879.2
+fft (2)                             12,348   1,736.1
+band_edge                           6,758    943.7
+tone                                6,991    898.5
+timing_loop                         6,121    823.5
+apb_regs                            2,217    344.0
+reset synchronizers                 208      31.7
+SRAM and clock gate wrappers        413      31.3
+clock tree                          1,609    276.6
+hold buffers                        2,703    242.8
 port buffers                        1,034    75.6
-other repair buffers                1,159    155.3
-total                               68,485   9,493.7
+other repair buffers                1,154    155.4
+total                               68,621   9,512.4
 =================================== ======== ===========
 
 3. Lane alignment

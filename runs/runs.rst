@@ -22,12 +22,15 @@ R08   routed ECO probe          b94d16f         -        -         -        -   
 R09   whole sign-off, GDS       a40e7ee         +11.2    0         +0.6     0        0     9,494       r09_closure_pass.rst
 R10   clock tree (trial)        fc9bf52         +11.8    0         +10.0    -        -     -           runs.rst
 R11   make signoff, clean       dd0f4b1         +11.5    0         +2.3     0        0     9,510       r11_release.rst
+R12   make signoff, clean       6da252a         +12.0    0         +5.1     0        0     9,512       r12_release.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 R10 took the two rows lower core through the clock tree on the RTL before
 the reseed rule, to see the outline's timing, and was stopped in global
 routing once that RTL was replaced. R11 started in a fresh clone at 068aaf8
 and ran its swap ECO and everything after it at dd0f4b1 (run record R11).
+R12 is one uninterrupted ``make signoff`` at 6da252a, with the routed ECO in
+the chain; its views were built again at 4b9f4b7 (run record R12).
 R07's DRC figure is the router's count after the ECO route. R09's hold is
 after the threshold-swap ECO; the routed database before it gave -0.6 ps. R05's slack is extracted from the detailed routes. The RTL is frozen at commit
 2a1023a, the first commit with every function check passing (run

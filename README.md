@@ -9,56 +9,57 @@ The block is one flat level, `sandbank_tr`, in ASAP7 at a 1.0625 GHz core
 clock, with seven SRAM macros. Sign-off covers the functional and scan-shift
 modes at SS and FF.
 
-![Routed layout of sandbank_tr](runs/route.png)
+![Routed layout of sandbank_tr, run R12](runs/route.png)
 
-Release 1.0 is the commit that carries this README. Its layout is run R11, one `make
-signoff` in a fresh clone (run record
-[runs/r11_release.rst](runs/r11_release.rst)), and the whole sign-off run gave
-SIGNOFF PASS in the `func` and `shift` modes at SS and FF, with 29 checks
-passed. All own checks passed on the final database but one: the Liberty models of the hand-off views differ from flat timing by more than 10 ps on six port figures at SS (listed in `signoff/pending`), so the block is signed off by the `signoff` command and the views carry that one listed miss. The table below gives the targets of the
-specification against the results of R11, or of the run named. The runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+Release 1.0 is the commit that carries this README. Its layout is run R12,
+one uninterrupted `make signoff` in a fresh clone of commit 6da252a (run
+record [runs/r12_release.rst](runs/r12_release.rst)). The whole sign-off run
+gave SIGNOFF PASS in the `func` and `shift` modes at SS and FF, with 29
+checks passed. Every own check passed in that run except the read-back of
+the Liberty views, whose writer was then corrected (commit 4b9f4b7): the
+views built again from R12's final database at that commit pass their
+read-back. The table below gives the targets of the specification against
+the results of R12. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +11.5 ps (func), +26.0 ps (shift), routed and extracted | R11 |
-| Hold at FF and SS, both modes | 0 ps or better | +2.3 ps at FF, +9.4 ps at SS | R11 |
-| Placed standard cells | about 69,000 | 68,601 (65,117 at synthesis) | R11 |
-| Standard-cell area | about 9,500 um2 | 9,509.5 um2, macros 6,112.9 um2 | R11 |
-| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | R11 |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 56.17% | R11 |
-| SLVT share | at most 35% | 29.66% of cells | R11 |
-| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.1 ps and 319.8 ps; lanes at most 6.4 ps and 105.4 ps; pclk 14.4 ps and 143.0 ps | R11 |
-| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 191.1 ps and 102.4 ps at SS, 102.5 ps and 57.3 ps at FF | R11 |
-| Slew | 320 ps | worst 308.8 ps (SE pin of a lane register) | R11 |
-| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | R11 |
-| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R11 |
-| Scan shift flush, 20 chains | pass | pass | R11 |
-| DRC, LVS, routing, equivalence, crossings | pass | pass | R11 |
-| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | R11 |
-| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | R11 |
-| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R11 |
-| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R11 |
-| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R11 |
-| Coverage, lines and branches | 90% | 100%, 99.85% | R11 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R11 |
-| Four-state run, no unknown control output | pass | pass | R11 |
-| Hand-off views read back | pass | GDS and LEF pass; Liberty misses 6 port figures at SS (miss) | R11 |
+| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | R12 |
+| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | R12 |
+| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | R12 |
+| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | R12 |
+| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | R12 |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | R12 |
+| SLVT share | at most 35% | 29.63% of cells | R12 |
+| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | R12 |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | R12 |
+| Slew | 320 ps | worst 278.3 ps | R12 |
+| Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | R12 |
+| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | R12 |
+| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R12 |
+| Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | R12 |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | R12 |
+| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | R12 |
+| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | R12 |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R12 |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R12 |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R12 |
+| Coverage, lines and branches | 90% | 100%, 99.85% | R12 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R12 |
+| Four-state run, no unknown control output | pass | pass | R12 |
+| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing | R12 database, views at 4b9f4b7 |
 
 ## What is open
 
-- The Liberty models of the views: six port figures at SS differ from flat
-  timing by 10.2 to 11.6 ps, against the 10 ps allowed, on ports with a long
-  wire from the pin (`scan_in[1]`, `apb_paddr[5]`). Three ways of writing
-  the models were tried (run record R11); moving the input buffers closer
-  to those pins needs a new layout.
-- CI takes about 29 minutes against an aim of about 20 (DR-22). Global
-  placement, with its timing-driven rebuffering, is most of the flow part,
-  which sets the time. CI was not timed again after the mutants got their
-  own sign-off run.
-- The routed ECO passed a whole sign-off run on R11's database (DR-19), but
-  `make signoff` keeps the threshold-swap ECO, which R11 was signed off
-  with.
+- CI took 1,915 s (32 minutes) on commit 40752eb, against an aim of about 20
+  (DR-22). Global placement, with its timing-driven rebuffering (13 of its
+  17 to 21 minutes), sets the time of the flow part, and a faster placement
+  changes the layout, so it needs a layout run of its own.
+- The flow's own bound of 900 ps on `scan_en` is missed by 15.9 ps at nine
+  APB registers in R12. Sign-off does not time it, since `scan_en` is static
+  in each mode.
+- The Liberty models keep an offset of about 8 ps on the figures of ports
+  timed against `clk_core`, because clock inputs are still characterised
+  without their driving cell. It is within the 10 ps of the views check.
 - Three mutants survive the testbench, with the reasons in run record B01.
 
 ## Layout of the repository
@@ -99,21 +100,20 @@ The flow part sets the time of CI, and its global placement takes about
 placement without the timing- and routability-driven passes took 2 minutes,
 but the floorplan check then missed its placed utilization (54.48% against
 53.2 +- 1), because that target allows for the buffers that the
-timing-driven passes remove, so CI keeps the full placement. Before the
-mutants got a run of their own, `.ci/run` passed in 29 minutes (1,728 s) in a
-fresh clone of commit 87ee70e with an empty HOME, on 11 cores with another
-run sharing four of them.
+timing-driven passes remove, so CI keeps the full placement. CI passed in
+1,915 s on commit 40752eb, with the mutants in a run of their own.
 
-`make` builds every stage to GDS, the last one from the routed database after
-the threshold swaps that `scripts/eco_swap.tcl` chooses for setup at SS and
-hold at FF, which need no routing. `make signoff` does the same and then runs the whole `signoff run`
-in both modes and the project's own checks: the four-state run, the scan flush
-of every chain, skew and insertion per domain in both modes, the Gray-bus
-report, SLVT share, utilization and die area (`make check-routed`), the fault
-cases of these checks, the lane runs with crossing delays (`make test-lanes`),
-the closed-loop runs of the timing loop (`make test-loop`), the hand-off views
-with their read-back (`make check-views`) and the size of each unit
-(`make units`). `make eco` is the routed ECO, outside the chain to GDS. A full
-run from a clean checkout took 3 h 39 min on 8 threads in R06. In R11 the
-stages to GDS took about 2 h 20 min on 8 threads (detailed routing 1 h 18 min),
-the sign-off run 32 min and the own checks 1 h 33 min.
+`make` builds every stage to GDS. After detailed routing, the routed ECO
+(`scripts/eco.tcl`) repairs setup and hold on the extracted routes and routes
+the changed nets again, and the final views and GDS are built from its
+database. `make signoff` does the same and then runs the whole `signoff run`
+in both modes beside the project's own checks: the four-state run, the scan
+flush of every chain, skew and insertion per domain in both modes, the
+Gray-bus report, SLVT share, utilization and die area (`make check-routed`),
+the fault cases of these checks, the lane runs with crossing delays on the
+RTL and on the final netlist (`make test-lanes`, `make test-lanes-netlist`),
+the closed-loop runs of the timing loop (`make test-loop`), the hand-off
+views with their read-back (`make check-views`) and the size of each unit
+(`make units`). The threshold-swap ECO (`scripts/eco_swap.tcl`, `make
+build/flow/6_swap.odb`) is kept outside the chain. Run times on 8 threads are
+given in the release record.
