@@ -53,7 +53,11 @@ the results of R12. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 - CI took 1,915 s (32 minutes) on commit 40752eb, against an aim of about 20
   (DR-22). Global placement, with its timing-driven rebuffering (13 of its
   17 to 21 minutes), sets the time of the flow part, and a faster placement
-  changes the layout, so it needs a layout run of its own.
+  changes the layout, so it needs a layout run of its own. The miss is
+  listed in `signoff/pending`.
+- R12's `make signoff` ran at 6da252a, before the Liberty writer was
+  corrected. The release commit's own `make signoff` has not been run as one
+  run; its views were checked on R12's database in a separate work tree.
 - The flow's own bound of 900 ps on `scan_en` is missed by 15.9 ps at nine
   APB registers in R12. Sign-off does not time it, since `scan_en` is static
   in each mode.
