@@ -23,6 +23,7 @@ R09   whole sign-off, GDS       a40e7ee         +11.2    0         +0.6     0   
 R10   clock tree (trial)        fc9bf52         +11.8    0         +10.0    -        -     -           runs.rst
 R11   make signoff, clean       dd0f4b1         +11.5    0         +2.3     0        0     9,510       r11_release.rst
 R12   make signoff, clean       6da252a         +12.0    0         +5.1     0        0     9,512       r12_release.rst
+R13   make signoff, clean       37c77a6         +12.0    0         +5.1     0        0     9,512       r13_release.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 R10 took the two rows lower core through the clock tree on the RTL before
@@ -31,6 +32,9 @@ routing once that RTL was replaced. R11 started in a fresh clone at 068aaf8
 and ran its swap ECO and everything after it at dd0f4b1 (run record R11).
 R12 is one uninterrupted ``make signoff`` at 6da252a, with the routed ECO in
 the chain; its views were built again at 4b9f4b7 (run record R12).
+R13, the release run, is one uninterrupted ``make signoff`` at 37c77a6, whose
+build inputs differ from R12's only in the view script; it gave R12's figures
+again and passed every own check (run record R13).
 R07's DRC figure is the router's count after the ECO route. R09's hold is
 after the threshold-swap ECO; the routed database before it gave -0.6 ps. R05's slack is extracted from the detailed routes. The RTL is frozen at commit
 2a1023a, the first commit with every function check passing (run
