@@ -9,57 +9,56 @@ The block is one flat level, `sandbank_tr`, in ASAP7 at a 1.0625 GHz core
 clock, with seven SRAM macros. Sign-off covers the functional and scan-shift
 modes at SS and FF.
 
-![Routed layout of sandbank_tr, run R12](runs/route.png)
+![Routed layout of sandbank_tr, run R13](runs/route.png)
 
-Release 1.0 is the commit that carries this README. Its layout is run R12,
-one uninterrupted `make signoff` in a fresh clone of commit 6da252a (run
-record [runs/r12_release.rst](runs/r12_release.rst)). The whole sign-off run
-gave SIGNOFF PASS in the `func` and `shift` modes at SS and FF, with 29
-checks passed. Every own check passed in that run except the read-back of
-the Liberty views, whose writer was then corrected (commit 4b9f4b7): the
-views built again from R12's final database at that commit pass their
-read-back. The table below gives the targets of the specification against
-the results of R12. The runs are recorded in [runs/runs.rst](runs/runs.rst).
+Release 1.0 is the commit that carries this README. Its layout is run R13,
+one uninterrupted `make signoff` in a fresh clone of commit 37c77a6 with an
+empty build folder (run record [runs/r13_release.rst](runs/r13_release.rst));
+the commits after 37c77a6 change only records and documents. The whole
+sign-off run gave SIGNOFF PASS in the `func` and `shift` modes at SS and FF,
+with 29 checks passed, and every own check passed in the same command, which
+ended with status 0. The block is signed off. The table below gives the
+targets of the specification against the results of R13, which repeated
+every figure of the earlier run R12. The runs are recorded in
+[runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | R12 |
-| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | R12 |
-| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | R12 |
-| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | R12 |
-| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | R12 |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | R12 |
-| SLVT share | at most 35% | 29.63% of cells | R12 |
-| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | R12 |
-| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | R12 |
-| Slew | 320 ps | worst 278.3 ps | R12 |
-| Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | R12 |
-| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | R12 |
-| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R12 |
-| Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | R12 |
-| DRC, LVS, routing, equivalence, crossings | pass | pass | R12 |
-| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | R12 |
-| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | R12 |
-| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R12 |
-| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R12 |
-| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R12 |
-| Coverage, lines and branches | 90% | 100%, 99.85% | R12 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R12 |
-| Four-state run, no unknown control output | pass | pass | R12 |
-| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing | R12 database, views at 4b9f4b7 |
+| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | R13, 37c77a6 |
+| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | R13, 37c77a6 |
+| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | R13, 37c77a6 |
+| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | R13, 37c77a6 |
+| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | R13, 37c77a6 |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | R13, 37c77a6 |
+| SLVT share | at most 35% | 29.63% of cells | R13, 37c77a6 |
+| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | R13, 37c77a6 |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | R13, 37c77a6 |
+| Slew | 320 ps | worst 278.3 ps | R13, 37c77a6 |
+| Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | R13, 37c77a6 |
+| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | R13, 37c77a6 |
+| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R13, 37c77a6 |
+| Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | R13, 37c77a6 |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | R13, 37c77a6 |
+| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | R13, 37c77a6 |
+| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | R13, 37c77a6 |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R13, 37c77a6 |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R13, 37c77a6 |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R13, 37c77a6 |
+| Coverage, lines and branches | 90% | 100%, 99.85% | R13, 37c77a6 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R13, 37c77a6 |
+| Four-state run, no unknown control output | pass | pass | R13, 37c77a6 |
+| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | R13, 37c77a6 |
 
 ## What is open
 
-- CI took 1,915 s (32 minutes) on commit 40752eb, against an aim of about 20
-  (DR-22). Global placement, with its timing-driven rebuffering (13 of its
+- CI took 1,915 s (32 minutes) on commit 40752eb, and 1,934 s on 37c77a6
+  in a rehearsal pinned to 7 cores beside R13's flow, against an aim of
+  about 20 (DR-22). Global placement, with its timing-driven rebuffering (13 of its
   17 to 21 minutes), sets the time of the flow part, and a faster placement
   changes the layout, so it needs a layout run of its own. The miss is
   listed in `signoff/pending`.
-- R12's `make signoff` ran at 6da252a, before the Liberty writer was
-  corrected. The release commit's own `make signoff` has not been run as one
-  run; its views were checked on R12's database in a separate work tree.
 - The flow's own bound of 900 ps on `scan_en` is missed by 15.9 ps at nine
-  APB registers in R12. Sign-off does not time it, since `scan_en` is static
+  APB registers in R13. Sign-off does not time it, since `scan_en` is static
   in each mode.
 - The Liberty models keep an offset of about 8 ps on the figures of ports
   timed against `clk_core`, because clock inputs are still characterised
