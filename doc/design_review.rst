@@ -172,8 +172,9 @@ no covering test or run yet.
        names pins without access, their nets too, and runs again.
      - run record R11: the routed ECO on R11's database routed to 0
        violations in its first attempt and its whole sign-off run gave
-       SIGNOFF PASS; since then it is in the chain to GDS, and run record
-       R12 gives it in one ``make signoff``
+       SIGNOFF PASS; since then it is in the chain to GDS, and run records
+       R12 and R13 give it in one ``make signoff`` (0 router violations
+       after the ECO route)
    * - DR-20
      - Utilization is reported but not judged, and the outline is not the
        56% one.
@@ -181,14 +182,14 @@ no covering test or run yet.
      - Die of 168.48 x 175.50 um for the frozen design; the area check judges
        56% or more and the die at 29,600 um2 or less. R09's routed cells came
        out 20 um2 smaller (55.94%), so the core is two rows lower.
-     - run records R11 and R12: die 168.48 x 174.96 um (29,477 um2),
-       utilization 56.17% and 56.18%, the area check passes
+     - run records R11, R12 and R13: die 168.48 x 174.96 um (29,477 um2),
+       utilization 56.17%, 56.18% and 56.18%, the area check passes
    * - DR-21
      - Skew behind the clock gate is measured in the func mode only.
      - low
      - The clock-tree check runs in both modes at SS and FF.
-     - run records R09, R11 and R12: every domain and group passes in both
-       modes (R12: clk_core 70.7 ps skew, 320.2 ps insertion at SS)
+     - run records R09, R11, R12 and R13: every domain and group passes in
+       both modes (R13: clk_core 70.7 ps skew, 320.2 ps insertion at SS)
    * - DR-22
      - CI takes 44 minutes against an aim of about 20.
      - low
@@ -198,8 +199,9 @@ no covering test or run yet.
        sets the time. A placement without the timing-driven passes took
        2 minutes but missed the floorplan check's placed utilization, so CI
        keeps the full placement.
-     - CI of commit 40752eb: passed in 1,915 s (32 minutes); open against
-       the aim of 20 minutes
+     - CI of commit 40752eb: passed in 1,915 s (32 minutes); a rehearsal on
+       commit 37c77a6, pinned to 7 cores beside the release run's flow,
+       passed in 1,934 s; open against the aim of 20 minutes
    * - R-1
      - Holding the phase word during reacquisition lets the sampling phase
        drift by 91 ppm against the symbols, so the seed is stale, and a window

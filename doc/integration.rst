@@ -16,12 +16,13 @@ the ports and the registers are specified in the Sandbank-TR Specification and
 the Sandbank-TR Interface. This document gives what the chip needs to place,
 connect, clock, power and test the block.
 
-Every measured figure names the run that gave it. R12 is the release run,
-one uninterrupted ``make signoff`` in a clean clone of commit 6da252a on the
+Every measured figure names the run that gave it. R13 is the release run,
+one uninterrupted ``make signoff`` in a clean clone of commit 37c77a6 on the
 outline of section 2, with the routed ECO in the chain to GDS. Its whole
-sign-off run ended in SIGNOFF PASS. The hand-off views of section 9 were
-built from R12's final database at commit 4b9f4b7. Up to detailed routing, R12
-repeats R11 exactly (the same inputs and the same stage logs).
+sign-off run ended in SIGNOFF PASS, and every own check of the block passed
+in the same command, the hand-off views of section 9 with their read-back
+among them. R13 repeats every layout figure of the earlier run R12, whose
+inputs differ only in the view script, and its routed picture is the same.
 
 2. Outline and pins
 ===================
@@ -35,12 +36,12 @@ Its figures are given in the following table.
 ==================== ================================================= =====
 Figure               Value                                             Run
 ==================== ================================================= =====
-Die                  168.480 x 174.960 um                              R12
-Core                 164.160 x 170.640 um, (2.160, 2.160) to           R12
+Die                  168.480 x 174.960 um                              R13
+Core                 164.160 x 170.640 um, (2.160, 2.160) to           R13
                      (166.320, 172.800) um
-Core margin          2.160 um on every side                            R12
-Rows                 632 rows of 0.270 um, site width 0.054 um         R12
-SRAM macros          three in a row along the north core edge, four    R12
+Core margin          2.160 um on every side                            R13
+Rows                 632 rows of 0.270 um, site width 0.054 um         R13
+SRAM macros          three in a row along the north core edge, four    R13
                      along the south core edge
 ==================== ================================================= =====
 
@@ -49,7 +50,7 @@ core is snapped down to the site grid. The die height is the 174.96 um of the
 flow settings, which holds a whole number of rows. The core height is 1.04
 times its width.
 
-The SRAM macros are placed as given in the following table, in R12's final
+The SRAM macros are placed as given in the following table, in R13's final
 database.
 
 =================== ================== ====== ====================== ==========
@@ -81,7 +82,7 @@ on M4, and pins on the north and south edges are on M5. Within a group the
 ports are spread evenly in the order listed, from south to north on the west
 and east edges and from west to east on the north and south edges. Buses run
 in bit order, bit 0 first. The groups are given in the following table, with
-the pin centres of R12's final database.
+the pin centres of R13's final database.
 
 ====== ===== ============================================== ==================== ==============
 Edge   Layer Ports, in order                                Span of centres (um) Pitch (um)
@@ -113,7 +114,7 @@ The bands are y 123.390 to 172.800 um (lane 0), 87.210 to 123.390 um (lane 1),
 51.300 to 87.210 um (lane 2) and 2.160 to 51.300 um (lane 3). The lane clock
 pins lie mid-band, at y 148.092, 105.324, 69.276 and 26.748 um for ``lclk0`` to
 ``lclk3``. The edges carry 396 pins (west), 547 (east), 12 (north) and 128
-(south), 1,083 signal pins in all, each on its planned edge and layer in R12. The supply pins are described in section 7.
+(south), 1,083 signal pins in all, each on its planned edge and layer in R13. The supply pins are described in section 7.
 
 3. Layers and keep-outs
 =======================
@@ -122,7 +123,7 @@ The block routes its signals on M2 to M7 and its clocks on M4 to M7. Its power
 grid has rails on M1 and M2 under the standard-cell rows, straps on M5, M6 and
 M7 over the whole core, and finer M5 straps over the SRAMs, whose own supply
 rails are on M4. The abstract of the block obstructs M1 to M7 over the whole
-outline, so the chip may route over the block on M8 and M9 only. R12 has no
+outline, so the chip may route over the block on M8 and M9 only. R13 has no
 wire of its own on M8 or M9. The use of each layer is given in the following
 table.
 
@@ -192,13 +193,13 @@ arrivals over every clock pin of the domain (registers, registers behind the
 clock gate and SRAM clock pins). The first stage is the arrival at the inputs
 that the clock pin drives, so it holds the driver's delay and the pin's wire.
 The figures at SS are given in the following table, in ps. They come from the
-block's own clock-tree check of R12 (``make check-routed``) in the ``func``
+block's own clock-tree check of R13 (``make check-routed``) in the ``func``
 mode, and the ``shift`` mode gave the same figures at both corners. The first
 stage was measured on R11's database, which has the same clock tree before
 the routed ECO.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (SS, R12)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (SS, R13)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 clk_core, all sinks       4,767  42.9  249.6     291.4     320.2     70.7   218.3     274.6
@@ -215,7 +216,7 @@ pclk                      281    22.0  128.7     135.3     143.0     14.4   110.
 The figures at FF, from the same check, are given in the following table.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (FF, R12)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (FF, R13)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 clk_core, all sinks       4,767  26.8  162.0     185.7     205.3     43.2   142.3     177.6
@@ -230,7 +231,7 @@ pclk                      281    12.4  83.9      90.4      98.0      14.1   72.6
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 Every domain and group met the specification's limits of 350 ps insertion and
-80 ps skew in R12, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
+80 ps skew in R13, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
 a reference register of the block whose arrival is nearest the mean arrival of
 its clock (section 5). The chip meets those budgets as written when it clocks
 its own registers on these interfaces at that same arrival. The Liberty models
@@ -399,7 +400,7 @@ A reset of one domain alone may be applied at any time later, as in the table.
 The block has one supply domain, with the nets VDD and VSS. Its supply pins
 are the M7 straps of its grid, each 0.544 um wide and running the height of
 the core from y 2.151 to 172.809 um, 10.8 um apart for each net, with VSS
-5.4 um from VDD. In R12 VDD has 15 straps, from x 8.288 um, and VSS has 16,
+5.4 um from VDD. In R13 VDD has 15 straps, from x 8.288 um, and VSS has 16,
 from x 2.888 um (left edges). The chip should connect every strap, because the
 IR-drop figure below assumes an ideal supply on every pin shape. M8 straps of
 the chip, crossing the M7 straps, reach all of them. Inside the block the M7
@@ -413,14 +414,14 @@ share of that limit and its power are given in the following table.
 ===================================== ============================== =======
 Figure                                Value                          Run
 ===================================== ============================== =======
-Static IR drop, VDD, SS               0.87% (5.47 mV)                R12
-Static IR drop, VSS, SS               0.90% (5.67 mV)                R12
-Left to the chip's grid, worst rail   2.10% (13.2 mV)                R12
-Power of the sustained workload       85.4 mW                        R12
+Static IR drop, VDD, SS               0.87% (5.47 mV)                R13
+Static IR drop, VSS, SS               0.90% (5.67 mV)                R13
+Left to the chip's grid, worst rail   2.10% (13.2 mV)                R13
+Power of the sustained workload       85.4 mW                        R13
 (``func``, SS)
-of which SRAM macros                  50.2 mW                        R12
-of which clock network                11.2 mW                        R12
-of which leakage                      2.7 mW                         R12
+of which SRAM macros                  50.2 mW                        R13
+of which clock network                11.2 mW                        R13
+of which leakage                      2.7 mW                         R13
 ===================================== ============================== =======
 
 The worst drop on VDD lies at the SRAM ``u_fft_y1`` (113.876, 12.960 um), and
@@ -457,7 +458,7 @@ table. A chain marked inverting gives at ``scan_out`` the complement of the
 bit shifted into ``scan_in``.
 
 ============ ========== ============== ==========
-Chains       Clock      Length (R12)   scan_out
+Chains       Clock      Length (R13)   scan_out
 ============ ========== ============== ==========
 0, 1         lclk0      449 flops each inverting
 2, 3         lclk1      449 flops each inverting
@@ -468,10 +469,10 @@ Chains       Clock      Length (R12)   scan_out
 19           clk_core   424 flops      true
 ============ ========== ============== ==========
 
-The chains hold 8,578 flops in R12, none over the limit of 1,000. The order of
+The chains hold 8,578 flops in R13, none over the limit of 1,000. The order of
 the flops, and with it the inversion of a chain, is set by the stitching of
 each run, so the test program must take both from the netlist of the release.
-The lengths and inversions above are traced from R12's final netlist. In R12
+The lengths and inversions above are traced from R13's final netlist. In R13
 the shift flush of every chain passed in a simulation of the final netlist
 without cell delays, with all six clocks driven by one 100 MHz clock
 (``make test-scan``).
@@ -512,27 +513,31 @@ timing. The files are listed in the following table.
      - netlist
      - ports against the abstract and the database
    * - ``final.spef``
-     - parasitics
+     - parasitics of SS and FF alike: the platform's extraction rules have
+       one process corner, and sign-off's extraction of SS, TT and FF is
+       one file too
      - read by the flat side of the timing check
 
-The views were built from R12's final database at commit 4b9f4b7 and read
-back (``make check-views``). The layout check passed with no miss: the LEF
+The views were built from R13's final database in R13's ``make signoff`` and
+read back (``make check-views``). The layout check passed with no miss: the LEF
 size and the GDS bounding box equal the die of 168.480 x 174.960 um, and all
 1,083 signal pins lie on their planned edges and layers. The timing check
 passed in both modes at SS and FF. The largest port differences (model less
 flat) at SS are given in the following table, the same in both modes. At FF
-no port differs by more than 6.6 ps.
+no port differs by more than 6.6 ps. The fault mode of the check, run on
+R13's final database, caught its four faults (a LEF pin moved off its edge,
+a setup arc removed, an output renamed and a clock-to-output 50 ps slower).
 
 ================== =============== ==================
 Figure             Difference      Port
 ================== =============== ==================
-symbols setup      -8.3 ps         ``sym_dec[27]``
-scan setup         -8.3 ps         ``scan_in[9]``
+symbols setup      -8.3 ps         ``sym_soft[65]``
+scan setup         -8.3 ps         ``scan_in[18]``
 out_data c2q_min   +8.1 ps         ``out_data[297]``
-APB in2out_max     -1.0 ps         ``apb_paddr[7]``
+APB in2out_max     -1.0 ps         ``apb_paddr[5]``
 ================== =============== ==================
 
-The same views written at 6da252a, in R12's ``make signoff``, missed on six
+The views written at 6da252a, in R12's ``make signoff``, missed on six
 port figures at SS by up to 11.6 ps (``scan_in[1]``, ``apb_paddr[5]``). Those
 models timed each data input from an ideal ramp at the pin, so that a long
 port net came out slower than with the real driver. The writer now keeps the
@@ -565,7 +570,7 @@ Port driver                            The ``BUFx4_ASAP7_75t_R`` of the constrai
 Untimed scan ports in ``shift``        The ``shift`` models have no arcs on ``scan_in[11]``,
                                        ``scan_in[13]`` to ``scan_in[17]``, ``scan_in[19]``,
                                        ``scan_out[10]``, ``scan_out[12]`` to ``scan_out[17]`` and
-                                       ``scan_out[19]`` in R12, whose chain ends lie behind the clock
+                                       ``scan_out[19]`` in R13, whose chain ends lie behind the clock
                                        gate, because OpenSTA passes no edge through a gate with its
                                        test enable held high. The read-back does not compare them, and
                                        sign-off times these paths flat.
@@ -580,7 +585,7 @@ SRAM timing                            The SRAMs have a typical view only, so ev
 10. Open items
 ==============
 
-R12's final database (after the routed ECO) passed the whole sign-off run.
+R13's final database (after the routed ECO) passed the whole sign-off run.
 The run ended in SIGNOFF PASS with 29 checks passed and 5 not applicable
 (frozen, antenna, rebuilt, levels and faults), and it was not run with the
 release bars (``--release``). Utilization is 56.18%, and the block's area

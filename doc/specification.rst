@@ -56,10 +56,10 @@ timing_loop     Mueller-Muller detector, PI filter, accumulator    clk_core  1
 apb_regs        registers, configuration and status handshakes     pclk      1
 =============== ================================================== ========= ===========
 
-The measured size of each unit in the routed database of run R12 is given in
-the following table, for all instances of a unit together. Buffers that the
-clock tree, hold repair and the port buffering add belong to no unit, and
-tap cells are not counted.
+The measured size of each unit in the routed database of runs R12 and R13 (the
+release run, which gave the same figures) is given in the following table, for
+all instances of a unit together. Buffers that the clock tree, hold repair and
+the port buffering add belong to no unit, and tap cells are not counted.
 
 =================================== ======== ===========
 Unit or group                       Cells    Area (um2)
