@@ -587,8 +587,9 @@ SRAM timing                            The SRAMs have a typical view only, so ev
 
 R13's final database (after the routed ECO) passed the whole sign-off run.
 The run ended in SIGNOFF PASS with 29 checks passed and 5 not applicable
-(frozen, antenna, rebuilt, levels and faults), and it was not run with the
-release bars (``--release``). Utilization is 56.18%, and the block's area
+(frozen, antenna, rebuilt, levels and faults). The same sign-off run with the
+release bars (``signoff run --release``) on R13's build gave SIGNOFF PASS as
+well, with the same checks. Utilization is 56.18%, and the block's area
 check passes. The following items are open.
 
 * The flow's own bound of 900 ps on ``scan_en`` is missed by 15.9 ps at nine

@@ -101,6 +101,12 @@ pin of 308.8 ps. Sign-off's clk_core skew and insertion are its own measure
 (the latest arrival against the mean); the project's check over every sink
 in both modes is given below.
 
+A second sign-off run on R13's build, with the release bars (``signoff run
+--release``, ``build/signoff/release``), started after ``make signoff`` and
+ended the same way, 29 passed and the same five not applicable, in 37 min::
+
+   SIGNOFF PASS sandbank_tr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 

@@ -17,7 +17,8 @@ empty build folder (run record [runs/r13_release.rst](runs/r13_release.rst));
 the commits after 37c77a6 change only records and documents. The whole
 sign-off run gave SIGNOFF PASS in the `func` and `shift` modes at SS and FF,
 with 29 checks passed, and every own check passed in the same command, which
-ended with status 0. The block is signed off. The table below gives the
+ended with status 0. A sign-off run with the release bars (`signoff run
+--release`) on the same build passed as well. The block is signed off. The table below gives the
 targets of the specification against the results of R13, which repeated
 every figure of the earlier run R12. The runs are recorded in
 [runs/runs.rst](runs/runs.rst).
