@@ -213,7 +213,7 @@ no covering test or run yet.
        is stale (0.056 UI per ppm). At 200 ppm no headroom is left above the
        offset's own rate, so the error that the stale seed leaves in the
        rail's direction stays. A window in TRACK reseeds the loop when the
-       loop has stayed on its rail (|INTEG| at least L - 64) through the
+       loop has stayed on its rail (``|INTEG|`` at least L - 64) through the
        window and the phase lies beyond the lock bound. Lock is required
        within two windows and 5,000 cycles of the first seed.
      - bench:loop (ramp at +1.43 and -1.44 codes a cycle held exactly over
@@ -251,7 +251,7 @@ no covering test or run yet.
        the loop stays inactive.
      - medium
      - PENDING has 25 bits, and a seed of the same sign as INTEG while
-       |INTEG| exceeds L/2 is taken the other way round the symbol period,
+       ``|INTEG|`` exceeds L/2 is taken the other way round the symbol period,
        so every seed drains within 1,329 cycles.
      - bench:loop (five seeds with INTEG at +-L and near L/2, each drained
        within its bound; on the frozen RTL the seeds at +-L never drained),

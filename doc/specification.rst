@@ -386,7 +386,7 @@ Stage 5 then computes, every cycle, with the loop active when it is tracking
 A seed sets PENDING, a 25-bit register, to the seed offset, read as a signed
 12-bit value, times 4096, so the accumulator approaches the measured phase at
 the remaining slew. A seed is taken in the first cycle of its pulse. A seed of
-the same sign as INTEG, while |INTEG| exceeds L/2 (6,316), is taken the other
+the same sign as INTEG, while ``|INTEG|`` exceeds L/2 (6,316), is taken the other
 way round the symbol period. PENDING is then the seed offset times 4096 minus
 2^24 for a positive seed, or plus 2^24 for a negative one, which is the seed
 with bit 24 inverted. The slew therefore has at least L/2 of headroom in the
@@ -395,17 +395,17 @@ seed's direction, or 1.5 L against it, and every seed drains within
 same sampling phase one symbol period away, so the symbol stream shifts by one
 symbol.
 
-Because |F + T| never exceeds L, ``pll_phase`` changes by at most four codes
+Because ``|F + T|`` never exceeds L, ``pll_phase`` changes by at most four codes
 between any two cycles, seed included. Outside tracking the integrator holds,
 and the phase word keeps ramping at the integrator's last frequency, so that
 the phase of the tone does not drift against the symbols while the loop
 reacquires.
 
-The loop is on its rail (ON_RAIL) when |INTEG| is at least L - 64 = 12,568,
+The loop is on its rail (ON_RAIL) when ``|INTEG|`` is at least L - 64 = 12,568,
 which is within 1 ppm of the limit, and no seed is pending. On the rail the
 loop cannot remove an error in the rail's direction, since that needs a step
 beyond L, and the tone unit then reseeds it (section 4.6). The flag and a
-second one for |INTEG| beyond L/2 with no seed pending are registered, and
+second one for ``|INTEG|`` beyond L/2 with no seed pending are registered, and
 both are low during a core reset.
 
 5.4 Closed-loop behaviour
@@ -440,17 +440,17 @@ loop into the ramp, which also leaves the seed stale, by 0.19 UI for the
 INTEG of 214 held at 0 ppm in the runs below.
 
 The loop is locked from the first word of a stretch of 2,000 cycles in which
-every |e| is at most 1/16 UI (256 codes). A slip is a change of the whole UI
+every ``|e|`` is at most 1/16 UI (256 codes). A slip is a change of the whole UI
 nearest to the unwrapped e after lock. With KP_SHIFT 4 and KI_SHIFT 10, at
 every offset up to 200 ppm either way, the loop must
 
 * lock within 2 W + 5,000 cycles of the seed that starts TRACK, where W is
   the window length (34,916 cycles at seven frames),
-* then hold |e| within the lock bound for 40,000 cycles without a slip,
+* then hold ``|e|`` within the lock bound for 40,000 cycles without a slip,
 
 from power-up, after a core reset alone (integrator cleared, accumulator
 kept) and after a return to ACQUIRE with the integrator held (reacquire). In
-every cycle |F + T| is at most L and ``pll_phase`` moves by at most four
+every cycle ``|F + T|`` is at most L and ``pll_phase`` moves by at most four
 codes.
 
 Near the steering limit only L less the offset's own rate, 63.16 units a cycle

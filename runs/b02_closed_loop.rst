@@ -16,9 +16,9 @@ in the testbench.
 Results
 -------
 
-The following table gives lock time (cycles from the seed), the worst |e|
-after lock (codes) and slips. A run that does not lock gives the worst |e|
-over its last 40,000 cycles. Every run of the changed rules kept |F + T|
+The following table gives lock time (cycles from the seed), the worst ``|e|``
+after lock (codes) and slips. A run that does not lock gives the worst ``|e|``
+over its last 40,000 cycles. Every run of the changed rules kept ``|F + T|``
 within 12,632 and the ``pll_phase`` step within four codes, and every run of
 the frozen rules within 12,288 and three codes.
 
@@ -44,7 +44,7 @@ Offset    Start        Frozen rules                     Changed rules
 
 At +150 and -150 ppm, 96 runs of the changed rules from 16 initial phases
 and each of the three starts (``--ppm 150 -150 --phases 16 --seed 2``) all
-locked, within 2,293 cycles, with the worst |e| after lock 22.6 codes and no
+locked, within 2,293 cycles, with the worst ``|e|`` after lock 22.6 codes and no
 slip. In 16 of the 32 reacquire runs the seed was reversed. Under the frozen
 rules at +200 ppm a 100,000-cycle run slipped every 17,476 to 17,683 cycles.
 
@@ -101,7 +101,7 @@ sections 4.6 and 5.3). In the model at seven frames every run locks; the runs
 at 0 and +-100 ppm are unchanged from the changed rules above, and the runs at
 +-200 ppm from power-up and after a core reset are reseeded by the second
 window after the seed (29,916 cycles) and lock 30,256 to 30,326 cycles after
-the first seed, worst |e| 170.3 to 174.4 codes, no slip. The reacquire runs
+the first seed, worst ``|e|`` 170.3 to 174.4 codes, no slip. The reacquire runs
 at +-200 ppm lock in 604 and 605 cycles (worst 186.7 and 189.1). The model's
 tests (``make test-model``) now require lock at +-200 ppm from power-up with
 one-frame windows, and fail once with the reseed bound set beyond every phase.
@@ -109,11 +109,11 @@ one-frame windows, and fail once with the reseed bound set beyond every phase.
 The testbench runs (``make test-loop``, ``tests/loop/run.sh``, Verilator,
 +test=closed, seeds 41 to 55, logs in ``build/loop/``) put the RTL in the
 loop of the sampling phase. The following table gives lock time (cycles from
-the first seed), cycles held, slips and the worst |e| after lock. Every run
+the first seed), cycles held, slips and the worst ``|e|`` after lock. Every run
 kept the ``pll_phase`` step within four codes.
 
 ========= ============ ========= ======== ====== ===========
-Offset    Start        Lock      Held     Slips  Worst |e|
+Offset    Start        Lock      Held     Slips  Worst ``|e|``
 ========= ============ ========= ======== ====== ===========
 -200 ppm  power-up     22,200    40,159   0      0.0414 UI
 -100 ppm  power-up     1,187     40,151   0      0.0063 UI

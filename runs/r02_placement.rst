@@ -1,6 +1,6 @@
-=====================================
+=======================================
 R02 Placement on the Designed Floorplan
-=====================================
+=======================================
 
 The full design was placed on its designed floorplan at the 941 ps clock:
 floorplan from the synthesized area at 56% utilization, macros placed by

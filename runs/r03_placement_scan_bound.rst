@@ -1,6 +1,6 @@
-=====================================
+============================================
 R03 Placement with the Scan Controls Bounded
-=====================================
+============================================
 
 R02 waived the fan-out of ``scan_en`` and ``scan_mode`` as unconstrained,
 because the flow's constraints gave them no delay. The scan-port constraints now

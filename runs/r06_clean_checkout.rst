@@ -1,6 +1,6 @@
-=====================================
+======================================
 R06 Make Signoff from a Clean Checkout
-=====================================
+======================================
 
 R06 is one ``make signoff`` in a fresh checkout of commit b507b46, with an
 empty build folder, on 8 threads. It took the full-size block from synthesis
