@@ -10,12 +10,18 @@ coherent-lite receiver DSP. It sits between four ADC lanes and the equalizer.
 It realigns the four lane streams into one 384-bit word for the equalizer,
 estimates the sampling phase from the spectrum of the aligned stream, and then
 tracks that phase with a Mueller-Muller loop that drives the interpolator of the
-sampling PLL through a 12-bit phase word.
+sampling PLL through a 12-bit phase word. The aligner also measures the lane
+skew at every common strobe read and warns when it nears the deskew range.
 
 The block is one flat level, ``sandbank_tr``, in ASAP7 at a 1.0625 GHz core
 clock. It contains about 69,000 placed cells in 9,500 um2 of standard cells,
 and seven SRAM macros. The elastic buffers are eight entries deep (D = 8), the
 least depth that absorbs four words of lane skew.
+
+This document specifies release 1.1. It adds the lane skew measure
+(section 3.5) to release 1.0 as a functional ECO on the routed database of
+release 1.0, and changes no port. Every function of release 1.0 is kept. The
+changes are listed in section 11.
 
 Lanes 0 and 1 carry the X polarization (in-phase, quadrature) and lanes 2 and 3
 the Y polarization. Each lane word holds sixteen 6-bit two's complement samples,
@@ -47,7 +53,8 @@ Unit            Function                                           Clock     Ins
 =============== ================================================== ========= ===========
 lane_rx         input register, elastic buffer, Gray write pointer lclkN     4
 lane_read       pointer synchronizer, occupancy, read mux, lap tag clk_core  4
-aligner         strobe search, common read, checks, output stages  clk_core  1
+aligner         strobe search, common read, checks, skew measure,  clk_core  1
+                output stages
 capture         capture buffer, frame read-back, window            clk_acq   2
 fft             256-point constant-geometry FFT                    clk_acq   2
 band_edge       band-edge products, tone memory accumulation       clk_acq   1
@@ -56,10 +63,12 @@ timing_loop     Mueller-Muller detector, PI filter, accumulator    clk_core  1
 apb_regs        registers, configuration and status handshakes     pclk      1
 =============== ================================================== ========= ===========
 
-The measured size of each unit in the routed database of runs R12 and R13 (the
-release run, which gave the same figures) is given in the following table, for
-all instances of a unit together. Buffers that the clock tree, hold repair and
-the port buffering add belong to no unit, and tap cells are not counted.
+The measured size of each unit in the routed database of release 1.0, runs
+R12 and R13 (the release run, which gave the same figures), is given in the
+following table, for all instances of a unit together. Buffers that the clock
+tree, hold repair and the port buffering add belong to no unit, and tap cells
+are not counted. The ECO of release 1.1 adds its cells to this database, in
+the aligner, the read side of the lanes and ``apb_regs``.
 
 =================================== ======== ===========
 Unit or group                       Cells    Area (um2)
@@ -139,7 +148,8 @@ From D - 2 words of skew (six words at D = 8) an overflow or a skew error is
 flagged within 256 lane words. Between D - 4 and D - 2 words the outcome is
 not specified: the stream can be correct, torn words can pass, and the flag
 can be missing, because the early lane rewrites the entry within one core
-cycle of the latest read.
+cycle of the latest read. The lane skew measure of section 3.5 shows such a
+skew with SKEW_WARN.
 
 3.3 Aligner states
 ------------------
@@ -185,6 +195,155 @@ crossing path. Lane n occupies bits
 values while ``out_valid`` is low. The core clock is 6.25% faster than the
 lanes, so about one cycle in 17 carries no word. This rate headroom shows as
 bubbles and never as lost samples.
+
+3.5 Lane skew measure
+---------------------
+
+The aligner measures the lane skew in lane words at every common strobe read.
+A common strobe read is a read in which all four lanes read a strobe word
+together and the word is passed on. It is either the read that takes the
+aligner from SEARCH to ALIGNED, or a common read in ALIGNED whose four heads
+are strobe words and which shows no overflow, underflow or misalignment. Every
+aligned word that leaves with ``out_strobe`` set comes from one. At 0 ppm a
+common strobe read occurs every 64 lane words, which is exactly 68 core cycles.
+
+The quantities of the measure are given in the following table. They are
+taken in the cycle of the read, before it, so the head word is counted.
+
+========== ========================================================== ==========
+Quantity   Definition                                                 Range
+========== ========================================================== ==========
+occupancy  write count of the lane as its Gray pointer synchronizer   1 to D
+           shows it, less its read count, modulo 2D (modulo 16 at
+           D = 8)
+offset     occupancy of the lane less the smallest occupancy of the   0 to D - 1
+           four lanes
+spread     largest offset of the four lanes                           0 to D - 1
+========== ========================================================== ==========
+
+The ranges hold while no strobe entry has been rewritten, as at every common
+strobe read within the deskew range. Offsets and the spread are 4-bit values.
+Because the occupancy counts lane words, where the core edges fall does not
+enter the measure.
+
+Two core cycles after a common strobe read, each 4-bit field of LANE_SKEW
+takes the offset of its lane if the offset is larger, and SKEW_WARN is raised
+if the spread is at least SKEW_LIMIT. A lane reset seen in either of those two
+cycles drops both, as it drops the aligner's other events (section 3.3). The
+reset pointer of a lane can reach the reader before its reset does, and would
+otherwise show as a large occupancy. At zero skew with the read count at 9,
+such a pointer gives (0 - 9) mod 16 = 7 words.
+
+LANE_SKEW therefore holds the largest offset of each lane at any common strobe
+read since the aligner last left DOWN. It clears when the aligner leaves DOWN,
+which starts every search after a reset and after ALIGN_ENABLE is set, and on
+a core reset. It holds while the aligner is DOWN and through a return from
+ALIGNED to SEARCH. Because it is a running maximum, every status snapshot
+carries it, although a snapshot completes every 30 to 40 ns and a common
+strobe read comes only every 64 ns.
+
+SKEW_LIMIT is 4 after reset. A limit of 0 warns at every common strobe read.
+The spread within the deskew range is at most D - 1 = 7, so a limit of 8 or
+more never warns there. The registers are described in the Sandbank-TR
+Interface, section 2.
+
+3.6 Skew band
+-------------
+
+The spread that a given skew gives follows from the crossing bounds of
+section 6.2. Lane i writes its strobe word at time t_i, taken at the clock pin
+of its write pointer, and the lane period is u. Step m of its pointer, the
+write of word m after the strobe word, reaches the first stage of its
+synchronizer at t_i + m u + d, where d is the delay of the one Gray bit that
+the step changes, 0 to 650 ps. The bits of one bus lie within 200 ps of each
+other, which is less than u, so the steps arrive in order and the first stage
+always holds the code of a whole count. Core edge c reaches that stage at
+c + s_i. The crossing bound ignores clock latency, so the core skew between
+the synchronizers of two lanes, up to 80 ps (section 6.1), adds to it.
+
+At a common strobe read every head is its lane's strobe word, so the
+occupancy of lane i is the number of its steps that arrived before the edge
+c that the read uses:
+
+    O_i = ceil((c + s_i - t_i - d_i) / u)
+
+with d_i an effective delay within the bound. The bound includes the setup
+time of the first stage, so a bit caught in its aperture resolves to a count
+that the formula allows. For two lanes whose strobe words are written x lane
+words apart (t_j = t_i + x u) the difference is
+
+    O_i - O_j = floor(z) or ceil(z), with z = x + (s_i - s_j + d_j - d_i) / u
+
+where ``|s_i - s_j + d_j - d_i|`` is at most 650 + 80 = 730 ps. The difference
+therefore lies from floor(x - 730 / u) to ceil(x + 730 / u), and both ends
+occur within the bounds. The spread is the difference of one pair of lanes,
+and no two lanes are further apart than the lane skew.
+
+With a limit K, the spread stays below K up to a skew of K - 1 - 730 / u
+words and reaches K from K + 730 / u words. At two words and the default
+K = 4, x + 730 / u = 2.73 at 0 ppm, so the spread is at most ceil(2.73) = 3,
+and the skew can grow by (3 - 2.73) x 1,000 ps = 270 ps before a spread of 4
+can occur. At five words, x - 730 / u = 4.27, so the spread is at least
+floor(4.27) = 4, with the same 270 ps to spare. In general both margins are
+u - 730 ps. Without the core skew they would be 350 ps at 0 ppm. The points
+and margins at the slowest, nominal and fastest lane clock are given in the
+following table.
+
+========== ============ ========================== ========================== =========
+Offset     Lane period  Spread at most 3 up to     Spread at least 4 from     Margin
+========== ============ ========================== ========================== =========
+-200 ppm   1,000.2 ps   2.27015 words, 2,270.6 ps  4.72985 words, 4,730.8 ps  270.2 ps
+0 ppm      1,000.0 ps   2.27000 words, 2,270.0 ps  4.73000 words, 4,730.0 ps  270.0 ps
++200 ppm   999.8 ps     2.26985 words, 2,269.4 ps  4.73015 words, 4,729.2 ps  269.8 ps
+========== ============ ========================== ========================== =========
+
+At -200 ppm 730 / 1,000.2 = 0.72985, so the margin is 0.27015 x 1,000.2 ps
+= 270.2 ps. At +200 ppm 730 / 999.8 = 0.73015, and the margin is
+0.26985 x 999.8 ps = 269.8 ps.
+
+Skew is counted at the pins (section 3.2), and the lane clock trees add the
+difference of their arrivals at the write pointers. In the routed database of
+release 1.0 (run R13) the lane tree arrivals lie within 98.7 to 105.5 ps at
+SS and 64.4 to 71.2 ps at FF, so they differ by at most 6.8 ps, which the
+margin covers.
+
+3.7 Outcome by skew
+-------------------
+
+The outcome at whole words of skew and the default limit is given in the
+following table. The spread is the range of section 3.6.
+
+=========== ========== ==========================================================
+Lane skew   Spread     SKEW_WARN at SKEW_LIMIT 4
+=========== ========== ==========================================================
+0 words     0 to 1     never
+1 word      0 to 2     never
+2 words     1 to 3     never
+3 words     2 to 4     can be set
+4 words     3 to 5     can be set
+5 words     4 to 6     set at the first common strobe read, unless the search
+                       fails and SKEW_ERROR is raised
+6 words     5 to 7     set if a common strobe read occurs, otherwise SKEW_ERROR
+                       is raised
+=========== ========== ==========================================================
+
+From five words the strobe search completes only if the late lane's strobe
+word is read before the early lane's strobe entry is rewritten. The read
+comes two to three core cycles after the late lane's pointer step reaches its
+first synchronizer stage, so d_L + 1,882 ps to d_L + 2,824 ps after the late
+write, where d_L is the delay of that step. The rewrite reaches the read side
+(8 - x) u + d_E after the late write, where d_E is the smaller of the delays
+of that entry's strobe bit and lap tag. At five words the search therefore
+always completes while d_L - d_E is below about 176 ps (3,000 - 2,824 ps). At
+six words it can complete only while d_L - d_E is below about 118 ps
+(2,000 - 1,882 ps), and then only at some core phases.
+
+When the search completes, SKEW_WARN is set at that read. When it does not,
+the waits of the early lane fail, and the second failure raises SKEW_ERROR
+(section 3.3) with no common strobe read, so SKEW_WARN stays clear and
+LANE_SKEW keeps 0. A skew of five words or more therefore always shows as
+SKEW_WARN or SKEW_ERROR. From six words section 3.2 also applies, and OVERFLOW
+or SKEW_ERROR is flagged within 256 lane words.
 
 4. Acquisition engine
 =====================
@@ -513,10 +672,10 @@ latency, with no hold check), and no clock group is used. The crossings are:
   skew),
 * the buffer entries, read through the read mux and qualified by the
   synchronized write pointer,
-* the configuration image (pclk to clk_core), qualified by a toggle
-  synchronizer,
-* the status snapshot (clk_core to pclk), qualified by a request and
-  acknowledge toggle pair,
+* the configuration image (pclk to clk_core), SKEW_LIMIT included, qualified
+  by a toggle synchronizer,
+* the status snapshot (clk_core to pclk), LANE_SKEW and SKEW_WARN included,
+  qualified by a request and acknowledge toggle pair,
 * every reset observer.
 
 6.3 Resets
@@ -543,20 +702,27 @@ rst_core_n     The aligner goes to DOWN, every lane buffer restarts (write and
                read side), the acquisition engine and state restart in ACQUIRE,
                and the integrator, pending offset and loop pipeline clear.
                ``pll_phase`` takes the step already in the accumulator and
-               then holds. Symbols are ignored. After release the core
-               loads the whole configuration image. The APB side reports the
-               core in reset and marks the snapshot stale. Flags and
+               then holds. Symbols are ignored. LANE_SKEW and any skew warning
+               not yet raised clear, and SKEW_LIMIT returns to 4. After release
+               the core loads the whole configuration image, SKEW_LIMIT
+               included. The APB side reports the core in reset and marks the
+               snapshot stale. Flags, the status registers and the
                configuration in the APB domain are kept.
 rst_laneN_n    Lane N stops writing and its buffer restarts. The aligner goes to
                DOWN and discards the other lanes at their arrival rate, the
                acquisition state returns to ACQUIRE, and after release the
                strobe search restarts on all four lanes. The phase word keeps
-               ramping at the last frequency. The APB side reports the lane in
+               ramping at the last frequency. A common strobe read in the two
+               cycles before the reset is seen neither warns nor updates
+               LANE_SKEW, which holds while the aligner is DOWN and clears
+               when the search restarts. The APB side reports the lane in
                reset.
-rst_apb_n      Registers return to their defaults and FLAGS clears.
-               ``apb_pready`` is low. After release the configuration toggle
-               flips once, so the core takes the defaults. The core keeps
-               running.
+rst_apb_n      Registers return to their defaults, FLAGS and IRQ_ENABLE clear,
+               and the status registers, LANE_SKEW included, read 0 until the
+               next snapshot. ``apb_pready`` is low. After release the
+               configuration toggle flips once, so the core takes the
+               defaults, SKEW_LIMIT 4 among them. The core keeps running, and
+               its own LANE_SKEW is kept.
 all together   As above, and the phase accumulator and ``pll_phase`` clear to
                zero. They clear only while ``rst_core_n`` and ``rst_apb_n`` are
                both low, as at power-up.
@@ -739,3 +905,20 @@ macros have a typical view only, so their cell delays are derated by 10%
 
 The constraints set no maximum transition or fanout of their own. The Liberty
 limits apply, and the clock-pin slew limit of sign-off is met by the tree.
+
+11. Revision history
+====================
+
+The releases are listed in the following table.
+
+======== ============ ===============================================================
+Release  ID           Changes
+======== ============ ===============================================================
+1.0      0x53540100   First release, signed off in run R13.
+1.1      0x53540101   Lane skew measure (section 3.5): LANE_SKEW at 0x03C, SKEW_WARN
+                      in FLAGS bit 12 with its enable in IRQ_ENABLE bit 12,
+                      SKEW_LIMIT in CTRL[11:8], so CTRL resets to 0x00000407.
+                      Offset 0x03C no longer answers with an error. Built as a
+                      functional ECO on the routed database of release 1.0, with
+                      no port changed.
+======== ============ ===============================================================
