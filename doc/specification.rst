@@ -262,8 +262,8 @@ c + s_i. The crossing bound ignores clock latency, so the core skew between
 the synchronizers of two lanes, up to 80 ps (section 6.1), adds to it.
 
 At a common strobe read every head is its lane's strobe word, so the
-occupancy of lane i is the number of its steps that arrived before the edge
-c that the read uses:
+occupancy of lane i is the number of its steps that arrived before edge c,
+at which the first stage sampled the pointer that the read sees:
 
     O_i = ceil((c + s_i - t_i - d_i) / u)
 
