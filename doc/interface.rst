@@ -95,24 +95,26 @@ follows the last register of its chain.
 2. Registers
 ============
 
-The registers are listed in the following table. Reset values are those after
-an APB reset. Read-only status comes from the last snapshot of the core
-(section 3.2).
+The registers of release 1.1 are listed in the following table. Reset values
+are those after an APB reset. Read-only status comes from the last snapshot of
+the core (section 3.2). Offsets from 0x040 upwards are outside the register
+map. Section 6 gives the changes from release 1.0.
 
 ======= ================ ====== ============ =====================================================
 Offset  Name             Access Reset        Fields
 ======= ================ ====== ============ =====================================================
-0x000   ID               RO     0x53540100   block identifier and revision
-0x004   CTRL             RW     0x00000007   [0] ALIGN_ENABLE, [1] ACQ_ENABLE, [2] LOOP_ENABLE,
-                                             [3] FORCE_TRACK
+0x000   ID               RO     0x53540101   block identifier and revision (1.1)
+0x004   CTRL             RW     0x00000407   [0] ALIGN_ENABLE, [1] ACQ_ENABLE, [2] LOOP_ENABLE,
+                                             [3] FORCE_TRACK, [11:8] SKEW_LIMIT
 0x008   WINDOW           RW     0x00000207   [2:0] FRAMES, [11:8] LOWER_COUNT
 0x00C   THRESH_HI        RW     0x00000300   upper tone threshold
 0x010   THRESH_LO        RW     0x00000180   lower tone threshold
 0x014   LOOP             RW     0x000000A4   [3:0] KP_SHIFT, [7:4] KI_SHIFT, [27:16] PHASE_TRIM
-0x018   IRQ_ENABLE       RW     0x00000000   [11:0] one enable for each bit of FLAGS
+0x018   IRQ_ENABLE       RW     0x00000000   [12:0] one enable for each bit of FLAGS
 0x01C   FLAGS            W1C    0x00000000   [3:0] OVERFLOW (per lane), [7:4] UNDERFLOW (per
                                              lane), [8] MISALIGN, [9] SKEW_ERROR,
-                                             [10] TONE_ACQUIRED, [11] TONE_LOST
+                                             [10] TONE_ACQUIRED, [11] TONE_LOST,
+                                             [12] SKEW_WARN
 0x020   STATUS           RO     0x0000F100   [0] SNAPSHOT_VALID, [1] ALIGNED, [2] TRACKING,
                                              [7:4] LANE_DOWN (core view), [8] CORE_IN_RESET,
                                              [15:12] LANE_IN_RESET
@@ -122,6 +124,8 @@ Offset  Name             Access Reset        Fields
 0x030   FREQUENCY        RO     0x00000000   integrator, 2^-12 code a cycle, sign-extended
 0x034   FRAME_INTERVAL   RO     0x00000000   [15:0] last, [31:16] largest since core reset
 0x038   WINDOW_COUNT     RO     0x00000000   [15:0] windows evaluated since core reset
+0x03C   LANE_SKEW        RO     0x00000000   [3:0] lane 0, [7:4] lane 1, [11:8] lane 2,
+                                             [15:12] lane 3, largest offset in lane words
 ======= ================ ====== ============ =====================================================
 
 Unused bits read as zero. Fields of the written registers are described here.
@@ -138,9 +142,23 @@ Unused bits read as zero. Fields of the written registers are described here.
   as 1).
 * KP_SHIFT, KI_SHIFT: right shifts of the proportional and integral gains.
 * PHASE_TRIM: added to the tone phase to form the seed, modulo 4096.
+* SKEW_LIMIT: spread of one common strobe read, in lane words, at which
+  SKEW_WARN is raised (0 to 15, default 4). A limit of 0 warns at every common
+  strobe read, and within the deskew range a limit of 8 or more never warns.
+
+Each field of LANE_SKEW is the largest offset of its lane at any common strobe
+read since the aligner last left DOWN. The offset of a lane is its occupancy
+(words written and not yet read, as its pointer synchronizer shows them) less
+the smallest occupancy of the four lanes. The common strobe read, the
+occupancy and the band of skew in which the default limit warns are
+specified in the Sandbank-TR Specification, sections 3.5 to 3.7. In short, at
+SKEW_LIMIT 4 the warning is never raised at two words of skew or less, and at
+five words or more it is raised at the first common strobe read, or the
+search fails with SKEW_ERROR. In the core, LANE_SKEW clears when the aligner
+leaves DOWN and on a core reset, and holds while the aligner is DOWN.
 
 The snapshot bits of STATUS (ALIGNED, TRACKING, LANE_DOWN) and the registers
-from 0x024 upwards hold their last values while SNAPSHOT_VALID is 0.
+from 0x024 to 0x03C hold their last values while SNAPSHOT_VALID is 0.
 CORE_IN_RESET and LANE_IN_RESET are the live view of the APB domain. The flag
 and status events are described in section 4.
 
@@ -171,7 +189,25 @@ previous snapshot into a holding register and copies the request into its
 acknowledge toggle. When the ``pclk`` side sees the acknowledge equal to its
 request, it loads the holding register into its status registers, sets the
 captured events in FLAGS and requests the next snapshot. A round trip takes
-about four ``pclk`` cycles. Events that occur while a snapshot is in flight are
+about four ``pclk`` cycles, so a snapshot completes every 30 to 40 ns.
+
+What a snapshot carries is given in the following table.
+
+=================================== ==============================================
+Content                             Value carried
+=================================== ==============================================
+ALIGNED, TRACKING, LANE_DOWN        state of the core at the capture
+TONE_MAG, TONE_PHASE                last window before the capture
+PHASE, FREQUENCY                    ``pll_phase`` and the integrator at the capture
+FRAME_INTERVAL, WINDOW_COUNT        counts at the capture
+LANE_SKEW                           largest offset of each lane since the aligner
+                                    last left DOWN, up to the capture
+events of FLAGS                     every event since the previous capture
+=================================== ==============================================
+
+A common strobe read reaches LANE_SKEW two core cycles after it, so a
+snapshot can miss a read of its last two core cycles, and the next snapshot
+carries it. Events that occur while a snapshot is in flight are
 carried in the next one. A core reset clears the core's status and its events
 not yet captured in a snapshot, and sets no event of its own. The ``pclk`` side
 sees the reset as SNAPSHOT_VALID low.
@@ -185,6 +221,34 @@ reset sets it again. An APB access never waits on another domain.
 
 FLAGS bits are set by events and cleared by writing 1 to them. If an event and
 the clearing write meet on one bit in one cycle, the bit is set.
+
+3.4 Reset of one domain
+-----------------------
+
+The effect of a reset of one domain alone on the registers of the lane skew
+measure is given in the following table. The Sandbank-TR Specification,
+section 6.3, gives the effect on the rest of the block.
+
+============== ===================================== ===================================
+Reset          Core (LANE_SKEW, warning, limit)      APB side (LANE_SKEW copy, FLAGS,
+                                                     IRQ_ENABLE, CTRL image)
+============== ===================================== ===================================
+rst_core_n     LANE_SKEW clears, and a warning not   The copy holds its last value,
+               yet raised is dropped. SKEW_LIMIT is  with SNAPSHOT_VALID 0, until the
+               4 until the core loads the image      first snapshot after release.
+               after release.                        FLAGS, IRQ_ENABLE and the image
+                                                     are kept.
+rst_laneN_n    A common strobe read in the two       Nothing changes. The next
+               cycles before the reset is seen is    snapshots carry the held value.
+               dropped. LANE_SKEW holds while the
+               aligner is DOWN and clears when the
+               search restarts. SKEW_LIMIT is kept.
+rst_apb_n      LANE_SKEW and the measure run on.     The copy reads 0, FLAGS and
+               The core takes SKEW_LIMIT 4 with the  IRQ_ENABLE clear, and the image
+               defaults after release.               returns to SKEW_LIMIT 4. The next
+                                                     snapshot carries the core's
+                                                     LANE_SKEW again.
+============== ===================================== ===================================
 
 4. Events
 =========
@@ -201,6 +265,8 @@ SKEW_ERROR     In SEARCH, two strobe waits in a row ended in overflow.
 TONE_ACQUIRED  The acquisition state changed from ACQUIRE to TRACK.
 TONE_LOST      The acquisition state changed from TRACK to ACQUIRE, for any cause
                but a core reset.
+SKEW_WARN      A common strobe read gave a spread of SKEW_LIMIT or more. A lane
+               reset seen in the two cycles after the read drops it.
 ============== ====================================================================
 
 A reseed in TRACK (Sandbank-TR Specification, section 4.6) sets no flag. It
@@ -214,3 +280,28 @@ Every input, clock inputs included, is driven by ``BUFx4_ASAP7_75t_R`` and every
 output carries 4 fF. The budgets of the table in section 1 are the external
 delays, and the Sandbank-TR Specification, section 10, derives the time that
 each leaves inside the block.
+
+6. Changes from release 1.0
+===========================
+
+Release 1.1 changes no port and keeps every field of release 1.0. Its changes
+at the registers are given in the following table.
+
+================ ========================== ====================================
+Register         Release 1.0                Release 1.1
+================ ========================== ====================================
+ID               0x53540100                 0x53540101
+CTRL             reset 0x00000007, [11:8]   reset 0x00000407, [11:8] SKEW_LIMIT
+                 read as zero
+IRQ_ENABLE       [11:0]                     [12:0], bit 12 enables SKEW_WARN
+FLAGS            [11:0]                     [12] SKEW_WARN added
+0x03C            unmapped, ``apb_pslverr``  LANE_SKEW, read-only
+                 high
+================ ========================== ====================================
+
+Software written for release 1.0 that writes CTRL with zeros in [11:8] sets
+SKEW_LIMIT to 0, and SKEW_WARN is then set at every common strobe read. Such
+software should write CTRL with SKEW_LIMIT in [11:8] (4 for the default), or
+read CTRL and write it back with only its own fields changed. SKEW_WARN raises
+``apb_irq`` only when IRQ_ENABLE bit 12 is set, which it is not after an APB
+reset.
