@@ -4,6 +4,7 @@
 # ============================================================================
 
 import filecmp
+import itertools
 import math
 import os
 import shutil
@@ -12,6 +13,7 @@ import numpy as np
 import pytest
 
 import closed_loop
+import lane_skew
 import make_cases
 import sandbank_model as model
 import stimulus
@@ -499,6 +501,126 @@ def test_case_sizes():
         with open(os.path.join(CASES_DIR, f"tone_{case[0]}_expect.hex")) as handle:
             lines = handle.read().splitlines()
         assert len(lines) == 21 and all(len(line) == 8 for line in lines[1:])
+
+
+# ----------------------------------------------------------------------------
+# Lane skew measure
+# ----------------------------------------------------------------------------
+
+def test_occupancy_across_the_wrap():
+    for depth in range(6, 11):
+        for read_count in range(2 * depth):
+            for words in range(depth + 1):
+                write_count = (read_count + words) % (2 * depth)
+                write_gray = lane_skew.gray_code(write_count, depth)
+                read_gray = lane_skew.gray_code(read_count, depth)
+                assert lane_skew.occupancy_from_gray(write_gray, read_gray, depth) == words
+
+
+def test_offsets_spread_and_limit():
+    assert lane_skew.offsets([3, 1, 2, 1]) == [2, 0, 1, 0]
+    assert lane_skew.spread([3, 1, 2, 1]) == 2
+    assert lane_skew.skew_warning([3, 1, 2, 1], 2)
+    assert not lane_skew.skew_warning([3, 1, 2, 1], 3)
+    assert lane_skew.lane_skew_word([2, 0, 1, 7]) == 0x7102
+
+    # limit 0 warns at every read, and no read within 1 to 8 words reaches 8
+    for occupancies in itertools.product(range(1, 9), repeat=4):
+        assert lane_skew.skew_warning(occupancies, 0)
+        assert not lane_skew.skew_warning(occupancies, 8)
+
+
+def test_lane_skew_keeps_largest_offset():
+    monitor = lane_skew.SkewMonitor()
+    assert not monitor.clock(strobe_read=[3, 1, 2, 1])
+    assert not monitor.clock()
+    assert monitor.register() == 0
+    assert not monitor.clock()
+    assert monitor.register() == 0x0102
+
+    monitor.clock(strobe_read=[1, 2, 1, 1])
+    for _ in range(2):
+        monitor.clock()
+    assert monitor.lane_skew == [2, 1, 1, 0]
+
+    # a warning two cycles after the read, at the limit in force
+    monitor.clock(strobe_read=[1, 1, 1, 5])
+    assert not monitor.clock()
+    assert monitor.clock()
+    assert monitor.lane_skew == [2, 1, 1, 4]
+
+
+def test_lane_skew_clears():
+    monitor = lane_skew.SkewMonitor()
+    monitor.clock(strobe_read=[6, 1, 2, 1])
+    for _ in range(3):
+        monitor.clock()
+    assert monitor.register() == 0x0105
+
+    # held while DOWN, cleared when the aligner leaves it
+    for _ in range(10):
+        monitor.clock(lanes_down=True)
+    assert monitor.register() == 0x0105
+    monitor.clock(leaving_down=True)
+    assert monitor.register() == 0
+
+    monitor.clock(strobe_read=[1, 1, 5, 1])
+    monitor.core_reset()
+    for _ in range(3):
+        assert not monitor.clock()
+    assert monitor.register() == 0
+
+
+def test_lane_reset_sets_no_warning():
+    # Zero skew, read count 9: a lane whose reset pointer reaches the reader
+    # first shows (0 - 9) mod 16 = 7 words.
+    occupancies = [lane_skew.occupancy(0, 9), 1, 2, 1]
+    assert occupancies[0] == 7
+
+    free = lane_skew.SkewMonitor()
+    free.clock(strobe_read=occupancies)
+    free.clock()
+    assert free.clock()
+    assert free.lane_skew == [6, 0, 1, 0]
+
+    for seen_after in (1, 2):
+        monitor = lane_skew.SkewMonitor()
+        monitor.clock(strobe_read=occupancies)
+        warned = False
+        for cycle in range(1, 6):
+            warned |= monitor.clock(lanes_down=cycle >= seen_after)
+        assert not warned
+        assert monitor.register() == 0
+
+
+def test_band_of_the_crossing():
+    skews = [0.0, 0.5, 1.0, 1.5, 2.0, 2.2, 2.3, 2.5, 3.0, 3.5, 4.0, 4.7, 4.8, 5.0, 5.5, 6.0]
+    assert lane_skew.band_contradictions(lane_skew.BAND_PS, skews, ppms=(0,)) == []
+    assert lane_skew.band_contradictions(lane_skew.BAND_PS, [2.0, 2.3, 4.7, 5.0], ppms=(-200, 200)) == []
+
+
+def test_band_check_fails_on_wrong_bound():
+    assert lane_skew.band_contradictions(900.0, [2.2], ppms=(0,))
+    assert lane_skew.band_contradictions(650.0, [2.3], ppms=(0,))
+
+
+def test_default_limit_band():
+    for ppm in (-200, 0, 200):
+        period = lane_skew.lane_period(ppm)
+        assert lane_skew.band_margin_ps(period) == pytest.approx(270.0 - 1000.0 * ppm * 1e-6, abs=0.01)
+        assert 2.26 < lane_skew.never_warns_below(4, period) < 2.28
+        assert 4.72 < lane_skew.always_warns_from(4, period) < 4.74
+
+        for skew_words in (0.0, 1.0, 2.0, 2.26):
+            for lanes in ([0, 0, 0, skew_words], [0, skew_words / 3, 2 * skew_words / 3, skew_words]):
+                assert lane_skew.spreads(lanes, ppm)[1] <= 3
+        for skew_words in (4.74, 5.0, 5.5, 5.9):
+            for lanes in ([0, skew_words, skew_words, skew_words], [0, skew_words / 3, 2 * skew_words / 3, skew_words]):
+                assert lane_skew.spreads(lanes, ppm)[0] >= 4
+
+        # the margins are not larger than derived
+        assert lane_skew.spreads([0, 0, 2.28, 2.28], ppm)[1] == 4
+        assert lane_skew.spreads([0, 0, 4.72, 4.72], ppm)[0] == 3
 
 
 # ----------------------------------------------------------------------------
