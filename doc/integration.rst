@@ -16,6 +16,10 @@ the ports and the registers are specified in the Sandbank-TR Specification and
 the Sandbank-TR Interface. This document gives what the chip needs to place,
 connect, clock, power and test the block.
 
+Release 1.1 adds a lane skew measure to the registers and changes nothing at
+the pins (section 11). The figures of sections 2 to 10 are those of release
+1.0.
+
 Every measured figure names the run that gave it. R13 is the release run,
 one uninterrupted ``make signoff`` in a clean clone of commit 37c77a6 on the
 outline of section 2, with the routed ECO in the chain to GDS. Its whole
@@ -387,7 +391,7 @@ power-up is as follows.
    The testbench holds them for 60 ns.
 3. Release ``rst_apb_n`` and ``rst_core_n``. The specification sets no order
    between them, and the testbench releases ``rst_apb_n`` first. Then program
-   the registers over APB.
+   the registers over APB. A write to CTRL also sets SKEW_LIMIT (section 11).
 4. Release the lane resets, in any order, once the lane clocks run. The strobe
    search starts when all four lanes are out of reset and ALIGN_ENABLE is set.
 
@@ -596,3 +600,40 @@ check passes. The following items are open.
   APB registers. Sign-off does not time it, since ``scan_en`` is static in
   each mode, and the chip must hold it so.
 * The clock-input offset of the Liberty models given in section 9.
+
+11. Release 1.1
+===============
+
+Release 1.1 adds a measure of the lane skew and a margin warning, so that a
+board whose skew lies near or beyond the deskew range can be told from a good
+one. It is built as a functional ECO on the routed database of release 1.0.
+It changes no port, pin, clock, reset or timing constraint, and the chip
+connects it as release 1.0. Its sign-off compares the ports, pins, outline
+and placement with the final database of release 1.0.
+
+The changes that the chip's software sees are given in the following table,
+from the Sandbank-TR Interface, section 6.
+
+================ ===========================================================
+Item             Release 1.1
+================ ===========================================================
+ID               reads 0x53540101
+LANE_SKEW        new read-only register at 0x03C, the largest offset of each
+                 lane in lane words since the aligner last left DOWN, 4 bits a
+                 lane
+SKEW_WARN        FLAGS bit 12, set when one common strobe read shows a spread
+                 of SKEW_LIMIT or more, with its enable in IRQ_ENABLE bit 12
+SKEW_LIMIT       CTRL[11:8], default 4, so CTRL resets to 0x00000407
+0x03C            answers without ``apb_pslverr``, and offsets from 0x040
+                 still answer with it
+================ ===========================================================
+
+Software written for release 1.0 that writes CTRL with zeros in [11:8] sets
+SKEW_LIMIT to 0, and SKEW_WARN is then set at every common strobe read, about
+every 64 ns. Such software must write SKEW_LIMIT with the other CTRL fields,
+or read CTRL and write it back with only its own fields changed. At the
+default limit the warning is never set at two words of lane skew or less, and
+at five words or more it is set at the first common strobe read or the search
+fails with SKEW_ERROR (Sandbank-TR Specification, section 3.7). A board that
+meets the skew condition of section 5 can still show SKEW_WARN at three or
+four words.
