@@ -8,8 +8,11 @@ Sandbank-TR Design Review
 The plan was reviewed before design work by reviewers who had no part in it.
 Each worked concrete cases through the plan and reported only faults that it
 could show. A second reading of the plan and the requirements added the cases
-R-1 to R-6, and a review of the first full pass added DR-16 to DR-22. The following table gives each failing case, its severity, the fix
-or the reason for none, and the test or run that covers it. A test named
+R-1 to R-6, and a review of the first full pass added DR-16 to DR-22. A review
+of the plan of release 1.1 added DR-23 to DR-27, and a review of release 1.0
+(run R13) added DR-28 and DR-29. The following table gives each failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. A test named
 ``bench:NAME`` is a run of the top-level testbench, and a row marked open has
 no covering test or run yet.
 
@@ -202,6 +205,86 @@ no covering test or run yet.
      - CI of commit 40752eb: passed in 1,915 s (32 minutes); a rehearsal on
        commit 37c77a6, pinned to 7 cores beside the release run's flow,
        passed in 1,934 s; open against the aim of 20 minutes
+   * - DR-23
+     - An offset counted in core cycles keeps the quantization of the
+       synchronizer, because at 0 ppm 64 lane words are exactly 68 core
+       cycles and every strobe read sees the same core phase. With the late
+       lane's pointer at 650 ps and the early lane's at 0 ps, three words read
+       as 4 cycles at 88% of phases, and five words the other way round as 4
+       at 38%, so a limit of 4 warns at three words and a limit of 5 misses
+       five.
+     - high
+     - The offset is the lane occupancy at a common strobe read, in lane
+       words. With the 650 ps Gray bound and 80 ps of core skew the spread is
+       at most 3 at two words and at least 4 at five words, each with
+       u - 730 ps to spare (270.0 ps at 0 ppm, 269.8 ps at +200 ppm), so
+       SKEW_LIMIT defaults to 4 (Specification, section 3.6).
+     - band sweep of the reference model in ``make test-model`` (delays 0 to
+       650 ps, core skew, phase, -200 to +200 ppm). Open: lane runs of
+       release 1.1 at 0 to 6 words with crossing delays at both ends of their
+       bounds and the core phase swept
+   * - DR-24
+     - A LANE_SKEW that holds the largest offset since the previous snapshot
+       is empty in 38% to 53% of snapshots, because a snapshot completes every
+       30 to 40 ns and a common strobe read comes every 64 ns, and it reads 0
+       on a board at five words.
+     - high
+     - LANE_SKEW holds each lane's largest offset since the aligner last left
+       DOWN and clears on a core reset, so every snapshot carries it.
+     - the LANE_SKEW model in ``make test-model``. Open: APB reads of
+       LANE_SKEW in back-to-back snapshots during alignment, in the
+       testbench of release 1.1
+   * - DR-25
+     - An ECO that copies only the fan-in cones of registers keeps the APB
+       read path of release 1.0, because ``apb_prdata`` and ``apb_pslverr``
+       are decoded from ``apb_paddr`` with no register between. A read of
+       LANE_SKEW then returns 0 with ``apb_pslverr`` high, ID still reads 1.0
+       and the new ``pclk`` status flops drive nothing.
+     - medium
+     - The ECO copies the fan-in cone of every changed endpoint, output ports
+       included.
+     - open: equivalence of the ECO database against the resynthesized RTL
+       of release 1.1, and the APB test of the release 1.1 testbench on the
+       ECO netlist
+   * - DR-26
+     - The frozen placement item of the ECO's sign-off fails on any cell of
+       release 1.0 that is moved or removed, and the ECO removes the dead
+       gates of the cones it replaces (the read mux and the event
+       accumulation of release 1.0).
+     - medium
+     - The removed cells, and the added flops for the clock tree, are listed
+       as exceptions of the frozen table, each with its reason.
+     - open: the ECO's own sign-off run with its frozen table
+   * - DR-27
+     - The reset pointer of a lane can reach the reader one or two cycles
+       before the core sees the lane down. At zero skew with the read count
+       at 9, a pointer back at 0 in the cycle of a common strobe read gives
+       (0 - 9) mod 16 = 7 words and a spread of at least 5, so SKEW_WARN would
+       be set and LANE_SKEW would record 5 or 6 for the other lanes.
+     - medium
+     - The warning and the LANE_SKEW update pass the two-cycle hold and the
+       lane-reset mask of the other aligner events.
+     - the lane-reset case of the LANE_SKEW model in ``make test-model``.
+       Open: each lane reset and the core reset alone in mid-traffic at zero
+       skew and every read-count phase, with no warning and LANE_SKEW
+       unchanged, in the reset tests of the release 1.1 testbench
+   * - DR-28
+     - Bit 7 of WINDOW_COUNT survives as a mutant, because no run lasts 128
+       windows.
+     - low
+     - A run that passes 128 windows and reads WINDOW_COUNT, in
+       ``make signoff`` if it is too long for CI. The inverted clock at the clock
+       gate and the tone-memory enable stuck at 1 stay listed with their
+       reasons (run record B01).
+     - open: a run of 128 windows
+   * - DR-29
+     - No run raises UNDERFLOW, so its four flag bits and their interrupt
+       path are not tested.
+     - low
+     - A run that produces it, for example with a Gray pointer pushed past
+       its bound or a read pointer forced one lap ahead, or a written
+       argument that it cannot occur, with the flag kept listed.
+     - open: a run that raises UNDERFLOW
    * - R-1
      - Holding the phase word during reacquisition lets the sampling phase
        drift by 91 ppm against the symbols, so the seed is stale, and a window
