@@ -319,6 +319,15 @@ test-loop:
 test-loop-fault:
 	tests/loop/run.sh --cores 0-14 --jobs 1 --fault
 
+# Underflow of each lane, injected as a fault that no pin can cause, and
+# the two faults that the run's checks must catch
+.PHONY: test-underflow test-underflow-fault
+test-underflow:
+	tb/run_underflow.sh
+
+test-underflow-fault:
+	tb/run_underflow.sh --fault
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
@@ -331,7 +340,7 @@ test-loop-fault:
 # signoff/pending.
 OWN_CHECKS = test-fourstate test-scan check-routed test-routed-checks test-scan-fault \
              test-lanes test-lanes-fault test-lanes-netlist test-lanes-netlist-fault \
-             test-loop test-loop-fault check-views units
+             test-loop test-loop-fault test-underflow test-underflow-fault check-views units
 
 .PHONY: signoff
 signoff: gds

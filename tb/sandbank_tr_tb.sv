@@ -3330,6 +3330,81 @@ module sandbank_tr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // underflow: UNDERFLOW flag and interrupt of each lane
+  // --------------------------------------------------------------------------
+
+  // No stimulus at the pins makes a head show underflow, so this test runs
+  // only inside tb/underflow_tb.sv. On underflow_request that bench injects
+  // the fault into lane underflow_lane for one common read and then sets
+  // underflow_done. Without it the test waits until the watchdog fails it.
+  int underflow_lane;
+  bit underflow_request = 1'b0;
+  bit underflow_done = 1'b0;
+
+  task automatic test_underflow();
+    logic [31:0] flag;
+    int          order [0:3];
+    int          pick;
+    int          swap;
+    int          lane;
+    int          locks;
+    set_watchdog(20000.0 + 4.0 * 4000.0);
+    power_up();
+    setup_lanes(LANE_SMALL, random_ppm(), 4.0 * rand_real());
+    apb_write(REG_THRESH_HI, 32'hFFFF_FFFF);
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    scoreboard_reset(LANE_SMALL);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "after the lanes leave reset");
+    wait_core(200);
+
+    // Lanes in random order
+    for (int n = 0; n < 4; n++)
+      order[n] = n;
+    for (int n = 3; n > 0; n--) begin
+      pick = rand_range(0, n);
+      swap = order[n];
+      order[n] = order[pick];
+      order[pick] = swap;
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      lane = order[n];
+      flag = 32'h1 << (4 + lane);
+      note($sformatf("UNDERFLOW of lane %0d", lane));
+      apb_write(REG_IRQ_ENABLE, 32'hFFF & ~flag);
+      irq_check(1'b0, 1'b0, $sformatf("IRQ_ENABLE set for all flags but UNDERFLOW[%0d]", lane));
+
+      // The word of the faulty read is dropped, and the stream starts again
+      // at the next common strobe word.
+      locks = sb_locks;
+      sb_allow_resync = 1'b1;
+      underflow_lane = lane;
+      underflow_done = 1'b0;
+      underflow_request = 1'b1;
+      wait (underflow_done);
+      underflow_request = 1'b0;
+      wait_lock(locks, 2000.0, $sformatf("after the underflow of lane %0d", lane));
+      sb_allow_resync = 1'b0;
+      wait_core(100);
+      check_flags(32'hFFF, flag, $sformatf("underflow of lane %0d", lane));
+      #(6.0);
+      if (apb_irq !== 1'b0)
+        fail($sformatf("apb_irq high with UNDERFLOW[%0d] the only flag and its enable clear", lane));
+
+      // Interrupt and clearing write
+      apb_write(REG_IRQ_ENABLE, flag);
+      irq_check(1'b0, 1'b1, $sformatf("IRQ_ENABLE set for UNDERFLOW[%0d]", lane));
+      apb_write(REG_FLAGS, 32'hFFF & ~flag);
+      irq_check(1'b1, 1'b1, $sformatf("ones written beside UNDERFLOW[%0d]", lane));
+      apb_expect(REG_FLAGS, flag, $sformatf("FLAGS after ones written beside UNDERFLOW[%0d]", lane));
+      apb_write(REG_FLAGS, flag);
+      irq_check(1'b1, 1'b0, $sformatf("UNDERFLOW[%0d] cleared", lane));
+      apb_expect(REG_FLAGS, 32'h0, $sformatf("FLAGS after UNDERFLOW[%0d] cleared", lane));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // closed: acquisition and tracking with the sampling phase in the loop
   // --------------------------------------------------------------------------
 
@@ -3655,7 +3730,8 @@ module sandbank_tr_tb;
       test_fourstate();
     else if (test_name == "closed")
       test_closed();
-
+    else if (test_name == "underflow")
+      test_underflow();
     else
       fail($sformatf("unknown test %s", test_name));
     if (closed_request)
