@@ -107,7 +107,7 @@
       "+test=tone +seed=7",
       "+test=loop +seed=8",
       "+test=acquisition +seed=9",
-      "+test=near +seed=10",
+      "+test=near +seed=10 +windows",
       "+test=fourstate +seed=11",
       "+test=lanes +seed=12 +ppm=200 +skew=4 +late=3"
     ],

@@ -3330,6 +3330,159 @@ module sandbank_tr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // windows: WINDOW_COUNT and FRAME_INTERVAL over 129 windows of one frame
+  // --------------------------------------------------------------------------
+
+  localparam int WINDOW_RUN = 129;
+
+  longint window_poll_cycle;
+  longint window_poll_gap;
+
+  // Reads WINDOW_COUNT back to back until it no longer reads count, and
+  // returns what it read with the core cycle of that read
+  task automatic next_count(input int count, input real timeout_ns, input string what,
+                            output logic [31:0] data, output longint seen_cycle);
+    real limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      apb_read(REG_WINDOW_COUNT, data);
+      if (window_poll_cycle >= 0 && core_cycle - window_poll_cycle > window_poll_gap)
+        window_poll_gap = core_cycle - window_poll_cycle;
+      window_poll_cycle = core_cycle;
+      seen_cycle = core_cycle;
+      if (data !== 32'(count))
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: WINDOW_COUNT still %0d after %0.0f ns", what, count, timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_windows();
+    logic [31:0] data;
+    logic [31:0] held_count;
+    logic [31:0] held_interval;
+    longint      seen [1:WINDOW_RUN];
+    longint      last [1:WINDOW_RUN];
+    longint      largest;
+    longint      elapsed;
+    longint      total;
+    longint      tolerance;
+    longint      worst;
+    longint      gap_start;
+    int          locks;
+    real         limit;
+    set_watchdog(40000.0 + (WINDOW_RUN + 4) * window_ns(1) + 72000.0 * core_period);
+    power_up();
+    setup_lanes(LANE_SMALL, random_ppm(), 4.0 * rand_real());
+
+    // No magnitude exceeds THRESH_HI at its largest value, so the state
+    // stays in ACQUIRE and no tone flag is raised.
+    apb_write(REG_WINDOW, 32'h0000_0201);
+    apb_write(REG_THRESH_HI, 32'hFFFF_FFFF);
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    scoreboard_reset(LANE_SMALL);
+    release_lanes();
+    wait_lock(release_locks, 2000.0, "after the lanes leave reset");
+
+    // Each window steps WINDOW_COUNT by one
+    note($sformatf("%0d windows of one frame", WINDOW_RUN));
+    window_poll_cycle = -1;
+    window_poll_gap = 0;
+    largest = 0;
+    for (int k = 1; k <= WINDOW_RUN; k++) begin
+      next_count(k - 1, 2.0 * window_ns(1), $sformatf("window %0d", k), data, seen[k]);
+      if (data !== 32'(k)) begin
+        fail($sformatf("WINDOW_COUNT went from 0x%08h to 0x%08h, one window expected", 32'(k - 1), data));
+        return;
+      end
+
+      // The next frame ends a whole frame after this read
+      apb_read(REG_FRAME_INTERVAL, data);
+      last[k] = longint'(data[15:0]);
+      if (k == 1) begin
+        if (data !== 32'h0)
+          fail($sformatf("FRAME_INTERVAL 0x%08h after the first frame since reset, 0 expected", data));
+      end else begin
+        if (last[k] > largest)
+          largest = last[k];
+        if (longint'(data[31:16]) != largest)
+          fail($sformatf("FRAME_INTERVAL 0x%08h at window %0d: largest %0d, the largest last interval read is %0d",
+                         data, k, data[31:16], largest));
+      end
+    end
+    window_poll_cycle = -1;
+
+    // Frame completions of one-frame windows lie a fixed read-out apart from
+    // their counts, so each interval is the spacing of the reads that showed
+    // the counts, within the read spacing and the snapshot round trips.
+    tolerance = window_poll_gap + longint'($ceil(12.0 * PCLK_PERIOD / core_period));
+    total = 0;
+    worst = 0;
+    for (int k = 2; k <= WINDOW_RUN; k++) begin
+      elapsed = seen[k] - seen[k - 1];
+      total = total + last[k];
+      if (last[k] - elapsed > worst)
+        worst = last[k] - elapsed;
+      if (elapsed - last[k] > worst)
+        worst = elapsed - last[k];
+      if (last[k] > elapsed + tolerance || elapsed > last[k] + tolerance)
+        fail($sformatf("FRAME_INTERVAL %0d cycles at window %0d, but the count moved %0d cycles after the last one",
+                       last[k], k, elapsed));
+    end
+    elapsed = seen[WINDOW_RUN] - seen[1];
+    note($sformatf("frame intervals: largest %0d, sum %0d cycles against %0d between the counts 1 and %0d; worst window %0d, tolerance %0d",
+                   largest, total, elapsed, WINDOW_RUN, worst, tolerance));
+    if (total > elapsed + tolerance || elapsed > total + tolerance)
+      fail($sformatf("frame intervals add up to %0d cycles, but the count moved from 1 to %0d in %0d",
+                     total, WINDOW_RUN, elapsed));
+    check_flags(32'hFFF, 32'h0, "after the window run");
+
+    // With the aligner down no window starts, so the cycles since the last
+    // frame completion pass 65,535. The first frame after it must show both
+    // fields stopped there.
+    note("FRAME_INTERVAL stops at 0xFFFF");
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    apb_write(REG_CTRL, 32'h0000_0006);
+    gap_start = core_cycle;
+    wait_core(65536 + 2 * 3000);
+    apb_read(REG_FRAME_INTERVAL, held_interval);
+    apb_write(REG_CTRL, CTRL_DEFAULT);
+    wait_lock(locks, 2000.0, "after ALIGN_ENABLE is set again");
+    sb_allow_resync = 1'b0;
+    limit = $realtime + 3.0 * window_ns(1);
+    forever begin
+      apb_read(REG_FRAME_INTERVAL, data);
+      if (data !== held_interval || $realtime > limit)
+        break;
+    end
+    note($sformatf("FRAME_INTERVAL 0x%08h at the first frame %0d cycles after ALIGN_ENABLE was cleared",
+                   data, core_cycle - gap_start));
+    if (data !== 32'hFFFF_FFFF)
+      fail($sformatf("FRAME_INTERVAL 0x%08h after more than 65,535 cycles without a frame, 0xFFFFFFFF expected",
+                     data));
+    check_flags(32'hFFF, 32'h0, "after the aligner was down");
+
+    note("Core reset clears WINDOW_COUNT and FRAME_INTERVAL");
+    apb_read(REG_WINDOW_COUNT, held_count);
+    locks = sb_locks;
+    sb_allow_resync = 1'b1;
+    #(rand_real() * 3.0);
+    rst_core_n = 1'b0;
+    hold_armed = 1'b0;
+    wait_core(40);
+    stream_ended();
+    rst_core_n = 1'b1;
+    poll(REG_STATUS, 32'h1, 32'h1, 2000.0, "SNAPSHOT_VALID after the core reset");
+    wait_lock(locks, 3000.0, "after the core reset");
+    sb_allow_resync = 1'b0;
+    engine_restarted($sformatf("core reset at WINDOW_COUNT %0d", held_count[15:0]));
+    check_flags(32'hFFF, 32'h0, "after the core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
   // underflow: UNDERFLOW flag and interrupt of each lane
   // --------------------------------------------------------------------------
 
@@ -3730,10 +3883,17 @@ module sandbank_tr_tb;
       test_fourstate();
     else if (test_name == "closed")
       test_closed();
+    else if (test_name == "windows")
+      test_windows();
     else if (test_name == "underflow")
       test_underflow();
     else
       fail($sformatf("unknown test %s", test_name));
+
+    // Sign-off takes twelve runs at most, so the window run follows another
+    // test in the same run, from a new power-up.
+    if ($test$plusargs("windows") && test_name != "windows")
+      test_windows();
     if (closed_request)
       closed_loop_run(closed_ppm, closed_start, closed_hold, closed_frames, closed_required);
     finish_run();
