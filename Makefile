@@ -319,8 +319,8 @@ test-loop:
 test-loop-fault:
 	tests/loop/run.sh --cores 0-14 --jobs 1 --fault
 
-# Underflow of each lane, injected as a fault that no pin can cause, and
-# the two faults that the run's checks must catch
+# Underflow of each lane, injected as a fault, and the two faults that the
+# run's checks must catch
 .PHONY: test-underflow test-underflow-fault
 test-underflow:
 	tb/run_underflow.sh

@@ -3486,10 +3486,11 @@ module sandbank_tr_tb;
   // underflow: UNDERFLOW flag and interrupt of each lane
   // --------------------------------------------------------------------------
 
-  // No stimulus at the pins makes a head show underflow, so this test runs
-  // only inside tb/underflow_tb.sv. On underflow_request that bench injects
-  // the fault into lane underflow_lane for one common read and then sets
-  // underflow_done. Without it the test waits until the watchdog fails it.
+  // A lane reads only entries that its synchronized write pointer shows
+  // written, so its head shows underflow only through a fault. This test
+  // therefore runs only inside tb/underflow_tb.sv, which injects one into
+  // lane underflow_lane for one common read on underflow_request and then
+  // sets underflow_done. Without it the watchdog fails the test.
   int underflow_lane;
   bit underflow_request = 1'b0;
   bit underflow_done = 1'b0;
