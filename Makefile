@@ -320,6 +320,12 @@ test-loop-fault:
 	tests/loop/run.sh --cores 0-14 --jobs 1 --fault
 
 # ----------------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------------
+
+include flow/eco.mk
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
@@ -339,9 +345,12 @@ signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) \
 	  > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_OUT)/eco.log 2>&1 & eco_pid=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	wait $$signoff_pid || status=1; \
+	wait $$eco_pid || status=1; \
 	printf '\n==== signoff run\n'; cat $(SIGNOFF_OUT)/full.log; \
-	[ $$status = 0 ] && echo "make signoff: sign-off run and own checks pass" \
-	  || echo "make signoff: FAIL in the sign-off run or an own check"; \
+	printf '\n==== ECO and its sign-off\n'; cat $(SIGNOFF_OUT)/eco.log; \
+	[ $$status = 0 ] && echo "make signoff: sign-off runs and own checks of 1.0 and the ECO pass" \
+	  || echo "make signoff: FAIL in a sign-off run, an own check or the ECO"; \
 	exit $$status

@@ -1,0 +1,236 @@
+# ============================================================================
+# eco.mk
+# Release 1.1 functional ECO on the routed 1.0 database
+# ============================================================================
+
+# Included by the Makefile after backend.mk. Release 1.0 builds in build/flow
+# as before. The ECO patches a copy of the sources in build/eco/src and runs
+# the stages and checks of 1.0 on build/eco/flow, each through a second make
+# with BUILD_DIR set to that folder. The rules below exist only in the first
+# make, so that the second one never sees two recipes for 6_route.odb.
+
+ECO_DIR    = build/eco
+ECO_SRC    = $(ECO_DIR)/src
+ECO_FLOW   = $(ECO_DIR)/flow
+ECO_STAMPS = $(ECO_DIR)/stamps
+ECO_VIEWS  = $(ECO_DIR)/views
+ECO_PATCH  = eco/lane_skew.patch
+
+ifneq ($(BUILD_DIR),$(ECO_FLOW))
+
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW)
+
+# ----------------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------------
+
+ECO_COPY   = rtl tb tests model doc constraints scripts flow design.json
+ECO_INPUTS = $(shell find $(ECO_COPY) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+
+$(ECO_STAMPS)/src.sum: FORCE
+	$(call stamp,$(ECO_INPUTS) $(ECO_PATCH),ECO_COPY)
+
+# The copy is made whole each time, so that no file of an older patch and no
+# test output of an older copy stays behind.
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# Sign-off reads the paths of a design.json from the project's root
+$(ECO_STAMPS)/design.sum: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(ECO_SRC)/design.json eco/design_paths.py,)
+
+$(ECO_DIR)/design.json: $(ECO_STAMPS)/design.sum
+	python3 eco/design_paths.py $(ECO_SRC) $@
+
+.PHONY: eco-src
+eco-src: $(ECO_DIR)/design.json
+
+# ----------------------------------------------------------------------------
+# Synthesis and platform lists
+# ----------------------------------------------------------------------------
+
+# The settings of 1.0 on the patched RTL. The second make decides by its own
+# stamp whether to run.
+ECO_RESULTS = $(ECO_FLOW)/results/asap7/$(DESIGN_NICKNAME)/base
+ECO_SYNTH   = $(ECO_RESULTS)/1_2_yosys.v
+
+.PHONY: eco-synth eco-platform
+eco-synth: $(ECO_DIR)/design.json
+	$(ECO_MAKE) VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/*.v))" synth
+
+eco-platform:
+	$(ECO_MAKE) $(ECO_FLOW)/platform.tcl
+
+# ----------------------------------------------------------------------------
+# Logic patch
+# ----------------------------------------------------------------------------
+
+# Cones of the changed endpoints, from the netlists of 1.0 and 1.1, copied
+# into the final database of 1.0, placed and routed. The interface of the two
+# scripts is set at integration.
+ECO_CONES_SCRIPT  = scripts/eco_cones.py
+ECO_LOGIC_SCRIPT  = scripts/eco_logic.tcl
+ECO_START_ODB     = build/flow/final.odb
+ECO_START_NETLIST = build/flow/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+ECO_CONES         = $(ECO_FLOW)/eco_cones.json
+ECO_REMOVED       = $(ECO_FLOW)/reports/eco_removed.txt
+ECO_ADDED_FLOPS   = $(ECO_FLOW)/reports/eco_added_flops.txt
+ECO_LOGIC_VARS    = ECO_START_ODB ECO_START_NETLIST ECO_CONES ECO_REMOVED ECO_ADDED_FLOPS
+
+$(ECO_STAMPS)/logic.sum: eco-synth eco-platform $(ECO_START_ODB) FORCE
+	$(call stamp,$(ECO_START_ODB) $(ECO_START_NETLIST) $(ECO_SYNTH) $(wildcard $(ECO_CONES_SCRIPT) $(ECO_LOGIC_SCRIPT)) \
+	  $(COMMON_TCL) $(SDC_FILES),$(TIMING_VARS) $(ECO_LOGIC_VARS))
+
+$(ECO_FLOW)/6_route.odb: $(ECO_STAMPS)/logic.sum
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@for script in $(ECO_CONES_SCRIPT) $(ECO_LOGIC_SCRIPT); do \
+	  [ -f $$script ] || { echo "missing script: $$script"; exit 1; }; \
+	done
+	rm -f $(ECO_REMOVED) $(ECO_ADDED_FLOPS)
+	$(TIMED) python3 $(ECO_CONES_SCRIPT) $(ECO_START_NETLIST) $(ECO_SYNTH) $(ECO_CONES) \
+	  2>&1 | tee $(ECO_FLOW)/logs/6_eco_cones.log
+	BUILD_DIR=$(ECO_FLOW) $(foreach v,$(ECO_LOGIC_VARS),$(v)=$($(v))) \
+	  $(TIMED) $(OPENROAD) $(ECO_LOGIC_SCRIPT) 2>&1 | tee $(ECO_FLOW)/logs/6_eco_logic.log
+	@for list in $(ECO_REMOVED) $(ECO_ADDED_FLOPS); do \
+	  [ -f $$list ] || { echo "the logic patch wrote no $$list"; exit 1; }; \
+	done
+
+.PHONY: eco-logic
+eco-logic: $(ECO_FLOW)/6_route.odb
+
+# ----------------------------------------------------------------------------
+# Repair, finish and GDS
+# ----------------------------------------------------------------------------
+
+# The rules of 1.0 from the routed ECO on. 6_route.odb is given as old, so
+# the second make never looks behind it for the stages of 1.0.
+ECO_FROM_ROUTE = -o $(ECO_FLOW)/6_route.odb
+
+.PHONY: eco-gds
+eco-gds: $(ECO_FLOW)/6_route.odb eco-platform
+	$(ECO_MAKE) $(ECO_FROM_ROUTE) $(ECO_FLOW)/final.gds
+
+# ----------------------------------------------------------------------------
+# Frozen exceptions
+# ----------------------------------------------------------------------------
+
+# The committed list that the ECO's sign-off includes, against the one made
+# from the lists of the logic patch
+ECO_EXCEPT       = signoff/sandbank_tr_eco.except.toml
+ECO_EXCEPT_BUILT = $(ECO_DIR)/sandbank_tr_eco.except.toml
+
+.PHONY: eco-except eco-except-check eco-except-update
+eco-except: $(ECO_FLOW)/6_route.odb
+	eco/frozen_except.sh $(ECO_REMOVED) $(ECO_ADDED_FLOPS) > $(ECO_EXCEPT_BUILT)
+
+eco-except-check: eco-except
+	@diff -u $(ECO_EXCEPT) $(ECO_EXCEPT_BUILT) \
+	  && echo "frozen exceptions: PASS, $(ECO_EXCEPT) equals the lists of the logic patch" \
+	  || { echo "frozen exceptions: FAIL, $(ECO_EXCEPT) differs from $(ECO_EXCEPT_BUILT)"; exit 1; }
+
+eco-except-update: eco-except
+	cp $(ECO_EXCEPT_BUILT) $(ECO_EXCEPT)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One corner and mode a session, by the views target of 1.0
+.PHONY: eco-views
+eco-views: $(ECO_FLOW)/final.gds
+	$(ECO_MAKE) VIEW_DIR=$(ECO_VIEWS) -o $(ECO_FLOW)/final.gds views
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO
+# ----------------------------------------------------------------------------
+
+# The checks of 1.0 on the patched copy and the ECO database. Each needs the
+# files that it reads and builds nothing: the netlist, database and
+# parasitics of build/eco/flow have no rule here, and the second make takes
+# final.odb as old. Scripts of the copy write under build/eco/src/build.
+ECO_OWN_CHECKS = eco-test-fourstate eco-test-scan eco-check-routed eco-test-routed-checks \
+                 eco-test-scan-fault eco-test-lanes eco-test-lanes-fault eco-test-lanes-netlist \
+                 eco-test-lanes-netlist-fault eco-test-loop eco-test-loop-fault eco-check-views eco-units
+
+ECO_FINAL_ODB  = $(ECO_FLOW)/final.odb
+ECO_FINAL_V    = $(CURDIR)/$(ECO_FLOW)/final.v
+ECO_FROM_FINAL = -o $(ECO_FINAL_ODB)
+
+.PHONY: $(ECO_OWN_CHECKS)
+
+eco-test-fourstate: $(ECO_SRC)/design.json
+	$(ECO_SRC)/tb/run_icarus.sh
+
+eco-test-scan: $(ECO_FINAL_ODB) $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/scan/run.sh $(ECO_FINAL_V)
+
+eco-test-scan-fault: $(ECO_FINAL_ODB) $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/scan/run.sh --fault $(ECO_FINAL_V)
+
+eco-check-routed: $(ECO_FINAL_ODB)
+	$(ECO_MAKE) $(ECO_FROM_FINAL) CHECK_ODB=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_FLOW)/final.spef check-routed
+
+eco-test-routed-checks: $(ECO_FINAL_ODB)
+	BUILD_DIR=$(ECO_FLOW) CHECK_ODB=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_FLOW)/final.spef \
+	  OUT_DIR=$(ECO_DIR)/signoff_scripts tests/signoff_scripts/run.sh --fault
+
+eco-test-lanes: $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/lanes/run.sh
+
+eco-test-lanes-fault: $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/lanes/run.sh --fault
+
+eco-test-lanes-netlist: $(ECO_FINAL_ODB) $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/lanes/run.sh --netlist $(ECO_FINAL_V)
+
+eco-test-lanes-netlist-fault: $(ECO_FINAL_ODB) $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/lanes/run.sh --netlist $(ECO_FINAL_V) --fault
+
+eco-test-loop: $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/loop/run.sh --cores 0-14 --jobs 4
+
+eco-test-loop-fault: $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/loop/run.sh --cores 0-14 --jobs 1 --fault
+
+eco-check-views: eco-views $(ECO_SRC)/design.json
+	$(ECO_SRC)/tests/views/run.sh $(CURDIR)/$(ECO_VIEWS) $(CURDIR)/$(ECO_FINAL_ODB)
+
+eco-units: $(ECO_FINAL_ODB)
+	$(ECO_MAKE) $(ECO_FROM_FINAL) units
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG = signoff/sandbank_tr_eco.toml
+
+.PHONY: eco-signoff-function eco-signoff
+eco-signoff-function: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function -j 1
+
+# The ECO to GDS, then its whole sign-off run beside its own checks and the
+# check of the frozen exceptions, as the signoff target does for 1.0. The
+# time of the whole part goes to build/eco/signoff.time.
+eco-signoff:
+	@mkdir -p $(SIGNOFF_OUT) $(ECO_DIR)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	if [ $$status = 0 ]; then \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco_full -j $(NUM_CORES) \
+	    > $(SIGNOFF_OUT)/eco_full.log 2>&1 & signoff_pid=$$!; \
+	  $(MAKE) -k $(ECO_OWN_CHECKS) eco-except-check || status=1; \
+	  wait $$signoff_pid || status=1; \
+	  printf '\n==== ECO signoff run\n'; cat $(SIGNOFF_OUT)/eco_full.log; \
+	else \
+	  echo "ECO flow failed: its sign-off run and own checks were not run"; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $(ECO_DIR)/signoff.time; \
+	echo "ECO part ended with status $$status after $$(( seconds / 60 )) min"; \
+	exit $$status
+
+endif
