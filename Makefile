@@ -184,11 +184,12 @@ SIGNOFF_OUT    = build/signoff
 # The test command of CI. Its parts run side by side within 15 cores: the
 # flow on NUM_CORES threads, the mutants on 4 jobs, the other function checks
 # on 3 and each small test on one. The small tests end within the first
-# minutes, while synthesis runs on one thread. Every part runs to its end
-# even when another fails, and its output goes to its own log. The logs and a
-# table of results are printed at the end.
+# minutes, while synthesis runs on one thread. The ECO's function checks
+# wait for the other function checks and then take their 3 cores. Every part
+# runs to its end even when another fails, and its output goes to its own
+# log. The logs and a table of results are printed at the end.
 CI_LOGS  = build/ci
-CI_PARTS = test-model test-gray test-fourstate signoff-function signoff-mutants ci-flow
+CI_PARTS = test-model test-gray test-fourstate signoff-function signoff-mutants ci-flow ci-eco-function
 
 .PHONY: ci-flow
 
@@ -234,6 +235,22 @@ signoff-function:
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j 4
+
+# Inside CI the status file of signoff-function marks the end of that part.
+# Alone, with no CI log folder, the check starts at once.
+CI_ECO_WAIT = 1800
+
+.PHONY: ci-eco-function
+ci-eco-function:
+	@if [ -d $(CI_LOGS) ]; then \
+	  waited=0; \
+	  while [ ! -f $(CI_LOGS)/signoff-function.status ]; do \
+	    [ $$waited -lt $(CI_ECO_WAIT) ] || { echo "signoff-function did not end within $(CI_ECO_WAIT) s"; exit 1; }; \
+	    sleep 10; waited=$$(( waited + 10 )); \
+	  done; \
+	  echo "signoff-function ended after $$waited s of waiting"; \
+	fi
+	$(MAKE) --no-print-directory eco-signoff-function ECO_FUNCTION_JOBS=3
 
 # Stages through detailed placement one after another, then the floorplan and
 # scan check beside the early sign-off run, both on the placed database

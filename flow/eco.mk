@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW)
 # Patched copy of the sources
 # ----------------------------------------------------------------------------
 
-ECO_COPY   = rtl tb tests model doc constraints scripts flow design.json
+ECO_COPY   = rtl tb tests model doc constraints scripts flow/config.mk design.json
 ECO_INPUTS = $(shell find $(ECO_COPY) -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 
 $(ECO_STAMPS)/src.sum: FORCE
@@ -35,7 +35,7 @@ $(ECO_STAMPS)/src.sum: FORCE
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
+	cp -r --parents $(ECO_COPY) $(ECO_SRC)/
 	patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(ECO_PATCH)
 	touch $@
 
@@ -83,7 +83,7 @@ ECO_LOGIC_VARS    = ECO_START_ODB ECO_START_NETLIST ECO_CONES ECO_REMOVED ECO_AD
 
 $(ECO_STAMPS)/logic.sum: eco-synth eco-platform $(ECO_START_ODB) FORCE
 	$(call stamp,$(ECO_START_ODB) $(ECO_START_NETLIST) $(ECO_SYNTH) $(wildcard $(ECO_CONES_SCRIPT) $(ECO_LOGIC_SCRIPT)) \
-	  $(COMMON_TCL) $(SDC_FILES),$(TIMING_VARS) $(ECO_LOGIC_VARS))
+	  scripts/load.tcl $(ECO_FLOW)/platform.tcl $(SDC_FILES),$(TIMING_VARS) $(ECO_LOGIC_VARS))
 
 $(ECO_FLOW)/6_route.odb: $(ECO_STAMPS)/logic.sum
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
@@ -207,10 +207,12 @@ eco-units: $(ECO_FINAL_ODB)
 # ----------------------------------------------------------------------------
 
 ECO_SIGNOFF_CONFIG = signoff/sandbank_tr_eco.toml
+ECO_FUNCTION_JOBS  = 2
 
 .PHONY: eco-signoff-function eco-signoff
 eco-signoff-function: $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function -j 1
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function \
+	  -j $(ECO_FUNCTION_JOBS)
 
 # The ECO to GDS, then its whole sign-off run beside its own checks and the
 # check of the frozen exceptions, as the signoff target does for 1.0. The
