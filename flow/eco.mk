@@ -217,14 +217,19 @@ eco-signoff-function: $(ECO_DIR)/design.json
 # The ECO to GDS, then its whole sign-off run beside its own checks and the
 # check of the frozen exceptions, as the signoff target does for 1.0. The
 # time of the whole part goes to build/eco/signoff.time.
+#
+# It takes the final database of 1.0 as built, since the signoff target runs
+# it beside the own checks of 1.0, whose make rewrites the same stamps.
+ECO_KEEP_START = -o $(ECO_START_ODB)
+
 eco-signoff:
 	@mkdir -p $(SIGNOFF_OUT) $(ECO_DIR)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory $(ECO_KEEP_START) eco-gds || status=1; \
 	if [ $$status = 0 ]; then \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco_full -j $(NUM_CORES) \
 	    > $(SIGNOFF_OUT)/eco_full.log 2>&1 & signoff_pid=$$!; \
-	  $(MAKE) -k $(ECO_OWN_CHECKS) eco-except-check || status=1; \
+	  $(MAKE) -k $(ECO_KEEP_START) $(ECO_FROM_ROUTE) $(ECO_OWN_CHECKS) eco-except-check || status=1; \
 	  wait $$signoff_pid || status=1; \
 	  printf '\n==== ECO signoff run\n'; cat $(SIGNOFF_OUT)/eco_full.log; \
 	else \
