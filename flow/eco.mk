@@ -3,11 +3,10 @@
 # Release 1.1 functional ECO on the routed 1.0 database
 # ============================================================================
 
-# Included by the Makefile after backend.mk. Release 1.0 builds in build/flow
-# as before. The ECO patches a copy of the sources in build/eco/src and runs
-# the stages and checks of 1.0 on build/eco/flow, each through a second make
-# with BUILD_DIR set to that folder. The rules below exist only in the first
-# make, so that the second one never sees two recipes for 6_route.odb.
+# Included by the Makefile after backend.mk. The stages of 1.0 run on the
+# ECO through a second make with BUILD_DIR set to build/eco/flow. The rules
+# below are left out of that make, so that it never sees two recipes for
+# 6_route.odb.
 
 ECO_DIR    = build/eco
 ECO_SRC    = $(ECO_DIR)/src
