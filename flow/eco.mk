@@ -69,33 +69,37 @@ eco-platform:
 # ----------------------------------------------------------------------------
 
 # Cones of the changed endpoints, from the netlists of 1.0 and 1.1, copied
-# into the final database of 1.0, placed and routed. The interface of the two
-# scripts is set at integration.
-ECO_CONES_SCRIPT  = scripts/eco_cones.py
-ECO_LOGIC_SCRIPT  = scripts/eco_logic.tcl
+# into the final database of 1.0, placed and routed. When the router stops
+# on pins without an access point (DRT-1231), the stage runs again with
+# their nets freed, as the routed repair of 1.0 does.
 ECO_START_ODB     = build/flow/final.odb
 ECO_START_NETLIST = build/flow/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v
-ECO_CONES         = $(ECO_FLOW)/eco_cones.json
+ECO_CONES         = $(ECO_FLOW)/eco_patch.json
 ECO_REMOVED       = $(ECO_FLOW)/reports/eco_removed.txt
-ECO_ADDED_FLOPS   = $(ECO_FLOW)/reports/eco_added_flops.txt
-ECO_LOGIC_VARS    = ECO_START_ODB ECO_START_NETLIST ECO_CONES ECO_REMOVED ECO_ADDED_FLOPS
+ECO_ADDED_FLOPS   = $(ECO_FLOW)/reports/eco_registers.txt
+ECO_MACRO_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+ECO_LOGIC_TCL     = scripts/eco_logic.tcl scripts/scan_cells.tcl $(BACKEND_TCL)
 
 $(ECO_STAMPS)/logic.sum: eco-synth eco-platform $(ECO_START_ODB) FORCE
-	$(call stamp,$(ECO_START_ODB) $(ECO_START_NETLIST) $(ECO_SYNTH) $(wildcard $(ECO_CONES_SCRIPT) $(ECO_LOGIC_SCRIPT)) \
-	  scripts/load.tcl $(ECO_FLOW)/platform.tcl $(SDC_FILES),$(TIMING_VARS) $(ECO_LOGIC_VARS))
+	$(call stamp,$(ECO_START_ODB) $(ECO_START_NETLIST) build/flow/final.v $(ECO_SYNTH) scripts/eco_cones.py \
+	  $(ECO_LOGIC_TCL) $(ECO_FLOW)/platform.tcl,$(TIMING_VARS) PLACE_PAD ROUTE_END_ITERATION SCAN_MAX_LENGTH)
 
 $(ECO_FLOW)/6_route.odb: $(ECO_STAMPS)/logic.sum
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	@for script in $(ECO_CONES_SCRIPT) $(ECO_LOGIC_SCRIPT); do \
-	  [ -f $$script ] || { echo "missing script: $$script"; exit 1; }; \
+	source <(sed -n 's/^set ::env(WC_NLDM_LIB_FILES) {\(.*\)}/WC="\1"/p' $(ECO_FLOW)/platform.tcl) && \
+	$(TIMED) python3 scripts/eco_cones.py --old $(ECO_START_NETLIST) --new $(ECO_SYNTH) \
+	  --layout build/flow/final.v --liberty $$WC $(ECO_MACRO_LIBS) --out $(ECO_CONES) \
+	  2>&1 | tee $(ECO_FLOW)/logs/eco_cones.log
+	rm -f $(ECO_REMOVED) $(ECO_ADDED_FLOPS) $(ECO_FLOW)/reports/6_eco_logic_free_nets.txt
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  BUILD_DIR=$(ECO_FLOW) ECO_BASE_DB=$(ECO_START_ODB) ECO_PATCH=$(ECO_CONES) \
+	    $(TIMED) $(OPENROAD) scripts/eco_logic.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_eco_logic_$$attempt.log && break; \
+	  grep -q 'DRT-1231' $(ECO_FLOW)/logs/6_eco_logic_$$attempt.log || exit 1; \
+	  [ $$attempt -lt $(ECO_ATTEMPTS) ] || exit 1; \
+	  echo "ECO logic attempt $$attempt stopped on DRT-1231, run again"; \
 	done
-	rm -f $(ECO_REMOVED) $(ECO_ADDED_FLOPS)
-	$(TIMED) python3 $(ECO_CONES_SCRIPT) $(ECO_START_NETLIST) $(ECO_SYNTH) $(ECO_CONES) \
-	  2>&1 | tee $(ECO_FLOW)/logs/6_eco_cones.log
-	BUILD_DIR=$(ECO_FLOW) $(foreach v,$(ECO_LOGIC_VARS),$(v)=$($(v))) \
-	  $(TIMED) $(OPENROAD) $(ECO_LOGIC_SCRIPT) 2>&1 | tee $(ECO_FLOW)/logs/6_eco_logic.log
 	@for list in $(ECO_REMOVED) $(ECO_ADDED_FLOPS); do \
-	  [ -f $$list ] || { echo "the logic patch wrote no $$list"; exit 1; }; \
+	  [ -s $$list ] || { echo "the logic patch wrote no $$list"; exit 1; }; \
 	done
 
 .PHONY: eco-logic
@@ -123,8 +127,12 @@ ECO_EXCEPT       = signoff/sandbank_tr_eco.except.toml
 ECO_EXCEPT_BUILT = $(ECO_DIR)/sandbank_tr_eco.except.toml
 
 .PHONY: eco-except eco-except-check eco-except-update
-eco-except: $(ECO_FLOW)/6_route.odb
-	eco/frozen_except.sh $(ECO_REMOVED) $(ECO_ADDED_FLOPS) > $(ECO_EXCEPT_BUILT)
+ECO_MOVED        = $(ECO_FLOW)/reports/eco_moved.txt
+
+eco-except: $(ECO_FLOW)/final.odb
+	ECO_START_ODB=$(ECO_START_ODB) ECO_FINAL_ODB=$(ECO_FLOW)/final.odb ECO_MOVED=$(ECO_MOVED) \
+	  $(OPENROAD) scripts/eco_moved.tcl
+	eco/frozen_except.sh $(ECO_REMOVED) $(ECO_MOVED) $(ECO_ADDED_FLOPS) > $(ECO_EXCEPT_BUILT)
 
 eco-except-check: eco-except
 	@diff -u $(ECO_EXCEPT) $(ECO_EXCEPT_BUILT) \
@@ -153,7 +161,8 @@ eco-views: $(ECO_FLOW)/final.gds
 # final.odb as old. Scripts of the copy write under build/eco/src/build.
 ECO_OWN_CHECKS = eco-test-fourstate eco-test-scan eco-check-routed eco-test-routed-checks \
                  eco-test-scan-fault eco-test-lanes eco-test-lanes-fault eco-test-lanes-netlist \
-                 eco-test-lanes-netlist-fault eco-test-loop eco-test-loop-fault eco-check-views eco-units
+                 eco-test-lanes-netlist-fault eco-test-loop eco-test-loop-fault eco-test-underflow \
+                 eco-test-underflow-fault eco-check-views eco-units
 
 ECO_FINAL_ODB  = $(ECO_FLOW)/final.odb
 ECO_FINAL_V    = $(CURDIR)/$(ECO_FLOW)/final.v
@@ -194,6 +203,12 @@ eco-test-loop: $(ECO_SRC)/design.json
 
 eco-test-loop-fault: $(ECO_SRC)/design.json
 	$(ECO_SRC)/tests/loop/run.sh --cores 0-14 --jobs 1 --fault
+
+eco-test-underflow: $(ECO_SRC)/design.json
+	$(ECO_SRC)/tb/run_underflow.sh
+
+eco-test-underflow-fault: $(ECO_SRC)/design.json
+	$(ECO_SRC)/tb/run_underflow.sh --fault
 
 eco-check-views: eco-views $(ECO_SRC)/design.json
 	$(ECO_SRC)/tests/views/run.sh $(CURDIR)/$(ECO_VIEWS) $(CURDIR)/$(ECO_FINAL_ODB)

@@ -168,19 +168,22 @@ reason = "sat16 of the twiddle product: the window bounds every FFT point to abo
 
 [frozen]
 start = "build/flow/final.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# Placeholders until integration, where each becomes twice the estimate from
-# the cone sizes of the logic patch. Both stand now at twice the plan's
-# 300 cells.
+# Twice the estimate. The logic patch copies 899 cone cells and 95 new
+# registers, and the read mux of apb_prdata is copied whole (the plan's 300
+# cells left out the output-port cones), so about 1,000 cells are added. It
+# routes the nets of those cells and of the moved pins again, about 1,370,
+# and the repair frees the wires of about 240 scan-enable nets, so about
+# 1,600 nets are rerouted.
 [[goal]]
 figure = "cells_added"
-max    = 600
+max    = 2000
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 3200
