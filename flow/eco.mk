@@ -152,6 +152,18 @@ eco-views: $(ECO_FLOW)/final.gds
 	$(ECO_MAKE) VIEW_DIR=$(ECO_VIEWS) -o $(ECO_FLOW)/final.gds views
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The routed ECO as 1.0's picture shows it, and the added cells marked, in
+# build/eco/flow/reports; copied to runs/ by hand for a run record
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/final.gds
+	$(ECO_MAKE) -o $(ECO_FLOW)/final.gds picture
+	BUILD_DIR=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/eco_picture.tcl \
+	  2>&1 | tee $(ECO_FLOW)/logs/eco_picture.log
+
+# ----------------------------------------------------------------------------
 # Own checks on the ECO
 # ----------------------------------------------------------------------------
 

@@ -604,15 +604,44 @@ def clock_source(flat, cells, net):
 # Main
 # ----------------------------------------------------------------------------
 
-def load(path, cells, top):
+def load(path, cells, top, reference=None):
     with open(path) as handle:
         modules = NetlistReader(tokenize(handle.read())).read()
     if top not in modules:
         raise EcoError(f"{path}: no module {top}")
     flat = Flat(path, modules, cells, top)
+    if reference is not None:
+        match_unnamed_registers(reference, flat, cells)
     flat.build(cells)
     levelize(flat, cells)
     return flat
+
+
+# Synthesis numbers a register that has no name of its own (_12976_) from a
+# counter of the whole run, so an RTL change elsewhere renumbers it. Where a
+# hierarchy scope holds exactly one such register of one cell type on each
+# side, the new one takes the name of the old one that the layout keeps.
+def match_unnamed_registers(old, new, cells):
+    def register(flat, name):
+        return name in flat.instances and cells[flat.instances[name][0]].holds_state()
+
+    def unnamed(flat, other):
+        groups = defaultdict(list)
+        for name, (type_name, _) in flat.instances.items():
+            leaf = name.rsplit("/", 1)[-1]
+            if register(flat, name) and re.fullmatch(r"_[0-9]+_", leaf) and not register(other, name):
+                groups[(name.rsplit("/", 1)[0] if "/" in name else "", type_name)].append(name)
+        return groups
+
+    old_groups = unnamed(old, new)
+    new_groups = unnamed(new, old)
+    for key, names in new_groups.items():
+        if len(names) == 1 and len(old_groups.get(key, [])) == 1:
+            old_name = old_groups[key][0]
+            if old_name in new.instances:
+                new.instances[names[0] + "_renumbered"] = new.instances.pop(old_name)
+            new.instances[old_name] = new.instances.pop(names[0])
+            print(f"eco_cones: register {names[0]} of the new netlist taken as {old_name}")
 
 
 # Truth tables of a net over an ordered support, as integers of 2^k bits
@@ -709,7 +738,7 @@ def main():
             cell.evaluate[pin] = function
 
     old = load(args.old, cells, args.top)
-    new = load(args.new, cells, args.top)
+    new = load(args.new, cells, args.top, reference=old)
     kept = layout_instances(args.layout)
     if not kept:
         raise EcoError(f"{args.layout}: no instances read")
@@ -790,8 +819,10 @@ def main():
 
     # Cuts: a net of the new cone that an old net kept in the layout already
     # carries. Its old twin has the same signature and the same support, and
-    # is proven equal where the support is narrow enough. A register or port
-    # start point is reused as it is.
+    # is proven equal by enumeration. A twin that rests on signatures alone
+    # is not taken: on the release 1.0 database one such cut (the aligner's
+    # strobe read against a 1.0 net) matched 14,336 vectors and failed the
+    # sign-off equivalence. A register or port start point is reused as it is.
     old_by_signature = defaultdict(list)
     for net, driver in old.driver.items():
         if driver[0] == "cell" and driver[1] in kept:
@@ -807,14 +838,12 @@ def main():
             if support(old, cells, candidate, caches[0]) != support(new, cells, net, caches[1]):
                 continue
             result = prove_equal(old, candidate, new, net, cells, caches, args.exhaustive)
-            if result is False:
+            if not result:
+                if result is None:
+                    cut_signature += 1
                 continue
-            if result:
-                cut_proven += 1
-            else:
-                cut_signature += 1
-            return {"instance": driver[1], "pin": driver[2], "new": False,
-                    "proof": "exhaustive" if result else "signature"}
+            cut_proven += 1
+            return {"instance": driver[1], "pin": driver[2], "new": False, "proof": "exhaustive"}
         return None
 
     # Cones of the new netlist back to start points or cuts
@@ -930,7 +959,7 @@ def main():
         "changed_output_ports": sum(1 for e in patch_endpoints if "port" in e),
         "cone_cells": len(patch_cells),
         "cuts_proven": cut_proven,
-        "cuts_by_signature": cut_signature,
+        "cuts_refused_unproven": cut_signature,
         "new_registers": len(patch_flops),
         "start_points": len(set(starts.values())),
         "vectors": args.rounds * args.width,
