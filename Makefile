@@ -330,11 +330,13 @@ test-lanes-netlist-fault: $(BUILD_DIR)/final.odb
 
 # Closed-loop runs of the timing loop, and the run on the old stage limit
 .PHONY: test-loop test-loop-fault
+LOOP_CPUS ?= 0-14
+
 test-loop:
-	tests/loop/run.sh --cores 0-14 --jobs 4
+	tests/loop/run.sh --cores $(LOOP_CPUS) --jobs 4
 
 test-loop-fault:
-	tests/loop/run.sh --cores 0-14 --jobs 1 --fault
+	tests/loop/run.sh --cores $(LOOP_CPUS) --jobs 1 --fault
 
 # Underflow of each lane, injected as a fault, and the two faults that the
 # run's checks must catch
@@ -355,28 +357,53 @@ include flow/eco.mk
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Every stage to GDS, then the whole sign-off run in both modes beside the
-# project's own checks, which run one after another. Each part runs even
-# when another fails, and the target fails at the end if any did. The
-# sign-off run writes its output to build/signoff/full.log, printed at the
-# end; it exits 0 on SIGNOFF OPEN, where every miss is listed in
-# signoff/pending.
-OWN_CHECKS = test-fourstate test-scan check-routed test-routed-checks test-scan-fault \
-             test-lanes test-lanes-fault test-lanes-netlist test-lanes-netlist-fault \
-             test-loop test-loop-fault test-underflow test-underflow-fault check-views units
+# The machine is split in two halves. While the flow builds 1.0 to GDS on
+# FLOW_CPUS, the checks that need no layout (of 1.0 and of the patched copy)
+# and the ECO's synthesis run on CHECK_CPUS. Then the ECO, its sign-off run
+# and its layout checks (eco-signoff) take FLOW_CPUS, since they set the
+# time of the whole target, while the sign-off run of 1.0 and its layout
+# checks take CHECK_CPUS. Each part runs even when another fails, and the
+# target fails at the end if any did. Sign-off runs exit 0 on SIGNOFF OPEN,
+# where every miss is listed in signoff/pending. The logs go to
+# build/signoff and are printed at the end, with the time of each phase.
+FLOW_CPUS  = 0-7
+CHECK_CPUS = 8-14
+
+RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-loop test-loop-fault \
+                test-underflow test-underflow-fault
+LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-lanes-netlist \
+                test-lanes-netlist-fault check-views units
+OWN_CHECKS    = $(RTL_CHECKS) $(LAYOUT_CHECKS)
+
+SIGNOFF_LOGS  = $(SIGNOFF_OUT)/rtl_checks.log $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/layout_checks.log \
+                $(SIGNOFF_OUT)/eco.log
 
 .PHONY: signoff
-signoff: gds
+signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(NUM_CORES) \
-	  > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_OUT)/eco.log 2>&1 & eco_pid=$$!; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	wait $$signoff_pid || status=1; \
-	wait $$eco_pid || status=1; \
-	printf '\n==== signoff run\n'; cat $(SIGNOFF_OUT)/full.log; \
-	printf '\n==== ECO and its sign-off\n'; cat $(SIGNOFF_OUT)/eco.log; \
+	@status=0; start=$$(date +%s); \
+	CPUS=$(CHECK_CPUS) taskset -c $(CHECK_CPUS) $(MAKE) -k --no-print-directory LOOP_CPUS=$(CHECK_CPUS) \
+	  $(RTL_CHECKS) eco-synth $(ECO_RTL_CHECKS) > $(SIGNOFF_OUT)/rtl_checks.log 2>&1 & rtl_pid=$$!; \
+	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory gds || status=1; \
+	gds_seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status = 0 ]; then \
+	  wait $$rtl_pid || status=1; \
+	  taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_OUT)/eco.log 2>&1 & eco_pid=$$!; \
+	  taskset -c $(CHECK_CPUS) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 4 \
+	    > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_pid=$$!; \
+	  CPUS=$(CHECK_CPUS) taskset -c $(CHECK_CPUS) $(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) \
+	    > $(SIGNOFF_OUT)/layout_checks.log 2>&1 || status=1; \
+	  wait $$signoff_pid || status=1; \
+	  wait $$eco_pid || status=1; \
+	else \
+	  wait $$rtl_pid; \
+	  echo "make signoff: the flow of 1.0 failed, so nothing after it was run"; \
+	fi; \
+	for log in $(SIGNOFF_LOGS); do \
+	  [ -f $$log ] && { printf '\n==== %s\n' $$log; cat $$log; }; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf '\nmake signoff: 1.0 to GDS in %d min, whole target in %d min\n' $$(( gds_seconds / 60 )) $$(( seconds / 60 )); \
 	[ $$status = 0 ] && echo "make signoff: sign-off runs and own checks of 1.0 and the ECO pass" \
 	  || echo "make signoff: FAIL in a sign-off run, an own check or the ECO"; \
 	exit $$status

@@ -171,10 +171,11 @@ eco-picture: $(ECO_FLOW)/final.gds
 # files that it reads and builds nothing: the netlist, database and
 # parasitics of build/eco/flow have no rule here, and the second make takes
 # final.odb as old. Scripts of the copy write under build/eco/src/build.
-ECO_OWN_CHECKS = eco-test-fourstate eco-test-scan eco-check-routed eco-test-routed-checks \
-                 eco-test-scan-fault eco-test-lanes eco-test-lanes-fault eco-test-lanes-netlist \
-                 eco-test-lanes-netlist-fault eco-test-loop eco-test-loop-fault eco-test-underflow \
-                 eco-test-underflow-fault eco-check-views eco-units
+ECO_RTL_CHECKS    = eco-test-fourstate eco-test-lanes eco-test-lanes-fault eco-test-loop \
+                    eco-test-loop-fault eco-test-underflow eco-test-underflow-fault
+ECO_LAYOUT_CHECKS = eco-test-scan eco-check-routed eco-test-routed-checks eco-test-scan-fault \
+                    eco-test-lanes-netlist eco-test-lanes-netlist-fault eco-check-views eco-units
+ECO_OWN_CHECKS    = $(ECO_RTL_CHECKS) $(ECO_LAYOUT_CHECKS)
 
 ECO_FINAL_ODB  = $(ECO_FLOW)/final.odb
 ECO_FINAL_V    = $(CURDIR)/$(ECO_FLOW)/final.v
@@ -211,10 +212,10 @@ eco-test-lanes-netlist-fault: $(ECO_FINAL_ODB) $(ECO_SRC)/design.json
 	$(ECO_SRC)/tests/lanes/run.sh --netlist $(ECO_FINAL_V) --fault
 
 eco-test-loop: $(ECO_SRC)/design.json
-	$(ECO_SRC)/tests/loop/run.sh --cores 0-14 --jobs 4
+	$(ECO_SRC)/tests/loop/run.sh --cores $(LOOP_CPUS) --jobs 4
 
 eco-test-loop-fault: $(ECO_SRC)/design.json
-	$(ECO_SRC)/tests/loop/run.sh --cores 0-14 --jobs 1 --fault
+	$(ECO_SRC)/tests/loop/run.sh --cores $(LOOP_CPUS) --jobs 1 --fault
 
 eco-test-underflow: $(ECO_SRC)/design.json
 	$(ECO_SRC)/tb/run_underflow.sh
@@ -240,9 +241,11 @@ eco-signoff-function: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_function \
 	  -j $(ECO_FUNCTION_JOBS)
 
-# The ECO to GDS, then its whole sign-off run beside its own checks and the
-# check of the frozen exceptions, as the signoff target does for 1.0. The
-# time of the whole part goes to build/eco/signoff.time.
+# The ECO to GDS, then its whole sign-off run on FLOW_CPUS beside its layout
+# checks and the check of the frozen exceptions on CHECK_CPUS. The checks
+# that need no layout are in ECO_RTL_CHECKS, which the signoff target runs
+# while 1.0 is built. The time of the whole part goes to
+# build/eco/signoff.time.
 #
 # It takes the final database of 1.0 as built, since the signoff target runs
 # it beside the own checks of 1.0, whose make rewrites the same stamps.
@@ -253,9 +256,10 @@ eco-signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $(ECO_KEEP_START) eco-gds || status=1; \
 	if [ $$status = 0 ]; then \
-	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco_full -j $(NUM_CORES) \
+	  taskset -c $(FLOW_CPUS) signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco_full -j $(NUM_CORES) \
 	    > $(SIGNOFF_OUT)/eco_full.log 2>&1 & signoff_pid=$$!; \
-	  $(MAKE) -k $(ECO_KEEP_START) $(ECO_FROM_ROUTE) $(ECO_OWN_CHECKS) eco-except-check || status=1; \
+	  CPUS=$(CHECK_CPUS) taskset -c $(CHECK_CPUS) $(MAKE) -k --no-print-directory $(ECO_KEEP_START) \
+	    $(ECO_FROM_ROUTE) $(ECO_LAYOUT_CHECKS) eco-except-check || status=1; \
 	  wait $$signoff_pid || status=1; \
 	  printf '\n==== ECO signoff run\n'; cat $(SIGNOFF_OUT)/eco_full.log; \
 	else \
