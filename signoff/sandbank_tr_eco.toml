@@ -174,16 +174,16 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Goals of the ECO
 # ----------------------------------------------------------------------------
 
-# Twice the estimate. The logic patch copies 899 cone cells and 95 new
-# registers, and the read mux of apb_prdata is copied whole (the plan's 300
-# cells left out the output-port cones), so about 1,000 cells are added. It
-# routes the nets of those cells and of the moved pins again, about 1,370,
-# and the repair frees the wires of about 240 scan-enable nets, so about
-# 1,600 nets are rerouted.
+# Twice the estimate. The logic patch copies about 940 cone cells and adds
+# 95 registers, since the read mux of apb_prdata is copied whole (the plan's
+# 300 cells left out the output-port cones), so about 1,000 cells are added.
+# It routes about 1,450 nets again, those of the new cells and moved pins,
+# and frees the wires of about 240 scan-enable nets, so about 1,700 nets are
+# rerouted.
 [[goal]]
 figure = "cells_added"
 max    = 2000
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3200
+max    = 3400
