@@ -637,3 +637,8 @@ at five words or more it is set at the first common strobe read or the search
 fails with SKEW_ERROR (Sandbank-TR Specification, section 3.7). A board that
 meets the skew condition of section 5 can still show SKEW_WARN at three or
 four words.
+
+The hand-off views of release 1.1 are built from the ECO database by
+``make eco-views`` into ``build/eco/views``, with the scripts and the read-back
+of release 1.0 (section 9). They have not been built from a signed-off ECO
+database yet, so the views of release 1.0 are the only ones read back so far.

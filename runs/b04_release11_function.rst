@@ -76,7 +76,9 @@ Skew  Runs  Pass  Listed Aligned Warned  Largest LANE_SKEW      LANE_SKEW - x
 6     160   25    135    25      25      5 to 6                 -1.076 to +0.144
 ===== ===== ===== ====== ======= ======= ====================== ===================
 
-Every LANE_SKEW field lay within its band. Wherever SKEW_WARN was required
+The same runs on the copy of R16 (patch of commit afb4aa5, strobe read
+taken from the stream stage) gave the same table, run for run. Every
+LANE_SKEW field lay within its band. Wherever SKEW_WARN was required
 it came two core cycles after the aligning read, with the first strobe word
 that left, in all 133 aligned runs at five words and all 25 at six. At three
 and four words it came in 4 and 146 runs, which the specification allows. At

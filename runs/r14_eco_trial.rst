@@ -18,18 +18,18 @@ The cone finder compared the two synthesized netlists endpoint by endpoint
 with the cells' Liberty functions. The figures of its report are given in
 the following table.
 
-======================================================== ==========
-Item                                                     Count
-======================================================== ==========
-Endpoints changed                                        113
-New register pins                                        95
-Changed register pin (``u_apb_regs/irq``)               1
+============================================================ ==========
+Item                                                         Count
+============================================================ ==========
+Endpoints changed                                            113
+New register pins                                            95
+Changed register pin (``u_apb_regs/irq``)                    1
 Changed output ports (``apb_prdata[15:0]``, ``apb_pslverr``) 17
-Endpoints proven unchanged by enumeration                8,353
-Endpoints unchanged by 14,336 random vectors only        1,877
-Cone cells copied                                        899
-Cuts onto 1.0 nets, proven / by signatures only          140 / 1
-======================================================== ==========
+Endpoints proven unchanged by enumeration                    8,353
+Endpoints unchanged by 14,336 random vectors only            1,877
+Cone cells copied                                            899
+Cuts onto 1.0 nets, proven / by signatures only              140 / 1
+============================================================ ==========
 
 The patch removed 231 dead gates (230 of them in the 1.0 read mux and event
 accumulation of ``apb_regs``), placed 994 cells around the locked 1.0 cells

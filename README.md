@@ -9,53 +9,98 @@ The block is one flat level, `sandbank_tr`, in ASAP7 at a 1.0625 GHz core
 clock, with seven SRAM macros. Sign-off covers the functional and scan-shift
 modes at SS and FF.
 
+Release 1.1 adds a measure of the lane skew: LANE_SKEW at 0x03C gives each
+lane's largest offset in lane words, and SKEW_WARN (FLAGS bit 12) is set when
+one common strobe read shows a spread of SKEW_LIMIT or more, so that a board
+near the end of the deskew range can be told from a good one (Sandbank-TR
+Specification, sections 3.5 to 3.7). It changes no port.
+
 ![Routed layout of sandbank_tr, run R13](runs/route.png)
 
-Release 1.0 is the commit that carries this README. Its layout is run R13,
-one uninterrupted `make signoff` in a fresh clone of commit 37c77a6 with an
-empty build folder (run record [runs/r13_release.rst](runs/r13_release.rst));
-the commits after 37c77a6 change only records and documents. The whole
-sign-off run gave SIGNOFF PASS in the `func` and `shift` modes at SS and FF,
-with 29 checks passed, and every own check passed in the same command, which
-ended with status 0. A sign-off run with the release bars (`signoff run
---release`) on the same build passed as well. The block is signed off. The table below gives the
-targets of the specification against the results of R13, which repeated
-every figure of the earlier run R12. The runs are recorded in
+## Releases
+
+Release 1.0 is commit ed0f47c. Its layout is run R13, one uninterrupted
+`make signoff` in a fresh clone of commit 37c77a6 with an empty build folder
+(run record [runs/r13_release.rst](runs/r13_release.rst)); the commits after
+37c77a6 up to ed0f47c change only records and documents. The whole sign-off
+run gave SIGNOFF PASS in the `func` and `shift` modes at SS and FF, with 29
+checks passed, every own check passed in the same command, and a sign-off run
+with the release bars (`signoff run --release`) on the same build passed as
+well. Release 1.0 is signed off, and `make` on main still builds exactly its
+database in `build/flow`: its RTL, constraints and flow scripts are unchanged
+since, and only its testbench gained the two runs of the release review
+(DR-28, DR-29).
+
+Release 1.1 is release 1.0 with a functional ECO on the routed database of
+1.0. The RTL and test changes are one patch, `eco/lane_skew.patch`, which make
+applies to a copy of the 1.0 sources in `build/eco/src`. `make eco-gds`
+synthesizes the patched copy with the settings of 1.0, copies the fan-in cone
+of every changed endpoint into `build/flow/final.odb` (`scripts/eco_cones.py`,
+`scripts/eco_logic.tcl`), places and routes the new cells with every start cell
+held, and runs the routed repair, fill and GDS of 1.0 on the result in
+`build/eco/flow`. Its sign-off configuration is
+`signoff/sandbank_tr_eco.toml`, with the locked limits, a frozen table against
+the final database of 1.0 and its own goals. `make signoff` builds and signs
+off both. Release 1.1 is not released yet: its release run, one `make signoff`
+from a clean checkout, has not been run. Its figures below come from run R15,
+the ECO built by the committed scripts on R13's database
+([runs/r15_eco.rst](runs/r15_eco.rst)); the first ECO run, R14, failed
+equivalence and led to the fix in the cone finder
+([runs/r14_eco_trial.rst](runs/r14_eco_trial.rst)).
+
+The table below gives the targets of the specification against the results
+of R13 for release 1.0 and of R15 for release 1.1. The runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.0: R13, 37c77a6 | Release 1.1: R15, 35ee04f |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | R13, 37c77a6 |
-| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | R13, 37c77a6 |
-| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | R13, 37c77a6 |
-| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | R13, 37c77a6 |
-| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | R13, 37c77a6 |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | R13, 37c77a6 |
-| SLVT share | at most 35% | 29.63% of cells | R13, 37c77a6 |
-| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | R13, 37c77a6 |
-| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | R13, 37c77a6 |
-| Slew | 320 ps | worst 278.3 ps | R13, 37c77a6 |
-| Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | R13, 37c77a6 |
-| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | R13, 37c77a6 |
-| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | R13, 37c77a6 |
-| Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | R13, 37c77a6 |
-| DRC, LVS, routing, equivalence, crossings | pass | pass | R13, 37c77a6 |
-| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | R13, 37c77a6 |
-| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | R13, 37c77a6 |
-| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | R13, 37c77a6 |
-| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | R13, 37c77a6 |
-| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | R13, 37c77a6 |
-| Coverage, lines and branches | 90% | 100%, 99.85% | R13, 37c77a6 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | R13, 37c77a6 |
-| Four-state run, no unknown control output | pass | pass | R13, 37c77a6 |
-| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | R13, 37c77a6 |
+| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | -0.7 ps (func and shift), one endpoint on the 650 ps lane crossing; sign-off |
+| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | +5.1 ps at FF, +10.1 ps at SS; final stage report |
+| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | not run yet |
+| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | not run yet |
+| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | not run yet |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | not run yet |
+| SLVT share | at most 35% | 29.63% of cells | not run yet |
+| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | not run yet |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | not run yet |
+| Slew | 320 ps | worst 278.3 ps | not run yet |
+| Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | not run yet |
+| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | IR check passes (3% limit); figure not read yet |
+| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | power check passes; figure in the run's report, not read yet |
+| Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | pass on the ECO netlist; first corrupted netlist caught, second not run |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | DRC, LVS, routing and equivalence pass; crossings not finished |
+| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | 1,130 runs at 0 to 6 words on the RTL of the copy, none failed, 162 listed (B04); netlist not run |
+| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | 15 of 15 on the patched copy, fault case caught |
+| Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles (bench of the patched copy) |
+| Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | 6 cycles (bench of the patched copy) |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | bench 20 of 20 on the patched copy (patch of fdcdad1); gate-level runs not finished |
+| Coverage, lines and branches | 90% | 100%, 99.85% | not run yet |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | not run yet |
+| Four-state run, no unknown control output | pass | pass | pass on the patched copy |
+| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | not run yet |
+| Lane skew band and SKEW_WARN, 0 to 6 words | within the band; never at 2 words or less, always at 5 or more at the first common strobe read | - | within the band in every run; no warning at 2 words or less; a warning at the first common strobe read in every run that aligns at 5 and 6 words (B04) |
+| ECO cells added, nets rerouted | at most 2,000 and 3,400 | - | 1,031 cells and 1,669 nets in the patch stage; sign-off figures not finished |
+| Frozen ports, pins, outline, placement, clock tree | unchanged but the listed exceptions | - | pass, 231 removed gates, 3 moved start cells and 95 added flops listed |
 
 ## What is open
 
-- CI took 1,915 s (32 minutes) on commit 40752eb, and 1,934 s on 37c77a6
-  in a rehearsal pinned to 7 cores beside R13's flow, against an aim of
-  about 20 (DR-22). Global placement, with its timing-driven rebuffering (13 of its
-  17 to 21 minutes), sets the time of the flow part, and a faster placement
+- Release 1.1 is not released. R15, the ECO built by the committed scripts
+  on R13's database, missed setup at SS by 0.7 ps in the flow's final report,
+  on the one new register that sat on the 650 ps lane crossing
+  (`u_aligner/strobe_read_seen`). The patch now takes the strobe read from the
+  stream stage's registers (commit afb4aa5), and run R16, its ECO, was still
+  running when this README was written. The release run of 1.1, one
+  `make signoff` from a clean checkout, has not been run.
+- The lane runs of 1.1 at five and six words of skew: in 27 and 135 of 160
+  runs the strobe search never completes, so those runs raise SKEW_ERROR and
+  no SKEW_WARN, which needs a common strobe read. The runs that align all
+  warn at the first common strobe read. Listed in `signoff/pending`
+  (`lanes_skew_warn`).
+- CI took 1,915 s (32 minutes) on commit 40752eb and 1,934 s on 37c77a6, and
+  with the function checks of the patched copy added, 2,249 s on 7cdca0a in a
+  rehearsal pinned to 8 cores beside an ECO run, against an aim of about 20
+  (DR-22). Global placement, with its timing-driven rebuffering (13 of its 17
+  to 21 minutes), sets the time of the flow part, and a faster placement
   changes the layout, so it needs a layout run of its own. The miss is
   listed in `signoff/pending`.
 - The flow's own bound of 900 ps on `scan_en` is missed by 15.9 ps at nine
@@ -64,7 +109,9 @@ every figure of the earlier run R12. The runs are recorded in
 - The Liberty models keep an offset of about 8 ps on the figures of ports
   timed against `clk_core`, because clock inputs are still characterised
   without their driving cell. It is within the 10 ps of the views check.
-- Three mutants survive the testbench, with the reasons in run record B01.
+- Two mutants survive the testbench of 1.0 and of the patched copy, with the
+  reasons in run record B01; the bit-7 mutant of WINDOW_COUNT is now caught
+  (run record B04).
 
 ## Layout of the repository
 
@@ -75,8 +122,9 @@ every figure of the earlier run R12. The runs are recorded in
 | `model/` | Python reference model and the generator of the test vectors |
 | `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the scan flush (`tests/scan/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
 | `constraints/` | Timing constraints of the `func` and `shift` modes and of the scan ports |
-| `flow/`, `scripts/` | Flow settings and the Tcl stages from floorplan to GDS |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `flow/`, `scripts/` | Flow settings, the Tcl stages from floorplan to GDS, and the ECO stages (`flow/eco.mk`) |
+| `eco/` | The patch of release 1.1 against the 1.0 sources, its generator and the generator of the frozen exceptions |
+| `signoff/` | Sign-off configurations of 1.0 and of the ECO, locked limits and open items |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Runs table, run records, layout pictures and report excerpts |
 
@@ -91,10 +139,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model checks, the Gray pointer check, the four-state run, two
+It runs the model checks, the Gray pointer check, the four-state run, three
 sign-off runs of the function checks (`signoff run --only
-lock,design,bench,coverage` and `signoff run --only mutants`, each with its
-own output folder) and the flow from synthesis to detailed placement,
+lock,design,bench,coverage` and `signoff run --only mutants` of 1.0, and
+`--only lock,design,bench` of the patched copy of 1.1, each with its own
+output folder) and the flow from synthesis to detailed placement,
 followed by the floorplan and scan check and `signoff run --early` on the
 placed database. These parts run side by side, each into its own log under
 `build/ci/`, and a table at the end names any part that failed.
@@ -121,3 +170,15 @@ views with their read-back (`make check-views`) and the size of each unit
 (`make units`). The threshold-swap ECO (`scripts/eco_swap.tcl`, `make
 build/flow/6_swap.odb`) is kept outside the chain. Run times on 8 threads are
 given in the release record.
+
+For release 1.1, `make eco-gds` builds the ECO in `build/eco/flow` from
+`build/flow/final.odb`, `make eco-signoff` runs its sign-off and layout checks,
+and `make eco-except-update` writes the frozen exceptions of a new ECO run to
+`signoff/sandbank_tr_eco.except.toml` (`make eco-except-check` fails while
+they differ). `make signoff` splits the machine: the checks that need no
+layout, of 1.0 and of the patched copy, and the ECO's synthesis run on cores
+8 to 14 while 1.0 is built on cores 0 to 7; then the ECO with its sign-off
+and layout checks takes cores 0 to 7, beside the sign-off and layout checks
+of 1.0 on cores 8 to 14. CI runs the function checks of the patched copy
+(`signoff run signoff/sandbank_tr_eco.toml --only lock,design,bench`) as a
+seventh part, on the 3 cores that the function checks of 1.0 free.
