@@ -80,20 +80,39 @@ when this record was written, with 94 new registers.
 Sign-off
 --------
 
-At the time of this record (40 min into it) the sign-off run had passed
-lock, size, structure, placement, design, equiv (6 of 6, the cone finder's
-fix of R14), frozen (7 of 7, with 231 removed gates, 3 start cells moved by
-the routed repair and the 95 added flops listed), grid, electrical,
-parasitics, corners, LVS, bench (20 of 20), power, IR, routing and DRC, and
-had failed slack on the miss above::
+The sign-off run ended SIGNOFF FAIL with 28 checks passed and slack failed
+on the miss above::
 
     FAIL  slack        40 of 42 items passed, 651 s
           fail setup/func/SS: -0.000667 ns (at least 0),
           lane_path[0].u_rx/buffer[6].word_q[97]$_DFFE_PP_/QN to
           u_aligner/strobe_read_seen$_SDFF_PN0_/D; 1 of 18352 endpoints miss
 
-and the same in the shift mode. Macros, crossings, clocks, coverage,
-mutants, gate-level runs and the rtl check were still running. The
+and the same in the shift mode. Equivalence (6 of 6, the cone finder's fix
+of R14), rtl, frozen (7 of 7, with 231 removed gates, 3 start cells moved by
+the routed repair and the 95 added flops listed), gate-level runs (24 of 24),
+bench, coverage, mutants, crossings, clocks, DRC, LVS, routing, power, IR and
+goals passed. Its figures were written to ``runs/signoff.csv`` (``--record``)
+and are given in the following table, against R13.
+
+=============================== =============== ==================
+Figure                          R13 (1.0)       R15
+=============================== =============== ==================
+Setup at SS, func / shift       +12.0 / +26.1   -0.7 / -0.7 ps
+Hold at FF / SS                 +5.1 / +16.6    +5.1 / +15.5 ps
+Placed cells                    68,621          69,432
+Cell area                       9,512.4 um2     9,618.5 um2
+Utilization                     56.18%          56.56%
+Power of the workload           85.4 mW         85.7 mW
+Static IR drop                  0.90%           0.91%
+DRC, router violations          0, 0            0, 0
+Cells added, removed, resized   -               1,042, 231, 55
+Cells moved, nets rerouted      -               3, 2,244
+Mutants, all / control logic    28/30, 19/20    28/30, 20/20
+Coverage, lines / branches      100 / 99.85%    100 / 100%
+=============================== =============== ==================
+
+Cells added and nets rerouted lie within the goals of 2,000 and 3,400. The
 scan flush of the ECO netlist (``make eco-test-scan``) passed on all 20
 chains. Its fault mode caught the first corrupted netlist (a chain cut) and
 was stopped during the second, with the other layout checks, so that R16
@@ -102,7 +121,7 @@ could use the cores.
 Not run
 -------
 
-The rest of the sign-off run of R15 at the time of writing, the clock trees,
+The clock trees,
 Gray buses, area and SLVT checks, the lane runs on the ECO netlist, the
 views of 1.1 and their read-back, and the routed-check fault cases on the
 ECO database.

@@ -54,32 +54,32 @@ of R13 for release 1.0 and of R15 for release 1.1. The runs are recorded in
 
 | Target | Specification | Release 1.0: R13, 37c77a6 | Release 1.1: R15, 35ee04f |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | -0.7 ps (func and shift), one endpoint on the 650 ps lane crossing; sign-off |
-| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | +5.1 ps at FF, +10.1 ps at SS; final stage report |
-| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | not run yet |
-| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | not run yet |
-| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | not run yet |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | not run yet |
+| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | -0.7 ps (func and shift), one endpoint on the 650 ps lane crossing, the only failed check of R15's sign-off (28 passed) |
+| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | +5.1 ps at FF, +15.5 ps at SS |
+| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | 69,432 (1,042 added, 231 removed) |
+| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | 9,618.5 um2 |
+| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | 29,477 um2, outline frozen |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | 56.56% |
 | SLVT share | at most 35% | 29.63% of cells | not run yet |
 | Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | not run yet |
 | Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | not run yet |
 | Slew | 320 ps | worst 278.3 ps | not run yet |
 | Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | not run yet |
-| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | IR check passes (3% limit); figure not read yet |
-| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | power check passes; figure in the run's report, not read yet |
+| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | 0.91% |
+| Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | 85.7 mW, 50.2 mW of it in the SRAMs |
 | Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | pass on the ECO netlist; first corrupted netlist caught, second not run |
-| DRC, LVS, routing, equivalence, crossings | pass | pass | DRC, LVS, routing and equivalence pass; crossings not finished |
+| DRC, LVS, routing, equivalence, crossings | pass | pass | pass |
 | Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | 1,130 runs at 0 to 6 words on the RTL of the copy, none failed, 162 listed (B04); netlist not run |
 | Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | 15 of 15 on the patched copy, fault case caught |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles (bench of the patched copy) |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | 6 cycles (bench of the patched copy) |
-| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | bench 20 of 20 on the patched copy (patch of fdcdad1); gate-level runs not finished |
-| Coverage, lines and branches | 90% | 100%, 99.85% | not run yet |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | not run yet |
+| Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | pass on the RTL of the copy, synthesized and ECO netlists |
+| Coverage, lines and branches | 90% | 100%, 99.85% | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | Four-state run, no unknown control output | pass | pass | pass on the patched copy |
 | Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | not run yet |
 | Lane skew band and SKEW_WARN, 0 to 6 words | within the band; never at 2 words or less, always at 5 or more at the first common strobe read | - | within the band in every run; no warning at 2 words or less; a warning at the first common strobe read in every run that aligns at 5 and 6 words (B04) |
-| ECO cells added, nets rerouted | at most 2,000 and 3,400 | - | 1,031 cells and 1,669 nets in the patch stage; sign-off figures not finished |
+| ECO cells added, nets rerouted | at most 2,000 and 3,400 | - | 1,042 cells, 2,244 nets |
 | Frozen ports, pins, outline, placement, clock tree | unchanged but the listed exceptions | - | pass, 231 removed gates, 3 moved start cells and 95 added flops listed |
 
 ## What is open
