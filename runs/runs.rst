@@ -25,7 +25,7 @@ R11   make signoff, clean       dd0f4b1         +11.5    0         +2.3     0   
 R12   make signoff, clean       6da252a         +12.0    0         +5.1     0        0     9,512       r12_release.rst
 R13   make signoff, clean       37c77a6         +12.0    0         +5.1     0        0     9,512       r13_release.rst
 R14   ECO on R13, sign-off      936855a         +11.2    0         +5.1     0        0     9,615       r14_eco_trial.rst
-R15   ECO on R13, GDS           35ee04f         -0.7     -0.7      +5.1     0        0     -           r15_eco.rst
+R15   ECO on R13, sign-off      35ee04f         -0.7     -0.7      +5.1     0        0     9,618       r15_eco.rst
 R16   ECO on R13 (running)      afb4aa5         -        -         -        -        -     -           r15_eco.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
@@ -48,8 +48,7 @@ record.
 R14 to R16 are the release 1.1 ECO on the routed database of R13, each in a
 build folder whose ``build/flow`` holds R13's database. R14's figures are
 from its sign-off run, which failed equivalence (run record R14), and R15's
-from the final stage's report, since its sign-off run was still running when
-its record was written. R16 is the ECO of the RTL that R15's setup miss led
+from its sign-off run, which failed only slack (run record R15). R16 is the ECO of the RTL that R15's setup miss led
 to, started at afb4aa5. The runs of release 1.1 are listed by the commit of
 their scripts and patch.
 
