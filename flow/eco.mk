@@ -69,20 +69,30 @@ eco-platform:
 # ----------------------------------------------------------------------------
 
 # Cones of the changed endpoints, from the netlists of 1.0 and 1.1, copied
-# into the final database of 1.0, placed and routed. When the router stops
-# on pins without an access point (DRT-1231), the stage runs again with
-# their nets freed, as the routed repair of 1.0 does.
+# into the final database of 1.0, placed, repaired and routed. The repair
+# reads the extracted parasitics of 1.0 (ECO_START_SPEF) for every net that
+# the patch leaves as it was and placement estimates for the others; its
+# setup margin is twice that of the routed repair, since the new nets are
+# estimated. When the router stops on pins without an access point
+# (DRT-1231), the stage runs again with their nets freed, as the routed
+# repair of 1.0 does.
+export ECO_LOGIC_SETUP_MARGIN = 10
+export ECO_LOGIC_HOLD_MARGIN  = 5
+
 ECO_START_ODB     = build/flow/final.odb
+ECO_START_SPEF    = build/flow/final.spef
 ECO_START_NETLIST = build/flow/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 ECO_CONES         = $(ECO_FLOW)/eco_patch.json
 ECO_REMOVED       = $(ECO_FLOW)/reports/eco_removed.txt
 ECO_ADDED_FLOPS   = $(ECO_FLOW)/reports/eco_registers.txt
 ECO_MACRO_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
-ECO_LOGIC_TCL     = scripts/eco_logic.tcl scripts/scan_cells.tcl $(BACKEND_TCL)
+ECO_LOGIC_TCL     = scripts/eco_logic.tcl scripts/scan_cells.tcl scripts/spef_merge.py $(BACKEND_TCL)
 
 $(ECO_STAMPS)/logic.sum: eco-synth eco-platform $(ECO_START_ODB) FORCE
-	$(call stamp,$(ECO_START_ODB) $(ECO_START_NETLIST) build/flow/final.v $(ECO_SYNTH) scripts/eco_cones.py \
-	  $(ECO_LOGIC_TCL) $(ECO_FLOW)/platform.tcl,$(TIMING_VARS) PLACE_PAD ROUTE_END_ITERATION SCAN_MAX_LENGTH)
+	$(call stamp,$(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_NETLIST) build/flow/final.v $(ECO_SYNTH) \
+	  scripts/eco_cones.py $(ECO_LOGIC_TCL) $(ECO_FLOW)/platform.tcl,$(TIMING_VARS) PLACE_PAD \
+	  ROUTE_END_ITERATION SCAN_MAX_LENGTH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_LOGIC_SETUP_MARGIN \
+	  ECO_LOGIC_HOLD_MARGIN HOLD_DELAY_CELLS)
 
 $(ECO_FLOW)/6_route.odb: $(ECO_STAMPS)/logic.sum
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
@@ -92,7 +102,7 @@ $(ECO_FLOW)/6_route.odb: $(ECO_STAMPS)/logic.sum
 	  2>&1 | tee $(ECO_FLOW)/logs/eco_cones.log
 	rm -f $(ECO_REMOVED) $(ECO_ADDED_FLOPS) $(ECO_FLOW)/reports/6_eco_logic_free_nets.txt
 	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
-	  BUILD_DIR=$(ECO_FLOW) ECO_BASE_DB=$(ECO_START_ODB) ECO_PATCH=$(ECO_CONES) \
+	  BUILD_DIR=$(ECO_FLOW) ECO_BASE_DB=$(ECO_START_ODB) ECO_BASE_SPEF=$(ECO_START_SPEF) ECO_PATCH=$(ECO_CONES) \
 	    $(TIMED) $(OPENROAD) scripts/eco_logic.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_eco_logic_$$attempt.log && break; \
 	  grep -q 'DRT-1231' $(ECO_FLOW)/logs/6_eco_logic_$$attempt.log || exit 1; \
 	  [ $$attempt -lt $(ECO_ATTEMPTS) ] || exit 1; \
@@ -113,9 +123,36 @@ eco-logic: $(ECO_FLOW)/6_route.odb
 # the second make never looks behind it for the stages of 1.0.
 ECO_FROM_ROUTE = -o $(ECO_FLOW)/6_route.odb
 
+# The routed patch is extracted and judged in the flow's own timing
+# (scripts/eco_route_check.tcl). Where it meets setup and hold in both
+# corners with no slew or capacitance violation, it goes to the finish stage
+# as 6_eco.odb; otherwise the routed repair of 1.0 (eco.tcl, a second
+# detailed route) makes 6_eco.odb from it. The decision and its reasons are
+# in build/eco/flow/reports/6_eco_route_check.txt.
+ECO_DECISION = $(ECO_FLOW)/reports/6_eco_route_check.txt
+
+$(ECO_STAMPS)/route_check.sum: $(ECO_FLOW)/6_route.odb FORCE
+	$(call stamp,$(ECO_FLOW)/6_route.odb scripts/eco_route_check.tcl scripts/extract.tcl $(BACKEND_TCL),$(TIMING_VARS))
+
+$(ECO_FLOW)/6_eco.odb: $(ECO_STAMPS)/route_check.sum
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	BUILD_DIR=$(ECO_FLOW) EXTRACT_DB=6_route.odb EXTRACT_SPEF=6_route.spef \
+	  $(TIMED) $(OPENROAD) scripts/extract.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_route_extract.log
+	rm -f $(ECO_DECISION)
+	BUILD_DIR=$(ECO_FLOW) ECO_ROUTE_DECISION=$(ECO_DECISION) \
+	  $(TIMED) $(OPENROAD) scripts/eco_route_check.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_eco_route_check.log
+	@decision=$$(head -1 $(ECO_DECISION)); \
+	case $$decision in \
+	  finish) echo "ECO: routed patch meets timing, routed repair left out"; \
+	          cp $(ECO_FLOW)/6_route.odb $@ ;; \
+	  repair) echo "ECO: routed repair of 1.0 on the routed patch"; \
+	          $(ECO_MAKE) $(ECO_FROM_ROUTE) $@ ;; \
+	  *)      echo "ECO: no decision in $(ECO_DECISION)"; exit 1 ;; \
+	esac
+
 .PHONY: eco-gds
-eco-gds: $(ECO_FLOW)/6_route.odb eco-platform
-	$(ECO_MAKE) $(ECO_FROM_ROUTE) $(ECO_FLOW)/final.gds
+eco-gds: $(ECO_FLOW)/6_eco.odb eco-platform
+	$(ECO_MAKE) -o $(ECO_FLOW)/6_eco.odb $(ECO_FLOW)/final.gds
 
 # ----------------------------------------------------------------------------
 # Frozen exceptions

@@ -27,6 +27,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# Nets of release 1.0 with wires, each of which has its extracted
+# parasitics in ECO_BASE_SPEF
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired [$net getName]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Names and nets
 # ----------------------------------------------------------------------------
@@ -507,15 +516,120 @@ foreach inst $fresh {
 }
 
 # ----------------------------------------------------------------------------
-# Incremental route
+# Repair before the route
 # ----------------------------------------------------------------------------
 
-# Nets of every new cell, every moved pin and every removed gate
+# The new cones come as synthesis mapped them: on R15's first route they
+# missed setup at SS by 313 ps, and the routed repair that followed needed a
+# second detailed route of the whole block (about 45 minutes each). They are
+# therefore repaired here, in both corners, so that one route serves the
+# patch and its repair. Every net of release 1.0 that the patch leaves as it
+# was keeps its extracted parasitics; the nets of new cells, moved pins and
+# removed gates are estimated from the placement.
 foreach inst $fresh {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
 }
+# The extracted parasitics of the nets of release 1.0 that are neither
+# touched nor gone, and placement estimates for all other nets, read as one
+# file (read_spef replaces every net's parasitics of its corner)
+proc read_kept_parasitics {wired} {
+  set block [ord::get_db_block]
+  set changed_file  $::env(BUILD_DIR)/reports/6_eco_logic_spef_changed.txt
+  set estimate_spef $::env(BUILD_DIR)/6_eco_logic_estimate.spef
+  set merged_spef   $::env(BUILD_DIR)/6_eco_logic_merged.spef
+  set file [open $changed_file w]
+  foreach name $wired {
+    if {[dict exists $::touched $name] || [$block findNet $name] eq "NULL"} {
+      puts $file $name
+    }
+  }
+  close $file
+  # The estimate is written one file a corner, named with the corner.
+  estimate_parasitics -placement -spef_file $estimate_spef
+  foreach scene {ss ff} {
+    set estimate [file rootname $estimate_spef]_$scene.spef
+    set merged   [file rootname $merged_spef]_$scene.spef
+    puts [exec python3 scripts/spef_merge.py $changed_file $::env(ECO_BASE_SPEF) $estimate $merged]
+    read_spef -corner $scene $merged
+    file delete $estimate $merged
+  }
+}
+# The scan controls' flow-only bound (scan_ports.sdc) built their trees in
+# release 1.0; sign-off holds both ports constant, and the repair here keeps
+# to the paths that sign-off times. Slew and capacitance of the trees stay
+# under repair_design.
+set_false_path -from [get_ports {scan_en scan_mode}]
+read_kept_parasitics $wired
+report_slacks "Patched and placed"
+
+set placed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Start cells are never removed here, so that the frozen comparison lists
+# only the dead gates as removed.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_LOGIC_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_LOGIC_HOLD_MARGIN) -skip_buffer_removal
+set_dont_use $::env(HOLD_DELAY_CELLS)
+report_slacks "Patched and repaired, its estimate"
+
+set dead [dict create]
+foreach entry $removed {
+  dict set dead [lindex $entry 0] 1
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL" && ![dict exists $dead $name]} {
+    error "ECO: the repair removed start cell $name"
+  }
+}
+
+# Legal placement of the cells that the repair added, resized or moved;
+# every other cell is locked.
+set locked {}
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
+    continue
+  }
+  if {[dict exists $placed_cells $name] && \
+      [dict get $placed_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend repaired $inst
+  }
+}
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement -max_displacement {200 200}
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $repaired {
+  if {![dict exists $before [$inst getName]]} {
+    lappend fresh $inst
+  }
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+puts "ECO: the repair added, resized or moved [llength $repaired] cells"
+read_kept_parasitics $wired
+report_slacks "Patched, repaired and legal, its estimate"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+# Nets of every new cell, every moved pin, every removed gate and every cell
+# of the repair
 set rerouted 0
 foreach name [dict keys $::touched] {
   set net [$block findNet $name]
