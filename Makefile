@@ -222,7 +222,7 @@ ci:
 	echo "CI PASS"
 
 test-model:
-	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model/test_model.py tests/spef/test_spef_merge.py
 
 test-gray:
 	tests/gray/run.sh
