@@ -242,11 +242,18 @@ eco-test-lanes: $(ECO_SRC)/design.json
 eco-test-lanes-fault: $(ECO_SRC)/design.json
 	$(ECO_SRC)/tests/lanes/run.sh --fault
 
+# The lane runs read event_skew_warn, whose driver the logic patch copied
+# under a net name of its own; eco/observed_nets.py finds that net from the
+# patch file.
+ECO_OBSERVED = python3 eco/observed_nets.py $(ECO_CONES) $(ECO_FLOW)/final.v event_skew_warn
+
 eco-test-lanes-netlist: $(ECO_FINAL_ODB) $(ECO_SRC)/design.json
-	$(ECO_SRC)/tests/lanes/run.sh --netlist $(ECO_FINAL_V)
+	aliases=$$($(ECO_OBSERVED)) || exit 1; \
+	$(ECO_SRC)/tests/lanes/run.sh --netlist $(ECO_FINAL_V) $$aliases
 
 eco-test-lanes-netlist-fault: $(ECO_FINAL_ODB) $(ECO_SRC)/design.json
-	$(ECO_SRC)/tests/lanes/run.sh --netlist $(ECO_FINAL_V) --fault
+	aliases=$$($(ECO_OBSERVED)) || exit 1; \
+	$(ECO_SRC)/tests/lanes/run.sh --netlist $(ECO_FINAL_V) --fault $$aliases
 
 eco-test-loop: $(ECO_SRC)/design.json
 	$(ECO_SRC)/tests/loop/run.sh --cores $(LOOP_CPUS) --jobs 4

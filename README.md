@@ -36,8 +36,13 @@ Release 1.1 is release 1.0 with a functional ECO on the routed database of
 applies to a copy of the 1.0 sources in `build/eco/src`. `make eco-gds`
 synthesizes the patched copy with the settings of 1.0, copies the fan-in cone
 of every changed endpoint into `build/flow/final.odb` (`scripts/eco_cones.py`,
-`scripts/eco_logic.tcl`), places and routes the new cells with every start cell
-held, and runs the routed repair, fill and GDS of 1.0 on the result in
+`scripts/eco_logic.tcl`), places the new cells with every start cell held,
+repairs them in both corners on the extracted parasitics of 1.0 for every
+unchanged net and placement estimates for the rest (`scripts/spef_merge.py`),
+and routes them. Where the routed and extracted patch meets setup, hold, slew
+and capacitance in the flow's own timing (`scripts/eco_route_check.tcl`), it
+goes to the fill and GDS of 1.0 as it is; otherwise the routed repair of 1.0
+runs on it first, with a second detailed route. All of it runs in
 `build/eco/flow`. Its sign-off configuration is
 `signoff/sandbank_tr_eco.toml`, with the locked limits, a frozen table against
 the final database of 1.0 and its own goals. `make signoff` builds and signs
