@@ -375,6 +375,19 @@ LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-l
                 test-lanes-netlist-fault check-views units
 OWN_CHECKS    = $(RTL_CHECKS) $(LAYOUT_CHECKS)
 
+# The layout checks in four groups that share no build folder, run side by
+# side by make signoff; the checks of a group run one after the other.
+LAYOUT_GROUPS = layout-scan layout-lanes layout-routed layout-views
+.PHONY: $(LAYOUT_GROUPS)
+layout-scan:
+	$(MAKE) --no-print-directory -k -j 1 test-scan test-scan-fault
+layout-lanes:
+	$(MAKE) --no-print-directory -k -j 1 test-lanes-netlist test-lanes-netlist-fault
+layout-routed:
+	$(MAKE) --no-print-directory -k -j 1 check-routed test-routed-checks units
+layout-views:
+	$(MAKE) --no-print-directory -k -j 1 check-views
+
 SIGNOFF_LOGS  = $(SIGNOFF_OUT)/rtl_checks.log $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/layout_checks.log \
                 $(SIGNOFF_OUT)/eco.log
 
@@ -391,7 +404,7 @@ signoff:
 	  taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_OUT)/eco.log 2>&1 & eco_pid=$$!; \
 	  taskset -c $(CHECK_CPUS) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 4 \
 	    > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_pid=$$!; \
-	  CPUS=$(CHECK_CPUS) taskset -c $(CHECK_CPUS) $(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) \
+	  CPUS=$(CHECK_CPUS) taskset -c $(CHECK_CPUS) $(MAKE) -k -j 4 -O --no-print-directory $(LAYOUT_GROUPS) \
 	    > $(SIGNOFF_OUT)/layout_checks.log 2>&1 || status=1; \
 	  wait $$signoff_pid || status=1; \
 	  wait $$eco_pid || status=1; \

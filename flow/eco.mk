@@ -214,6 +214,21 @@ ECO_LAYOUT_CHECKS = eco-test-scan eco-check-routed eco-test-routed-checks eco-te
                     eco-test-lanes-netlist eco-test-lanes-netlist-fault eco-check-views eco-units
 ECO_OWN_CHECKS    = $(ECO_RTL_CHECKS) $(ECO_LAYOUT_CHECKS)
 
+# As the layout checks of 1.0: four groups that share no build folder, side
+# by side, the checks of a group one after the other
+ECO_LAYOUT_GROUPS = eco-layout-scan eco-layout-lanes eco-layout-routed eco-layout-views
+.PHONY: $(ECO_LAYOUT_GROUPS)
+eco-layout-scan:
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-test-scan eco-test-scan-fault
+eco-layout-lanes:
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-test-lanes-netlist \
+	  eco-test-lanes-netlist-fault
+eco-layout-routed:
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-check-routed \
+	  eco-test-routed-checks eco-units eco-except-check
+eco-layout-views:
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-check-views
+
 ECO_FINAL_ODB  = $(ECO_FLOW)/final.odb
 ECO_FINAL_V    = $(CURDIR)/$(ECO_FLOW)/final.v
 ECO_FROM_FINAL = -o $(ECO_FINAL_ODB)
@@ -303,7 +318,7 @@ eco-signoff:
 	  taskset -c $(FLOW_CPUS) signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco_full -j $(NUM_CORES) \
 	    > $(SIGNOFF_OUT)/eco_full.log 2>&1 & signoff_pid=$$!; \
 	  CPUS=$(CHECK_CPUS) taskset -c $(CHECK_CPUS) $(MAKE) -k --no-print-directory $(ECO_KEEP_START) \
-	    $(ECO_FROM_ROUTE) $(ECO_LAYOUT_CHECKS) eco-except-check || status=1; \
+	    $(ECO_FROM_ROUTE) -j 4 -O $(ECO_LAYOUT_GROUPS) || status=1; \
 	  wait $$signoff_pid || status=1; \
 	  printf '\n==== ECO signoff run\n'; cat $(SIGNOFF_OUT)/eco_full.log; \
 	else \
