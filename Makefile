@@ -376,17 +376,21 @@ LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-l
 OWN_CHECKS    = $(RTL_CHECKS) $(LAYOUT_CHECKS)
 
 # The layout checks in four groups that share no build folder, run side by
-# side by make signoff; the checks of a group run one after the other.
+# side by make signoff; the checks of a group run one after the other. Each
+# group takes the final database and GDS as built (-o, which make does not
+# pass to a sub-make), so that no two groups judge the stamps of the flow at
+# once.
 LAYOUT_GROUPS = layout-scan layout-lanes layout-routed layout-views
+LAYOUT_KEEP   = -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.gds
 .PHONY: $(LAYOUT_GROUPS)
 layout-scan:
-	$(MAKE) --no-print-directory -k -j 1 test-scan test-scan-fault
+	$(MAKE) --no-print-directory -k -j 1 $(LAYOUT_KEEP) test-scan test-scan-fault
 layout-lanes:
-	$(MAKE) --no-print-directory -k -j 1 test-lanes-netlist test-lanes-netlist-fault
+	$(MAKE) --no-print-directory -k -j 1 $(LAYOUT_KEEP) test-lanes-netlist test-lanes-netlist-fault
 layout-routed:
-	$(MAKE) --no-print-directory -k -j 1 check-routed test-routed-checks units
+	$(MAKE) --no-print-directory -k -j 1 $(LAYOUT_KEEP) check-routed test-routed-checks units
 layout-views:
-	$(MAKE) --no-print-directory -k -j 1 check-views
+	$(MAKE) --no-print-directory -k -j 1 $(LAYOUT_KEEP) check-views
 
 SIGNOFF_LOGS  = $(SIGNOFF_OUT)/rtl_checks.log $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/layout_checks.log \
                 $(SIGNOFF_OUT)/eco.log

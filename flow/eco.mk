@@ -215,19 +215,20 @@ ECO_LAYOUT_CHECKS = eco-test-scan eco-check-routed eco-test-routed-checks eco-te
 ECO_OWN_CHECKS    = $(ECO_RTL_CHECKS) $(ECO_LAYOUT_CHECKS)
 
 # As the layout checks of 1.0: four groups that share no build folder, side
-# by side, the checks of a group one after the other
+# by side, the checks of a group one after the other. Each group takes the
+# start database, the ECO's routed database and the patched copy as built.
 ECO_LAYOUT_GROUPS = eco-layout-scan eco-layout-lanes eco-layout-routed eco-layout-views
+ECO_GROUP_KEEP    = $(ECO_KEEP_START) $(ECO_FROM_ROUTE) -o $(ECO_SRC)/design.json
 .PHONY: $(ECO_LAYOUT_GROUPS)
 eco-layout-scan:
-	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-test-scan eco-test-scan-fault
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_GROUP_KEEP) eco-test-scan eco-test-scan-fault
 eco-layout-lanes:
-	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-test-lanes-netlist \
-	  eco-test-lanes-netlist-fault
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_GROUP_KEEP) eco-test-lanes-netlist eco-test-lanes-netlist-fault
 eco-layout-routed:
-	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-check-routed \
-	  eco-test-routed-checks eco-units eco-except-check
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_GROUP_KEEP) eco-check-routed eco-test-routed-checks eco-units \
+	  eco-except-check
 eco-layout-views:
-	$(MAKE) --no-print-directory -k -j 1 $(ECO_KEEP_START) $(ECO_FROM_ROUTE) eco-check-views
+	$(MAKE) --no-print-directory -k -j 1 $(ECO_GROUP_KEEP) eco-check-views
 
 ECO_FINAL_ODB  = $(ECO_FLOW)/final.odb
 ECO_FINAL_V    = $(CURDIR)/$(ECO_FLOW)/final.v
