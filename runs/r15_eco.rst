@@ -43,8 +43,9 @@ Setup, worst         -0.7 ps   +139.2 ps
 Hold, worst          +10.1 ps  +5.1 ps
 ==================== ========= =========
 
-The routed ECO is ``runs/route_eco.png``, and ``runs/eco_cells.png`` marks
-the added cells on the die: the copied cones and new registers lie beside
+The pictures ``runs/route_eco.png`` and ``runs/eco_cells.png`` were made
+from R15 and have since been replaced by those of R17 (run record R17). In
+R15's, the added cells lay as in R17's: the copied cones and new registers lie beside
 the aligner west of the core's middle and in ``apb_regs`` to the east, with
 a few at the lanes' read side on the west edge.
 

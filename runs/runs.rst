@@ -26,7 +26,8 @@ R12   make signoff, clean       6da252a         +12.0    0         +5.1     0   
 R13   make signoff, clean       37c77a6         +12.0    0         +5.1     0        0     9,512       r13_release.rst
 R14   ECO on R13, sign-off      936855a         +11.2    0         +5.1     0        0     9,615       r14_eco_trial.rst
 R15   ECO on R13, sign-off      35ee04f         -0.7     -0.7      +5.1     0        0     9,618       r15_eco.rst
-R16   ECO on R13 (running)      afb4aa5         -        -         -        -        -     -           r15_eco.rst
+R16   ECO on R13 (stopped)      afb4aa5         -        -         -        -        -     -           r17_eco.rst
+R17   ECO on R13, sign-off      91e1678         +11.1    0         +5.1     0        0     9,614       r17_eco.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 R10 took the two rows lower core through the clock tree on the RTL before
@@ -45,12 +46,15 @@ build/signoff/function_r05). After it, an RTL change needs a reason from a
 report, a review or a failing test, written in its commit message and run
 record.
 
-R14 to R16 are the release 1.1 ECO on the routed database of R13, each in a
+R14 to R17 are the release 1.1 ECO on the routed database of R13, each in a
 build folder whose ``build/flow`` holds R13's database. R14's figures are
 from its sign-off run, which failed equivalence (run record R14), and R15's
-from its sign-off run, which failed only slack (run record R15). R16 is the ECO of the RTL that R15's setup miss led
-to, started at afb4aa5. The runs of release 1.1 are listed by the commit of
-their scripts and patch.
+from its sign-off run, which failed only slack (run record R15). R16 is the
+ECO of the RTL that R15's setup miss led to, started at afb4aa5 and stopped
+in its first route once the ECO flow repaired before its route. R17 is that
+ECO with one detailed route, at 91e1678; its figures are from its sign-off
+run, which passed (run record R17). The runs of release 1.1 are listed by the
+commit of their scripts and patch.
 
 Areas are standard cells only. The seven macros add 6,113 um2.
 

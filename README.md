@@ -47,34 +47,37 @@ runs on it first, with a second detailed route. All of it runs in
 `signoff/sandbank_tr_eco.toml`, with the locked limits, a frozen table against
 the final database of 1.0 and its own goals. `make signoff` builds and signs
 off both. Release 1.1 is not released yet: its release run, one `make signoff`
-from a clean checkout, has not been run. Its figures below come from run R15,
-the ECO built by the committed scripts on R13's database
-([runs/r15_eco.rst](runs/r15_eco.rst)); the first ECO run, R14, failed
-equivalence and led to the fix in the cone finder
-([runs/r14_eco_trial.rst](runs/r14_eco_trial.rst)).
+from a clean checkout, has not been run. Its figures below come from run R17,
+the ECO built by the committed scripts at 91e1678 on R13's database, whose
+own sign-off run gave SIGNOFF PASS with 29 checks
+([runs/r17_eco.rst](runs/r17_eco.rst)). The earlier ECO runs led to the
+fixes: R14 failed equivalence on a cut that rested on signatures (fix in the
+cone finder, [runs/r14_eco_trial.rst](runs/r14_eco_trial.rst)), and R15 missed
+setup by 0.7 ps on a new register on the 650 ps lane crossing (fix in the
+patch at afb4aa5, [runs/r15_eco.rst](runs/r15_eco.rst)).
 
 The table below gives the targets of the specification against the results
-of R13 for release 1.0 and of R15 for release 1.1. The runs are recorded in
+of R13 for release 1.0 and of R17 for release 1.1. The runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Release 1.0: R13, 37c77a6 | Release 1.1: R15, 35ee04f |
+| Target | Specification | Release 1.0: R13, 37c77a6 | Release 1.1: R17, 91e1678 |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | -0.7 ps (func and shift), one endpoint on the 650 ps lane crossing, the only failed check of R15's sign-off (28 passed) |
-| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | +5.1 ps at FF, +15.5 ps at SS |
-| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | 69,432 (1,042 added, 231 removed) |
-| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | 9,618.5 um2 |
+| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | +11.1 ps (func), +21.6 ps (shift), routed and extracted; ECO sign-off SIGNOFF PASS, 29 checks |
+| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | +5.1 ps at FF, +28.8 ps at SS |
+| Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | 69,380 (990 added, 231 removed) |
+| Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | 9,613.7 um2 |
 | Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | 29,477 um2, outline frozen |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | 56.56% |
-| SLVT share | at most 35% | 29.63% of cells | not run yet |
-| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | not run yet |
-| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | not run yet |
-| Slew | 320 ps | worst 278.3 ps | not run yet |
-| Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | not run yet |
-| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | 0.91% |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 56.18% | 56.54% |
+| SLVT share | at most 35% | 29.63% of cells | 29.69% of cells |
+| Clock skew and insertion per domain, SS, both modes | 80 ps, 350 ps | clk_core 70.7 ps and 320.2 ps; lanes at most 6.4 ps and 105.5 ps; pclk 14.4 ps and 143.0 ps | clk_core 68.9 ps and 320.2 ps; lanes at most 6.4 ps and 105.4 ps; pclk 14.0 ps and 143.9 ps |
+| Gray pointer delay and bit-to-bit skew | 650 ps, 200 ps | at most 189.9 ps and 101.1 ps at SS, 101.8 ps and 56.6 ps at FF | at most 190.0 ps and 101.5 ps at SS, 101.9 ps and 56.8 ps at FF |
+| Slew | 320 ps | worst 278.3 ps | worst 278.7 ps |
+| Capacitance | Liberty limits | worst 17.7 fF of 23.0 fF | worst 17.0 fF of 23.0 fF |
+| Static IR drop per rail at SS | 3% | 0.90% (VSS), 0.87% (VDD) | 0.90% |
 | Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | 85.7 mW, 50.2 mW of it in the SRAMs |
-| Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | pass on the ECO netlist; first corrupted netlist caught, second not run |
+| Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | pass on the ECO netlist, both corrupted netlists caught |
 | DRC, LVS, routing, equivalence, crossings | pass | pass | pass |
-| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | 1,130 runs at 0 to 6 words on the RTL of the copy, none failed, 162 listed (B04); netlist not run |
+| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | 1,130 runs at 0 to 6 words on the RTL of the copy (B04) and on the ECO netlist (R17), none failed, 162 listed; faults caught |
 | Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | 15 of 15 on the patched copy, fault case caught |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles (bench of the patched copy) |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | 6 cycles (bench of the patched copy) |
@@ -82,20 +85,20 @@ of R13 for release 1.0 and of R15 for release 1.1. The runs are recorded in
 | Coverage, lines and branches | 90% | 100%, 99.85% | 100%, 100% |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | Four-state run, no unknown control output | pass | pass | pass on the patched copy |
-| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | not run yet |
+| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | GDS, LEF and the four Liberty models pass, worst port 8.4 ps from flat timing; fault mode not run |
 | Lane skew band and SKEW_WARN, 0 to 6 words | within the band; never at 2 words or less, always at 5 or more at the first common strobe read | - | within the band in every run; no warning at 2 words or less; a warning at the first common strobe read in every run that aligns at 5 and 6 words (B04) |
-| ECO cells added, nets rerouted | at most 2,000 and 3,400 | - | 1,042 cells, 2,244 nets |
-| Frozen ports, pins, outline, placement, clock tree | unchanged but the listed exceptions | - | pass, 231 removed gates, 3 moved start cells and 95 added flops listed |
+| ECO cells added, nets rerouted | at most 2,000 and 3,400 | - | 990 cells, 2,036 nets |
+| Frozen ports, pins, outline, placement, clock tree | unchanged but the listed exceptions | - | pass, 231 removed gates and 94 added flops listed, no start cell moved |
 
 ## What is open
 
-- Release 1.1 is not released. R15, the ECO built by the committed scripts
-  on R13's database, missed setup at SS by 0.7 ps in the flow's final report,
-  on the one new register that sat on the 650 ps lane crossing
-  (`u_aligner/strobe_read_seen`). The patch now takes the strobe read from the
-  stream stage's registers (commit afb4aa5), and run R16, its ECO, was still
-  running when this README was written. The release run of 1.1, one
-  `make signoff` from a clean checkout, has not been run.
+- Release 1.1 is not released: the release run, one `make signoff` from a
+  clean checkout that builds 1.0, the ECO and both sign-offs with every own
+  check, has not been run. R17 built the ECO on R13's database in 1 h 21 min
+  (one detailed route), and its sign-off run took 50 min; with the layout
+  checks in groups, the whole release run is estimated at about 5 h on 8
+  threads (run record R17), not measured. The fault mode of the views check
+  has not been run on the views of 1.1.
 - The lane runs of 1.1 at five and six words of skew: in 27 and 135 of 160
   runs the strobe search never completes, so those runs raise SKEW_ERROR and
   no SKEW_WARN, which needs a common strobe read. The runs that align all
@@ -109,8 +112,8 @@ of R13 for release 1.0 and of R15 for release 1.1. The runs are recorded in
   changes the layout, so it needs a layout run of its own. The miss is
   listed in `signoff/pending`.
 - The flow's own bound of 900 ps on `scan_en` is missed by 15.9 ps at nine
-  APB registers in R13. Sign-off does not time it, since `scan_en` is static
-  in each mode.
+  APB registers in R13, and by 20.3 ps in R17. Sign-off does not time it,
+  since `scan_en` is static in each mode.
 - The Liberty models keep an offset of about 8 ps on the figures of ports
   timed against `clk_core`, because clock inputs are still characterised
   without their driving cell. It is within the 10 ps of the views check.
@@ -183,7 +186,9 @@ and `make eco-except-update` writes the frozen exceptions of a new ECO run to
 they differ). `make signoff` splits the machine: the checks that need no
 layout, of 1.0 and of the patched copy, and the ECO's synthesis run on cores
 8 to 14 while 1.0 is built on cores 0 to 7; then the ECO with its sign-off
-and layout checks takes cores 0 to 7, beside the sign-off and layout checks
-of 1.0 on cores 8 to 14. CI runs the function checks of the patched copy
+takes cores 0 to 7, beside the sign-off of 1.0 and the layout checks of both
+on cores 8 to 14. The layout checks run in four groups side by side (scan
+flush, lane runs, routed checks and units, views), the checks of each group
+one after the other. CI runs the function checks of the patched copy
 (`signoff run signoff/sandbank_tr_eco.toml --only lock,design,bench`) as a
 seventh part, on the 3 cores that the function checks of 1.0 free.
