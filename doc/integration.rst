@@ -640,5 +640,9 @@ four words.
 
 The hand-off views of release 1.1 are built from the ECO database by
 ``make eco-views`` into ``build/eco/views``, with the scripts and the read-back
-of release 1.0 (section 9). They have not been built from a signed-off ECO
-database yet, so the views of release 1.0 are the only ones read back so far.
+of release 1.0 (section 9). From run R17, whose ECO database passed its own
+sign-off, they were built and read back: GDS and LEF pass, and the four
+Liberty models lie within 8.4 ps of flat timing at SS and 6.7 ps at FF at
+every port, against 10 ps. The abstract keeps the outline, pins and pin order
+of release 1.0, which the ECO's sign-off holds frozen. The views for the chip
+come from the release run of 1.1, which has not been run yet.

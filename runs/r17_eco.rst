@@ -193,7 +193,10 @@ The views check of the first pass wrote its report inside the patched copy,
 which the new patch replaced; the read-back was run again on the same views
 (``build/eco/src/tests/views/run.sh``, 812 s): layout and timing pass, worst
 port 8.4 ps from flat timing at SS (``sym_soft[101]``) and 6.7 ps at FF
-(``sym_soft[80]``), against 10 ps.
+(``sym_soft[80]``), against 10 ps. Its fault mode (``--fault``, 65 s) caught
+4 of 4 faults on a copy of these views, and ``signoff run
+signoff/sandbank_tr_eco.toml --only lock,design,bench`` on the new patch's
+copy passed (bench 20 of 20), as CI's seventh part runs it.
 
 Layout checks in groups
 -----------------------
@@ -218,7 +221,5 @@ Not run
 -------
 
 The release run of 1.1 (one ``make signoff`` from a clean checkout), and the
-ECO's layout checks in their groups within it. The views of 1.1 were built
-and read back, but not with the fault mode of the views check
-(``tests/views/run.sh --fault``). R16 was stopped in its first route and
-gave no figures.
+ECO's layout checks in their groups within it. R16 was stopped in its first
+route and gave no figures.

@@ -85,7 +85,7 @@ of R13 for release 1.0 and of R17 for release 1.1. The runs are recorded in
 | Coverage, lines and branches | 90% | 100%, 99.85% | 100%, 100% |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 |
 | Four-state run, no unknown control output | pass | pass | pass on the patched copy |
-| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | GDS, LEF and the four Liberty models pass, worst port 8.4 ps from flat timing; fault mode not run |
+| Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | GDS, LEF and the four Liberty models pass, worst port 8.4 ps from flat timing; fault mode 4 of 4 caught |
 | Lane skew band and SKEW_WARN, 0 to 6 words | within the band; never at 2 words or less, always at 5 or more at the first common strobe read | - | within the band in every run; no warning at 2 words or less; a warning at the first common strobe read in every run that aligns at 5 and 6 words (B04) |
 | ECO cells added, nets rerouted | at most 2,000 and 3,400 | - | 990 cells, 2,036 nets |
 | Frozen ports, pins, outline, placement, clock tree | unchanged but the listed exceptions | - | pass, 231 removed gates and 94 added flops listed, no start cell moved |
@@ -97,8 +97,7 @@ of R13 for release 1.0 and of R17 for release 1.1. The runs are recorded in
   check, has not been run. R17 built the ECO on R13's database in 1 h 21 min
   (one detailed route), and its sign-off run took 50 min; with the layout
   checks in groups, the whole release run is estimated at about 5 h on 8
-  threads (run record R17), not measured. The fault mode of the views check
-  has not been run on the views of 1.1.
+  threads (run record R17), not measured.
 - The lane runs of 1.1 at five and six words of skew: in 27 and 135 of 160
   runs the strobe search never completes, so those runs raise SKEW_ERROR and
   no SKEW_WARN, which needs a common strobe read. The runs that align all
