@@ -211,6 +211,11 @@ started four syntheses of 1.0 in one build folder, since make does not pass
 from R13's build, and commit 81c5d0d gives each group the final databases as
 built.
 
+The ECO's groups were then run through their make targets as well
+(``make -j 4 -O eco-layout-scan eco-layout-routed eco-layout-views`` on cores
+8 to 14, beside a CI rehearsal on cores 0 to 7): all passed in 1,583 s, with
+the same figures; the lane group is the one given above.
+
 From these times, a release run on 8 threads would take about 2 h 51 min for
 1.0 to GDS (R13), then 1 h 18 min for the ECO and 50 min for its sign-off on
 cores 0 to 7, with the sign-off and layout groups of 1.0 and then the ECO's

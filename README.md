@@ -104,8 +104,9 @@ of R13 for release 1.0 and of R17 for release 1.1. The runs are recorded in
   warn at the first common strobe read. Listed in `signoff/pending`
   (`lanes_skew_warn`).
 - CI took 1,915 s (32 minutes) on commit 40752eb and 1,934 s on 37c77a6, and
-  with the function checks of the patched copy added, 2,249 s on 7cdca0a in a
-  rehearsal pinned to 8 cores beside an ECO run, against an aim of about 20
+  with the function checks of the patched copy added, 2,249 s on 7cdca0a and
+  2,171 s on be4d62e in rehearsals pinned to 8 cores beside other runs,
+  against an aim of about 20
   (DR-22). Global placement, with its timing-driven rebuffering (13 of its 17
   to 21 minutes), sets the time of the flow part, and a faster placement
   changes the layout, so it needs a layout run of its own. The miss is
