@@ -28,6 +28,7 @@ R14   ECO on R13, sign-off      936855a         +11.2    0         +5.1     0   
 R15   ECO on R13, sign-off      35ee04f         -0.7     -0.7      +5.1     0        0     9,618       r15_eco.rst
 R16   ECO on R13 (stopped)      afb4aa5         -        -         -        -        -     -           r17_eco.rst
 R17   ECO on R13, sign-off      91e1678         +11.1    0         +5.1     0        0     9,614       r17_eco.rst
+R18   make signoff, clean       2589787         +11.1    0         +5.1     0        0     9,614       r18_release11.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 R10 took the two rows lower core through the clock tree on the RTL before
@@ -55,6 +56,12 @@ in its first route once the ECO flow repaired before its route. R17 is that
 ECO with one detailed route, at 91e1678; its figures are from its sign-off
 run, which passed (run record R17). The runs of release 1.1 are listed by the
 commit of their scripts and patch.
+
+R18, the release run of 1.1, is one uninterrupted ``make signoff`` at
+2589787 in a fresh clone with an empty build folder: it built 1.0 again
+(R13's layout, +12.0 ps setup and +5.1 ps hold, SIGNOFF PASS), then the ECO
+on that database (R17's layout, SIGNOFF PASS), with every own check of both.
+Its row gives the figures of the ECO (run record R18).
 
 Areas are standard cells only. The seven macros add 6,113 um2.
 

@@ -29,7 +29,8 @@ with the release bars (`signoff run --release`) on the same build passed as
 well. Release 1.0 is signed off, and `make` on main still builds exactly its
 database in `build/flow`: its RTL, constraints and flow scripts are unchanged
 since, and only its testbench gained the two runs of the release review
-(DR-28, DR-29).
+(DR-28, DR-29). Run R18 built it again from a clean checkout and gave the
+same layout, net for net, and the same figures.
 
 Release 1.1 is release 1.0 with a functional ECO on the routed database of
 1.0. The RTL and test changes are one patch, `eco/lane_skew.patch`, which make
@@ -45,24 +46,33 @@ goes to the fill and GDS of 1.0 as it is; otherwise the routed repair of 1.0
 runs on it first, with a second detailed route. All of it runs in
 `build/eco/flow`. Its sign-off configuration is
 `signoff/sandbank_tr_eco.toml`, with the locked limits, a frozen table against
-the final database of 1.0 and its own goals. `make signoff` builds and signs
-off both. Release 1.1 is not released yet: its release run, one `make signoff`
-from a clean checkout, has not been run. Its figures below come from run R17,
-the ECO built by the committed scripts at 91e1678 on R13's database, whose
-own sign-off run gave SIGNOFF PASS with 29 checks
-([runs/r17_eco.rst](runs/r17_eco.rst)). The earlier ECO runs led to the
-fixes: R14 failed equivalence on a cut that rested on signatures (fix in the
-cone finder, [runs/r14_eco_trial.rst](runs/r14_eco_trial.rst)), and R15 missed
-setup by 0.7 ps on a new register on the 650 ps lane crossing (fix in the
-patch at afb4aa5, [runs/r15_eco.rst](runs/r15_eco.rst)).
+the final database of 1.0 and its own goals.
+
+Release 1.1 is built by commit 2589787: its layout is run R18, one
+uninterrupted `make signoff` in a fresh clone of 2589787 with an empty build
+folder, which rebuilt 1.0 and signed it off, applied the ECO to the database
+it had built and signed off the ECO's own configuration, with every own check
+of both (run record [runs/r18_release11.rst](runs/r18_release11.rst)). Both
+sign-off runs gave SIGNOFF PASS in the `func` and `shift` modes at SS and FF,
+with 29 checks passed for 1.0 and 30 for the ECO (its record check compared
+the figures that R17 recorded). The whole target took 5 h 5 min on 8 threads,
+with exit status 0. The commits after 2589787 change only records and documents.
+R18's ECO is the layout of R17 (the ECO built by the same scripts at 91e1678
+on R13's database, [runs/r17_eco.rst](runs/r17_eco.rst)) net for net. The
+earlier ECO runs led to the fixes: R14 failed equivalence on a cut that
+rested on signatures (fix in the cone finder,
+[runs/r14_eco_trial.rst](runs/r14_eco_trial.rst)), and R15 missed setup by
+0.7 ps on a new register on the 650 ps lane crossing (fix in the patch at
+afb4aa5, [runs/r15_eco.rst](runs/r15_eco.rst)).
 
 The table below gives the targets of the specification against the results
-of R13 for release 1.0 and of R17 for release 1.1. The runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+of the release runs, R13 and R18 for release 1.0 and R18 for release 1.1,
+with the run that gave each figure where it is another. The runs are recorded
+in [runs/runs.rst](runs/runs.rst).
 
-| Target | Specification | Release 1.0: R13, 37c77a6 | Release 1.1: R17, 91e1678 |
+| Target | Specification | Release 1.0: R13 at 37c77a6, again R18 at 2589787 | Release 1.1: R18 at 2589787 |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted | +11.1 ps (func), +21.6 ps (shift), routed and extracted; ECO sign-off SIGNOFF PASS, 29 checks |
+| Core clock, setup at SS | 941 ps | +12.0 ps (func), +26.1 ps (shift), routed and extracted; SIGNOFF PASS, 29 checks | +11.1 ps (func), +21.6 ps (shift), routed and extracted; ECO sign-off SIGNOFF PASS, 30 checks |
 | Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +16.6 ps at SS | +5.1 ps at FF, +28.8 ps at SS |
 | Placed standard cells | about 69,000 | 68,621 (65,117 at synthesis) | 69,380 (990 added, 231 removed) |
 | Standard-cell area | about 9,500 um2 | 9,512.4 um2, macros 6,112.9 um2 | 9,613.7 um2 |
@@ -77,27 +87,21 @@ of R13 for release 1.0 and of R17 for release 1.1. The runs are recorded in
 | Power of the workload | - | 85.4 mW, 50.2 mW of it in the SRAMs | 85.7 mW, 50.2 mW of it in the SRAMs |
 | Scan shift flush, 20 chains | pass | pass, both corrupted netlists caught | pass on the ECO netlist, both corrupted netlists caught |
 | DRC, LVS, routing, equivalence, crossings | pass | pass | pass |
-| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | 1,130 runs at 0 to 6 words on the RTL of the copy (B04) and on the ECO netlist (R17), none failed, 162 listed; faults caught |
+| Lanes at -200 to +200 ppm, four words of skew, crossing delays at their bounds | no overflow, underflow or misalignment | 32 runs of 40,000 cycles pass on the RTL and on the final netlist; six words flagged | 1,130 runs at 0 to 6 words on the RTL of the copy and on the ECO netlist, none failed, 162 listed; faults caught |
 | Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 runs lock and hold, reseeded at +-200 ppm from power-up and after a core reset | 15 of 15 on the patched copy, fault case caught |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles (bench of the patched copy) |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles in every run that measures it | 6 cycles (bench of the patched copy) |
 | Testbench and gate-level runs | all pass | all pass on RTL, synthesized and final netlists | pass on the RTL of the copy, synthesized and ECO netlists |
-| Coverage, lines and branches | 90% | 100%, 99.85% | 100%, 100% |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% | 100%, 99.85% in R13; 100%, 100% in R18 | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in R13; 28 of 30, 20 of 20 in R18 | 28 of 30, 20 of 20 |
 | Four-state run, no unknown control output | pass | pass | pass on the patched copy |
 | Hand-off views read back | pass | GDS, LEF and the four Liberty models pass, worst port 8.3 ps from flat timing; fault mode 4 of 4 caught | GDS, LEF and the four Liberty models pass, worst port 8.4 ps from flat timing; fault mode 4 of 4 caught |
-| Lane skew band and SKEW_WARN, 0 to 6 words | within the band; never at 2 words or less, always at 5 or more at the first common strobe read | - | within the band in every run; no warning at 2 words or less; a warning at the first common strobe read in every run that aligns at 5 and 6 words (B04) |
+| Lane skew band and SKEW_WARN, 0 to 6 words | within the band; never at 2 words or less, always at 5 or more at the first common strobe read | - | within the band in every run; no warning at 2 words or less; a warning at the first common strobe read in every run that aligns at 5 and 6 words |
 | ECO cells added, nets rerouted | at most 2,000 and 3,400 | - | 990 cells, 2,036 nets |
 | Frozen ports, pins, outline, placement, clock tree | unchanged but the listed exceptions | - | pass, 231 removed gates and 94 added flops listed, no start cell moved |
 
 ## What is open
 
-- Release 1.1 is not released: the release run, one `make signoff` from a
-  clean checkout that builds 1.0, the ECO and both sign-offs with every own
-  check, has not been run. R17 built the ECO on R13's database in 1 h 21 min
-  (one detailed route), and its sign-off run took 50 min; with the layout
-  checks in groups, the whole release run is estimated at about 5 h on 8
-  threads (run record R17), not measured.
 - The lane runs of 1.1 at five and six words of skew: in 27 and 135 of 160
   runs the strobe search never completes, so those runs raise SKEW_ERROR and
   no SKEW_WARN, which needs a common strobe read. The runs that align all
@@ -112,14 +116,18 @@ of R13 for release 1.0 and of R17 for release 1.1. The runs are recorded in
   changes the layout, so it needs a layout run of its own. The miss is
   listed in `signoff/pending`.
 - The flow's own bound of 900 ps on `scan_en` is missed by 15.9 ps at nine
-  APB registers in R13, and by 20.3 ps in R17. Sign-off does not time it,
-  since `scan_en` is static in each mode.
+  APB registers in R13 and R18's 1.0, and by 20.3 ps in the ECO of R17 and
+  R18. Sign-off does not time it, since `scan_en` is static in each mode.
 - The Liberty models keep an offset of about 8 ps on the figures of ports
   timed against `clk_core`, because clock inputs are still characterised
   without their driving cell. It is within the 10 ps of the views check.
 - Two mutants survive the testbench of 1.0 and of the patched copy, with the
   reasons in run record B01; the bit-7 mutant of WINDOW_COUNT is now caught
-  (run record B04).
+  (run record B04, and R18's sign-off of 1.0).
+- Synthesis names the nets of one function in the timing loop after the
+  full path of its source file, so the netlist, DEF and SPEF of two clones
+  in different folders differ in 38 net names, and in nothing else (run
+  record R18).
 
 ## Layout of the repository
 
