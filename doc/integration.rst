@@ -640,9 +640,10 @@ four words.
 
 The hand-off views of release 1.1 are built from the ECO database by
 ``make eco-views`` into ``build/eco/views``, with the scripts and the read-back
-of release 1.0 (section 9). From run R17, whose ECO database passed its own
-sign-off, they were built and read back: GDS and LEF pass, and the four
-Liberty models lie within 8.4 ps of flat timing at SS and 6.7 ps at FF at
-every port, against 10 ps. The abstract keeps the outline, pins and pin order
-of release 1.0, which the ECO's sign-off holds frozen. The views for the chip
-come from the release run of 1.1, which has not been run yet.
+of release 1.0 (section 9). The views for the chip come from run R18, the
+release run of 1.1 (one ``make signoff`` from a clean checkout), whose ECO
+database passed its own sign-off: GDS and LEF pass, and the four Liberty
+models lie within 8.4 ps of flat timing at SS and 6.7 ps at FF at every port,
+against 10 ps, as in run R17, whose ECO database is the same layout. The
+abstract keeps the outline, pins and pin order of release 1.0, which the
+ECO's sign-off holds frozen.
