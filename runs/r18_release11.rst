@@ -15,10 +15,11 @@ status 0 and the last lines::
    make signoff: 1.0 to GDS in 183 min, whole target in 305 min
    make signoff: sign-off runs and own checks of 1.0 and the ECO pass
 
-Commit 2589787 has the scripts, patch and frozen exceptions of R17 (91e1678
-and 344db58); the commits between change the lane runs' tap search (8e43164),
-the layout checks' grouping in ``make signoff`` (6e950d0, 81c5d0d) and records
-and documents. The cores were split as the Makefile gives: the flow of 1.0,
+Commit 2589787 builds with the ECO scripts and patched RTL of R17 (91e1678).
+The commits between add R17's frozen exceptions (344db58), the tests of the
+SPEF merge (01cab3f), the lane runs' alias of ``event_skew_warn`` in the
+patch's test files and ``eco/observed_nets.py`` (8e43164), the layout checks'
+grouping in ``make signoff`` (6e950d0, 81c5d0d), and records and documents. The cores were split as the Makefile gives: the flow of 1.0,
 then the ECO and its sign-off run, on cores 0 to 7; the checks that need no
 layout, then the sign-off run and layout checks of 1.0, then the ECO's layout
 checks, on cores 8 to 14.
