@@ -2,13 +2,13 @@
 R18 Release Run of 1.1 from a Clean Checkout
 ============================================
 
-R18 is the release run of release 1.1: one ``make signoff`` in a fresh clone
-of commit 2589787 with an empty build folder, on 8 threads, without a stop.
-It rebuilt release 1.0 from synthesis to GDS, signed it off, ran every own
-check of 1.0, applied the ECO of 1.1 to the final database it had just built,
-signed off the ECO's own configuration and ran every own check on the ECO
-database. It started at 19:45 and ended at 00:51 the next day, 5 h 5 min, with exit
-status 0 and the last lines::
+R18 is the release run of release 1.1: one ``make signoff`` in a fresh clone of
+commit 2589787 with an empty build folder, on 8 threads, without a stop. It
+rebuilt release 1.0 from synthesis to GDS, signed it off, ran every own check
+of 1.0, applied the ECO of 1.1 to the final database it had just built, signed
+off the ECO's own configuration and ran every own check on the ECO database. It
+started at 19:45 and ended at 00:51 the next day, 5 h 5 min, with exit status 0
+and the last lines::
 
    ECO part ended with status 0 after 122 min
 
@@ -19,10 +19,11 @@ Commit 2589787 builds with the ECO scripts and patched RTL of R17 (91e1678).
 The commits between add R17's frozen exceptions (344db58), the tests of the
 SPEF merge (01cab3f), the lane runs' alias of ``event_skew_warn`` in the
 patch's test files and ``eco/observed_nets.py`` (8e43164), the layout checks'
-grouping in ``make signoff`` (6e950d0, 81c5d0d), and records and documents. The cores were split as the Makefile gives: the flow of 1.0,
-then the ECO and its sign-off run, on cores 0 to 7; the checks that need no
-layout, then the sign-off run and layout checks of 1.0, then the ECO's layout
-checks, on cores 8 to 14.
+grouping in ``make signoff`` (6e950d0, 81c5d0d), and records and documents. The
+cores were split as the Makefile gives: the flow of 1.0, then the ECO and its
+sign-off run, on cores 0 to 7; the checks that need no layout, then the
+sign-off run and layout checks of 1.0, then the ECO's layout checks, on cores 8
+to 14.
 
 Release 1.0 again
 -----------------
@@ -70,19 +71,18 @@ with the same two survivors (run record B01). The run took 5,339 s on
 4 jobs on cores 8 to 14, which it shared with the layout checks (R13: 36 min).
 
 Every own check of 1.0 passed (``build/signoff/rtl_checks.log`` and
-``build/signoff/layout_checks.log``): the four-state run, the lane runs on the RTL
-and the closed-loop runs of the timing loop (15 of 15, the run on the old
-stage limit failing as it must), the underflow run of DR-29 with its two
-faults caught, the scan flush of all 20 chains with both corrupted netlists
-caught, the clock trees of every domain in both modes at SS and FF, the Gray
-buses, area, utilization 56.18% and SLVT 29.63%, the seven planted faults of
-the routed checks caught, the unit sizes, and the views built and read back
-(worst port 8.3 ps at SS, as in R13). The lane runs on the final netlist
-gave R13's table line for line: 32 runs passed, at four words of skew 37,639
-to 37,654 words with a latency of at most 3,473.5 ps, the six runs at six
-words each raising SKEW_ERROR 68.4 to 69.3 lane words after the latest
-lane's first strobe, and all four faults caught and both corrupted copies
-refused.
+``build/signoff/layout_checks.log``): the four-state run, the lane runs on the
+RTL and the closed-loop runs of the timing loop (15 of 15, the run on the old
+stage limit failing as it must), the underflow run of DR-29 with its two faults
+caught, the scan flush of all 20 chains with both corrupted netlists caught,
+the clock trees of every domain in both modes at SS and FF, the Gray buses,
+area, utilization 56.18% and SLVT 29.63%, the seven planted faults of the
+routed checks caught, the unit sizes, and the views built and read back (worst
+port 8.3 ps at SS, as in R13). The lane runs on the final netlist gave R13's
+table line for line: 32 runs passed, at four words of skew 37,639 to 37,654
+words with a latency of at most 3,473.5 ps, the six runs at six words each
+raising SKEW_ERROR 68.4 to 69.3 lane words after the latest lane's first
+strobe, and all four faults caught and both corrupted copies refused.
 
 The ECO
 -------
@@ -112,8 +112,8 @@ not time it.
 Sign-off of the ECO
 -------------------
 
-The ECO's sign-off run (``signoff/sandbank_tr_eco.toml``, ``build/signoff/eco_full``,
-2,989 s on 8 jobs on cores 0 to 7) ended::
+The ECO's sign-off run (``signoff/sandbank_tr_eco.toml``,
+``build/signoff/eco_full``, 2,989 s on 8 jobs on cores 0 to 7) ended::
 
    PASS  frozen       7 of 7 items passed, 539 s
            note: placement: frozen.except allows 231 changes
