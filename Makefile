@@ -350,8 +350,10 @@ test-gates-fault:
 # runs even when another fails, and the target fails at the end if any did.
 # The sign-off run exits 0 on SIGNOFF OPEN, where every miss is listed in
 # tb/pending. The logs go to build/signoff and are printed at the end, with
-# the time of each phase.
+# the time of each phase. SIGNOFF_FLAGS adds flags to the sign-off run:
+# '--record' writes runs/signoff.csv after a change that moves the figures.
 FLOW_CPUS  = 0-7
+SIGNOFF_FLAGS ?=
 CHECK_CPUS = 8-14
 
 RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-loop test-loop-fault \
@@ -389,7 +391,7 @@ signoff:
 	gds_seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status = 0 ]; then \
 	  wait $$rtl_pid || status=1; \
-	  taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j 4 \
+	  taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full -j 4 \
 	    > $(SIGNOFF_OUT)/full.log 2>&1 & signoff_pid=$$!; \
 	  CPUS=$(CHECK_CPUS) taskset -c $(CHECK_CPUS) $(MAKE) -k -j 4 -O --no-print-directory $(LAYOUT_GROUPS) \
 	    > $(SIGNOFF_OUT)/layout_checks.log 2>&1 || status=1; \
