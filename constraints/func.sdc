@@ -106,9 +106,10 @@ set_output_delay {*}$apb_outside -min    0.0 $apb_outputs
 # Crossings
 # ----------------------------------------------------------------------------
 
-# The Gray write pointer of each lane and the buffer entries that it qualifies
-# pass from lclkN into clk_core. Their data path is bounded without clock
-# latency, and the unrelated clocks get no hold check.
+# The Gray write pointer and the writer's reset of each lane, and the buffer
+# entries that the pointer qualifies, pass from lclkN into clk_core. Their
+# data path is bounded without clock latency, and the unrelated clocks get no
+# hold check.
 set_max_delay 650.0 -ignore_clock_latency -from [get_clocks lclk0] -to [get_clocks clk_core]
 set_false_path -hold                      -from [get_clocks lclk0] -to [get_clocks clk_core]
 set_max_delay 650.0 -ignore_clock_latency -from [get_clocks lclk1] -to [get_clocks clk_core]

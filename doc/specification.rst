@@ -113,19 +113,26 @@ B = ceil(log2(2D)) and offset = 2^(B-1) - D, count i is sent as
 gray(i + offset), where gray(v) = v xor (v >> 1).
 
 The read side synchronizes the Gray pointer in two flops and keeps its own read
-count in the same code. A lane has a word available when the two codes differ,
-which is exactly an occupancy (write count - read count, modulo 2D) other than
-zero, without a conversion on the read path. Its head entry is
-selected by the read index through a mux directly from the lane's buffer flops.
-The head lap tag is compared with the lap counter of the read side. A tag one
-or two laps ahead marks overflow (the entry was overwritten) and one lap
-behind marks underflow.
+count in the same code, with the upper lap bit in a flop beside it. A lane has
+a word available when the two codes differ, which is exactly an occupancy
+(write count - read count, modulo 2D) other than zero, without a conversion on
+the read path. The head entry is selected by a decode of the read code through
+a mux directly from the lane's buffer flops. A read step changes one flop of
+the read code, so a read decision that meets a head changing in that cycle
+leaves the old or the new count and never a mix. The head lap tag is compared
+with the lap count of the read side. A tag one or two laps ahead marks
+overflow (the entry was overwritten) and one lap behind marks underflow.
 
 A read of an overwritten head does not advance the read count. Two cycles
 later, once the synchronized pointer has passed the word that overwrote it, the
-read side takes the lap tag of that word and reads on from there, so a lane
-whose wait ended in overflow is back at its writer's position at once instead
-of catching up at 6.25% a word.
+read side takes the lap tag of that word and reads on from there, so the lane
+is back at its writer's position at once instead of catching up at 6.25% a
+word.
+
+A flush sets the read count to the synchronized write count and reads nothing
+from the head. The aligner flushes every lane in each DOWN cycle and in the
+first SEARCH cycle after ALIGNED, and a lane whose strobe wait fails
+(section 3.3).
 
 The read pointer never returns to the lane domain. The writer cannot stall,
 and a stale occupancy there would flag overflow inside the deskew range.
@@ -156,15 +163,18 @@ skew with SKEW_WARN.
 
 The aligner has three states.
 
-* DOWN: a lane is in reset (as seen in the core domain) or ALIGN_ENABLE is 0.
-  Every lane that has a word available is read and the word discarded, so that
-  no reader falls a lap behind. No check is made and ``out_valid`` is low.
+* DOWN: a lane is in reset (as seen in the core domain, section 6.3) or
+  ALIGN_ENABLE is 0. Every lane is flushed each cycle, so that it follows its
+  writer and never falls a lap behind. No check is made and ``out_valid`` is
+  low.
 * SEARCH: every lane discards its head word unless it is a strobe word, and a
-  lane whose head is a strobe word waits there. When all four lanes hold a
+  lane whose head is a strobe word parks there. When all four lanes hold a
   strobe word at their heads, these four words are read together as the first
-  aligned word and the state becomes ALIGNED. A lane that waited in the last
-  cycle and whose head is no longer a strobe word with a matching lap tag has
-  failed its wait, and searches on. This happens once when the search starts
+  aligned word and the state becomes ALIGNED. A parked lane's head is used
+  only in that decision, so it is read only once every other lane is ready.
+  A parked lane whose synchronized occupancy reaches D - 1 has failed its wait,
+  is flushed and searches on. No wait at a skew within the deskew range reaches
+  that occupancy (section 3.2). A wait fails once when the search starts
   between the strobes of two lanes. The second failure of one lane without an
   aligned word between them raises a skew error and clears the counts of all
   lanes.
@@ -192,7 +202,7 @@ stage is meaningful only with its valid bit, because each quarter loads
 whenever its lane has a word available, which keeps the load enables off the
 crossing path. Lane n occupies bits
 [96n+95:96n] of ``out_data``. ``out_data`` and ``out_strobe`` hold their last
-values while ``out_valid`` is low. The core clock is 6.25% faster than the
+values while ``out_valid`` is low, through a core reset too. The core clock is 6.25% faster than the
 lanes, so about one cycle in 17 carries no word. This rate headroom shows as
 bubbles and never as lost samples.
 
@@ -328,15 +338,17 @@ Lane skew   Spread     SKEW_WARN at SKEW_LIMIT 4
 =========== ========== ==========================================================
 
 From five words the strobe search completes only if the late lane's strobe
-word is read before the early lane's strobe entry is rewritten. The read
-comes two to three core cycles after the late lane's pointer step reaches its
-first synchronizer stage, so d_L + 1,882 ps to d_L + 2,824 ps after the late
-write, where d_L is the delay of that step. The rewrite reaches the read side
-(8 - x) u + d_E after the late write, where d_E is the smaller of the delays
-of that entry's strobe bit and lap tag. At five words the search therefore
-always completes while d_L - d_E is below about 176 ps (3,000 - 2,824 ps). At
-six words it can complete only while d_L - d_E is below about 118 ps
-(2,000 - 1,882 ps), and then only at some core phases.
+word is read while the early lane's strobe entry still holds that word, and
+before the early lane's synchronized occupancy reaches D - 1 (section 3.3).
+The read comes two to three core cycles after the late lane's pointer step
+reaches its first synchronizer stage, so d_L + 1,882 ps to d_L + 2,824 ps
+after the late write, where d_L is the delay of that step. The rewrite reaches
+the read side (8 - x) u + d_E after the late write, where d_E is the smaller of
+the delays of that entry's strobe bit and lap tag. The early lane's occupancy
+reaches D - 1 two to three core cycles after the pointer step of its word
+written (6 - x) u after the late write reaches the first synchronizer stage.
+At five and six words the outcome therefore depends on the crossing delays and
+the core phase.
 
 When the search completes, SKEW_WARN is set at that read. When it does not,
 the waits of the early lane fail, and the second failure raises SKEW_ERROR
@@ -677,6 +689,8 @@ latency, with no hold check), and no clock group is used. The crossings are:
 
 * the Gray write pointer of each lane (lclkN to clk_core, 200 ps bit-to-bit
   skew),
+* the writer's reset of each lane (lclkN to clk_core), into a two-flop
+  synchronizer,
 * the buffer entries, read through the read mux and qualified by the
   synchronized write pointer,
 * the configuration image (pclk to clk_core), SKEW_LIMIT included, qualified
@@ -699,6 +713,18 @@ register has no reset, so that a reset of one domain never flips a toggle seen
 by the other. A reset takes effect two to three
 cycles of the observing clock after its pin falls. ``scan_mode`` bypasses the
 reset synchronizers.
+
+The write side of a lane takes the lane's reset and ``rst_core_n`` on its own
+clock, and the read side takes them on ``clk_core``. A short pulse can reach
+one side and not the other, or release the two far apart. The writer's reset
+therefore also passes a two-flop synchronizer into ``clk_core``, and the read
+side counts a lane as in reset (``lane_down``) while its own synchronizer or
+that one shows the reset. The writer's reset Gray code reaches the read side's
+pointer synchronizer at least one lane cycle before the writer's release does,
+so the reader is flushed to its writer's position after the writer's reset
+code has arrived. A pulse that only the writer takes holds the reader until
+the writer is out of reset, and one that only the read side takes moves the
+reader to its writer's position.
 
 The effect of each reset alone is given in the following table.
 
@@ -993,10 +1019,11 @@ clock group or a plain false path, and there is no multicycle path.
 ========================== ================ ============================================
 From                       To               Reason
 ========================== ================ ============================================
-lclkN (each lane)          clk_core         Gray write pointer into its two-flop
-                                            synchronizer, and the buffer entries, read
-                                            through the read mux once the synchronized
-                                            pointer shows them written
+lclkN (each lane)          clk_core         Gray write pointer and writer reset into
+                                            their two-flop synchronizers, and the
+                                            buffer entries, read through the read mux
+                                            once the synchronized pointer shows them
+                                            written
 pclk                       clk_core         configuration image and its toggle, snapshot
                                             request toggle
 clk_core                   pclk             status snapshot and its acknowledge toggle

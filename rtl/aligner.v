@@ -3,9 +3,12 @@
 // Strobe search, common read and output stages
 // ============================================================================
 
-module aligner (
+module aligner #(
+  parameter DEPTH = 8
+) (
   input              clk,
   input              rst_n,
+  input              power_up_clear,
   input              align_enable,
   input      [3:0]   lane_down,
   input      [3:0]   available,
@@ -16,6 +19,7 @@ module aligner (
   input      [15:0]  occupancy,
   input      [3:0]   skew_limit,
   output     [3:0]   read,
+  output     [3:0]   flush,
   output reg [383:0] stream_data,
   output reg         stream_valid,
   output reg         stream_strobe,
@@ -31,56 +35,56 @@ module aligner (
   output reg [15:0]  lane_skew
 );
 
-  localparam [1:0] DOWN    = 2'd0;
-  localparam [1:0] SEARCH  = 2'd1;
-  localparam [1:0] ALIGNED = 2'd2;
+  // SEARCH and ALIGNED differ in one bit, because the step between them is
+  // decided from the heads. Code 2 is not used and acts as DOWN.
+  localparam [1:0] DOWN    = 2'b00;
+  localparam [1:0] SEARCH  = 2'b01;
+  localparam [1:0] ALIGNED = 2'b11;
+
+  localparam [3:0] FULL_VIEW = DEPTH - 1;
 
   reg  [1:0] state;
+  reg        was_aligned;
 
   wire       in_search  = (state == SEARCH);
   wire       in_aligned = (state == ALIGNED);
+  wire       in_down    = ~in_search & ~in_aligned;
   wire       lanes_down = |lane_down;
   wire       stay_down  = lanes_down | ~align_enable;
 
   // --------------------------------------------------------------------------
-  // Read decision
+  // Strobe search
   // --------------------------------------------------------------------------
 
-  // The decision is taken in the cycle after the pointer synchronizers, with
-  // no register before the read, because the deskew range has no cycle to
-  // spare.
-
-  wire [3:0] waiting       = available & head_strobe & ~head_overflow;
-  wire       all_available = &available;
-  wire       all_waiting   = &waiting;
-  wire [3:0] search_read   = available & (~head_strobe | head_overflow | {4{all_waiting}});
-
-  assign read = in_aligned ? {4{all_available}} :
-                in_search  ? search_read        :
-                             available;
-
-  // --------------------------------------------------------------------------
-  // Checks
-  // --------------------------------------------------------------------------
-
-  wire       first_word    = in_search & all_waiting;
-  wire       common_read   = in_aligned & all_available;
-  wire [3:0] overflow_now  = {4{common_read}} & head_overflow;
-  wire [3:0] underflow_now = {4{common_read}} & head_underflow;
-  wire       misalign_now  = common_read & (|head_strobe) & ~(&head_strobe);
-  wire       read_error    = (|overflow_now) | (|underflow_now) | misalign_now;
-  wire       word_valid    = first_word | (common_read & ~read_error);
-
-  // A wait has failed when a lane that waited in the previous cycle no longer
-  // shows a clean strobe word. Its entry has then been rewritten, and the new
-  // word is not a strobe word, so the head strobe cannot mark the failure.
-  // Failures are counted per lane, because several lanes that wait at once
-  // fail in different cycles of one search.
+  // A lane whose head is a strobe word parks there. Its head counts again
+  // only once every other lane is ready, which at a skew within the deskew
+  // range comes before the entry can be rewritten. Its wait fails once its
+  // synchronized occupancy reaches D - 1, which no such wait reaches, and the
+  // lane is then flushed to its writer's position without reading the head.
+  // The first search cycle after ALIGNED flushes every lane, because a lane
+  // that was far behind its writer could otherwise meet a head that is being
+  // rewritten.
 
   reg  [3:0] parked;
   reg  [3:0] failed_once;
 
-  wire [3:0] wait_failed    = {4{in_search}} & parked & ~waiting;
+  wire       restart = in_search & was_aligned;
+
+  wire [3:0] full_view;
+
+  genvar view_lane;
+  generate
+    for (view_lane = 0; view_lane < 4; view_lane = view_lane + 1) begin : view
+      assign full_view[view_lane] = (occupancy[4*view_lane +: 4] >= FULL_VIEW);
+    end
+  endgenerate
+
+  wire [3:0] wait_failed    = {4{in_search}} & parked & full_view;
+  wire [3:0] waiting        = {4{~restart}} & ~parked & available & head_strobe & ~head_overflow;
+  wire [3:0] still_waiting  = parked & ~full_view & available & head_strobe & ~head_overflow;
+  wire [3:0] ready          = still_waiting | waiting;
+  wire       all_ready      = &ready;
+  wire [3:0] search_read    = ({4{~restart}} & available & ~parked & ~waiting) | {4{all_ready}};
   wire       skew_error_now = |(failed_once & wait_failed);
 
   always @(posedge clk) begin
@@ -88,10 +92,38 @@ module aligner (
       parked      <= 4'd0;
       failed_once <= 4'd0;
     end else begin
-      parked      <= waiting & ~{4{all_waiting}};
+      parked      <= (parked | waiting) & ~wait_failed & ~{4{all_ready}};
       failed_once <= skew_error_now ? 4'd0 : (failed_once | wait_failed);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Read decision
+  // --------------------------------------------------------------------------
+
+  // The decision is taken in the cycle after the pointer synchronizers, with
+  // no register before the read, because the deskew range has no cycle to
+  // spare. In DOWN every lane follows its writer by a flush each cycle.
+
+  wire       all_available = &available;
+
+  assign read  = in_aligned ? {4{all_available}} :
+                 in_search  ? search_read        :
+                              4'd0;
+
+  assign flush = in_down ? 4'hF : restart ? 4'hF : wait_failed;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  wire       first_word    = in_search & all_ready;
+  wire       common_read   = in_aligned & all_available;
+  wire [3:0] overflow_now  = {4{common_read}} & head_overflow;
+  wire [3:0] underflow_now = {4{common_read}} & head_underflow;
+  wire       misalign_now  = common_read & (|head_strobe) & ~(&head_strobe);
+  wire       read_error    = (|overflow_now) | (|underflow_now) | misalign_now;
+  wire       word_valid    = first_word | (common_read & ~read_error);
 
   // --------------------------------------------------------------------------
   // State
@@ -106,8 +138,15 @@ module aligner (
       state <= ALIGNED;
     else if (read_error)
       state <= SEARCH;
-    else if (state == DOWN)
+    else if (in_down)
       state <= SEARCH;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      was_aligned <= 1'b0;
+    else
+      was_aligned <= in_aligned;
   end
 
   assign aligned = in_aligned;
@@ -202,7 +241,7 @@ module aligner (
 
   // Largest offset of each lane since the aligner last left DOWN
   wire        skew_update = strobe_read_held & ~lanes_down;
-  wire        leave_down  = (state == DOWN) & ~stay_down;
+  wire        leave_down  = in_down & ~stay_down;
 
   genvar skew_lane;
   generate
@@ -250,19 +289,28 @@ module aligner (
   // Output stage
   // --------------------------------------------------------------------------
 
+  // out_data and out_strobe load only a valid word outside reset, so that
+  // they hold through a core reset. out_strobe clears only at power-up.
+
+  wire out_load = stream_valid & rst_n;
+
   always @(posedge clk) begin
-    if (stream_valid)
+    if (out_load)
       out_data <= stream_data;
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid  <= 1'b0;
+    if (power_up_clear)
       out_strobe <= 1'b0;
-    end else begin
-      out_valid  <= stream_valid;
+    else if (out_load)
       out_strobe <= stream_strobe;
-    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= stream_valid;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module lane_read #(
   input  [$clog2(2*DEPTH)-1:0]   wr_gray,
   input  [DEPTH*99-1:0]          entries,
   input                          read,
+  input                          flush,
   output                         available,
   output [95:0]                  head_data,
   output                         head_strobe,
@@ -24,11 +25,11 @@ module lane_read #(
   localparam ENTRY_BITS   = 99;
 
   localparam integer OFFSET     = (1 << (POINTER_BITS - 1)) - DEPTH;
+  localparam integer LAST_COUNT = 2 * DEPTH - 1;
   localparam integer WRAP_COUNT = (2 * DEPTH) % 16;
   localparam [3:0]   WRAP       = WRAP_COUNT[3:0];
 
   // centred Gray sequence, so that the wrap also changes one bit
-  localparam [POINTER_BITS-1:0] HALF_COUNT  = DEPTH[POINTER_BITS-1:0];
   localparam [POINTER_BITS-1:0] GRAY_OFFSET = OFFSET[POINTER_BITS-1:0];
   localparam [POINTER_BITS-1:0] GRAY_RESET  = GRAY_OFFSET ^ (GRAY_OFFSET >> 1);
 
@@ -67,14 +68,13 @@ module lane_read #(
   // Read pointer state
   // --------------------------------------------------------------------------
 
-  // The head position is held one-hot, so that the head mux needs no index
-  // decoder on the read decision path. The read count is also held in the
-  // Gray code of the write pointer. Both codes are one-to-one with the count
-  // modulo 2D, so a word is available exactly when the two codes differ.
+  // The read count is held only in the Gray code of the write pointer, with
+  // the upper lap bit beside it. Head position and lower lap bit are decoded
+  // from the code. A step changes one flop, so a read decision that meets a
+  // head changing in that cycle leaves the old or the new pointer, never a mix.
 
-  reg [DEPTH-1:0]        select_q;
-  reg [1:0]              lap_q;
   reg [POINTER_BITS-1:0] gray_q;
+  reg                    lap_high_q;
 
   assign available = (write_gray != gray_q);
 
@@ -82,22 +82,34 @@ module lane_read #(
   // modulo 2D. Both counts carry the same bias, which cancels in the
   // difference. Four bits hold every occupancy up to the largest depth.
 
-  wire [POINTER_BITS-1:0] write_count = from_gray(write_gray);
-  wire [POINTER_BITS-1:0] read_count  = from_gray(gray_q);
-  wire [POINTER_BITS:0]   difference  = {1'b0, write_count} - {1'b0, read_count};
+  wire [POINTER_BITS-1:0] write_biased = from_gray(write_gray);
+  wire [POINTER_BITS-1:0] read_biased  = from_gray(gray_q);
+  wire [POINTER_BITS:0]   difference   = {1'b0, write_biased} - {1'b0, read_biased};
+  wire                    behind_wrap  = difference[POINTER_BITS];
 
-  assign occupancy = difference[3:0] + (difference[POINTER_BITS] ? WRAP : 4'd0);
+  assign occupancy = difference[3:0] + (behind_wrap ? WRAP : 4'd0);
 
-  reg [INDEX_BITS-1:0]   index;
-  integer                position;
+  // head position
+  reg  [DEPTH-1:0]      select;
+  reg  [INDEX_BITS-1:0] index;
+  reg                   lap_low;
+  integer               position;
 
   always @(*) begin
-    index = {INDEX_BITS{1'b0}};
-    for (position = 1; position < DEPTH; position = position + 1) begin
-      if (select_q[position])
-        index = index | position[INDEX_BITS-1:0];
+    select  = {DEPTH{1'b0}};
+    index   = {INDEX_BITS{1'b0}};
+    lap_low = 1'b0;
+    for (position = 0; position < DEPTH; position = position + 1) begin
+      if (gray_q == to_gray(position[POINTER_BITS-1:0]) || gray_q == to_gray(position[POINTER_BITS-1:0] + DEPTH[POINTER_BITS-1:0])) begin
+        select[position] = 1'b1;
+        index            = position[INDEX_BITS-1:0];
+      end
+      if (gray_q == to_gray(position[POINTER_BITS-1:0] + DEPTH[POINTER_BITS-1:0]))
+        lap_low = 1'b1;
     end
   end
+
+  wire [1:0] lap_q = {lap_high_q, lap_low};
 
   // --------------------------------------------------------------------------
   // Head entry
@@ -108,7 +120,7 @@ module lane_read #(
   always @(*) begin
     head = {ENTRY_BITS{1'b0}};
     for (position = 0; position < DEPTH; position = position + 1) begin
-      head = head | ({ENTRY_BITS{select_q[position]}} & entries[ENTRY_BITS*position +: ENTRY_BITS]);
+      head = head | ({ENTRY_BITS{select[position]}} & entries[ENTRY_BITS*position +: ENTRY_BITS]);
     end
   end
 
@@ -124,31 +136,23 @@ module lane_read #(
   // Read pointer update
   // --------------------------------------------------------------------------
 
-  // next entry
-  wire                    wrap        = select_q[DEPTH-1];
-  wire [DEPTH-1:0]        select_next = {select_q[DEPTH-2:0], select_q[DEPTH-1]};
-  wire [1:0]              lap_next    = lap_q + {1'b0, wrap};
-  wire [INDEX_BITS-1:0]   index_next  = wrap ? {INDEX_BITS{1'b0}} : index + 1'b1;
-  wire [POINTER_BITS-1:0] count_next  = (lap_next[0] ? HALF_COUNT : {POINTER_BITS{1'b0}}) + {1'b0, index_next};
-  wire [POINTER_BITS-1:0] gray_next   = to_gray(count_next);
+  wire [POINTER_BITS-1:0] read_count = read_biased - GRAY_OFFSET;
+  wire                    last_count = (read_count == LAST_COUNT[POINTER_BITS-1:0]);
+  wire [POINTER_BITS-1:0] gray_next  = to_gray(last_count ? {POINTER_BITS{1'b0}} : read_count + 1'b1);
 
   // A read of an overwritten head does not advance. Two cycles after the
   // first such read, the reader takes the lap of the word that now stands in
   // the head entry and reads on from there. The head cannot move in between,
-  // and by then the synchronized write pointer has reached that word, so the
-  // occupancy stays between zero and D. A lane whose strobe wait ended in
-  // overflow so restarts at the newest words. Advancing by one would leave it
-  // a whole buffer behind its writer, too late for the next common strobe at
-  // the largest skew.
+  // and by then the synchronized write pointer has reached that word.
 
-  wire [POINTER_BITS-1:0] count_low   = {1'b0, index};
-  wire [POINTER_BITS-1:0] count_high  = HALF_COUNT + {1'b0, index};
-  wire [POINTER_BITS-1:0] gray_resync = head_lap[0] ? to_gray(count_high) : to_gray(count_low);
+  wire [POINTER_BITS-1:0] count_resync = (head_lap[0] ? DEPTH[POINTER_BITS-1:0] : {POINTER_BITS{1'b0}})
+                                         + {1'b0, index};
+  wire [POINTER_BITS-1:0] gray_resync  = to_gray(count_resync);
 
   reg  [1:0] resync_delay;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || flush)
       resync_delay <= 2'b00;
     else
       resync_delay <= {resync_delay[0], read & head_overflow & ~|resync_delay};
@@ -156,18 +160,23 @@ module lane_read #(
 
   wire resync = resync_delay[1];
 
+  // A flush moves the reader to the synchronized write pointer and decides
+  // nothing from the head. The upper lap bit follows the jump, which is
+  // shorter than 2D.
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      select_q <= {{(DEPTH-1){1'b0}}, 1'b1};
-      lap_q    <= 2'd0;
-      gray_q   <= GRAY_RESET;
+      gray_q     <= GRAY_RESET;
+      lap_high_q <= 1'b0;
+    end else if (flush) begin
+      gray_q     <= write_gray;
+      lap_high_q <= lap_high_q ^ behind_wrap;
     end else if (read && !head_overflow) begin
-      select_q <= select_next;
-      lap_q    <= lap_next;
-      gray_q   <= gray_next;
+      gray_q     <= gray_next;
+      lap_high_q <= lap_high_q ^ last_count;
     end else if (resync) begin
-      lap_q    <= head_lap;
-      gray_q   <= gray_resync;
+      gray_q     <= gray_resync;
+      lap_high_q <= head_lap[1];
     end
   end
 

@@ -92,6 +92,7 @@ module sandbank_tr #(
   wire [3:0] lane_write_rst_n;
   wire [3:0] lane_reset_in_core_early_n;
   wire [3:0] lane_reset_in_core_n;
+  wire [3:0] lane_write_in_core_n;
   wire [3:0] lane_reset_in_apb_early_n;
   wire [3:0] lane_reset_in_apb_n;
   wire [3:0] lane_clock;
@@ -184,6 +185,15 @@ module sandbank_tr #(
         .q   (lane_reset_in_core_n[lane])
       );
 
+      // The writer's own reset, as the core sees it. A short pulse can reach
+      // the writer and not the core's synchronizer, or release them far
+      // apart, so the reader is held until both are out of reset.
+      sync_2ff #(.WIDTH(1)) u_write_seen (
+        .clk (clk_core),
+        .d   (lane_write_rst_n[lane]),
+        .q   (lane_write_in_core_n[lane])
+      );
+
       reset_sync u_apb_sync (
         .clk       (pclk),
         .rst_in_n  (lane_reset_pin_n[lane]),
@@ -199,7 +209,7 @@ module sandbank_tr #(
     end
   endgenerate
 
-  wire [3:0] lane_down = ~lane_reset_in_core_n;
+  wire [3:0] lane_down = ~(lane_reset_in_core_n & lane_write_in_core_n);
 
   // --------------------------------------------------------------------------
   // Configuration and status
@@ -302,11 +312,12 @@ module sandbank_tr #(
   wire [3:0]                             head_overflow;
   wire [3:0]                             head_underflow;
   wire [3:0]                             lane_read_enable;
+  wire [3:0]                             lane_flush;
   wire [15:0]                            occupancy;
 
   assign lane_data_bus   = {lane3_data, lane2_data, lane1_data, lane0_data};
   assign lane_strobe_bus = {lane3_strobe, lane2_strobe, lane1_strobe, lane0_strobe};
-  assign lane_read_rst_n = {4{core_rst_n}} & lane_reset_in_core_n;
+  assign lane_read_rst_n = {4{core_rst_n}} & ~lane_down;
 
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : lane_path
@@ -326,6 +337,7 @@ module sandbank_tr #(
         .wr_gray        (write_gray[POINTER_BITS*lane +: POINTER_BITS]),
         .entries        (entries[ELASTIC_DEPTH*ENTRY_BITS*lane +: ELASTIC_DEPTH*ENTRY_BITS]),
         .read           (lane_read_enable[lane]),
+        .flush          (lane_flush[lane]),
         .available      (head_available[lane]),
         .head_data      (head_data[96*lane +: 96]),
         .head_strobe    (head_strobe[lane]),
@@ -344,9 +356,10 @@ module sandbank_tr #(
   wire         stream_valid;
   wire         stream_strobe;
 
-  aligner u_aligner (
+  aligner #(.DEPTH(ELASTIC_DEPTH)) u_aligner (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .power_up_clear   (~core_rst_n & ~apb_reset_in_core_n),
     .align_enable     (cfg_align_enable),
     .lane_down        (lane_down),
     .available        (head_available),
@@ -357,6 +370,7 @@ module sandbank_tr #(
     .occupancy        (occupancy),
     .skew_limit       (cfg_skew_limit),
     .read             (lane_read_enable),
+    .flush            (lane_flush),
     .stream_data      (stream_data),
     .stream_valid     (stream_valid),
     .stream_strobe    (stream_strobe),

@@ -84,6 +84,7 @@ module gray_check;
     .wr_gray        (wr_gray),
     .entries        (entries),
     .read           (read),
+    .flush          (1'b0),
     .available      (available),
     .head_data      (head_data),
     .head_strobe    (head_strobe),
