@@ -188,7 +188,8 @@ SIGNOFF_OUT    = build/signoff
 # even when another fails, and its output goes to its own log. The logs and
 # a table of results are printed at the end.
 CI_LOGS  = build/ci
-CI_PARTS = test-model test-gray test-fourstate test-gates signoff-function signoff-mutants ci-flow
+CI_PARTS = test-model test-gray test-fourstate test-gates test-rewrite test-rewrite-fault signoff-function \
+           signoff-mutants ci-flow
 
 .PHONY: ci-flow
 
@@ -311,6 +312,15 @@ test-lanes-netlist: $(BUILD_DIR)/final.odb
 test-lanes-netlist-fault: $(BUILD_DIR)/final.odb
 	tests/lanes/run.sh --netlist $(BUILD_DIR)/final.v --fault
 
+# Paired lane runs with every entry bit at 0 ps in one copy and at the
+# 650 ps bound in the other, and their fault cases
+.PHONY: test-rewrite test-rewrite-fault
+test-rewrite:
+	tests/rewrite/run.sh
+
+test-rewrite-fault:
+	tests/rewrite/run.sh --fault
+
 # Closed-loop runs of the timing loop, and the run on the old stage limit
 .PHONY: test-loop test-loop-fault
 LOOP_CPUS ?= 0-14
@@ -357,7 +367,8 @@ SIGNOFF_FLAGS ?=
 CHECK_CPUS = 8-14
 
 RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-loop test-loop-fault \
-                test-underflow test-underflow-fault test-gates test-gates-fault
+                test-underflow test-underflow-fault test-gates test-gates-fault test-rewrite \
+                test-rewrite-fault
 LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-lanes-netlist \
                 test-lanes-netlist-fault check-views units
 OWN_CHECKS    = $(RTL_CHECKS) $(LAYOUT_CHECKS)
