@@ -188,7 +188,8 @@ SIGNOFF_OUT    = build/signoff
 # even when another fails, and its output goes to its own log. The logs and
 # a table of results are printed at the end.
 CI_LOGS  = build/ci
-CI_PARTS = test-model test-gray test-fourstate test-gates signoff-function signoff-mutants ci-flow
+CI_PARTS = test-model test-gray test-fourstate test-gates test-resets test-resets-fault signoff-function \
+           signoff-mutants ci-flow
 
 .PHONY: ci-flow
 
@@ -311,6 +312,15 @@ test-lanes-netlist: $(BUILD_DIR)/final.odb
 test-lanes-netlist-fault: $(BUILD_DIR)/final.odb
 	tests/lanes/run.sh --netlist $(BUILD_DIR)/final.v --fault
 
+# Reset pulses on the aligned lane stream at depths 8 and 10, and the
+# planted faults that its checks must catch
+.PHONY: test-resets test-resets-fault
+test-resets:
+	tests/resets/run.sh
+
+test-resets-fault:
+	tests/resets/run.sh --fault
+
 # Closed-loop runs of the timing loop, and the run on the old stage limit
 .PHONY: test-loop test-loop-fault
 LOOP_CPUS ?= 0-14
@@ -356,8 +366,8 @@ FLOW_CPUS  = 0-7
 SIGNOFF_FLAGS ?=
 CHECK_CPUS = 8-14
 
-RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-loop test-loop-fault \
-                test-underflow test-underflow-fault test-gates test-gates-fault
+RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-resets test-resets-fault test-loop \
+                test-loop-fault test-underflow test-underflow-fault test-gates test-gates-fault
 LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-lanes-netlist \
                 test-lanes-netlist-fault check-views units
 OWN_CHECKS    = $(RTL_CHECKS) $(LAYOUT_CHECKS)
