@@ -719,10 +719,11 @@ clock, and the read side takes them on ``clk_core``. A short pulse can reach
 one side and not the other, or release the two far apart. The writer's reset
 therefore also passes a two-flop synchronizer into ``clk_core``, and the read
 side counts a lane as in reset (``lane_down``) while its own synchronizer or
-that one shows the reset. The writer's reset Gray code reaches the read side's
-pointer synchronizer at least one lane cycle before the writer's release does,
-so the reader is flushed to its writer's position after the writer's reset
-code has arrived. A pulse that only the writer takes holds the reader until
+that one shows the reset. That copy of the writer's reset falls with
+the writer's reset Gray code and rises two lane cycles after the writer's
+release, so the reset code reaches the read side's pointer synchronizer at
+least one lane cycle ahead of it, and the reader is flushed to its writer's
+position after the reset code has arrived. A pulse that only the writer takes holds the reader until
 the writer is out of reset, and one that only the read side takes moves the
 reader to its writer's position.
 

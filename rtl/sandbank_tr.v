@@ -93,6 +93,8 @@ module sandbank_tr #(
   wire [3:0] lane_reset_in_core_early_n;
   wire [3:0] lane_reset_in_core_n;
   wire [3:0] lane_write_in_core_n;
+  wire [3:0] lane_writer_rst_n;
+  wire [3:0] lane_hold;
   wire [3:0] lane_reset_in_apb_early_n;
   wire [3:0] lane_reset_in_apb_n;
   wire [3:0] lane_clock;
@@ -187,12 +189,41 @@ module sandbank_tr #(
 
       // The writer's own reset, as the core sees it. A short pulse can reach
       // the writer and not the core's synchronizer, or release them far
-      // apart, so the reader is held until both are out of reset.
+      // apart, so the reader is held until both are out of reset. The writer
+      // takes its reset two lane cycles after write_ready falls, and
+      // write_ready rises a lane cycle after the writer's release, so the
+      // core holds the reader before the writer's reset Gray code arrives
+      // and releases it only after that code.
+      reg [1:0] write_delay;
+      reg       write_ready;
+
+      always @(posedge lane_clock[lane]) begin
+        write_delay <= {write_delay[0], lane_write_rst_n[lane]};
+        write_ready <= lane_write_rst_n[lane] & (&write_delay);
+      end
+
+      assign lane_writer_rst_n[lane] = write_delay[1];
+
       sync_2ff #(.WIDTH(1)) u_write_seen (
         .clk (clk_core),
-        .d   (lane_write_rst_n[lane]),
+        .d   (write_ready),
         .q   (lane_write_in_core_n[lane])
       );
+
+      // A lane or core reset that the core sees holds the reader seven more
+      // core cycles, long enough for the same pulse to reach write_ready, so
+      // that the hold does not drop in between.
+      reg [2:0] hold_count;
+
+      always @(posedge clk_core) begin
+        if (!(core_rst_n & lane_reset_in_core_n[lane]))
+          hold_count <= 3'd7;
+        else if (hold_count != 3'd0)
+          hold_count <= hold_count - 3'd1;
+      end
+
+      assign lane_hold[lane] = ~lane_reset_in_core_n[lane] | ~lane_write_in_core_n[lane]
+                               | (hold_count != 3'd0);
 
       reset_sync u_apb_sync (
         .clk       (pclk),
@@ -209,7 +240,7 @@ module sandbank_tr #(
     end
   endgenerate
 
-  wire [3:0] lane_down = ~(lane_reset_in_core_n & lane_write_in_core_n);
+  wire [3:0] lane_down = lane_hold;
 
   // --------------------------------------------------------------------------
   // Configuration and status
@@ -323,7 +354,7 @@ module sandbank_tr #(
     for (lane = 0; lane < 4; lane = lane + 1) begin : lane_path
       lane_rx #(.DEPTH(ELASTIC_DEPTH)) u_rx (
         .clk       (lane_clock[lane]),
-        .rst_n     (lane_write_rst_n[lane]),
+        .rst_n     (lane_writer_rst_n[lane]),
         .scan_en   (scan_en),
         .in_data   (lane_data_bus[96*lane +: 96]),
         .in_strobe (lane_strobe_bus[lane]),

@@ -90,7 +90,7 @@ output_ns = [0.0, 0.30]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_path*u_rx*gray_q", "lane_path*u_rx*lap_q", "lane_reset*u_write_level*stable", "u_apb_regs*config_toggle", "u_apb_regs*snapshot_request", "u_apb_regs*snapshot_acknowledge"]
+from = ["lane_path*u_rx*gray_q", "lane_path*u_rx*lap_q", "lane_reset*write_ready", "u_apb_regs*config_toggle", "u_apb_regs*snapshot_request", "u_apb_regs*snapshot_acknowledge"]
 reason = "Gray write pointer of each lane (synthesis shares its top bit with the lap counter's low bit), writer reset of each lane, configuration toggle, snapshot request and acknowledge toggles, each into a two-flop synchronizer"
 
 [[crossing]]
