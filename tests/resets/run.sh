@@ -27,7 +27,9 @@
 # edge of lclk2, at each of the 16 core phases of the 0 ppm lane clock.
 #
 # With --fault each planted fault must fail its run with its own message,
-# which the same run without the fault must not show.
+# which the same run without the fault must not show. One of them is an RTL
+# fault at depth 10, a copy of the aligner in which lane 0's strobe wait
+# never fails on its occupancy.
 
 set -u
 cd "$(dirname "$0")/../.." || exit 1
@@ -77,14 +79,15 @@ print(" ".join(name for name in files if name != "rtl/lane_read.v"))
   echo "could not read the source list of design.json"; echo FAIL; exit 1
 fi
 
-# build DEPTH compiles the bench for one buffer depth
+# build DEPTH [FOLDER SOURCES] compiles the bench for one buffer depth
 build() {
-  local folder=$BUILD/d$1
+  local folder=${2:-$BUILD/d$1}
+  local sources=${3:-$SOURCES}
   rm -rf "$folder"
   mkdir -p "$folder"
   if ! timeout 900 taskset -c $CPUS verilator --binary --timing --timescale 1ns/1fs --build-jobs $JOBS \
        -Wno-lint -Wno-style -Wno-ZERODLY --top-module resets_tb -GDEPTH=$1 -Mdir "$folder/obj" -o resets_sim \
-       tests/resets/resets_tb.sv tests/lanes/lane_read_delayed.v "$BUILD/lane_read_rtl.v" $SOURCES \
+       tests/resets/resets_tb.sv tests/lanes/lane_read_delayed.v "$BUILD/lane_read_rtl.v" $sources \
        rtl/macros/*.v tb/models/ICGx1_ASAP7_75t_R.v > "$folder/build.log" 2>&1 \
      || [ ! -x "$folder/obj/resets_sim" ]; then
     echo "verilator build for depth $1 failed, see $folder/build.log"
@@ -98,7 +101,9 @@ simulate() {
   local depth=$1
   local name=$2
   shift 2
-  timeout 300 taskset -c $CPUS "$BUILD/d$depth/obj/resets_sim" "$@" > "$BUILD/$name.log" 2>&1
+  local binary=$BUILD/d$depth/obj/resets_sim
+  [ "$depth" = parked ] && binary=$BUILD/parked/obj/resets_sim
+  timeout 300 taskset -c $CPUS "$binary" "$@" > "$BUILD/$name.log" 2>&1
   echo "exit: $?" >> "$BUILD/$name.log"
 }
 
@@ -109,12 +114,28 @@ simulate() {
 if [ $MODE = fault ]; then
   build 8 || { echo FAIL; exit 1; }
   settings=(+seed=$SEED +ppm=100 +skew=2 +pulses=6 +targets=cycle +widths=long +models=pin)
-  faults="expect hold noreset deadline inreset beyond"
+  faults="expect hold noreset deadline inreset beyond parked"
+
+  # An RTL fault: lane 0's strobe wait never fails on its occupancy, a
+  # mutant of the aligner that the locked testbench does not catch
+  mkdir -p "$BUILD/parked_rtl"
+  sed 's/assign full_view\[view_lane\] = (occupancy/assign full_view[view_lane] = (view_lane != 0) \&\& (occupancy/' \
+    rtl/aligner.v > "$BUILD/parked_rtl/aligner.v"
+  if [ "$(diff rtl/aligner.v "$BUILD/parked_rtl/aligner.v" | grep -c '^>')" != 1 ]; then
+    echo "could not plant the parked fault in a copy of rtl/aligner.v"; echo FAIL; exit 1
+  fi
+  build 10 "$BUILD/parked" "${SOURCES/rtl\/aligner.v/$BUILD/parked_rtl/aligner.v}" || { echo FAIL; exit 1; }
+  build 10 || { echo FAIL; exit 1; }
+  parked_settings=(+seed=30 +ppm=200 +skew=4 +profile=late +data_ps=450 +pulses=20)
+  simulate 10 fault_parked_control "${parked_settings[@]}" &
+  simulate parked fault_parked "${parked_settings[@]}" &
+
   simulate 8 fault_control "${settings[@]}" &
   for fault in $faults; do
     while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
       wait -n
     done
+    [ $fault = parked ] && continue
     simulate 8 fault_$fault "${settings[@]}" +fault=$fault &
   done
   wait
@@ -134,7 +155,10 @@ if [ $MODE = fault ]; then
       deadline) expected='^error: pulse 1: no new alignment within 2 lane words of the release' ;;
       inreset)  expected='^error: pulse [0-9]+: out_valid high at core edge [123] after the core reset fell' ;;
       beyond)   expected='^error: pulse 0: flags raised: FLAGS 0x' ;;
+      parked)   expected='^error: pulse [0-9]+: no new alignment within 128 lane words of the release' ;;
     esac
+    control=$BUILD/fault_control.log
+    [ $fault = parked ] && control=$BUILD/fault_parked_control.log
     grep '^fault: ' "$log" | head -n 1
     if [ "$(grep -c '^result: ' "$log")" = 1 ] && grep -q '^result: .* FAIL$' "$log" \
        && grep -Eq "$expected" "$log" && ! grep -Eq "$expected" "$control"; then
