@@ -363,7 +363,8 @@ Reset           Effect
                 acquisition engine restarts in ACQUIRE, and the loop's
                 integrator and pipeline clear. ``pll_phase`` takes the step
                 already in the accumulator and then holds. Symbols are ignored
-                and ``out_valid`` is low. After release the core loads the
+                and ``out_valid`` is low, while ``out_data`` and
+                ``out_strobe`` hold. After release the core loads the
                 whole configuration image from the APB side.
 ``rst_laneN_n`` Lane N stops writing and its buffer restarts. The aligner goes
                 to DOWN and discards the other lanes, and the acquisition

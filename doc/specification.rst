@@ -189,8 +189,7 @@ seen or ALIGN_ENABLE is cleared, and leaves DOWN for SEARCH when all lanes are
 up and ALIGN_ENABLE is set.
 
 An error is flagged two cycles after it is seen, unless a lane reset is seen in
-between. This covers the one or two cycles in which the reset pointer of a lane
-can reach the reader before its reset does.
+between, so that a read that meets the start of a lane reset raises no flag.
 
 3.4 Output
 ----------
@@ -239,10 +238,8 @@ enter the measure.
 Two core cycles after a common strobe read, each 4-bit field of LANE_SKEW
 takes the offset of its lane if the offset is larger, and SKEW_WARN is raised
 if the spread is at least SKEW_LIMIT. A lane reset seen in either of those two
-cycles drops both, as it drops the aligner's other events (section 3.3). The
-reset pointer of a lane can reach the reader before its reset does, and would
-otherwise show as a large occupancy. At zero skew with the read count at 9,
-such a pointer gives (0 - 9) mod 16 = 7 words.
+cycles drops both, as it drops the aligner's other events (section 3.3), so
+that a strobe read that meets the start of a lane reset changes neither.
 
 LANE_SKEW therefore holds the largest offset of each lane at any common strobe
 read since the aligner last left DOWN. It clears when the aligner leaves DOWN,
@@ -710,22 +707,25 @@ keeps running therefore sees both edges of the reset on its own clock. The
 toggles of the configuration and status handshakes are cleared only at
 power-up, when the core and APB resets are both low, and the snapshot holding
 register has no reset, so that a reset of one domain never flips a toggle seen
-by the other. A reset takes effect two to three
-cycles of the observing clock after its pin falls. ``scan_mode`` bypasses the
-reset synchronizers.
+by the other. A reset takes effect two to three cycles of the observing clock
+after its pin falls, and four to five lane cycles at a lane's write side.
+``scan_mode`` bypasses the reset synchronizers.
 
 The write side of a lane takes the lane's reset and ``rst_core_n`` on its own
 clock, and the read side takes them on ``clk_core``. A short pulse can reach
-one side and not the other, or release the two far apart. The writer's reset
-therefore also passes a two-flop synchronizer into ``clk_core``, and the read
-side counts a lane as in reset (``lane_down``) while its own synchronizer or
-that one shows the reset. That copy of the writer's reset falls with
-the writer's reset Gray code and rises two lane cycles after the writer's
-release, so the reset code reaches the read side's pointer synchronizer at
-least one lane cycle ahead of it, and the reader is flushed to its writer's
-position after the reset code has arrived. A pulse that only the writer takes holds the reader until
-the writer is out of reset, and one that only the read side takes moves the
-reader to its writer's position.
+one side and not the other, or release the two far apart. The write side
+therefore reports its reset to the core through a flag (``write_ready``) and
+a two-flop synchronizer. The flag falls two lane cycles before the writer
+takes its reset and rises a lane cycle after the writer's release, so the
+flag reaches the core ahead of the writer's reset Gray code when the reset
+starts and after it when the reset ends. The core counts a lane as in reset
+(``lane_down``) while its own synchronizer for that lane shows the reset,
+while the flag is low, and for seven core cycles after its own view of a lane
+or core reset ends, which covers the time the same pulse takes to reach the
+flag. The read side is held in reset meanwhile, and when the aligner leaves
+DOWN it is flushed to its writer's position. A pulse that only the writer
+takes therefore holds the reader until the writer is out of reset, and one
+that only the read side takes moves the reader to its writer's position.
 
 The effect of each reset alone is given in the following table.
 
@@ -736,8 +736,10 @@ rst_core_n     The aligner goes to DOWN, every lane buffer restarts (write and
                read side), the acquisition engine and state restart in ACQUIRE,
                and the integrator, pending offset and loop pipeline clear.
                ``pll_phase`` takes the step already in the accumulator and
-               then holds. Symbols are ignored. LANE_SKEW and any skew warning
-               not yet raised clear, and SKEW_LIMIT returns to 4. After release
+               then holds. Symbols are ignored. ``out_valid`` is low, and
+               ``out_data`` and ``out_strobe`` hold. LANE_SKEW and any skew
+               warning not yet raised clear, and SKEW_LIMIT returns to 4.
+               After release
                the core loads the whole configuration image, SKEW_LIMIT
                included. The APB side reports the core in reset and marks the
                snapshot stale. Flags, the status registers and the

@@ -156,8 +156,8 @@ module aligner #(
   // --------------------------------------------------------------------------
 
   // An error leaves two cycles after it is seen. A lane reset seen in either
-  // of those cycles drops it, because the reset pointer of a lane can reach
-  // the reader before the reset itself does.
+  // of those cycles drops it, so that a read that meets the start of a lane
+  // reset raises nothing.
 
   reg  [9:0] event_seen;
   reg  [9:0] event_held;
@@ -188,8 +188,7 @@ module aligner #(
   // occupancy less the smallest of the four is its offset in lane words.
   // Occupancies count words, so the measure does not depend on where the
   // core edges fall. The offsets pass the same two-cycle hold and lane reset
-  // mask as the events, because a reset write pointer can reach the reader
-  // before the reset does and would show as a large offset.
+  // mask as the events.
 
   // The stream stage holds each read's valid and strobe one cycle on, and
   // the four strobes of a valid word are equal, so the strobe read is taken
