@@ -87,7 +87,7 @@ of commit 6b88217, with the writer's flag listed as a synchronized crossing;
 it has not been run on the netlist of b46c5dc apart from R22.
 
 At five and six words of skew, outside the deskew range, the lane runs passed
-with 125 and 12 runs aligning with SKEW_WARN and 35 and 148 ending in
+with 129 and 13 runs aligning with SKEW_WARN and 31 and 147 ending in
 SKEW_ERROR, against 133 and 25, and 27 and 135, on dad51e4.
 
 Weaknesses
