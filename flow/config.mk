@@ -85,11 +85,6 @@ export MACRO_CHANNEL_SHARED    = 16.2
 # (574 um2 after scan, 639 um2 routed).
 export LANE_DENSITY            = 0.62
 export LANE_HOLD_GROWTH        = 0.11
-
-# Read regions take few hold buffers (R21: half full after the tree), so they
-# are sized without the growth and packed tighter, which leaves the room to
-# the lane fences beside the macro rows.
-export READ_DENSITY            = 0.70
 export TAP_DISTANCE            = 25
 export PIN_LAYER_HORIZONTAL    = M4
 export PIN_LAYER_VERTICAL      = M5

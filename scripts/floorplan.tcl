@@ -437,9 +437,9 @@ foreach bterm [$block getBTerms] {
 # Lane fences
 # ----------------------------------------------------------------------------
 
-# Each fence is sized for its cells after scan, with the hold buffers that
-# the lane's paths take (LANE_HOLD_GROWTH), at the density LANE_DENSITY, and
-# each read region for its cells alone at READ_DENSITY. Beside a macro row the read region ends at the lane column's
+# Each fence and read region is sized for its cells after scan, with the
+# hold buffers that the lane's paths take (LANE_HOLD_GROWTH), at the density
+# LANE_DENSITY. Beside a macro row the read region ends at the lane column's
 # edge and the fence takes the rest, while lanes 1 and 2 extend into the
 # middle band as far as they need. A lane's port buffers join its fence, so
 # that they stay between the pins and the lane's registers.
@@ -447,7 +447,7 @@ set growth [expr {1.0 + $::env(LANE_HOLD_GROWTH)}]
 for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lindex $lane_bands $lane] bottom top
   set height [expr {$top - $bottom}]
-  set read_width [snap_up [expr {[lindex $read_area $lane] / ($height * $::env(READ_DENSITY))}] $site_width]
+  set read_width [snap_up [expr {[lindex $read_area $lane] * $growth / ($height * $::env(LANE_DENSITY))}] $site_width]
   set fence_width [snap_up [expr {[lindex $lane_area $lane] * $growth / ($height * $::env(LANE_DENSITY))}] $site_width]
   if {$lane == 0 || $lane == 3} {
     set fence_edge [expr {$lane_edge - $read_width}]
@@ -466,8 +466,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   foreach name [list lane$lane read$lane] lx [list $core_lx $fence_edge] \
           ux [list $fence_edge [expr {$fence_edge + $read_width}]] \
-          cells [list $members [read_members $block $lane]] \
-          scale [list $growth 1.0] limit [list $::env(LANE_DENSITY) $::env(READ_DENSITY)] {
+          cells [list $members [read_members $block $lane]] {
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [dbu $lx] [dbu $bottom] [dbu $ux] [dbu $top]
     $region setRegionType EXCLUSIVE
@@ -477,10 +476,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
       $group addInst $inst
       set area [expr {$area + [instance_area $inst] + [scan_growth $inst]}]
     }
-    set density [expr {$area * $scale / (($ux - $lx) * $height)}]
-    puts [format "Region %-6s x %7.3f to %7.3f, y %7.3f to %7.3f: %4d cells, %6.1f um2 with scan flops, density %.2f" \
+    set density [expr {$area * $growth / (($ux - $lx) * $height)}]
+    puts [format "Region %-6s x %7.3f to %7.3f, y %7.3f to %7.3f: %4d cells, %6.1f um2 with scan flops, %.2f with hold buffers" \
       $name $lx $ux $bottom $top [llength $cells] $area $density]
-    if {$density > $limit + 0.05} {
+    if {$density > $::env(LANE_DENSITY) + 0.05} {
       error "region $name would be filled to [format %.2f $density]"
     }
   }
