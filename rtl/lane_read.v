@@ -68,13 +68,16 @@ module lane_read #(
   // Read pointer state
   // --------------------------------------------------------------------------
 
-  // The read count is held only in the Gray code of the write pointer, with
-  // the upper lap bit beside it. Head position and lower lap bit are decoded
-  // from the code. A step changes one flop, so a read decision that meets a
-  // head changing in that cycle leaves the old or the new pointer, never a mix.
+  // The read count is held in the Gray code of the write pointer, with the
+  // upper lap bit beside it, and the head position as a one-hot copy for the
+  // head mux. A step changes one flop of the code, so a read decision that
+  // meets a head changing in that cycle leaves the old or the new count. The
+  // copy is decoded from the code again in every cycle without a step, so a
+  // copy that such a decision split holds only until then.
 
   reg [POINTER_BITS-1:0] gray_q;
   reg                    lap_high_q;
+  reg [DEPTH-1:0]        select_q;
 
   assign available = (write_gray != gray_q);
 
@@ -89,21 +92,31 @@ module lane_read #(
 
   assign occupancy = difference[3:0] + (behind_wrap ? WRAP : 4'd0);
 
-  // head position
-  reg  [DEPTH-1:0]      select;
+  // one-hot head position of a code
+  function [DEPTH-1:0] decode;
+    input [POINTER_BITS-1:0] gray;
+    integer                  slot;
+    begin
+      decode = {DEPTH{1'b0}};
+      for (slot = 0; slot < DEPTH; slot = slot + 1)
+        if (gray == to_gray(slot[POINTER_BITS-1:0]) ||
+            gray == to_gray(slot[POINTER_BITS-1:0] + DEPTH[POINTER_BITS-1:0]))
+          decode[slot] = 1'b1;
+    end
+  endfunction
+
+  // head index and lower lap bit of the code
   reg  [INDEX_BITS-1:0] index;
   reg                   lap_low;
   integer               position;
 
   always @(*) begin
-    select  = {DEPTH{1'b0}};
     index   = {INDEX_BITS{1'b0}};
     lap_low = 1'b0;
     for (position = 0; position < DEPTH; position = position + 1) begin
-      if (gray_q == to_gray(position[POINTER_BITS-1:0]) || gray_q == to_gray(position[POINTER_BITS-1:0] + DEPTH[POINTER_BITS-1:0])) begin
-        select[position] = 1'b1;
-        index            = position[INDEX_BITS-1:0];
-      end
+      if (gray_q == to_gray(position[POINTER_BITS-1:0]) ||
+          gray_q == to_gray(position[POINTER_BITS-1:0] + DEPTH[POINTER_BITS-1:0]))
+        index = position[INDEX_BITS-1:0];
       if (gray_q == to_gray(position[POINTER_BITS-1:0] + DEPTH[POINTER_BITS-1:0]))
         lap_low = 1'b1;
     end
@@ -120,7 +133,7 @@ module lane_read #(
   always @(*) begin
     head = {ENTRY_BITS{1'b0}};
     for (position = 0; position < DEPTH; position = position + 1) begin
-      head = head | ({ENTRY_BITS{select[position]}} & entries[ENTRY_BITS*position +: ENTRY_BITS]);
+      head = head | ({ENTRY_BITS{select_q[position]}} & entries[ENTRY_BITS*position +: ENTRY_BITS]);
     end
   end
 
@@ -178,6 +191,19 @@ module lane_read #(
       gray_q     <= gray_resync;
       lap_high_q <= head_lap[1];
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      select_q <= {{(DEPTH-1){1'b0}}, 1'b1};
+    else if (flush)
+      select_q <= decode(write_gray);
+    else if (read && !head_overflow)
+      select_q <= {select_q[DEPTH-2:0], select_q[DEPTH-1]};
+    else if (resync)
+      select_q <= decode(gray_resync);
+    else
+      select_q <= decode(gray_q);
   end
 
 endmodule
