@@ -107,8 +107,8 @@ Offset  Name             Access Reset        Fields
 0x004   CTRL             RW     0x00000407   [0] ALIGN_ENABLE, [1] ACQ_ENABLE, [2] LOOP_ENABLE,
                                              [3] FORCE_TRACK, [11:8] SKEW_LIMIT
 0x008   WINDOW           RW     0x00000207   [2:0] FRAMES, [11:8] LOWER_COUNT
-0x00C   THRESH_HI        RW     0x00000300   upper tone threshold
-0x010   THRESH_LO        RW     0x00000180   lower tone threshold
+0x00C   THRESH_HI        RW     0x00000300   [31:0] upper tone threshold
+0x010   THRESH_LO        RW     0x00000180   [31:0] lower tone threshold
 0x014   LOOP             RW     0x000000A4   [3:0] KP_SHIFT, [7:4] KI_SHIFT, [27:16] PHASE_TRIM
 0x018   IRQ_ENABLE       RW     0x00000000   [12:0] one enable for each bit of FLAGS
 0x01C   FLAGS            W1C    0x00000000   [3:0] OVERFLOW (per lane), [7:4] UNDERFLOW (per
@@ -132,7 +132,9 @@ Unused bits read as zero. Fields of the written registers are described here.
 
 * ALIGN_ENABLE: when 0 the aligner stays in DOWN and discards every lane.
 * ACQ_ENABLE: when 0 the clock of the acquisition engine stops. The window in
-  progress and the acquisition state hold, and resume when it is set again.
+  progress and the acquisition state hold, and resume when it is set again. A
+  capture that it interrupts resumes with the aligned words after the restart.
+  While it is 0 the engine sees neither alignment losses nor lane resets.
 * LOOP_ENABLE: when 0 the loop does not integrate and applies no proportional
   term. The phase word keeps ramping at the last frequency.
 * FORCE_TRACK: when 1 the loop tracks as if the tone had been acquired, without
@@ -189,7 +191,7 @@ previous snapshot into a holding register and copies the request into its
 acknowledge toggle. When the ``pclk`` side sees the acknowledge equal to its
 request, it loads the holding register into its status registers, sets the
 captured events in FLAGS and requests the next snapshot. A round trip takes
-about four ``pclk`` cycles, so a snapshot completes every 30 to 40 ns.
+three ``pclk`` cycles, so a snapshot completes every 30 ns.
 
 What a snapshot carries is given in the following table.
 

@@ -246,7 +246,7 @@ read since the aligner last left DOWN. It clears when the aligner leaves DOWN,
 which starts every search after a reset and after ALIGN_ENABLE is set, and on
 a core reset. It holds while the aligner is DOWN and through a return from
 ALIGNED to SEARCH. Because it is a running maximum, every status snapshot
-carries it, although a snapshot completes every 30 to 40 ns and a common
+carries it, although a snapshot completes every 30 ns and a common
 strobe read comes only every 64 ns.
 
 SKEW_LIMIT is 4 after reset. A limit of 0 warns at every common strobe read.
@@ -377,7 +377,8 @@ one short stretch of the stream.
    Stokes bases, runs its CORDIC on each and updates the acquisition state.
 
 The two polarizations run in lockstep. A window during which the aligner left
-ALIGNED at any time is completed but not used.
+ALIGNED at any time is completed but not used. It changes neither TONE_MAG,
+TONE_PHASE and WINDOW_COUNT nor the acquisition state.
 
 4.2 Capture and window
 ----------------------
@@ -550,6 +551,10 @@ Stage 5 then computes, every cycle, with the loop active when it is tracking
 * F = clamp(INTEG + (valid and active ? P : 0), -L, L), with INTEG as updated
 * T = clamp(PENDING, -L - F, L - F)
 * ACC = ACC + F + T, modulo 2^24, and PENDING = PENDING - T.
+
+The activity is registered once before stage 5, so a configuration load
+applies the new gains and the new activity from the same symbol word, and
+TRACK acts one cycle after the tone unit enters it.
 
 A seed sets PENDING, a 25-bit register, to the seed offset, read as a signed
 12-bit value, times 4096, so the accumulator approaches the measured phase at
