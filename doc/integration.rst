@@ -352,7 +352,9 @@ synchronizer in each domain that observes it, followed by a two-flop level
 synchronizer. All other flops that need a reset have a synchronous one, so a
 reset takes effect only while the clock of its domain runs, two to three
 cycles of the observing clock after the pin falls. With ``scan_mode`` high the
-reset synchronizers are bypassed and the pins act directly. The effect of each
+reset synchronizers are bypassed and the pins act directly. A low pulse of at
+least 1 ns on a reset pin is a reset, and it resets every domain that
+observes the pin in full (Sandbank-TR Specification, section 6.3). The effect of each
 reset alone is given in the following table, from the Sandbank-TR
 Specification, section 6.3.
 

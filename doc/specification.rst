@@ -716,6 +716,13 @@ by the other. A reset takes effect two to three cycles of the observing clock
 after its pin falls, and four to five lane cycles at a lane's write side.
 ``scan_mode`` bypasses the reset synchronizers.
 
+A low pulse of at least 1 ns on a reset pin is a reset, and it resets every
+domain that observes the pin in full. The slowest reset synchronizer flop of
+the kit needs a clear pulse of 321 ps at the largest input slew, and the
+pin's path to any synchronizer, bounded at 650 ps, can shorten the pulse by
+no more than its own delay. A shorter pulse can reach some observing domains
+and not others.
+
 The write side of a lane takes the lane's reset and ``rst_core_n`` on its own
 clock, and the read side takes them on ``clk_core``. A short pulse can reach
 one side and not the other, or release the two far apart. The write side
