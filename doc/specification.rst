@@ -600,8 +600,9 @@ Gaussian noise of 6 LSB rms, and the decisions are sliced from it.
 
 Up to the seed the acquisition state is ACQUIRE and the integrator holds. A
 window starts at power-up and whenever the state returns to ACQUIRE, and its
-seed is taken 14,958 cycles later (68 cycles of capture, seven frames of
-2,060 cycles and 470 cycles of read-out and CORDIC). The capture holds one
+seed is taken at most W = 10,942 cycles later at seven frames (up to 68
+cycles of waiting for a strobe word, 68 cycles of capture, seven frames of
+1,476 cycles and 474 cycles of read-out and CORDIC). The capture holds one
 period of dual-polarization 16QAM with root-raised-cosine pulses of roll-off
 0.3, at 8 LSB rms and delayed by -e of the centre of the capture, rounded to
 1/64 UI. The seed is its tone phase with the default registers (seven frames,
@@ -617,8 +618,7 @@ every ``|e|`` is at most 1/16 UI (256 codes). A slip is a change of the whole UI
 nearest to the unwrapped e after lock. With KP_SHIFT 4 and KI_SHIFT 10, at
 every offset up to 200 ppm either way, the loop must
 
-* lock within 2 W + 5,000 cycles of the seed that starts TRACK, where W is
-  the window length (34,916 cycles at seven frames),
+* lock within 2 W + 5,000 = 26,884 cycles of the seed that starts TRACK,
 * then hold ``|e|`` within the lock bound for 40,000 cycles without a slip,
 
 from power-up, after a core reset alone (integrator cleared, accumulator
