@@ -257,10 +257,11 @@ signoff-early: $(BUILD_DIR)/4_dpl.odb
 # Figures that the sign-off command does not measure, one corner and mode a
 # session. Each report ends in PASS or FAIL, and each miss is a line
 # 'miss KEY VALUE above LIMIT' or 'miss KEY VALUE below LIMIT'.
-CHECK_ODB  ?= $(BUILD_DIR)/final.odb
-CHECK_SPEF ?= $(BUILD_DIR)/final.spef
-CHECK_RUN   = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORTS=$(REPORTS) \
-              openroad -exit -no_init -threads 4
+CHECK_ODB     ?= $(BUILD_DIR)/final.odb
+CHECK_SPEF    ?= $(BUILD_DIR)/final.spef
+CHECK_THREADS ?= 4
+CHECK_RUN      = CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORTS=$(REPORTS) \
+                 openroad -exit -no_init -threads $(CHECK_THREADS)
 
 .PHONY: check-routed check-clock-trees-ss check-clock-trees-ff check-clock-trees-shift-ss \
         check-clock-trees-shift-ff check-gray-buses-ss check-gray-buses-ff check-area \
@@ -287,7 +288,7 @@ check-area: $(CHECK_ODB)
 
 # Each check on a copy of the block with a planted fault, which it must fail
 test-routed-checks: $(CHECK_ODB)
-	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) tests/signoff_scripts/run.sh --fault
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_THREADS=$(CHECK_THREADS) tests/signoff_scripts/run.sh --fault
 
 # Scan shift flush of every chain in the final netlist
 test-scan: $(BUILD_DIR)/final.odb

@@ -172,6 +172,33 @@ else
   expect "gray detour" $status "$FAULT/gray/gray_buses_ss.txt" "miss lane2_gray_skew_ss_ps "
 fi
 
+# Lane 2's skew limit set halfway between its late spread and its skew on
+# the inputs as they are. The late arrivals alone then pass, so only the
+# earliest early arrival can fail the bus.
+run gray_base scripts/check_gray_buses.tcl CHECK_CORNER=ss CHECK_REPORTS="$FAULT/gray_base"
+base=$FAULT/gray_base/gray_buses_ss.txt
+spread=$(awk '$1 == "lane2_gray_late_spread_ss_ps" { print $2 }' "$base" 2>/dev/null)
+skew=$(awk '$1 == "lane2_gray_skew_ss_ps" { print $2 }' "$base" 2>/dev/null)
+if [ -z "$spread" ] || [ -z "$skew" ] ||
+   ! limit=$(awk -v spread="$spread" -v skew="$skew" 'BEGIN { if (skew - spread < 2.0) exit 1; printf "%.1f", (spread + skew) / 2 }'); then
+  echo "gray early arrival: no lane 2 spread and skew 2 ps apart in $base, see $OUT/logs/gray_base.log"
+  missed=$((missed + 1))
+else
+  run fault_gray_early scripts/check_gray_buses.tcl CHECK_CORNER=ss CHECK_REPORTS="$FAULT/early" \
+    CHECK_GRAY_SKEW_LIMIT="$limit"
+  expect "gray early arrival" $status "$FAULT/early/gray_buses_ss.txt" \
+    "miss lane2_gray_skew_ss_ps $skew above $limit"
+fi
+
+# Early derates of 1.0 read after the constraints, as in a session that
+# lost them
+printf '%s\n' 'set_timing_derate -early 1.0 -cell_delay' 'set_timing_derate -early 1.0 -net_delay' \
+  > "$FAULT/no_early_derate.sdc"
+run fault_gray_derate scripts/check_gray_buses.tcl CHECK_CORNER=ff CHECK_REPORTS="$FAULT/derate" \
+  CHECK_EXTRA_SDC="$FAULT/no_early_derate.sdc"
+expect "gray early derate" $status "$FAULT/derate/gray_buses_ff.txt" \
+  "defect bit 0 of lane 0: early delay " "is 1.0000 of its nominal, not the derate 0.95 of constraints/func.sdc"
+
 # Cells swapped to their SLVT twins until 40% are SLVT
 run slvt_swap tests/signoff_scripts/slvt_swap.tcl FAULT_DIR="$FAULT"
 if [ $status -ne 0 ]; then
@@ -204,4 +231,4 @@ else
 fi
 
 echo "$caught caught, $missed missed"
-[ $missed -eq 0 ] && [ $caught -eq 7 ]
+[ $missed -eq 0 ] && [ $caught -eq 9 ]
