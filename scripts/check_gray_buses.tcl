@@ -235,7 +235,7 @@ foreach lane $lanes {
   if {![dict exists $bits $lane]} {
     continue
   }
-  set lates  {}
+  set lates   {}
   set earlies {}
   foreach bit [lsort -integer [dict keys [dict get $bits $lane]]] {
     lassign [dict get $bits $lane $bit] launch stage clock_pin late early
