@@ -104,21 +104,6 @@ proc read_corner_libraries {corner} {
   }
 }
 
-proc open_corner {} {
-  require_file $::check_odb
-  require_file $::check_spef
-  read_corner_libraries $::check_corner
-  read_db $::check_odb
-
-  # The func mode of the sign-off configuration, with scan_en and scan_mode
-  # held low, so that the clock gate passes clk_core
-  set ::env(SIGNOFF_MODE) func
-  set ::clock_tree_built 1
-  read_constraints {constraints/func.sdc constraints/scan_ports.sdc}
-
-  read_parasitics $::check_spef
-}
-
 # A warning while the SPEF is read is a net or pin that the database
 # lacks, so it fails the check. Every driver with a load must then be
 # annotated. Unloaded drivers (the tree builder's dummy loads, unused SRAM
