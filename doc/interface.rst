@@ -262,8 +262,10 @@ Flag           Event
 ============== ====================================================================
 OVERFLOW[n]    In ALIGNED, the head of lane n showed overflow at a common read.
 UNDERFLOW[n]   In ALIGNED, the head of lane n showed underflow at a common read.
+               Lane n's writer has then lapped its reader three times, while
+               another lane's clock was stopped, and lane n has not run dry.
 MISALIGN       In ALIGNED, the four strobes of a common read differed.
-SKEW_ERROR     In SEARCH, two strobe waits in a row ended in overflow.
+SKEW_ERROR     In SEARCH, two strobe waits of one lane in a row failed.
 TONE_ACQUIRED  The acquisition state changed from ACQUIRE to TRACK.
 TONE_LOST      The acquisition state changed from TRACK to ACQUIRE, for any cause
                but a core reset.

@@ -134,6 +134,15 @@ from the head. The aligner flushes every lane in each DOWN cycle and in the
 first SEARCH cycle after ALIGNED, and a lane whose strobe wait fails
 (section 3.3).
 
+A lane clock that stops outside a reset of its lane is outside the lane
+conditions of the Interface, section 1.1. With the lane's source held, the
+stop adds its length in words to that lane's skew, and nothing is flagged
+while the clock is stopped. Once it runs again the lanes behave as at the new
+skew. Within the deskew range the stream goes on with no flag. An overflow
+or underflow at a common read ends alignment, and the flush of the first
+SEARCH cycle puts every lane at its writer's position, so the latency of
+section 3.2 holds from the first word of the next search that completes.
+
 The read pointer never returns to the lane domain. The writer cannot stall,
 and a stale occupancy there would flag overflow inside the deskew range.
 
@@ -190,6 +199,14 @@ up and ALIGN_ENABLE is set.
 
 An error is flagged two cycles after it is seen, unless a lane reset is seen in
 between, so that a read that meets the start of a lane reset raises no flag.
+
+A lane clock that stops long enough for the other lanes' writers to lap their
+readers three times (about 20 to 30 lane cycles at D = 8) raises UNDERFLOW of
+those lanes at the first common read after it runs again. The stopped lane's
+skew then lies beyond the deskew range (section 3.1), so every later search
+fails with SKEW_ERROR until a reset of that lane or of the core. A stop of
+about a multiple of 64 lane cycles can instead leave the lanes aligned on
+strobe words that many strobe periods apart, with no flag.
 
 3.4 Output
 ----------
