@@ -340,13 +340,14 @@ run yet.
      - The figures of release 2.0 are written with ``signoff run --record``
        on its own build, and the rows of releases 1.0 and 1.1 leave the
        table, since main no longer builds them.
-     - open until the first sign-off run of 2.0 with ``--record``
+     - R21 (``make signoff SIGNOFF_FLAGS=--record``), whose 19 figures
+       alone stand in ``runs/signoff.csv``
    * - DR-32
      - No release-bar run was recorded for release 1.1.
      - low
      - ``signoff run --release`` on every release build, with its result in
        the release record.
-     - open until the release run of 2.0
+     - R21, run record section 4
    * - DR-34
      - In release 1.1 the latest clk_core sink arrived at 320.2 ps and the
        SRAM clock pins at the late end. A gate of 35 to 45 ps after a leaf

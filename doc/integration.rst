@@ -21,10 +21,10 @@ clocks and the register banks that load seldom behind clock gates, a smaller
 outline and the same pins, pin sides and pin order (section 12). The figures
 of this document are those of release 2.0 unless a section says otherwise.
 
-Every measured figure names the run that gave it. R20 is the release
-candidate of 2.0, one ``make signoff`` in a clean clone of commit c161709
-with an empty build folder. The outline, macro and pin figures of section 2
-come from its floorplan database, which the later stages keep.
+Every measured figure names the run that gave it. R21 is the release run of
+2.0, one ``make signoff`` in a clean clone of commit dad51e4 with an empty
+build folder. The outline, macro and pin figures of section 2 come from its
+floorplan database, which the later stages keep.
 
 2. Outline and pins
 ===================
@@ -38,12 +38,12 @@ Its figures are given in the following table.
 ==================== ================================================= =====
 Figure               Value                                             Run
 ==================== ================================================= =====
-Die                  162.000 x 172.800 um                              R20
-Core                 157.680 x 168.480 um, (2.160, 2.160) to           R20
+Die                  162.000 x 172.800 um                              R21
+Core                 157.680 x 168.480 um, (2.160, 2.160) to           R21
                      (159.840, 170.640) um
-Core margin          2.160 um on every side                            R20
-Rows                 624 rows of 0.270 um, site width 0.054 um         R20
-SRAM macros          three in a row along the north core edge, four    R20
+Core margin          2.160 um on every side                            R21
+Rows                 624 rows of 0.270 um, site width 0.054 um         R21
+SRAM macros          three in a row along the north core edge, four    R21
                      along the south core edge
 ==================== ================================================= =====
 
@@ -52,7 +52,7 @@ width. Release 1.1 had a die of 168.480 x 174.960 um. The lane column is
 6.48 um narrower and the middle band 2.16 um lower, since the gated elastic
 entries lost their hold multiplexers.
 
-The SRAM macros are placed as given in the following table, in R20's
+The SRAM macros are placed as given in the following table, in R21's
 floorplan database.
 
 =================== ================== ====== ====================== ==========
@@ -84,27 +84,27 @@ on M4, and pins on the north and south edges are on M5. Within a group the
 ports are spread evenly in the order listed, from south to north on the west
 and east edges and from west to east on the north and south edges. Buses run
 in bit order, bit 0 first. The groups are given in the following table, with
-the pin centres of R13's final database.
+the pin centres of R21's final database.
 
 ====== ===== ============================================== ==================== ==============
 Edge   Layer Ports, in order                                Span of centres (um) Run
 ====== ===== ============================================== ==================== ==============
-west   M4    ``lane3_data[0:47]``, ``lane3_strobe``,        y 2.412 to 51.036    R20
+west   M4    ``lane3_data[0:47]``, ``lane3_strobe``,        y 2.412 to 51.036    R21
              ``lclk3``, ``rst_lane3_n``,
              ``lane3_data[48:95]``
-west   M4    lane 2, in the same order                      y 51.468 to 85.932   R20
-west   M4    lane 1, in the same order                      y 86.316 to 121.068  R20
-west   M4    lane 0, in the same order                      y 121.500 to 170.412 R20
-east   M4    ``out_data[0:383]``, ``out_valid``,            y 2.268 to 86.268    R20
+west   M4    lane 2, in the same order                      y 51.468 to 85.932   R21
+west   M4    lane 1, in the same order                      y 86.316 to 121.068  R21
+west   M4    lane 0, in the same order                      y 121.500 to 170.412 R21
+east   M4    ``out_data[0:383]``, ``out_valid``,            y 2.268 to 86.268    R21
              ``out_strobe``
-east   M4    ``sym_valid``, ``sym_dec[0:31]``,              y 86.652 to 170.364  R20
+east   M4    ``sym_valid``, ``sym_dec[0:31]``,              y 86.652 to 170.364  R21
              ``sym_soft[0:127]``
-north  M5    ``pll_phase[0:11]``                            x 117.612 to 157.980 R20
-south  M5    ``scan_in[0:19]``, ``scan_out[0:19]``,         x 3.036 to 76.092    R20
+north  M5    ``pll_phase[0:11]``                            x 117.612 to 157.980 R21
+south  M5    ``scan_in[0:19]``, ``scan_out[0:19]``,         x 3.036 to 76.092    R21
              ``scan_en``, ``scan_mode``
-south  M5    ``clk_core``                                   x 80.988             R20
-south  M5    ``rst_core_n``                                 x 83.484             R20
-south  M5    ``pclk``, ``rst_apb_n``, ``apb_psel``,         x 85.452 to 159.372  R20
+south  M5    ``clk_core``                                   x 80.988             R21
+south  M5    ``rst_core_n``                                 x 83.484             R21
+south  M5    ``pclk``, ``rst_apb_n``, ``apb_psel``,         x 85.452 to 159.372  R21
              ``apb_penable``, ``apb_pwrite``,
              ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
              ``apb_prdata[0:31]``, ``apb_pready``,
@@ -125,7 +125,7 @@ The block routes its signals on M2 to M7 and its clocks on M4 to M7. Its power
 grid has rails on M1 and M2 under the standard-cell rows, straps on M5, M6 and
 M7 over the whole core, and finer M5 straps over the SRAMs, whose own supply
 rails are on M4. The abstract of the block obstructs M1 to M7 over the whole
-outline, so the chip may route over the block on M8 and M9 only. R13 has no
+outline, so the chip may route over the block on M8 and M9 only. R21 has no
 wire of its own on M8 or M9. The use of each layer is given in the following
 table.
 
@@ -195,45 +195,43 @@ arrivals over every clock pin of the domain (registers, registers behind the
 clock gate and SRAM clock pins). The first stage is the arrival at the inputs
 that the clock pin drives, so it holds the driver's delay and the pin's wire.
 The figures at SS are given in the following table, in ps. They come from the
-block's own clock-tree check of R13 (``make check-routed``) in the ``func``
-mode, and the ``shift`` mode gave the same figures at both corners. The first
-stage was measured on R11's database, which has the same clock tree before
-the routed ECO.
+block's own clock-tree check of R21 (``make check-routed``) in the ``func``
+mode, and the ``shift`` mode gave the same figures at both corners.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (SS, R13)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (SS, R21)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,767  42.9  249.6     291.4     320.2     70.7   218.3     274.6
-clk_core, registers       1,713  -     249.6     279.2     291.6     42.0   218.3     252.4
-clk_acq (gated)           3,047  -     279.7     298.2     316.1     36.5   240.0     270.9
-clk_core, SRAM clock pins 7      -     309.5     314.2     320.2     10.7   265.6     274.6
-lclk0                     901    9.1   99.0      101.6     105.4     6.4    84.2      89.1
-lclk1                     901    11.0  100.9     103.2     105.2     4.4    85.7      89.0
-lclk2                     901    9.6   99.3      101.9     105.5     6.2    84.3      89.1
-lclk3                     901    9.1   98.7      101.3     104.1     5.4    83.9      88.0
-pclk                      281    22.0  128.7     135.3     143.0     14.4   110.9     124.2
+clk_core, all sinks       4,838  43.3  238.5     257.4     276.1     37.6   206.6     240.2
+clk_core, free registers  1,527  -     249.1     260.1     276.1     27.0   217.9     240.2
+clk_core, gated sinks     3,304  -     238.5     256.1     275.0     36.5   206.6     238.0
+clk_core, SRAM clock pins 7      -     242.1     255.1     268.5     26.3   212.2     235.3
+lclk0                     901    13.5  135.8     144.5     150.5     14.7   117.2     127.1
+lclk1                     901    14.8  137.3     147.4     154.1     16.8   118.6     130.4
+lclk2                     901    14.6  137.4     147.5     153.6     16.2   118.6     130.2
+lclk3                     901    13.7  140.4     147.3     153.2     12.8   120.9     129.4
+pclk                      303    50.1  179.3     190.7     203.4     24.0   156.3     175.0
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 The figures at FF, from the same check, are given in the following table.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (FF, R13)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (FF, R21)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,767  26.8  162.0     185.7     205.3     43.2   142.3     177.6
-clk_core, registers       1,713  -     162.0     180.5     194.5     32.4   142.3     169.0
-clk_acq (gated)           3,047  -     174.8     188.6     201.7     26.9   151.5     174.4
-clk_core, SRAM clock pins 7      -     193.9     199.4     205.3     11.3   167.9     177.6
-lclk0                     901    4.9   64.4      67.1      71.2      6.8    55.5      60.9
-lclk1                     901    6.2   65.7      68.1      70.5      4.8    56.5      60.2
-lclk2                     901    5.2   64.7      67.6      71.2      6.5    55.6      60.8
-lclk3                     901    5.1   64.6      67.2      70.3      5.7    55.6      60.0
-pclk                      281    12.4  83.9      90.4      98.0      14.1   72.6      84.0
+clk_core, all sinks       4,838  27.3  156.5     170.3     186.2     29.8   136.0     160.9
+clk_core, free registers  1,527  -     160.2     169.0     182.0     21.8   140.7     159.8
+clk_core, gated sinks     3,304  -     156.5     170.9     186.2     29.8   136.0     160.9
+clk_core, SRAM clock pins 7      -     156.8     164.8     173.7     16.9   137.2     152.1
+lclk0                     901    7.3   88.0      94.8      100.4     12.4   76.8      85.9
+lclk1                     901    8.0   88.4      96.4      102.9     14.5   77.3      88.0
+lclk2                     901    7.8   88.4      96.4      101.8     13.4   77.3      87.4
+lclk3                     901    7.4   91.9      97.1      102.5     10.6   80.1      87.7
+pclk                      303    31.8  116.1     124.6     136.1     20.0   101.5     117.3
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 Every domain and group met the specification's limits of 350 ps insertion and
-80 ps skew in R13, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
+80 ps skew in R21, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
 a reference register of the block whose arrival is nearest the mean arrival of
 its clock (section 5). The chip meets those budgets as written when it clocks
 its own registers on these interfaces at that same arrival. The Liberty models
@@ -402,7 +400,7 @@ A reset of one domain alone may be applied at any time later, as in the table.
 The block has one supply domain, with the nets VDD and VSS. Its supply pins
 are the M7 straps of its grid, each 0.544 um wide and running the height of
 the core from y 2.151 to 172.809 um, 10.8 um apart for each net, with VSS
-5.4 um from VDD. In R13 VDD has 15 straps, from x 8.288 um, and VSS has 16,
+5.4 um from VDD. In R21 VDD has 15 straps, from x 8.288 um, and VSS has 15,
 from x 2.888 um (left edges). The chip should connect every strap, because the
 IR-drop figure below assumes an ideal supply on every pin shape. M8 straps of
 the chip, crossing the M7 straps, reach all of them. Inside the block the M7
@@ -416,19 +414,19 @@ share of that limit and its power are given in the following table.
 ===================================== ============================== =======
 Figure                                Value                          Run
 ===================================== ============================== =======
-Static IR drop, VDD, SS               0.87% (5.47 mV)                R13
-Static IR drop, VSS, SS               0.90% (5.67 mV)                R13
-Left to the chip's grid, worst rail   2.10% (13.2 mV)                R13
-Power of the sustained workload       85.4 mW                        R13
+Static IR drop, VDD, SS               0.78% (4.94 mV)                R21
+Static IR drop, VSS, SS               0.77% (4.82 mV)                R21
+Left to the chip's grid, worst rail   2.22% (13.96 mV)               R21
+Power of the sustained workload       63.0 mW                        R21
 (``func``, SS)
-of which SRAM macros                  50.2 mW                        R13
-of which clock network                11.2 mW                        R13
-of which leakage                      2.7 mW                         R13
+of which SRAM macros                  38.4 mW                        R21
+of which clock network                7.6 mW                         R21
+of which leakage                      2.8 mW                         R21
 ===================================== ============================== =======
 
-The worst drop on VDD lies at the SRAM ``u_fft_y1`` (113.876, 12.960 um), and
-the worst drop on VSS at the clock buffer ``clkbuf_5_11_0_clk_acq``
-(130.248, 45.900 um). The power comes from the activity of the testbench's sustained
+The worst drop on VDD lies at the clock buffer ``delaybuf_2_clk_core``
+(95.85, 150.93 um), and the worst drop on VSS at the SRAM ``u_fft_y0``
+(74.456, 12.576 um). The power comes from the activity of the testbench's sustained
 workload run without cell delays, so glitch power is left out. The SRAM macros
 have no power model beyond what their Liberty view and the sign-off
 configuration state, so the macro power and the IR drop are estimates.
@@ -460,7 +458,7 @@ table. A chain marked inverting gives at ``scan_out`` the complement of the
 bit shifted into ``scan_in``.
 
 ============ ========== ============== ==========
-Chains       Clock      Length (R20)   scan_out
+Chains       Clock      Length (R21)   scan_out
 ============ ========== ============== ==========
 0, 1         lclk0      449 flops each inverting
 2, 3         lclk1      449 flops each inverting
@@ -468,17 +466,16 @@ Chains       Clock      Length (R20)   scan_out
 6, 7         lclk3      449 flops each inverting
 8            pclk       284 flops      true
 9 to 18      clk_core   436 flops each true
-19           clk_core   435 flops      true
+19           clk_core   435 flops      inverting
 ============ ========== ============== ==========
 
-The chains hold 8,671 flops in R20, none over the limit of 1,000, every gated
+The chains hold 8,671 flops in R21, none over the limit of 1,000, every gated
 register among them. Every clock gate takes ``scan_en`` as its test enable,
 so each gated register shifts with its chain. The order of the flops, and with
 it the inversion of a chain, is set by the stitching of each run, so the test
-program must take both from the netlist of the release. The lengths above are
-those of R20's placed database (``make check-floorplan``), and the
-inversions are those of release 1.1, which the flush of R20's final netlist
-is to confirm (``make test-scan``).
+program must take both from the netlist of the release. The lengths and
+inversions above are those that the flush of R21's final netlist measured
+(``make test-scan``).
 
 9. Hand-off views
 =================
@@ -521,23 +518,25 @@ timing. The files are listed in the following table.
        one file too
      - read by the flat side of the timing check
 
-The views were built from R13's final database in R13's ``make signoff`` and
+The views were built from R21's final database in R21's ``make signoff`` and
 read back (``make check-views``). The layout check passed with no miss: the LEF
-size and the GDS bounding box equal the die of 168.480 x 174.960 um, and all
+size and the GDS bounding box equal the die of 162.000 x 172.800 um, and all
 1,083 signal pins lie on their planned edges and layers. The timing check
 passed in both modes at SS and FF. The largest port differences (model less
-flat) at SS are given in the following table, the same in both modes. At FF
-no port differs by more than 6.6 ps. The fault mode of the check, run on
-R13's final database, caught its four faults (a LEF pin moved off its edge,
-a setup arc removed, an output renamed and a clock-to-output 50 ps slower).
+flat) at SS are given in the following table. At FF no port differs by more
+than 7.9 ps. The fault mode of the check, run on R13's final database,
+caught its four faults (a LEF pin moved off its edge, a setup arc removed, an
+output renamed and a clock-to-output 50 ps slower); it was not run on R21's.
 
 ================== =============== ==================
 Figure             Difference      Port
 ================== =============== ==================
-symbols setup      -8.3 ps         ``sym_soft[65]``
-scan setup         -8.3 ps         ``scan_in[18]``
-out_data c2q_min   +8.1 ps         ``out_data[297]``
-APB in2out_max     -1.0 ps         ``apb_paddr[5]``
+APB setup          -9.5 ps         ``apb_paddr[9]``
+scan setup         -9.5 ps         ``scan_in[8]``
+APB hold           +9.4 ps         ``apb_pwdata[0]``
+symbols setup      -8.0 ps         ``sym_soft[33]``
+out_data c2q_min   +7.8 ps         ``out_data[274]``
+APB in2out_max     -1.1 ps         ``apb_paddr[4]``
 ================== =============== ==================
 
 The views written at 6da252a, in R12's ``make signoff``, missed on six
@@ -570,12 +569,12 @@ Port driver                            The ``BUFx4_ASAP7_75t_R`` of the constrai
                                        clock inputs with its slew alone. With another driver the input
                                        figures moved by -4.2 to +3.5 ps against flat timing (BUFx2 to
                                        BUFx24, on R11's routed ECO database).
-Untimed scan ports in ``shift``        The ``shift`` models have no arcs on ``scan_in[11]``,
-                                       ``scan_in[13]`` to ``scan_in[17]``, ``scan_in[19]``,
-                                       ``scan_out[10]``, ``scan_out[12]`` to ``scan_out[17]`` and
-                                       ``scan_out[19]`` in R13, whose chain ends lie behind the clock
-                                       gate, because OpenSTA passes no edge through a gate with its
-                                       test enable held high. The read-back does not compare them, and
+Untimed scan ports in ``shift``        The ``shift`` models of R21 have no arcs on ``scan_in[1]`` to
+                                       ``scan_in[5]``, ``scan_in[7]``, ``scan_in[11]`` to
+                                       ``scan_in[19]``, ``scan_out[0]`` to ``scan_out[8]`` and
+                                       ``scan_out[10]`` to ``scan_out[19]``, whose chain ends lie
+                                       behind a clock gate, because OpenSTA passes no edge through a
+                                       gate with its test enable held high. The read-back does not compare them, and
                                        sign-off times these paths flat.
 Clock-timed ports                      Figures against ``clk_core`` read about 8 ps pessimistic for
                                        setup and clock-to-output, because the clock input is still
@@ -588,12 +587,10 @@ SRAM timing                            The SRAMs have a typical view only, so ev
 10. Open items
 ==============
 
-R13's final database (after the routed ECO) passed the whole sign-off run.
-The run ended in SIGNOFF PASS with 29 checks passed and 5 not applicable
-(frozen, antenna, rebuilt, levels and faults). The same sign-off run with the
-release bars (``signoff run --release``) on R13's build gave SIGNOFF PASS as
-well, with the same checks. Utilization is 56.18%, and the block's area
-check passes. The following items are open.
+R21's final database passed the whole sign-off run, SIGNOFF PASS with 28
+checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults
+and record, which that run wrote). Utilization is 58.22%, and the block's
+area check passes. The following items are open.
 
 * The flow's own bound of 900 ps on ``scan_en`` is missed by 15.9 ps at nine
   APB registers. Sign-off does not time it, since ``scan_en`` is static in
@@ -667,22 +664,16 @@ Clock gating       69 clock gates inside the block (Sandbank-TR
                    ``scan_en`` as its test enable, so all of them are open in
                    the ``shift`` mode and every gated register shifts with its
                    chain. ``clk_acq`` and its trunk gate are gone.
-Clock insertion    on the placed tree of R20, wires estimated, at most
-                   309.9 ps for clk_core, 152.1 ps for a lane clock and
-                   219.7 ps for pclk at SS (1.1: 320.2, 105.5 and 143.9 ps
-                   routed). The routed figures and the Liberty models of 2.0
-                   follow from the routed database.
-Power              goal of at most 72 mW on the sustained workload
-                   (85.7 mW in 1.1). The power check alone gave 63.0 mW on
-                   R20's routed database before its ECO, 38.4 mW of it in
-                   the SRAMs with their 30 mW allowance for IR; the
-                   signed-off figure is still to come
+Clock insertion    at most 276.1 ps for clk_core, 154.1 ps for a lane clock
+                   and 203.4 ps for pclk at SS in R21 (1.1: 320.2, 105.5 and
+                   143.9 ps)
+Power              63.0 mW on the sustained workload in R21 (1.1: 85.7 mW),
+                   38.4 mW of it in the SRAMs with their 30 mW allowance
+                   for IR
 ================== ==========================================================
 
 The lane clocks now reach a gate before each elastic entry, so their
-insertion grew by about 45 ps at SS. The lane interfaces are timed at the
+insertion grew by about 50 ps at SS. The lane interfaces are timed at the
 lane clock pin, and the Liberty models of the block carry the insertion in
-their arcs, so the chip needs no change for it. Sections 4, 5, 7 and 9 still
-give the figures of release 1.0 (R13), each with its run, until the routed
-database of 2.0 gives its own.
+their arcs, so the chip needs no change for it.
 

@@ -303,9 +303,9 @@ At -200 ppm 730 / 1,000.2 = 0.72985, so the margin is 0.27015 x 1,000.2 ps
 
 Skew is counted at the pins (section 3.2), and the lane clock trees add the
 difference of their arrivals at the write pointers. In the routed database of
-release 1.0 (run R13) the lane tree arrivals lie within 98.7 to 105.5 ps at
-SS and 64.4 to 71.2 ps at FF, so they differ by at most 6.8 ps, which the
-margin covers.
+release 2.0 (run R21) the lane registers, write pointers included, are clocked
+within 135.8 to 144.9 ps at SS and 88.0 to 96.4 ps at FF, so they differ by
+at most 9.1 ps, which the margin covers.
 
 3.7 Outcome by skew
 -------------------
@@ -1039,4 +1039,5 @@ Release  ID           Changes
                       load seldom (section 6.4), in a new layout with a smaller
                       outline. The function, the registers and the ID are those
                       of 1.1, so software tells 2.0 from 1.1 by no register.
+                      Signed off in run R21.
 ======== ============ ===============================================================

@@ -19,10 +19,11 @@ whose enable is its load condition: the 32 elastic buffer entries, the
 capture, FFT hold, band-edge and tone banks and the configuration and status
 images, 69 gates in all (Sandbank-TR Specification, section 6.4). The trunk
 gate of release 1.1 is gone, so no sink passes more than one gate. The
-outline is 162.00 x 172.80 um, with the pin sides and order of 1.1. The goal
-is a workload power of at most 72 mW, against 85.7 mW for release 1.1.
+outline is 162.00 x 172.80 um, with the pin sides and order of 1.1. The
+workload power is 63.0 mW, against the goal of at most 72 mW and 85.7 mW for
+release 1.1.
 
-![Clock trees of release 2.0 with the clock gates in green, run R19](runs/clock_trees_r19.png)
+![Routed layout of release 2.0, run R21](runs/route.png)
 
 ## Releases
 
@@ -33,7 +34,7 @@ empty build folder, as given in the following table.
 |---|---|---|---|---|
 | 1.0 | ed0f47c | `make signoff` (layout of 37c77a6) | R13, again R18 | signed off, SIGNOFF PASS (29 checks) |
 | 1.1 | 2589787 | `make signoff`, which builds 1.0, applies the functional ECO to its routed database and signs both off | R18 | signed off, SIGNOFF PASS (30 checks) |
-| 2.0 | main (flow and RTL of c161709) | `make signoff` | R20 | in progress, not signed off |
+| 2.0 | dad51e4 | `make signoff` (`SIGNOFF_FLAGS=--record` for its first run) | R21 | signed off, SIGNOFF PASS (28 checks) |
 
 Main holds the function of release 1.1 in its sources, with the lane skew
 patch of 1.1 folded into the RTL, testbench and lane runs, and builds 2.0
@@ -45,62 +46,55 @@ ECO flow for a later functional change. Release 1.0 was signed off in run R13
 run R18, one `make signoff` of 2589787 in 5 h 5 min on 8 threads (run record
 [runs/r18_release11.rst](runs/r18_release11.rst)).
 
-Release 2.0 is not signed off. Its release candidate R20 is one `make
-signoff` in a fresh clone of c161709, whose RTL and flow main still holds.
-R20 passed every check of its `make signoff` that needs no layout, routed
-the block with no overflow and no router violation, and was in the detailed
-route of its routed ECO when the session ended, which stops it. The commits after c161709 change the own checks, the
-documents and the records, and of the stage inputs only a comment in the
-shift constraints, so a build that goes on from R20's build folder at main
-runs every stage again from the floorplan on. The power breakdown of 1.1 that
-chose the gates is run record [runs/p01_power_breakdown.rst](runs/p01_power_breakdown.rst),
-the first pass and clock-tree trials of 2.0 are
-[runs/r19_first_pass_20.rst](runs/r19_first_pass_20.rst), and R20 is
+Release 2.0 was signed off in run R21, one `make signoff
+SIGNOFF_FLAGS=--record` of dad51e4 in a fresh clone with an empty build
+folder, in 2 h 49 min on 8 threads (run record
+[runs/r21_release20.rst](runs/r21_release20.rst)); its figures are in
+`runs/signoff.csv`. The power breakdown of 1.1 that chose the gates is run
+record [runs/p01_power_breakdown.rst](runs/p01_power_breakdown.rst), the
+first pass and clock-tree trials of 2.0 are
+[runs/r19_first_pass_20.rst](runs/r19_first_pass_20.rst), and the release
+candidate R20, which its session stopped in the routed ECO, is
 [runs/r20_release20_candidate.rst](runs/r20_release20_candidate.rst). The
 runs are listed in [runs/runs.rst](runs/runs.rst).
 
 The targets of the specification are given in the following table against
-release 1.1 (R18 at 2589787) and the figures of release 2.0 measured so far
-(R20 at c161709, and the function checks of main on the same RTL). A dash
-marks a figure of 2.0 that no run has measured yet.
+release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
 
-| Target | Specification | Release 1.1: R18 at 2589787 | Release 2.0: R20 at c161709 |
+| Target | Specification | Release 1.1: R18 at 2589787 | Release 2.0: R21 at dad51e4 |
 |---|---|---|---|
-| Workload power | at most 72 mW (goal of 2.0) | 85.7 mW, 50.2 mW of it in the SRAMs, 11.2 mW clock network | 63.0 mW, 38.4 mW of it in the SRAMs (30.0 mW of it the IR allowance), 7.6 mW clock network: the sign-off's power check alone on the routed database before the ECO (probe, R20 record, section 3); not yet signed off |
-| Core clock, setup at SS | 941 ps | +11.1 ps (func), +21.6 ps (shift), routed and extracted | +2.8 ps after global route and its repair (flow estimate) |
-| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +28.8 ps at SS | +7.6 ps at FF after global route (flow estimate) |
+| Workload power | at most 72 mW (goal of 2.0) | 85.7 mW, 50.2 mW of it in the SRAMs, 11.2 mW clock network | 63.0 mW, 38.4 mW of it in the SRAMs (30.0 mW of it the IR allowance), 7.6 mW clock network |
+| Core clock, setup at SS | 941 ps | +11.1 ps (func), +21.6 ps (shift), routed and extracted | +13.1 ps (func and shift) |
+| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +28.8 ps at SS | +5.6 ps at FF, +25.7 ps at SS |
 | Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | 162.00 x 172.80 um = 27,994 um2 |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 56.54% | 58% of the core after global route (flow estimate), not yet judged |
-| Clock skew and insertion per domain, both modes | 80 ps, 350 ps | clk_core 68.9 ps and 320.2 ps at SS | trial on the placed tree, wires estimated: clk_core 46.5 ps and 309.9 ps at SS, 31.8 ps and 202.7 ps at FF; free, gated and SRAM groups each within both limits; lanes at most 12.0 ps and 152.1 ps; pclk 21.4 ps and 219.7 ps |
-| Routing | no overflow, no violation | 0, 0 | 0 overflow (22.1% of the resources), 0 router violations after detailed routing |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 56.54% | 58.22% |
+| Clock skew and insertion per domain, both modes | 80 ps, 350 ps | clk_core 68.9 ps and 320.2 ps at SS | clk_core 37.6 ps and 276.1 ps at SS, 29.8 ps and 186.2 ps at FF; lanes at most 16.8 ps and 154.1 ps; pclk 24.0 ps and 203.4 ps |
+| Static IR drop per rail | at most 3% | 0.90% | 0.78% |
+| Routing | no overflow, no violation | 0, 0 | 0, 0 |
 | Clock gates open beyond need (own gate check) | none beyond the stated tolerance | - | 69 gates pass (SRAM gates 0 wasted cycles, bank gates within 12%), 3 of 3 held-open faults caught |
-| Testbench, 20 runs | all pass | pass | pass on the RTL |
-| Coverage, lines and branches | 90% | 100%, 100% | pass on the RTL |
+| Testbench, 20 runs | all pass | pass | pass |
+| Coverage, lines and branches | 90% | 100%, 100% | pass |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20; the two survivors hold a gate open and are caught by the gate check |
 | Four-state run | pass | pass | pass |
-| Lane runs, 0 to 6 words, -200 to +200 ppm, crossing delays at their bounds | no overflow, underflow or misalignment; from 5 words SKEW_WARN at the first common strobe read or SKEW_ERROR with none | 1,130 runs, none failed | 1,130 of 1,130 pass on the RTL, 9 of 9 faults caught; not yet on the final netlist |
+| Lane runs, 0 to 6 words, -200 to +200 ppm, crossing delays at their bounds | no overflow, underflow or misalignment; from 5 words SKEW_WARN at the first common strobe read or SKEW_ERROR with none | 1,130 runs, none failed | 1,130 of 1,130 on the RTL and on the final netlist, 9 of 9 faults caught |
 | Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 | 15 of 15, fault case caught |
 | Underflow run | FLAGS, interrupt and clear of each lane | pass | pass, both faults caught |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles | 6 cycles |
-| Scan, floorplan and pin sides | 20 chains, planned sides | pass | pass on the placed database, 20 chains of at most 449 flops |
-| Sign-off, DRC, LVS, IR, Gray buses, SLVT, views | pass | pass | - |
+| Scan, floorplan and pin sides | 20 chains, planned sides | pass | pass, 20 chains flushed on the final netlist |
+| Gray buses | 650 ps delay, 200 ps bit-to-bit skew | 190.0 ps, 101.5 ps | 191.0 ps, 70.0 ps (late delays alone) |
+| SLVT share of cells | at most 35% | 29.69% | 21.75% |
+| Sign-off, DRC, LVS, views | pass | pass | pass |
 
 ## What is open
 
-- Release 2.0 is not signed off. R20's detailed route ended with no
-  violation after 2 h, and the routed ECO was routing its repaired nets
-  (3,885 and then 973 violations) when the session ended. The routed ECO,
-  the GDS, the sign-off run with
-  `--record` (so that `runs/signoff.csv` holds 2.0's figures, DR-31),
-  `signoff run --release` (DR-32), the layout checks and the hand-off views
-  of 2.0 are still to run. The power check alone gave 63.0 mW on the routed
-  database before the ECO, against the goal of 72 mW.
+- The release run of 2.0 (`signoff run --release`, DR-32) is given in run
+  record R21, section 4.
 - The hold repair after the clock tree inserts about 4,800 buffers, 2,656 of
   them in R19 on the inputs of the elastic entries, whose clock passes a gate
   and whose hold multiplexers are gone. A clock lead on each lane's free
   registers would move that repair to the 388 lane inputs. It was not tried
-  (run record R19, section 3), and its power is part of 2.0's sign-off.
+  (run record R19, section 3), and its power is part of 2.0's 63.0 mW.
 - CI aims at about 20 minutes and was over it in 1.1. Release 2.0 runs the
   gate check in place of the ECO part, and no rehearsal of its whole CI was
   timed. Listed in `tb/pending`.
