@@ -23,6 +23,17 @@ outline is 162.00 x 172.80 um, with the pin sides and order of 1.1. The
 workload power is 63.0 mW, against the goal of at most 72 mW and 85.7 mW for
 release 1.1.
 
+Main holds release 2.0 with a mend of the lane reader. A lane's read side is
+held in reset until the core has seen its writer's reset too, and every
+reader is flushed to its writer's synchronized position when the aligner
+leaves DOWN, so a reset pulse of any width, or one that only some domains
+take, leaves no reader out of step (Sandbank-TR Specification, section 6.3).
+A lane that waits at a strobe word no longer reads its head until the other
+lanes are ready, and its wait fails on its synchronized occupancy, so no
+register loads from a buffer entry that its writer is rewriting (section
+3.3). ``out_data`` and ``out_strobe`` hold through a core reset. Ports,
+registers and the ID are those of 2.0. Main's layout is run R22.
+
 ![Routed layout of release 2.0, run R21](runs/route.png)
 
 ## Releases
@@ -36,9 +47,8 @@ empty build folder, as given in the following table.
 | 1.1 | 2589787 | `make signoff`, which builds 1.0, applies the functional ECO to its routed database and signs both off | R18 | signed off, SIGNOFF PASS (30 checks) |
 | 2.0 | dad51e4 | `make signoff` (`SIGNOFF_FLAGS=--record` for its first run) | R21 | signed off, SIGNOFF PASS (28 checks) |
 
-Main holds the function of release 1.1 in its sources, with the lane skew
-patch of 1.1 folded into the RTL, testbench and lane runs, and builds 2.0
-alone under `signoff/sandbank_tr.toml`. The ECO scripts of 1.1
+Main builds its own design alone under `signoff/sandbank_tr.toml`, with the
+lane skew patch of 1.1 folded into the RTL, testbench and lane runs. The ECO scripts of 1.1
 (`scripts/eco_cones.py`, `scripts/eco_logic.tcl`, `scripts/spef_merge.py`,
 `scripts/eco_route_check.tcl`, `eco/frozen_except.sh`) stay as the block's
 ECO flow for a later functional change. Release 1.0 was signed off in run R13
@@ -118,7 +128,7 @@ release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
 | `rtl/` | Verilog of the block, one module per file, with wrappers for the SRAMs, clock gate and synchronizers, and behavioural models of the SRAM macros in `rtl/macros/` |
 | `tb/` | Self-checking top-level testbench, the four-state run, the underflow run and the open list (`tb/pending`), held exactly as locked |
 | `model/` | Python reference model and the generator of the test vectors |
-| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
+| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the reset pulse runs (`tests/resets/`), the paired entry-rewrite runs (`tests/rewrite/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
 | `constraints/` | Timing constraints of the `func` and `shift` modes and of the scan ports |
 | `flow/`, `scripts/` | Flow settings, the Tcl stages from floorplan to GDS, the own checks of the routed block, and the ECO scripts |
 | `eco/` | Generator of the frozen exceptions of an ECO |
@@ -138,7 +148,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model checks, the Gray pointer check, the four-state run, the
-clock gate check, two sign-off runs of the function checks (`signoff run
+clock gate check, the reset runs and the paired entry-rewrite runs with their
+fault modes, two sign-off runs of the function checks (`signoff run
 --only lock,design,bench,coverage` and `signoff run --only mutants`, each
 with its own output folder) and the flow from synthesis to detailed
 placement, followed by the floorplan and scan check and `signoff run --early`
@@ -157,7 +168,9 @@ every chain, skew and insertion per domain for the free, gated and SRAM
 sinks in both modes at SS and FF, the Gray-bus report, SLVT share,
 utilization and die area (`make check-routed`), the fault cases of these
 checks, the lane runs with crossing delays on the RTL and on the final
-netlist (`make test-lanes`, `make test-lanes-netlist`), the closed-loop runs
+netlist (`make test-lanes`, `make test-lanes-netlist`), the reset pulse runs
+and the paired entry-rewrite runs with their fault modes (`make test-resets`,
+`make test-rewrite`), the closed-loop runs
 of the timing loop (`make test-loop`), the underflow run (`make
 test-underflow`), the hand-off views with their read-back (`make
 check-views`) and the size of each unit (`make units`). `make cts-trial`
