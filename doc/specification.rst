@@ -116,10 +116,12 @@ The read side synchronizes the Gray pointer in two flops and keeps its own read
 count in the same code, with the upper lap bit in a flop beside it. A lane has
 a word available when the two codes differ, which is exactly an occupancy
 (write count - read count, modulo 2D) other than zero, without a conversion on
-the read path. The head entry is selected by a decode of the read code through
-a mux directly from the lane's buffer flops. A read step changes one flop of
-the read code, so a read decision that meets a head changing in that cycle
-leaves the old or the new count and never a mix. The head lap tag is compared
+the read path. The head entry is selected through a mux directly from the
+lane's buffer flops by a one-hot copy of the read code, which steps with the
+code and is decoded from it again in every cycle without a step. A read step
+changes one flop of the read code, so a read decision that meets a head
+changing in that cycle leaves the old or the new count, and a copy that it
+split holds only until the next cycle without a step. The head lap tag is compared
 with the lap count of the read side. A tag one or two laps ahead marks
 overflow (the entry was overwritten) and one lap behind marks underflow.
 

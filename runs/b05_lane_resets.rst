@@ -34,9 +34,12 @@ counts again only in the decision of the first aligned word, through an AND
 with the readiness of every other lane, so a changing entry reaches no
 register while another lane is not ready. The first SEARCH cycle after
 ALIGNED flushes every lane. The read pointer is held in its Gray code with
-the upper lap bit beside it, the head select is decoded from that code, and
-SEARCH and ALIGNED differ in one state bit, so a read decision that meets a
-changing head leaves either the old or the new value and never a mix.
+the upper lap bit beside it, and SEARCH and ALIGNED differ in one state bit,
+so a read decision that meets a changing head leaves either the old or the
+new count and state. The one-hot head select steps with the code and is
+decoded from it again in every cycle without a step, so a select that such a
+decision split holds only until then. A select decoded in front of the head
+mux instead grew each read side from 848 to 1,134 cells (R22's first pass).
 
 The output stage loaded the stream stage at the first core edge of a reset
 and cleared ``out_strobe`` synchronously. It now loads only a valid word
@@ -55,10 +58,11 @@ entry bit at 0 ps in one and at 650 ps in the other, through lane resets and
 ALIGN_ENABLE changes, and compares them at every core edge.
 
 The following table gives both tests on the RTL of dad51e4 (test commits
-5341d70 and 5528e94) and on the mended RTL (commit b46c5dc).
+5341d70 and 5528e94) and on the mended RTL (commit 39123ac, in the checks
+that R22 ran before its layout).
 
 ===================================== ===================== =====================
-Figure                                dad51e4               b46c5dc
+Figure                                dad51e4               39123ac
 ===================================== ===================== =====================
 Reset runs failed                     41 of 51              0 of 51
 Reset pulses failed                   909 of 2,372          0 of 2,400
@@ -70,21 +74,23 @@ Head rewrites within 650 ps of edge   2,611                 3,052
 ===================================== ===================== =====================
 
 Further seeds of the reset runs (101 and 202) passed 2,400 of 2,400 pulses
-each on the mended RTL. The reset fault mode caught 7 of 7 planted faults, one
+each on the RTL of 5f22391, whose reset logic 39123ac keeps. The reset fault mode caught 7 of 7 planted faults, one
 of them the aligner with lane 0's occupancy failure stuck at 0, and the paired
 fault mode caught both of its delay faults.
 
 Other checks
 ------------
 
-On commit b46c5dc's RTL: ``signoff run --only bench,coverage,mutants`` passed
-(bench 20 of 20, coverage 6 of 6, mutants 2 of 2 in 680 s), the four-state
-run passed, the lane runs passed 1,130 of 1,130 and caught 9 of 9 faults, the
-underflow run passed and caught both faults, the Gray check passed at depths
-6 to 10 and caught its fault, and the gate check passed and caught 3 of 3.
-``signoff run --only crossings`` passed 10 of 10 on the synthesized netlist
-of commit 6b88217, with the writer's flag listed as a synchronized crossing;
-it has not been run on the netlist of b46c5dc apart from R22.
+On commit 39123ac's RTL, ``signoff run --only bench,coverage,mutants``
+passed (bench 20 of 20, coverage 6 of 6, mutants 2 of 2 in 1,415 s), and
+every check of R22 that needs no layout passed: the four-state run, the lane
+runs (1,130 of 1,130, 9 of 9 faults), the reset runs and the paired runs with
+their fault modes, the closed-loop runs (15 of 15, lock at most 22,179 cycles
+after the seed, fault case caught), the underflow run with both faults and
+the gate check with 3 of 3 faults. ``signoff run --only crossings`` passed 10
+of 10 on the synthesized netlist of commit 6b88217, with the writer's flag
+listed as a synchronized crossing; on later netlists it runs in R22's
+sign-off.
 
 At five and six words of skew, outside the deskew range, the lane runs passed
 with 129 and 13 runs aligning with SKEW_WARN and 31 and 147 ending in
@@ -93,12 +99,21 @@ SKEW_ERROR, against 133 and 25, and 27 and 135, on dad51e4.
 Weaknesses
 ----------
 
+* Two mutants of the mend survive the locked testbench. The one that sticks
+  lane 0's occupancy failure at 0 is caught by the own runs. The other
+  inverts a bit of one constant in the index decode of a read side, which
+  feeds only the resynchronization after an overflowed head; a copy with one
+  such constant changed passed the lane runs, the reset runs and the
+  underflow run, so no own test catches it yet. Both are listed in
+  ``tb/pending``.
 * The mutant that sticks lane 0's occupancy failure at 0 survives the locked
   testbench. The reset runs and the lane runs catch it (31 of 2,400 pulses and
   25 of 1,130 runs failed on such a copy), and the reset fault mode keeps it.
 * The paired runs move every bit of an entry together, so a torn word or a
   split pointer does not appear there. The one-flop step of the read code and
-  of the state between SEARCH and ALIGNED is argued from the RTL, not shown.
+  of the state between SEARCH and ALIGNED is argued from the RTL, not shown,
+  and a split head select can last until the next cycle without a step,
+  which in ALIGNED comes within 17 cycles.
 * At five and six words of skew a parked lane's head can still be changing
   when the last lane becomes ready, so the first aligned word can be torn
   there, as section 3.2 of the specification allows.
