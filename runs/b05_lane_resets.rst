@@ -106,9 +106,6 @@ Weaknesses
   such constant changed passed the lane runs, the reset runs and the
   underflow run, so no own test catches it yet. Both are listed in
   ``tb/pending``.
-* The mutant that sticks lane 0's occupancy failure at 0 survives the locked
-  testbench. The reset runs and the lane runs catch it (31 of 2,400 pulses and
-  25 of 1,130 runs failed on such a copy), and the reset fault mode keeps it.
 * The paired runs move every bit of an entry together, so a torn word or a
   split pointer does not appear there. The one-flop step of the read code and
   of the state between SEARCH and ALIGNED is argued from the RTL, not shown,
