@@ -34,7 +34,7 @@ empty build folder, as given in the following table.
 |---|---|---|---|---|
 | 1.0 | ed0f47c | `make signoff` (layout of 37c77a6) | R13, again R18 | signed off, SIGNOFF PASS (29 checks) |
 | 1.1 | 2589787 | `make signoff`, which builds 1.0, applies the functional ECO to its routed database and signs both off | R18 | signed off, SIGNOFF PASS (30 checks) |
-| 2.0 | dad51e4 | `make signoff` (`SIGNOFF_FLAGS=--record` for its first run) | R21 | signed off, SIGNOFF PASS (28 checks) |
+| 2.0 | dad51e4 | `make signoff` (`SIGNOFF_FLAGS=--record` for its first run) | R21 | signed off, SIGNOFF PASS (28 checks), release bars SIGNOFF PASS (29 checks) |
 
 Main holds the function of release 1.1 in its sources, with the lane skew
 patch of 1.1 folded into the RTL, testbench and lane runs, and builds 2.0
@@ -88,8 +88,6 @@ release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
 
 ## What is open
 
-- The release run of 2.0 (`signoff run --release`, DR-32) is given in run
-  record R21, section 4.
 - The hold repair after the clock tree inserts about 4,800 buffers, 2,656 of
   them in R19 on the inputs of the elastic entries, whose clock passes a gate
   and whose hold multiplexers are gone. A clock lead on each lane's free
