@@ -130,8 +130,8 @@ and ``build/signoff/layout_checks.log``):
 ==============
 
 ``signoff run signoff/sandbank_tr.toml --release`` ran on the same build
-after the record (``build/signoff/release``, 4 jobs on cores 0 to 7, 20:25 to
-21:20), with ``runs/signoff.csv`` as committed, and ended::
+after the record (``build/signoff/release``, 4 jobs on cores 0 to 7),
+with ``runs/signoff.csv`` as committed, and ended::
 
    PASS  mutants      2 of 2 items passed, 3024 s
    PASS  record       21 of 21 items passed, 0 s
