@@ -69,7 +69,7 @@ Lane   SS delay   SS skew   FF delay   FF skew
 
 Every bus lies within 650 ps of delay and 200 ps of bit-to-bit skew. The
 spread of the late delays alone, the figure the check gave before, is 64.6 to
-110.5 ps at SS, so the early arrivals add 21.7 to 22.3 ps. On R21's final
+110.5 ps at SS, so the early arrivals add 19.6 to 22.3 ps. On R21's final
 database the same check gave 86.4 to 90.8 ps at SS and 42.8 to 44.8 ps at FF.
 The ECO changes few nets, and the figures of R22's final database are still
 to be measured.
