@@ -31,8 +31,10 @@ take, leaves no reader out of step (Sandbank-TR Specification, section 6.3).
 A lane that waits at a strobe word no longer reads its head until the other
 lanes are ready, and its wait fails on its synchronized occupancy, so no
 register loads from a buffer entry that its writer is rewriting (section
-3.3). ``out_data`` and ``out_strobe`` hold through a core reset. Ports,
-registers and the ID are those of 2.0. Main's layout is run R22.
+3.3). `out_data` and `out_strobe` hold through a core reset. Ports,
+registers and the ID are those of 2.0. Main's layout, run R22, reached the
+routed ECO and is not signed off, so the figures below are those of 2.0
+(R21) unless a row names R22.
 
 ![Routed layout of release 2.0, run R21](runs/route.png)
 
@@ -46,6 +48,7 @@ empty build folder, as given in the following table.
 | 1.0 | ed0f47c | `make signoff` (layout of 37c77a6) | R13, again R18 | signed off, SIGNOFF PASS (29 checks) |
 | 1.1 | 2589787 | `make signoff`, which builds 1.0, applies the functional ECO to its routed database and signs both off | R18 | signed off, SIGNOFF PASS (30 checks) |
 | 2.0 | dad51e4 | `make signoff` (`SIGNOFF_FLAGS=--record` for its first run) | R21 | signed off, SIGNOFF PASS (28 checks), release bars SIGNOFF PASS (29 checks) |
+| 2.0 with the lane reader mend | main | `make signoff SIGNOFF_FLAGS=--record` | R22 | in progress: routed ECO not ended, not signed off |
 
 Main builds its own design alone under `signoff/sandbank_tr.toml`, with the
 lane skew patch of 1.1 folded into the RTL, testbench and lane runs. The ECO scripts of 1.1
@@ -92,12 +95,25 @@ release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles | 6 cycles |
 | Scan, floorplan and pin sides | 20 chains, planned sides | pass | pass, 20 chains flushed on the final netlist |
-| Gray buses | 650 ps delay, 200 ps bit-to-bit skew | 190.0 ps, 101.5 ps | 191.0 ps, 70.0 ps (late delays alone) |
+| Gray buses | 650 ps delay, 200 ps bit-to-bit skew | 190.0 ps, 101.5 ps | 191.0 ps, 90.8 ps at SS and 98.0 ps, 44.8 ps at FF; main (R22, routed database before the ECO): 235.0 ps, 132.8 ps at SS and 119.3 ps, 66.3 ps at FF, skew as the latest late arrival less the earliest early arrival |
 | SLVT share of cells | at most 35% | 29.69% | 21.75% |
 | Sign-off, DRC, LVS, views | pass | pass | pass |
 
 ## What is open
 
+- Main's layout R22 is not signed off. Its routed ECO stopped twice on a
+  lane 3 entry pin without access (DRT-1231) and was in its third attempt
+  when the session ended, so the GDS, the sign-off run with `--record`, the
+  release bars, the layout checks, the views and the power of the mended
+  design are still to run (run record R22). The lane reader mend passed
+  every check that needs no layout (run record B05).
+- A surviving mutant of the mend inverts one constant of a read side's index
+  decode, which feeds only the resynchronization after an overflowed head;
+  no own test catches it yet. Listed in `tb/pending`.
+- A lane clock that stops for about a multiple of 64 cycles outside a reset
+  can leave the lanes aligned on strobe words that many periods apart with
+  no flag (Sandbank-TR Specification, section 3.3). This is outside the lane
+  conditions and is documented, not detected.
 - The hold repair after the clock tree inserts about 4,800 buffers, 2,656 of
   them in R19 on the inputs of the elastic entries, whose clock passes a gate
   and whose hold multiplexers are gone. A clock lead on each lane's free
@@ -106,9 +122,13 @@ release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
 - CI aims at about 20 minutes and was over it in 1.1. Release 2.0 runs the
   gate check in place of the ECO part, and no rehearsal of its whole CI was
   timed. Listed in `tb/pending`.
-- The two surviving mutants of 2.0 hold a clock gate open, which changes no
+- Two surviving mutants of 2.0 hold a clock gate open, which changes no
   output, so the locked testbench cannot catch them. The gate check catches
-  both. Listed in `tb/pending`.
+  both. A third, of the mend, never fails lane 0's strobe wait, and the reset
+  runs catch it. Listed in `tb/pending`.
+- The locked testbench judges lock within 34,916 cycles of the seed, looser
+  than the 26,884 of the specification; the closed-loop runs lock within
+  22,179 (R22). Listed in `tb/pending`.
 - A CTRL write from software of release 1.0 sets SKEW_LIMIT to 0 (DR-30).
   The function of 1.1 is kept, so the weakness stays listed in `tb/pending`
   with the caution in the integration notes.
