@@ -20,6 +20,8 @@ Release 2.0 is a new layout of the function of release 1.1, with the SRAM
 clocks and the register banks that load seldom behind clock gates, a smaller
 outline and the same pins, pin sides and pin order (section 12). The figures
 of this document are those of release 2.0 unless a section says otherwise.
+The lane reader mend on top of 2.0 keeps its ports, pins and outline, and
+its layout (R22) is not signed off yet, so no figure here comes from it.
 
 Every measured figure names the run that gave it. R21 is the release run of
 2.0, one ``make signoff`` in a clean clone of commit dad51e4 with an empty
