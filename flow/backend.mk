@@ -56,7 +56,7 @@ CTS_VARS    = CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_CELL MACRO_HALO PLACE_PAD SET
 GRT_VARS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS PLACE_PAD GRT_SLEW_MARGIN GRT_CAP_MARGIN \
               SETUP_SLACK_MARGIN CTS_HOLD_SLACK_MARGIN HOLD_DELAY_CELLS
 ROUTE_VARS  = ROUTE_END_ITERATION
-ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+ECO_VARS    = ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FREE \
               PLACE_PAD HOLD_DELAY_CELLS ROUTE_END_ITERATION
 SWAP_VARS   = ECO_SWAP_SETUP_TARGET ECO_SWAP_HOLD_MARGIN ECO_SWAP_SETUP_MARGIN ECO_SWAP_LIMIT
 FINISH_VARS = FILL_MASTERS FINISH_DB
@@ -114,11 +114,14 @@ $(BUILD_DIR)/6_grt.odb: $(STAMPS)/grt.sum
 $(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sum
 	$(call run_tcl,6_route,scripts/route.tcl,ROUTE_STEP=detail)
 
-# Repair on the extracted routes, and incremental routing; finish reads its
-# database (FINISH_DB). When the router stops on pins
-# without an access point (DRT-1231), eco.tcl adds their nets to the list of
-# nets to free, and the stage is run again from the routed database, at most
-# ECO_ATTEMPTS times.
+# Repair on the extracted routes, and a new detailed route; finish reads its
+# database (FINISH_DB). ECO_FREE = all removes every signal and clock wire
+# and routes again inside the kept guides, in one attempt. ECO_FREE = touched
+# frees only the nets of changed cells and the scan-enable nets; when the
+# router then stops on pins without an access point (DRT-1231), eco.tcl adds
+# their nets to the list of nets to free, and the stage is run again from
+# the routed database, at most ECO_ATTEMPTS times.
+export ECO_FREE                = all
 export ECO_ATTEMPTS            = 4
 
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
@@ -127,6 +130,7 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco.sum
 	rm -f $(REPORTS)/6_eco_free_nets.txt
 	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  $(TIMED) $(OPENROAD) scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco_$$attempt.log && exit 0; \
+	  test "$(ECO_FREE)" = touched || exit 1; \
 	  grep -q 'DRT-1231' $(LOGS)/6_eco_$$attempt.log || exit 1; \
 	  echo "ECO attempt $$attempt stopped on DRT-1231, run again"; \
 	done; \

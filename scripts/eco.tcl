@@ -102,55 +102,78 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Scan-enable nets
+# Wires routed again
 # ----------------------------------------------------------------------------
 
-# Read back from a routed database, the router computes pin access again
-# with every wire in place. The SE pin of a scan flop (SDFH*) has an M2 strap
-# across the cell and its only access point on M1 at the far end. The main
-# route often joins the strap directly on M2, which leaves that point free,
-# and other nets' M2 wires may then cover it. The router later stops with
-# DRT-1231 on such a pin, even with nothing changed (R06's database, lane 2).
-# The wires of every net on an SE pin are therefore removed, and those nets
-# are routed again through their access points.
-set scan_enable [dict create]
-foreach inst [$block getInsts] {
-  if {![string match "SDFH*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    dict set scan_enable [$net getName] $net
-  }
-}
-foreach net [dict values $scan_enable] {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "ECO: wires of [dict size $scan_enable] scan-enable nets removed"
-
-# Other pins can lose their access point the same way (an SI pin in R09).
-# The router names them when it stops (DRT-1231), and the stage is then run
-# again with their nets freed as well, listed in ECO_FREE_NETS.
-set free_file $reports/6_eco_free_nets.txt
-set freed 0
-if {[file exists $free_file]} {
-  set file [open $free_file]
-  foreach name [split [read $file] "\n"] {
-    if {$name eq ""} {
+# ECO_FREE = all: the wires of every signal and clock net are removed and
+# the router builds them again inside the guides that the database keeps, so
+# that it computes pin access with no wire in place. On R22's routed
+# database, the route of the freed nets alone (ECO_FREE = touched) stopped
+# twice on DRT-1231 at data pins of lane 3's elastic entries, each time on a
+# net that had not been freed before (run record R22).
+if {$::env(ECO_FREE) eq "all"} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO route: no net $name in $free_file"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr freed
     }
   }
-  close $file
+  puts "ECO: wires of all $freed routed signal and clock nets removed, guides kept"
+} elseif {$::env(ECO_FREE) eq "touched"} {
+
+  # Read back from a routed database, the router computes pin access again
+  # with every wire in place. The SE pin of a scan flop (SDFH*) has an M2 strap
+  # across the cell and its only access point on M1 at the far end. The main
+  # route often joins the strap directly on M2, which leaves that point free,
+  # and other nets' M2 wires may then cover it. The router later stops with
+  # DRT-1231 on such a pin, even with nothing changed (R06's database, lane 2).
+  # The wires of every net on an SE pin are therefore removed, and those nets
+  # are routed again through their access points.
+  set scan_enable [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set scan_enable [$net getName] $net
+    }
+  }
+  foreach net [dict values $scan_enable] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: wires of [dict size $scan_enable] scan-enable nets removed"
+
+  # Other pins can lose their access point the same way (an SI pin in R09).
+  # The router names them when it stops (DRT-1231), and the stage is then run
+  # again with their nets freed as well, listed in ECO_FREE_NETS.
+  set free_file $reports/6_eco_free_nets.txt
+  set freed 0
+  if {[file exists $free_file]} {
+    set file [open $free_file]
+    foreach name [split [read $file] "\n"] {
+      if {$name eq ""} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO route: no net $name in $free_file"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    close $file
+  }
+  puts "ECO: wires of $freed nets from earlier attempts removed"
+} else {
+  error "ECO_FREE is $::env(ECO_FREE): all or touched"
 }
-puts "ECO: wires of $freed nets from earlier attempts removed"
 
 # ----------------------------------------------------------------------------
 # Detailed route
