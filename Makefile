@@ -189,7 +189,7 @@ SIGNOFF_OUT    = build/signoff
 # a table of results are printed at the end.
 CI_LOGS  = build/ci
 CI_PARTS = test-model test-gray test-fourstate test-gates test-resets test-resets-fault test-rewrite \
-           test-rewrite-fault signoff-function \
+           test-rewrite-fault test-overrun test-overrun-fault signoff-function \
            signoff-mutants ci-flow
 
 .PHONY: ci-flow
@@ -323,6 +323,15 @@ test-rewrite:
 test-rewrite-fault:
 	tests/rewrite/run.sh --fault
 
+# Overruns of one lane read side at every head position, and the planted
+# copies of it that they must catch
+.PHONY: test-overrun test-overrun-fault
+test-overrun:
+	tests/overrun/run.sh
+
+test-overrun-fault:
+	tests/overrun/run.sh --fault
+
 # Reset pulses on the aligned lane stream at depths 8 and 10, and the
 # planted faults that its checks must catch
 .PHONY: test-resets test-resets-fault
@@ -378,8 +387,8 @@ SIGNOFF_FLAGS ?=
 CHECK_CPUS = 8-14
 
 RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-resets test-resets-fault test-rewrite \
-                test-rewrite-fault test-loop test-loop-fault test-underflow test-underflow-fault \
-                test-gates test-gates-fault
+                test-rewrite-fault test-overrun test-overrun-fault test-loop test-loop-fault test-underflow \
+                test-underflow-fault test-gates test-gates-fault
 LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-lanes-netlist \
                 test-lanes-netlist-fault check-views units
 OWN_CHECKS    = $(RTL_CHECKS) $(LAYOUT_CHECKS)
