@@ -54,9 +54,10 @@ start=$(date +%s)
 # Copy 0 of the bench is rtl/lane_read.v as it stands. In fault mode copies
 # 1 to D are the head index decode with bit 2 of the Gray constant inverted
 # at position k = copy - 1, and the last two resynchronize to a wrong lap.
-# No input can catch the copy at k = 0, whose lost match leaves the default
-# index 0 and whose added match a later position overrides. It stays in and
-# is listed as missed.
+# The copy at k = 0 equals the RTL: its lost match leaves the default index
+# 0, and its added match is a code that the read count never takes (depth 10)
+# or one that a later position overrides (depths 6 and 8). It is run and
+# shown, but not counted as a planted fault.
 PLANTED=()
 if [ $MODE = fault ]; then
   mkdir -p "$BUILD/planted"
@@ -289,7 +290,7 @@ if [ $MODE = normal ]; then
   exit 1
 fi
 
-# Fault mode: copy 0 passes every case, every planted copy fails one
+# Fault mode: copy 0 passes every case, every counted planted copy fails one
 control=1
 caught=0
 planted=0
@@ -321,6 +322,8 @@ for depth in $DEPTHS; do
         echo "$label (control): fails $failed of $cases cases, first: $first"
         control=0
       fi
+    elif [ "$(name $copy $depth)" = index_0 ]; then
+      echo "$label (equal to the RTL, not counted): $failed of $cases cases fail"
     else
       planted=$((planted + 1))
       if [ $failed -gt 0 ]; then
