@@ -127,9 +127,9 @@ overflow (the entry was overwritten) and one lap behind marks underflow.
 
 A read of an overwritten head does not advance the read count. Two cycles
 later, once the synchronized pointer has passed the word that overwrote it, the
-read side takes the lap tag of that word and reads on from there, so the lane
-is back at its writer's position at once instead of catching up at 6.25% a
-word.
+read side takes the lap tag of that word and reads on from there. It then
+stands up to D words behind its writer and catches up at the 6.25% by which
+the core clock outpaces the lanes.
 
 A flush sets the read count to the synchronized write count and reads nothing
 from the head. The aligner flushes every lane in each DOWN cycle and in the
