@@ -4304,8 +4304,12 @@ module sandbank_tr_tb;
     endcase
     seed_timeout = longint'(3.0 * window_ns(frames) / core_period);
     // two windows of the specification's length and 5,000 cycles, which
-    // leaves room for a reseed by the second window after the seed
-    cl_lock_budget = 2 * (538 + 2060 * longint'(frames)) + 5000;
+    // leaves room for a reseed by the second window after the seed; the
+    // specification gives the window at seven frames as 10,942 cycles
+    if (frames == 7)
+      cl_lock_budget = 2 * 10942 + 5000;
+    else
+      cl_lock_budget = 2 * (538 + 2060 * longint'(frames)) + 5000;
     scoreboard_reset(LANE_IDLE);
     cl_start(ppm);
     setup_lanes(LANE_LOOP, ppm, 4.0 * rand_real());
