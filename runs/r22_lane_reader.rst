@@ -2,17 +2,26 @@
 R22 Layout of the Lane Reader Mend
 =====================================
 
-R22 lays out main with the lane reader mend (run record B05) in a fresh clone
-with an empty build folder, the flow on 8 threads. Its first pass at
-b46c5dc decoded the head select from the Gray count in front of the head
-mux, which grew each read side from 848 to 1,134 cells. The read regions then
-took the room of the lane fences beside the macro rows, and the legalizer of
-the global-route stage could not place lane 3's clock root in a fence filled
-to 0.83 after the tree (DPL-0017). Packing the read regions at 0.70
-(4a34639) stopped global placement at 113% in a read region and was
-reverted. The select went back into flops beside the Gray count (39123ac),
-which gave 893 cells a read side, and the flow ran again from synthesis. The stage inputs of 39123ac
-equal those of the commit of this record.
+R22 lays out main with the lane reader mend (run record B05). Its flow from
+synthesis to detailed route ran in a fresh clone with an empty build folder,
+the flow on 8 threads. Its first pass at b46c5dc decoded the head select from
+the Gray count in front of the head mux, which grew each read side from 848
+to 1,134 cells. The read regions then took the room of the lane fences beside
+the macro rows, and the legalizer of the global-route stage could not place
+lane 3's clock root in a fence filled to 0.83 after the tree (DPL-0017).
+Packing the read regions at 0.70 (4a34639) stopped global placement at 113%
+in a read region and was reverted. The select went back into flops beside
+the Gray count (39123ac), which gave 893 cells a read side, and the flow ran
+again from synthesis with the stage inputs of 39123ac.
+
+The routed ECO of that build stopped three times, and its stage was changed
+(e36574b, section 2). ``make signoff SIGNOFF_FLAGS=--record`` then ran in a
+fresh clone of e36574b on the same build folder, whose stage records matched
+e36574b's inputs for every stage up to detailed route, so it built the ECO,
+the GDS, the views and every own check. Its sign-off run failed only the
+lock check, because the locked testbench had been replaced in the meantime
+(section 3), and the whole sign-off run was repeated at 8cdd685 with the new
+testbench on the same database.
 
 1. Flow
 =======
@@ -27,58 +36,124 @@ Clock tree and repair          -10.9 / +9.2 ps    -6.5 / +5.5 ps     4 min 50 s
 Global route and repair        +2.8 / +7.6 ps     +5.2 / +8.2 ps     5 min 43 s
 Detailed route, violations     0                  0                  1 h 1 min
 Extracted before the ECO       -64.9 / +1.4 ps    -32.8 / +5.3 ps    1 min 50 s
-Routed ECO, repaired           +12.9 / +5.5 ps    +8.5 / +5.3 ps     -
+ECO, repaired                  +12.9 / +5.5 ps    +8.5 / +5.3 ps     -
+ECO route, violations          0                  0                  1 h 0 min
+Final database, extracted      +13.1 / +5.6 ps    +8.3 / +5.1 ps     -
 ============================== ================== ================== ============
 
 The clock-tree stage inserted 5,099 hold buffers (R21: 4,765) and global
-routing 113 (135). The first attempt of the routed ECO stopped on a pin
-without access (DRT-1231, ``lane_path[3].u_rx/buffer[4].word_q[15]``), and
-the stage's second attempt removed that net's wires and routed again.
-The second attempt stopped on another entry pin of lane 3
-(``lane_path[3].u_rx/buffer[2].word_q[16]``) after its route had come down to
-1,090 violations, and the third attempt was routing when this record was
-last written. Each attempt repairs and routes the whole ECO again, about
-30 minutes, and frees only the nets named by the last stop. Lane 3's fence
-holds more hold buffers than in R21 (5,099 inserted in all), which leaves its
-entry pins the fewest access points. The ECO has not ended, so R22 has no GDS,
-sign-off run, layout checks or views.
+routing 113 (135). ``make signoff`` reached the GDS 65 minutes after its
+start, with the ECO stage, and ended after 121 minutes.
 
-2. Checks on R22's Databases
-============================
+2. Routed ECO
+=============
 
-On the placed database, the floorplan and scan check passed (placed
-utilization 53.90% against 53.2 +- 1, 20 chains of at most 1,000 flops,
-8,700 scan flops) and ``signoff run --early`` passed 5 checks, as CI runs
-them. The checks that need no layout passed on the commit of this record
-(run record B05).
+The ECO repair inserted two buffers, resized one cell and cloned five, and
+routed again the 15 nets of the 8 changed cells and the 189 scan-enable
+nets. Each route of that
+kind stopped on a data pin of a lane 3 elastic entry without an access point
+(DRT-1231): ``lane_path[3].u_rx/buffer[4].word_q[15]`` in the first attempt,
+``buffer[2].word_q[16]`` in the second, after its route had come down to
+1,090 violations, and the third attempt, with both nets freed, was still
+routing when its session ended. Each attempt took about 30 minutes, and
+each stop named a net that had not been freed before. Lane 3's fence holds
+more hold buffers than in R21, which leaves its entry pins the fewest access
+points.
 
-The Gray-bus check, which now judges the latest late arrival of a bus
-against the earliest early arrival, passed on the routed database before the
-ECO with its extracted parasitics (``make check-gray-buses-ss`` and ``-ff``
-with ``CHECK_ODB=build/flow/6_route.odb``). Its figures are given in the
-following table, in ps.
+The stage now removes every signal and clock wire after the repair and
+routes the block again inside the global-route guides that the database
+keeps (``ECO_FREE = all``), so that pin access is computed with no wire in
+place. The named-net route stays as ``ECO_FREE = touched``. In R22 that
+route went from 16,838 violations after its first pass through 2,080, 1,205,
+47 and 7 to none after the sixth optimization pass, in 56 minutes, and the
+final database timed +8.3 ps setup at SS and +5.1 ps hold at FF against the
+repair's +8.5 ps and +5.3 ps on the old routes.
+
+3. Sign-off
+===========
+
+The first sign-off run, at e36574b, gave SIGNOFF FAIL with 27 checks passed,
+the lock check alone failing (``1 of 35 locked files are missing or changed:
+tb/sandbank_tr_tb.sv``). The locked testbench now judges closed-loop lock at
+seven frames within 2 x 10,942 + 5,000 = 26,884 cycles of the seed, the bound
+of the Sandbank-TR Specification, section 5.4, in place of 34,916. It was
+copied in at 8cdd685, and the whole sign-off run with ``--record`` was
+repeated there on R22's database: @@SIGNOFF@@
+
+The sign-off figures are given in the following table against R21.
+
+=================================== ==================== ====================
+Figure                              R21 (2.0)            R22
+=================================== ==================== ====================
+@@FIGURES@@
+=================================== ==================== ====================
+
+4. Own Checks
+=============
+
+Every own check of ``make signoff`` passed on R22. The checks that need no
+layout ran at e36574b: the four-state run, the lane runs with crossing
+delays (1,130 of 1,130, 9 of 9 faults caught), the reset runs and the paired
+entry-rewrite runs with their fault modes, the closed-loop runs (15 of 15,
+lock at most 22,179 cycles after the seed, fault case caught), the underflow
+run with its faults, and the gate check (69 gates, 3 of 3 held-open faults
+caught). At 8cdd685, which adds the overrun runs and the new locked testbench
+and changes no RTL, the four-state run and the overrun runs passed: 2,976
+cases at depths 6, 8 and 10 with 9,137 overflow reads and no failure, and in
+fault mode 20 of 20 planted copies caught, the index copy at position 0 shown
+as equal to the RTL.
+
+The layout checks passed on R22's final database: the scan flush of 20
+chains (8,700 flops) with both corrupted netlists caught, the lane runs on
+the final netlist (1,130 of 1,130, 9 of 9 faults caught), the clock trees of
+every domain in both modes at SS and FF, the Gray-bus report, the area check,
+the fault cases of these checks (9 of 9 caught), the views with their
+read-back, and the size of each unit.
+
+The clock trees are given in the following table, in ps, in the ``func``
+mode (the ``shift`` mode gives the same).
+
+========== ============================= =============================
+Domain     SS: insertion / skew          FF: insertion / skew
+========== ============================= =============================
+clk_core   281.4 / 51.7 (R21 276.1/37.6) 187.8 / 39.5
+lclk0..3   at most 161.1 / 25.7          at most 108.8 / 16.4
+pclk       206.4 / 26.5                  139.1 / 24.4
+========== ============================= =============================
+
+The lane registers, write pointers included, are clocked within 126.9 to
+159.2 ps at SS (lane 2's at 126.9 to 133.4 ps, the others' from 144.5 ps),
+so they differ by 32.3 ps (R21: 9.1 ps). The skew margin of the Sandbank-TR Specification, section
+3.6, is 269.8 ps.
+
+5. Gray Buses
+=============
+
+The Gray-bus check judges the latest late arrival of a bus against the
+earliest early arrival. On R22's final database (``make check-routed``) it
+gave the figures in the following table, in ps.
 
 ====== ========== ========= ========== =========
 Lane   SS delay   SS skew   FF delay   FF skew
 ====== ========== ========= ========== =========
-0      201.4      111.3     102.5      55.2
-1      235.0      132.8     119.3      66.3
-2      178.1      86.3      91.6       43.0
-3      208.1      114.2     105.9      57.5
+0      201.2      111.1     102.4      55.0
+1      225.3      120.4     114.5      60.2
+2      176.7      84.3      90.9       42.1
+3      206.2      111.7     105.2      56.6
 ====== ========== ========= ========== =========
 
 Every bus lies within 650 ps of delay and 200 ps of bit-to-bit skew. The
-spread of the late delays alone, the figure the check gave before, is 64.6 to
-110.5 ps at SS, so the early arrivals add 19.6 to 22.3 ps. On R21's final
+spread of the late delays alone, the figure the check gave before, is 62.5 to
+97.2 ps at SS, so the early arrivals add 21.8 to 23.2 ps. On R21's final
 database the same check gave 86.4 to 90.8 ps at SS and 42.8 to 44.8 ps at FF.
-The ECO changes few nets, and the figures of R22's final database are still
-to be measured.
+In each lane the lap bit's register lies further from its synchronizer than
+the three count bits, which sets both figures.
 
-3. Not Run
-==========
+6. Not Checked
+==============
 
-The routed ECO of R22 did not end within the session, so the GDS, the
-sign-off run with ``--record``, the release bars, the layout checks (scan
-flush, lane runs on the netlist, clock trees, area, views) and the power
-figure of the mended design are not known. ``runs/signoff.csv`` still holds
-R21's figures.
+The lane runs on the final netlist vary the crossing delays of the Gray
+pointers and the buffer entries, but not of each lane's ``write_ready`` flag,
+which they report as not tapped. No run varies that crossing: the reset runs
+take the flag through the RTL's two-flop synchronizer with no delay, and
+model a capture that comes a cycle late only in the reset synchronizers.

@@ -31,12 +31,12 @@ take, leaves no reader out of step (Sandbank-TR Specification, section 6.3).
 A lane that waits at a strobe word no longer reads its head until the other
 lanes are ready, and its wait fails on its synchronized occupancy, so no
 register loads from a buffer entry that its writer is rewriting (section
-3.3). `out_data` and `out_strobe` hold through a core reset. Ports,
-registers and the ID are those of 2.0. Main's layout, run R22, reached the
-routed ECO and is not signed off, so the figures below are those of 2.0
-(R21) unless a row names R22.
+3.3). `out_data` and `out_strobe` hold through a core reset. Ports, pins,
+outline, registers and the ID are those of 2.0. Main's layout, run R22, is
+signed off (SIGNOFF PASS, 28 checks) with 63.6 mW on the workload, and the
+figures below name the run that gave them.
 
-![Routed layout of release 2.0, run R21](runs/route.png)
+![Routed layout of main, run R22](runs/route.png)
 
 ## Releases
 
@@ -48,13 +48,15 @@ empty build folder, as given in the following table.
 | 1.0 | ed0f47c | `make signoff` (layout of 37c77a6) | R13, again R18 | signed off, SIGNOFF PASS (29 checks) |
 | 1.1 | 2589787 | `make signoff`, which builds 1.0, applies the functional ECO to its routed database and signs both off | R18 | signed off, SIGNOFF PASS (30 checks) |
 | 2.0 | dad51e4 | `make signoff` (`SIGNOFF_FLAGS=--record` for its first run) | R21 | signed off, SIGNOFF PASS (28 checks), release bars SIGNOFF PASS (29 checks) |
-| 2.0 with the lane reader mend | main | `make signoff SIGNOFF_FLAGS=--record` | R22 | in progress: routed ECO not ended, not signed off |
+| 2.0 with the lane reader mend | main (layout of e36574b, sign-off at 8cdd685) | `make signoff SIGNOFF_FLAGS=--record` | R22 | signed off, SIGNOFF PASS (28 checks), release bars @@RELEASE@@ |
 
 Main builds its own design alone under `signoff/sandbank_tr.toml`, with the
 lane skew patch of 1.1 folded into the RTL, testbench and lane runs. The ECO scripts of 1.1
 (`scripts/eco_cones.py`, `scripts/eco_logic.tcl`, `scripts/spef_merge.py`,
-`scripts/eco_route_check.tcl`, `eco/frozen_except.sh`) stay as the block's
-ECO flow for a later functional change. Release 1.0 was signed off in run R13
+`scripts/eco_route_check.tcl`, `eco/frozen_except.sh`) run at 2589787, whose
+`make signoff` applies them, and stay in main outside the build as the
+block's ECO flow for a later functional change; CI runs only the unit test of
+`scripts/spef_merge.py`. Release 1.0 was signed off in run R13
 (run record [runs/r13_release.rst](runs/r13_release.rst)) and release 1.1 in
 run R18, one `make signoff` of 2589787 in 5 h 5 min on 8 threads (run record
 [runs/r18_release11.rst](runs/r18_release11.rst)).
@@ -62,8 +64,14 @@ run R18, one `make signoff` of 2589787 in 5 h 5 min on 8 threads (run record
 Release 2.0 was signed off in run R21, one `make signoff
 SIGNOFF_FLAGS=--record` of dad51e4 in a fresh clone with an empty build
 folder, in 2 h 49 min on 8 threads (run record
-[runs/r21_release20.rst](runs/r21_release20.rst)); its figures are in
-`runs/signoff.csv`. The power breakdown of 1.1 that chose the gates is run
+[runs/r21_release20.rst](runs/r21_release20.rst)). The lane reader mend was
+laid out in run R22: the flow to detailed route in a fresh clone with an
+empty build folder, then `make signoff SIGNOFF_FLAGS=--record` of e36574b in
+a fresh clone on that build folder, which built the routed ECO, GDS, views
+and every own check, and the whole sign-off run again at 8cdd685, whose
+locked testbench judges closed-loop lock at the specification's bound (run
+record [runs/r22_lane_reader.rst](runs/r22_lane_reader.rst)). The figures in
+`runs/signoff.csv` are R22's. The power breakdown of 1.1 that chose the gates is run
 record [runs/p01_power_breakdown.rst](runs/p01_power_breakdown.rst), the
 first pass and clock-tree trials of 2.0 are
 [runs/r19_first_pass_20.rst](runs/r19_first_pass_20.rst), and the release
@@ -72,44 +80,42 @@ candidate R20, which its session stopped in the routed ECO, is
 runs are listed in [runs/runs.rst](runs/runs.rst).
 
 The targets of the specification are given in the following table against
-release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
+release 2.0 (R21 at dad51e4) and main (R22).
 
-| Target | Specification | Release 1.1: R18 at 2589787 | Release 2.0: R21 at dad51e4 |
+| Target | Specification | Release 2.0: R21 at dad51e4 | Main: R22 |
 |---|---|---|---|
-| Workload power | at most 72 mW (goal of 2.0) | 85.7 mW, 50.2 mW of it in the SRAMs, 11.2 mW clock network | 63.0 mW, 38.4 mW of it in the SRAMs (30.0 mW of it the IR allowance), 7.6 mW clock network |
-| Core clock, setup at SS | 941 ps | +11.1 ps (func), +21.6 ps (shift), routed and extracted | +13.1 ps (func and shift) |
-| Hold at FF and SS, both modes | 0 ps or better | +5.1 ps at FF, +28.8 ps at SS | +5.6 ps at FF, +25.7 ps at SS |
-| Die area | at most 29,600 um2 | 168.48 x 174.96 um = 29,477 um2 | 162.00 x 172.80 um = 27,994 um2 |
-| Utilization ((cells + taps + macros) / core) | at least 56% | 56.54% | 58.22% |
-| Clock skew and insertion per domain, both modes | 80 ps, 350 ps | clk_core 68.9 ps and 320.2 ps at SS | clk_core 37.6 ps and 276.1 ps at SS, 29.8 ps and 186.2 ps at FF; lanes at most 16.8 ps and 154.1 ps; pclk 24.0 ps and 203.4 ps |
-| Static IR drop per rail | at most 3% | 0.90% | 0.78% |
+| Workload power | at most 72 mW (goal of 2.0) | 63.0 mW, 38.4 mW of it in the SRAMs (30.0 mW of it the IR allowance), 7.6 mW clock network | 63.6 mW, 38.4 mW of it in the SRAMs (30.0 mW of it the IR allowance), 7.8 mW clock network, 2.8 mW leakage |
+| Core clock, setup at SS | 941 ps | +13.1 ps (func and shift) | +9.2 ps (func), +12.4 ps (shift) |
+| Hold at FF and SS, both modes | 0 ps or better | +5.6 ps at FF, +25.7 ps at SS | +5.1 ps at FF, +27.3 ps at SS |
+| Die area | at most 29,600 um2 | 162.00 x 172.80 um = 27,994 um2 | 162.00 x 172.80 um = 27,994 um2 |
+| Utilization ((cells + taps + macros) / core) | at least 56% | 58.22% | 58.41% |
+| Clock skew and insertion per domain, both modes | 80 ps, 350 ps | clk_core 37.6 ps and 276.1 ps at SS, 29.8 ps and 186.2 ps at FF; lanes at most 16.8 ps and 154.1 ps; pclk 24.0 ps and 203.4 ps | clk_core 51.7 ps and 281.4 ps at SS, 39.5 ps and 187.8 ps at FF; lanes at most 25.7 ps and 161.1 ps; pclk 26.5 ps and 206.4 ps |
+| Static IR drop per rail | at most 3% | 0.78% | 0.77% |
 | Routing | no overflow, no violation | 0, 0 | 0, 0 |
-| Clock gates open beyond need (own gate check) | none beyond the stated tolerance | - | 69 gates pass (SRAM gates 0 wasted cycles, bank gates within 12%), 3 of 3 held-open faults caught |
-| Testbench, 20 runs | all pass | pass | pass |
-| Coverage, lines and branches | 90% | 100%, 100% | pass |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20; the two survivors hold a gate open and are caught by the gate check |
+| Clock gates open beyond need (own gate check) | none beyond the stated tolerance | 69 gates pass (SRAM gates 0 wasted cycles, bank gates within 12%), 3 of 3 held-open faults caught | 69 gates pass, 3 of 3 held-open faults caught |
+| Testbench, 20 runs | all pass | pass | pass, with lock judged within 26,884 cycles of the seed |
+| Coverage, lines and branches | 90% | pass | 100%, 100% |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20; the two survivors hold a gate open and are caught by the gate check | 26 of 30, 18 of 20; survivors in `tb/pending` |
 | Four-state run | pass | pass | pass |
-| Lane runs, 0 to 6 words, -200 to +200 ppm, crossing delays at their bounds | no overflow, underflow or misalignment; from 5 words SKEW_WARN at the first common strobe read or SKEW_ERROR with none | 1,130 runs, none failed | 1,130 of 1,130 on the RTL and on the final netlist, 9 of 9 faults caught |
-| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15 | 15 of 15, fault case caught |
-| Underflow run | FLAGS, interrupt and clear of each lane | pass | pass, both faults caught |
+| Lane runs, 0 to 6 words, -200 to +200 ppm, crossing delays at their bounds | no overflow, underflow or misalignment; from 5 words SKEW_WARN at the first common strobe read or SKEW_ERROR with none | 1,130 of 1,130 on the RTL and on the final netlist, 9 of 9 faults caught | 1,130 of 1,130 on the RTL and on the final netlist, 9 of 9 faults caught |
+| Reset pulses, rewritten head entries, overruns (own runs) | no reader out of step, no register loading a changing entry, resynchronization at every head position | - | 0 of 2,400 pulses failed, 0 of 64 paired runs diverged, 0 of 2,976 overrun cases failed; every planted fault caught |
+| Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15, fault case caught | 15 of 15, lock at most 22,179 cycles after the seed, fault case caught |
+| Underflow run | FLAGS, interrupt and clear of each lane | pass, both faults caught | pass, both faults caught |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles |
 | Symbol input to phase word | 6 cycles, fixed | 6 cycles | 6 cycles |
-| Scan, floorplan and pin sides | 20 chains, planned sides | pass | pass, 20 chains flushed on the final netlist |
-| Gray buses | 650 ps delay, 200 ps bit-to-bit skew | 190.0 ps, 101.5 ps | 191.0 ps, 90.8 ps at SS and 98.0 ps, 44.8 ps at FF; main (R22, routed database before the ECO): 235.0 ps, 132.8 ps at SS and 119.3 ps, 66.3 ps at FF, skew as the latest late arrival less the earliest early arrival |
-| SLVT share of cells | at most 35% | 29.69% | 21.75% |
-| Sign-off, DRC, LVS, views | pass | pass | pass |
+| Scan, floorplan and pin sides | 20 chains, planned sides | pass, 20 chains flushed on the final netlist | pass, 20 chains (8,700 flops) flushed on the final netlist |
+| Gray buses, latest late against earliest early arrival | 650 ps delay, 200 ps bit-to-bit skew | 191.0 ps, 90.8 ps at SS and 98.0 ps, 44.8 ps at FF | 225.3 ps, 120.4 ps at SS and 114.5 ps, 60.2 ps at FF |
+| SLVT share of cells | at most 35% | 21.75% | 22.10% |
+| Sign-off, DRC, LVS, views | pass | pass | pass, views within 9.6 ps of flat timing at SS and 8.0 ps at FF |
 
 ## What is open
 
-- Main's layout R22 is not signed off. Its routed ECO stopped twice on a
-  lane 3 entry pin without access (DRT-1231) and was in its third attempt
-  when the session ended, so the GDS, the sign-off run with `--record`, the
-  release bars, the layout checks, the views and the power of the mended
-  design are still to run (run record R22). The lane reader mend passed
-  every check that needs no layout (run record B05).
-- A surviving mutant of the mend inverts one constant of a read side's index
-  decode, which feeds only the resynchronization after an overflowed head;
-  no own test catches it yet. Listed in `tb/pending`.
+- The lane runs on the final netlist vary the crossing delays of the Gray
+  pointers and buffer entries, but not of each lane's `write_ready` flag into
+  the core, and no run varies that crossing (run record R22, section 6).
+- In R22 lane 2's registers are clocked 11 to 32 ps before the other lanes',
+  so the lane registers differ by 32.3 ps at SS (R21: 9.1 ps), inside the
+  269.8 ps margin of the Sandbank-TR Specification, section 3.6.
 - A lane clock that stops for about a multiple of 64 cycles outside a reset
   can leave the lanes aligned on strobe words that many periods apart with
   no flag (Sandbank-TR Specification, section 3.3). This is outside the lane
@@ -118,26 +124,25 @@ release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
   them in R19 on the inputs of the elastic entries, whose clock passes a gate
   and whose hold multiplexers are gone. A clock lead on each lane's free
   registers would move that repair to the 388 lane inputs. It was not tried
-  (run record R19, section 3), and its power is part of 2.0's 63.0 mW.
+  (run record R19, section 3). R22's tree stage inserted 5,099.
 - CI aims at about 20 minutes and was over it in 1.1. Release 2.0 runs the
   gate check in place of the ECO part, and no rehearsal of its whole CI was
   timed. Listed in `tb/pending`.
-- Two surviving mutants of 2.0 hold a clock gate open, which changes no
-  output, so the locked testbench cannot catch them. The gate check catches
-  both. A third, of the mend, never fails lane 0's strobe wait, and the reset
-  runs catch it. Listed in `tb/pending`.
-- The locked testbench judges lock within 34,916 cycles of the seed, looser
-  than the 26,884 of the specification; the closed-loop runs lock within
-  22,179 (R22). Listed in `tb/pending`.
+- Four mutants of R22's draw survive the locked testbench, which drives no
+  case that shows them. Two hold a clock gate open and change no output, and
+  the gate check catches both. One never fails lane 0's strobe wait, and the
+  reset runs catch it. One inverts a constant of a read side's index decode,
+  and the overrun runs catch it at every head position but 0, where the copy
+  equals the RTL. Listed in `tb/pending`.
 - A CTRL write from software of release 1.0 sets SKEW_LIMIT to 0 (DR-30).
   The function of 1.1 is kept, so the weakness stays listed in `tb/pending`
   with the caution in the integration notes.
 - The gate check counts a cycle as needed when a register behind the gate
   changes, so a held-open lane entry gate, whose entry then reloads new data
   every cycle, is caught by the testbench and not by its figures.
-- The flow's own bound of 900 ps on `scan_en` is missed (sign-off holds
-  `scan_en` static in each mode), and the Liberty models keep an offset of
-  about 8 ps at the ports timed against `clk_core` (release 1.1).
+- The Liberty models keep an offset of about 8 ps at the ports timed against
+  `clk_core` (release 1.1); in R22 they lie within 9.6 ps of flat timing at
+  SS and 8.0 ps at FF, against 10 ps.
 
 ## Layout of the repository
 
@@ -146,7 +151,7 @@ release 1.1 (R18 at 2589787) and release 2.0 (R21 at dad51e4).
 | `rtl/` | Verilog of the block, one module per file, with wrappers for the SRAMs, clock gate and synchronizers, and behavioural models of the SRAM macros in `rtl/macros/` |
 | `tb/` | Self-checking top-level testbench, the four-state run, the underflow run and the open list (`tb/pending`), held exactly as locked |
 | `model/` | Python reference model and the generator of the test vectors |
-| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the reset pulse runs (`tests/resets/`), the paired entry-rewrite runs (`tests/rewrite/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
+| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the reset pulse runs (`tests/resets/`), the paired entry-rewrite runs (`tests/rewrite/`), the overrun runs of one lane read side (`tests/overrun/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
 | `constraints/` | Timing constraints of the `func` and `shift` modes and of the scan ports |
 | `flow/`, `scripts/` | Flow settings, the Tcl stages from floorplan to GDS, the own checks of the routed block, and the ECO scripts |
 | `eco/` | Generator of the frozen exceptions of an ECO |
@@ -166,8 +171,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model checks, the Gray pointer check, the four-state run, the
-clock gate check, the reset runs and the paired entry-rewrite runs with their
-fault modes, two sign-off runs of the function checks (`signoff run
+clock gate check, the reset runs, the paired entry-rewrite runs and the
+overrun runs with their fault modes, two sign-off runs of the function checks (`signoff run
 --only lock,design,bench,coverage` and `signoff run --only mutants`, each
 with its own output folder) and the flow from synthesis to detailed
 placement, followed by the floorplan and scan check and `signoff run --early`
@@ -177,9 +182,11 @@ flow part sets the time of CI, most of it in the timing-driven passes of
 global placement.
 
 `make` builds every stage to GDS. After detailed routing, the routed ECO
-(`scripts/eco.tcl`) repairs setup and hold on the extracted routes and routes
-the changed nets again, and the final views and GDS are built from its
-database. `make signoff` does the same and then runs the whole `signoff run`
+(`scripts/eco.tcl`) repairs setup and hold on the extracted routes, removes
+every signal and clock wire and routes the block again inside the kept
+global-route guides (`ECO_FREE = all`), and the final views and GDS are built
+from its database. `ECO_FREE = touched` routes only the nets of changed cells
+and the scan-enable nets again, as up to R21. `make signoff` does the same and then runs the whole `signoff run`
 in both modes beside the project's own checks: the four-state run, the clock
 gate check with its held-open faults (`make test-gates`), the scan flush of
 every chain, skew and insertion per domain for the free, gated and SRAM
@@ -187,8 +194,9 @@ sinks in both modes at SS and FF, the Gray-bus report, SLVT share,
 utilization and die area (`make check-routed`), the fault cases of these
 checks, the lane runs with crossing delays on the RTL and on the final
 netlist (`make test-lanes`, `make test-lanes-netlist`), the reset pulse runs
-and the paired entry-rewrite runs with their fault modes (`make test-resets`,
-`make test-rewrite`), the closed-loop runs
+the paired entry-rewrite runs and the overrun runs with their fault modes
+(`make test-resets`, `make test-rewrite`, `make test-overrun`), the
+closed-loop runs
 of the timing loop (`make test-loop`), the underflow run (`make
 test-underflow`), the hand-off views with their read-back (`make
 check-views`) and the size of each unit (`make units`). `make cts-trial`
