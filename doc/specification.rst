@@ -329,9 +329,10 @@ At -200 ppm 730 / 1,000.2 = 0.72985, so the margin is 0.27015 x 1,000.2 ps
 
 Skew is counted at the pins (section 3.2), and the lane clock trees add the
 difference of their arrivals at the write pointers. In the routed database of
-release 2.0 (run R21) the lane registers, write pointers included, are clocked
-within 135.8 to 144.9 ps at SS and 88.0 to 96.4 ps at FF, so they differ by
-at most 9.1 ps, which the margin covers.
+release 2.0 with the lane reader mend (run R22) the lane registers, write
+pointers included, are clocked within 126.9 to 159.2 ps at SS and 84.4 to
+108.8 ps at FF, so they differ by at most 32.3 ps, which the margin of
+269.8 ps covers.
 
 3.7 Outcome by skew
 -------------------
