@@ -18,15 +18,23 @@ connect, clock, power and test the block.
 
 Release 2.0 is a new layout of the function of release 1.1, with the SRAM
 clocks and the register banks that load seldom behind clock gates, a smaller
-outline and the same pins, pin sides and pin order (section 12). The figures
-of this document are those of release 2.0 unless a section says otherwise.
-The lane reader mend on top of 2.0 keeps its ports, pins and outline, and
-its layout (R22) is not signed off yet, so no figure here comes from it.
+outline and the same pins, pin sides and pin order (section 12). The lane
+reader mend on top of 2.0 keeps its ports, pins and outline. Its layout, run
+R22, is the layout of main, and the figures of this document are those of
+R22 unless a section names R21 or release 1.1.
 
 Every measured figure names the run that gave it. R21 is the release run of
 2.0, one ``make signoff`` in a clean clone of commit dad51e4 with an empty
-build folder. The outline, macro and pin figures of section 2 come from its
-floorplan database, which the later stages keep.
+build folder. R22 is the layout of 2.0 with the lane reader mend. Its flow
+from synthesis to detailed route ran in a fresh clone with an empty build
+folder, with the stage inputs of commit 39123ac. The routed ECO, which routes
+every net again inside the kept global-route guides, the GDS, the hand-off
+views and the block's own layout checks were then built by
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit e36574b on
+that build folder, whose stage records matched the inputs of e36574b for
+every stage up to detailed route. The outline, macro and pin figures of
+section 2 come from R22's floorplan database, which the later stages keep,
+and equal those of R21.
 
 2. Outline and pins
 ===================
@@ -40,12 +48,12 @@ Its figures are given in the following table.
 ==================== ================================================= =====
 Figure               Value                                             Run
 ==================== ================================================= =====
-Die                  162.000 x 172.800 um                              R21
-Core                 157.680 x 168.480 um, (2.160, 2.160) to           R21
+Die                  162.000 x 172.800 um                              R22
+Core                 157.680 x 168.480 um, (2.160, 2.160) to           R22
                      (159.840, 170.640) um
-Core margin          2.160 um on every side                            R21
-Rows                 624 rows of 0.270 um, site width 0.054 um         R21
-SRAM macros          three in a row along the north core edge, four    R21
+Core margin          2.160 um on every side                            R22
+Rows                 624 rows of 0.270 um, site width 0.054 um         R22
+SRAM macros          three in a row along the north core edge, four    R22
                      along the south core edge
 ==================== ================================================= =====
 
@@ -54,7 +62,7 @@ width. Release 1.1 had a die of 168.480 x 174.960 um. The lane column is
 6.48 um narrower and the middle band 2.16 um lower, since the gated elastic
 entries lost their hold multiplexers.
 
-The SRAM macros are placed as given in the following table, in R21's
+The SRAM macros are placed as given in the following table, in R22's
 floorplan database.
 
 =================== ================== ====== ====================== ==========
@@ -86,27 +94,27 @@ on M4, and pins on the north and south edges are on M5. Within a group the
 ports are spread evenly in the order listed, from south to north on the west
 and east edges and from west to east on the north and south edges. Buses run
 in bit order, bit 0 first. The groups are given in the following table, with
-the pin centres of R21's final database.
+the pin centres of R22's final database.
 
 ====== ===== ============================================== ==================== ==============
 Edge   Layer Ports, in order                                Span of centres (um) Run
 ====== ===== ============================================== ==================== ==============
-west   M4    ``lane3_data[0:47]``, ``lane3_strobe``,        y 2.412 to 51.036    R21
+west   M4    ``lane3_data[0:47]``, ``lane3_strobe``,        y 2.412 to 51.036    R22
              ``lclk3``, ``rst_lane3_n``,
              ``lane3_data[48:95]``
-west   M4    lane 2, in the same order                      y 51.468 to 85.932   R21
-west   M4    lane 1, in the same order                      y 86.316 to 121.068  R21
-west   M4    lane 0, in the same order                      y 121.500 to 170.412 R21
-east   M4    ``out_data[0:383]``, ``out_valid``,            y 2.268 to 86.268    R21
+west   M4    lane 2, in the same order                      y 51.468 to 85.932   R22
+west   M4    lane 1, in the same order                      y 86.316 to 121.068  R22
+west   M4    lane 0, in the same order                      y 121.500 to 170.412 R22
+east   M4    ``out_data[0:383]``, ``out_valid``,            y 2.268 to 86.268    R22
              ``out_strobe``
-east   M4    ``sym_valid``, ``sym_dec[0:31]``,              y 86.652 to 170.364  R21
+east   M4    ``sym_valid``, ``sym_dec[0:31]``,              y 86.652 to 170.364  R22
              ``sym_soft[0:127]``
-north  M5    ``pll_phase[0:11]``                            x 117.612 to 157.980 R21
-south  M5    ``scan_in[0:19]``, ``scan_out[0:19]``,         x 3.036 to 76.092    R21
+north  M5    ``pll_phase[0:11]``                            x 117.612 to 157.980 R22
+south  M5    ``scan_in[0:19]``, ``scan_out[0:19]``,         x 3.036 to 76.092    R22
              ``scan_en``, ``scan_mode``
-south  M5    ``clk_core``                                   x 80.988             R21
-south  M5    ``rst_core_n``                                 x 83.484             R21
-south  M5    ``pclk``, ``rst_apb_n``, ``apb_psel``,         x 85.452 to 159.372  R21
+south  M5    ``clk_core``                                   x 80.988             R22
+south  M5    ``rst_core_n``                                 x 83.484             R22
+south  M5    ``pclk``, ``rst_apb_n``, ``apb_psel``,         x 85.452 to 159.372  R22
              ``apb_penable``, ``apb_pwrite``,
              ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
              ``apb_prdata[0:31]``, ``apb_pready``,
@@ -127,7 +135,7 @@ The block routes its signals on M2 to M7 and its clocks on M4 to M7. Its power
 grid has rails on M1 and M2 under the standard-cell rows, straps on M5, M6 and
 M7 over the whole core, and finer M5 straps over the SRAMs, whose own supply
 rails are on M4. The abstract of the block obstructs M1 to M7 over the whole
-outline, so the chip may route over the block on M8 and M9 only. R21 has no
+outline, so the chip may route over the block on M8 and M9 only. R22 has no
 wire of its own on M8 or M9. The use of each layer is given in the following
 table.
 
@@ -197,43 +205,43 @@ arrivals over every clock pin of the domain (registers, registers behind the
 clock gate and SRAM clock pins). The first stage is the arrival at the inputs
 that the clock pin drives, so it holds the driver's delay and the pin's wire.
 The figures at SS are given in the following table, in ps. They come from the
-block's own clock-tree check of R21 (``make check-routed``) in the ``func``
+block's own clock-tree check of R22 (``make check-routed``) in the ``func``
 mode, and the ``shift`` mode gave the same figures at both corners.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (SS, R21)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (SS, R22)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,838  43.3  238.5     257.4     276.1     37.6   206.6     240.2
-clk_core, free registers  1,527  -     249.1     260.1     276.1     27.0   217.9     240.2
-clk_core, gated sinks     3,304  -     238.5     256.1     275.0     36.5   206.6     238.0
-clk_core, SRAM clock pins 7      -     242.1     255.1     268.5     26.3   212.2     235.3
-lclk0                     901    13.5  135.8     144.5     150.5     14.7   117.2     127.1
-lclk1                     901    14.8  137.3     147.4     154.1     16.8   118.6     130.4
-lclk2                     901    14.6  137.4     147.5     153.6     16.2   118.6     130.2
-lclk3                     901    13.7  140.4     147.3     153.2     12.8   120.9     129.4
-pclk                      303    50.1  179.3     190.7     203.4     24.0   156.3     175.0
+clk_core, all sinks       4,859  41.5  229.7     247.5     281.4     51.7   199.7     244.6
+clk_core, free registers  1,548  -     229.7     236.8     248.7     19.0   199.7     214.4
+clk_core, gated sinks     3,304  -     237.5     252.5     281.4     43.9   205.3     244.6
+clk_core, SRAM clock pins 7      -     239.3     254.0     269.2     29.9   209.6     235.8
+lclk0                     904    14.0  142.7     147.6     153.6     10.9   121.3     131.3
+lclk1                     904    15.8  147.9     153.2     161.1     13.1   125.8     136.4
+lclk2                     904    15.1  126.9     146.3     152.5     25.7   108.1     129.4
+lclk3                     904    15.0  144.9     148.7     154.4     9.5    123.8     132.9
+pclk                      303    50.1  179.9     191.1     206.4     26.5   156.8     177.3
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 The figures at FF, from the same check, are given in the following table.
 
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-Clock (FF, R21)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
+Clock (FF, R22)           Sinks  First Late min  Late mean Insertion Skew   Early min Early max
                                  stage
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
-clk_core, all sinks       4,838  27.3  156.5     170.3     186.2     29.8   136.0     160.9
-clk_core, free registers  1,527  -     160.2     169.0     182.0     21.8   140.7     159.8
-clk_core, gated sinks     3,304  -     156.5     170.9     186.2     29.8   136.0     160.9
-clk_core, SRAM clock pins 7      -     156.8     164.8     173.7     16.9   137.2     152.1
-lclk0                     901    7.3   88.0      94.8      100.4     12.4   76.8      85.9
-lclk1                     901    8.0   88.4      96.4      102.9     14.5   77.3      88.0
-lclk2                     901    7.8   88.4      96.4      101.8     13.4   77.3      87.4
-lclk3                     901    7.4   91.9      97.1      102.5     10.6   80.1      87.7
-pclk                      303    31.8  116.1     124.6     136.1     20.0   101.5     117.3
+clk_core, all sinks       4,859  26.7  148.3     164.3     187.8     39.5   129.3     163.5
+clk_core, free registers  1,548  -     148.3     155.0     168.4     20.1   129.3     145.4
+clk_core, gated sinks     3,304  -     156.9     168.6     187.8     30.9   135.9     163.5
+clk_core, SRAM clock pins 7      -     155.1     164.4     174.5     19.3   135.6     152.7
+lclk0                     904    7.5   91.5      97.0      104.4     12.9   79.0      90.2
+lclk1                     904    8.6   95.8      101.1     108.8     13.0   82.5      93.8
+lclk2                     904    8.1   84.4      95.8      100.7     16.4   72.7      86.6
+lclk3                     904    8.1   94.5      97.7      104.2     9.7    81.3      90.1
+pclk                      303    31.6  114.7     124.9     139.1     24.4   100.6     119.7
 ========================= ====== ===== ========= ========= ========= ====== ========= =========
 
 Every domain and group met the specification's limits of 350 ps insertion and
-80 ps skew in R21, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
+80 ps skew in R22, in both modes at SS and FF. The budgets of the symbol, output, phase, APB and scan ports count from
 a reference register of the block whose arrival is nearest the mean arrival of
 its clock (section 5). The chip meets those budgets as written when it clocks
 its own registers on these interfaces at that same arrival. The Liberty models
@@ -404,8 +412,8 @@ A reset of one domain alone may be applied at any time later, as in the table.
 
 The block has one supply domain, with the nets VDD and VSS. Its supply pins
 are the M7 straps of its grid, each 0.544 um wide and running the height of
-the core from y 2.151 to 172.809 um, 10.8 um apart for each net, with VSS
-5.4 um from VDD. In R21 VDD has 15 straps, from x 8.288 um, and VSS has 15,
+the core from y 2.151 to 170.649 um, 10.8 um apart for each net, with VSS
+5.4 um from VDD. In R22 VDD has 15 straps, from x 8.288 um, and VSS has 15,
 from x 2.888 um (left edges). The chip should connect every strap, because the
 IR-drop figure below assumes an ideal supply on every pin shape. M8 straps of
 the chip, crossing the M7 straps, reach all of them. Inside the block the M7
@@ -419,22 +427,22 @@ share of that limit and its power are given in the following table.
 ===================================== ============================== =======
 Figure                                Value                          Run
 ===================================== ============================== =======
-Static IR drop, VDD, SS               0.78% (4.94 mV)                R21
-Static IR drop, VSS, SS               0.77% (4.82 mV)                R21
-Left to the chip's grid, worst rail   2.22% (13.96 mV)               R21
-Power of the sustained workload       63.0 mW                        R21
+Static IR drop, VDD, SS               0.75% (4.70 mV)                R22
+Static IR drop, VSS, SS               0.77% (4.82 mV)                R22
+Left to the chip's grid, worst rail   2.23% (14.08 mV)               R22
+Power of the sustained workload       63.6 mW                        R22
 (``func``, SS)
-of which SRAM macros                  38.4 mW                        R21
-of which clock network                7.6 mW                         R21
-of which leakage                      2.8 mW                         R21
+of which SRAM macros                  38.4 mW                        R22
+of which clock network                7.8 mW                         R22
+of which leakage                      2.8 mW                         R22
 ===================================== ============================== =======
 
-The worst drop on VDD lies at the clock buffer ``delaybuf_2_clk_core``
-(95.85, 150.93 um), and the worst drop on VSS at the SRAM ``u_fft_y0``
-(74.456, 12.576 um). The power comes from the activity of the testbench's sustained
-workload run without cell delays, so glitch power is left out. The SRAM macros
-have no power model beyond what their Liberty view and the sign-off
-configuration state, so the macro power and the IR drop are estimates.
+The worst drop on VDD lies at the SRAM ``u_fft_x0`` (74.456, 159.816 um), and
+the worst drop on VSS at the SRAM ``u_fft_y0`` (74.456, 12.576 um). The power
+comes from the activity of the testbench's sustained workload run without cell
+delays, so glitch power is left out. The SRAM macros have no power model
+beyond what their Liberty view and the sign-off configuration state, so the
+macro power and the IR drop are estimates.
 
 8. Scan
 =======
@@ -463,23 +471,27 @@ table. A chain marked inverting gives at ``scan_out`` the complement of the
 bit shifted into ``scan_in``.
 
 ============ ========== ============== ==========
-Chains       Clock      Length (R21)   scan_out
+Chains       Clock      Length (R22)   scan_out
 ============ ========== ============== ==========
-0, 1         lclk0      449 flops each inverting
-2, 3         lclk1      449 flops each inverting
-4, 5         lclk2      449 flops each inverting
-6, 7         lclk3      449 flops each inverting
+0            lclk0      451 flops      inverting
+1            lclk0      450 flops      true
+2            lclk1      451 flops      inverting
+3            lclk1      450 flops      true
+4            lclk2      451 flops      inverting
+5            lclk2      450 flops      true
+6            lclk3      451 flops      inverting
+7            lclk3      450 flops      true
 8            pclk       284 flops      true
-9 to 18      clk_core   436 flops each true
-19           clk_core   435 flops      inverting
+9 to 18      clk_core   438 flops each true
+19           clk_core   432 flops      true
 ============ ========== ============== ==========
 
-The chains hold 8,671 flops in R21, none over the limit of 1,000, every gated
+The chains hold 8,700 flops in R22, none over the limit of 1,000, every gated
 register among them. Every clock gate takes ``scan_en`` as its test enable,
 so each gated register shifts with its chain. The order of the flops, and with
 it the inversion of a chain, is set by the stitching of each run, so the test
 program must take both from the netlist of the release. The lengths and
-inversions above are those that the flush of R21's final netlist measured
+inversions above are those that the flush of R22's final netlist measured
 (``make test-scan``).
 
 9. Hand-off views
@@ -523,25 +535,26 @@ timing. The files are listed in the following table.
        one file too
      - read by the flat side of the timing check
 
-The views were built from R21's final database in R21's ``make signoff`` and
+The views were built from R22's final database in R22's ``make signoff`` and
 read back (``make check-views``). The layout check passed with no miss: the LEF
 size and the GDS bounding box equal the die of 162.000 x 172.800 um, and all
 1,083 signal pins lie on their planned edges and layers. The timing check
-passed in both modes at SS and FF. The largest port differences (model less
-flat) at SS are given in the following table. At FF no port differs by more
-than 7.9 ps. The fault mode of the check, run on R13's final database,
-caught its four faults (a LEF pin moved off its edge, a setup arc removed, an
-output renamed and a clock-to-output 50 ps slower); it was not run on R21's.
+passed in both modes at SS and FF. No port differs by more than 9.6 ps at SS
+or 8.0 ps at FF, and the differences (model less flat) of the main port
+figures at SS are given in the following table. The fault mode of the check,
+run on R13's final database, caught its four faults (a LEF pin moved off its
+edge, a setup arc removed, an output renamed and a clock-to-output 50 ps
+slower). It was not run on R21's or R22's.
 
 ================== =============== ==================
 Figure             Difference      Port
 ================== =============== ==================
-APB setup          -9.5 ps         ``apb_paddr[9]``
-scan setup         -9.5 ps         ``scan_in[8]``
-APB hold           +9.4 ps         ``apb_pwdata[0]``
-symbols setup      -8.0 ps         ``sym_soft[33]``
-out_data c2q_min   +7.8 ps         ``out_data[274]``
-APB in2out_max     -1.1 ps         ``apb_paddr[4]``
+APB setup          -9.6 ps         ``apb_paddr[10]``
+scan setup         -9.6 ps         ``scan_in[8]``
+APB hold           +9.5 ps         ``apb_pwdata[10]``
+symbols setup      -7.6 ps         ``sym_soft[119]``
+out_data c2q_min   +7.4 ps         ``out_data[290]``
+APB in2out_max     -1.7 ps         ``apb_paddr[5]``
 ================== =============== ==================
 
 The views written at 6da252a, in R12's ``make signoff``, missed on six
@@ -574,10 +587,11 @@ Port driver                            The ``BUFx4_ASAP7_75t_R`` of the constrai
                                        clock inputs with its slew alone. With another driver the input
                                        figures moved by -4.2 to +3.5 ps against flat timing (BUFx2 to
                                        BUFx24, on R11's routed ECO database).
-Untimed scan ports in ``shift``        The ``shift`` models of R21 have no arcs on ``scan_in[1]`` to
-                                       ``scan_in[5]``, ``scan_in[7]``, ``scan_in[11]`` to
-                                       ``scan_in[19]``, ``scan_out[0]`` to ``scan_out[8]`` and
-                                       ``scan_out[10]`` to ``scan_out[19]``, whose chain ends lie
+Untimed scan ports in ``shift``        The ``shift`` models of R22 have no arcs on ``scan_in[1]`` to
+                                       ``scan_in[5]``, ``scan_in[7]``, ``scan_in[10]`` to
+                                       ``scan_in[18]``, ``scan_out[0]``, ``scan_out[2]`` to
+                                       ``scan_out[8]``, ``scan_out[10]`` to ``scan_out[13]`` and
+                                       ``scan_out[15]`` to ``scan_out[17]``, whose chain ends lie
                                        behind a clock gate, because OpenSTA passes no edge through a
                                        gate with its test enable held high. The read-back does not compare them, and
                                        sign-off times these paths flat.
@@ -592,14 +606,16 @@ SRAM timing                            The SRAMs have a typical view only, so ev
 10. Open items
 ==============
 
-R21's final database passed the whole sign-off run, SIGNOFF PASS with 28
-checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults
-and record, which that run wrote). Utilization is 58.22%, and the block's
-area check passes. The following items are open.
+R22's final database passed the whole sign-off run, SIGNOFF PASS with
+@@SIGNOFF@@. R21, the release run of 2.0, passed it with 28 checks passed and
+6 not applicable (frozen, antenna, rebuilt, levels, faults and record, which
+that run wrote). Utilization is 58.41% in R22, and the block's area check
+passes. The following items are open.
 
-* The flow's own bound of 900 ps on ``scan_en`` is missed by 15.9 ps at nine
-  APB registers. Sign-off does not time it, since ``scan_en`` is static in
-  each mode, and the chip must hold it so.
+* Sign-off does not time ``scan_en``, since it is static in each mode, and
+  the chip must hold it so. The flow holds it to a bound of 900 ps of its
+  own, which R22's routed and extracted database meets, because its worst
+  setup slack at SS under the flow's constraints is +8.3 ps.
 * The clock-input offset of the Liberty models given in section 9.
 
 11. Release 1.1
@@ -669,16 +685,16 @@ Clock gating       69 clock gates inside the block (Sandbank-TR
                    ``scan_en`` as its test enable, so all of them are open in
                    the ``shift`` mode and every gated register shifts with its
                    chain. ``clk_acq`` and its trunk gate are gone.
-Clock insertion    at most 276.1 ps for clk_core, 154.1 ps for a lane clock
-                   and 203.4 ps for pclk at SS in R21 (1.1: 320.2, 105.5 and
+Clock insertion    at most 281.4 ps for clk_core, 161.1 ps for a lane clock
+                   and 206.4 ps for pclk at SS in R22 (1.1: 320.2, 105.5 and
                    143.9 ps)
-Power              63.0 mW on the sustained workload in R21 (1.1: 85.7 mW),
+Power              63.6 mW on the sustained workload in R22 (1.1: 85.7 mW),
                    38.4 mW of it in the SRAMs with their 30 mW allowance
                    for IR
 ================== ==========================================================
 
 The lane clocks now reach a gate before each elastic entry, so their
-insertion grew by about 50 ps at SS. The lane interfaces are timed at the
+insertion grew by about 55 ps at SS. The lane interfaces are timed at the
 lane clock pin, and the Liberty models of the block carry the insertion in
 their arcs, so the chip needs no change for it.
 
