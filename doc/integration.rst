@@ -606,16 +606,15 @@ SRAM timing                            The SRAMs have a typical view only, so ev
 10. Open items
 ==============
 
-R22's final database passed the whole sign-off run, SIGNOFF PASS with
-@@SIGNOFF@@. R21, the release run of 2.0, passed it with 28 checks passed and
-6 not applicable (frozen, antenna, rebuilt, levels, faults and record, which
-that run wrote). Utilization is 58.41% in R22, and the block's area check
-passes. The following items are open.
+R22's final database passed the whole sign-off run, SIGNOFF PASS with 28
+checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults
+and record, which that run wrote), as R21's did. Utilization is 58.41% in
+R22, and the block's area check passes. The following items are open.
 
 * Sign-off does not time ``scan_en``, since it is static in each mode, and
   the chip must hold it so. The flow holds it to a bound of 900 ps of its
-  own, which R22's routed and extracted database meets, because its worst
-  setup slack at SS under the flow's constraints is +8.3 ps.
+  own, which R22's final database meets with +8.3 ps at SS
+  (``u_apb_regs/status_pll_phase[3]``).
 * The clock-input offset of the Liberty models given in section 9.
 
 11. Release 1.1
