@@ -78,15 +78,48 @@ tb/sandbank_tr_tb.sv``). The locked testbench now judges closed-loop lock at
 seven frames within 2 x 10,942 + 5,000 = 26,884 cycles of the seed, the bound
 of the Sandbank-TR Specification, section 5.4, in place of 34,916. It was
 copied in at 8cdd685, and the whole sign-off run with ``--record`` was
-repeated there on R22's database: @@SIGNOFF@@
+repeated there on R22's database: SIGNOFF PASS with 28 checks passed and 6
+not applicable (frozen, antenna, rebuilt, levels, faults and record, which
+it wrote), in 51 minutes with 4 jobs on 8 cores. It wrote R22's 19 figures
+to ``runs/signoff.csv``.
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 481 s
+  PASS  power        8 of 8 items passed, 1309 s
+  PASS  ir           2 of 2 items passed, 1726 s
+  PASS  mutants      2 of 2 items passed, 3035 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS sandbank_tr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The sign-off figures are given in the following table against R21.
 
 =================================== ==================== ====================
 Figure                              R21 (2.0)            R22
 =================================== ==================== ====================
-@@FIGURES@@
+Setup at SS, func / shift             +13.1 / +13.1 ps     +9.2 / +12.4 ps
+Hold at FF / SS                     +5.6 / +25.7 ps      +5.1 / +27.3 ps
+Workload power                      63.04 mW             63.58 mW
+of which SRAMs with the allowance   38.4 mW              38.4 mW
+of which clock network              7.6 mW               7.8 mW
+of which registers / other cells    6.8 / 10.3 mW        6.8 / 10.6 mW
+of which leakage                    2.8 mW               2.8 mW
+IR drop VDD / VSS                   0.78% / 0.77%        0.75% / 0.77%
+Standard-cell area                  9,242 um2            9,294 um2
+Utilization                         58.22%               58.41%
+SLVT share of cells                 21.75%               22.10%
+Synthesized cells                   57,641               57,889
+Wire length                         445,327 um           458,180 um
+Mutants caught, all / control       28 of 30, 20 of 20   26 of 30, 18 of 20
 =================================== ==================== ====================
+
+The mutation draw, which follows the design, left survivors 5, 8, 10 and 22
+of the whole draw and 96 and 109 of the control draw. The own gate check
+catches 8 and 10, the reset runs 5 and the overrun runs 22 (``tb/pending``).
+96 releases lane 0's reset into the core past its synchronizer, and 109 lets
+a window phase within 256 codes below zero reseed the loop in TRACK; no own
+test caught either on the runs of this record.
 
 4. Own Checks
 =============

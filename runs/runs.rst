@@ -32,7 +32,7 @@ R18   make signoff, clean       2589787         +11.1    0         +5.1     0   
 R19   global route (trial)      6519d5f         -10.6    -490.9    +9.5     0        -     -           r19_first_pass_20.rst
 R20   routed ECO (stopped)      c161709         +2.8     0         +7.6     0        0     -           r20_release20_candidate.rst
 R21   make signoff, clean       dad51e4         +13.1    0         +5.6     0        0     9,242       r21_release20.rst
-R22   routed ECO (stopped)      39123ac         +5.2     0         +8.2     0        0     -           r22_lane_reader.rst
+R22   make signoff, sign-off    e36574b         +9.2     0         +5.1     0        0     9,294       r22_lane_reader.rst
 ===== ========================= =============== ======== ========= ======== ======== ===== =========== =======================
 
 R10 took the two rows lower core through the clock tree on the RTL before
@@ -79,10 +79,13 @@ R21, the release run of 2.0, is one uninterrupted ``make signoff`` with
 ``--record`` at dad51e4 in a fresh clone with an empty build folder, which
 gave R20's stage figures and SIGNOFF PASS (run record R21).
 
-R22 lays out main with the lane reader mend in a fresh clone; its row gives
-the global route's slack after repair and the detailed route's violation
-count, and its routed ECO was in its third attempt when the session ended
-(run record R22).
+R22 lays out main with the lane reader mend. Its flow to detailed route
+ran in a fresh clone with an empty build folder at the stage inputs of
+39123ac, and its routed ECO stopped on DRT-1231 in that session. A fresh
+clone of e36574b, whose ECO routes every net again, then ran ``make signoff``
+with ``--record`` on that build folder from the ECO on, and the whole
+sign-off run was repeated at 8cdd685 with the new locked testbench: SIGNOFF
+PASS (run record R22).
 
 Areas are standard cells only. The seven macros add 6,113 um2.
 

@@ -128,12 +128,15 @@ release 2.0 (R21 at dad51e4) and main (R22).
 - CI aims at about 20 minutes and was over it in 1.1. Release 2.0 runs the
   gate check in place of the ECO part, and no rehearsal of its whole CI was
   timed. Listed in `tb/pending`.
-- Four mutants of R22's draw survive the locked testbench, which drives no
+- Six mutants of R22's draw survive the locked testbench, which drives no
   case that shows them. Two hold a clock gate open and change no output, and
   the gate check catches both. One never fails lane 0's strobe wait, and the
   reset runs catch it. One inverts a constant of a read side's index decode,
   and the overrun runs catch it at every head position but 0, where the copy
-  equals the RTL. Listed in `tb/pending`.
+  equals the RTL. Two more, of the control draw, are caught by no own test
+  yet: one releases lane 0's reset into the core past its synchronizer, the
+  other lets a window phase just below zero reseed the loop in TRACK. All six
+  are listed in `tb/pending`.
 - A CTRL write from software of release 1.0 sets SKEW_LIMIT to 0 (DR-30).
   The function of 1.1 is kept, so the weakness stays listed in `tb/pending`
   with the caution in the integration notes.
