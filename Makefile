@@ -189,8 +189,8 @@ SIGNOFF_OUT    = build/signoff
 # a table of results are printed at the end.
 CI_LOGS  = build/ci
 CI_PARTS = test-model test-gray test-fourstate test-gates test-resets test-resets-fault test-rewrite \
-           test-rewrite-fault test-overrun test-overrun-fault signoff-function \
-           signoff-mutants ci-flow
+           test-rewrite-fault test-overrun test-overrun-fault test-reseed test-reseed-fault \
+           signoff-function signoff-mutants ci-flow
 
 .PHONY: ci-flow
 
@@ -332,6 +332,15 @@ test-overrun:
 test-overrun-fault:
 	tests/overrun/run.sh --fault
 
+# Reseeds in TRACK with the loop on either rail and the seed on both sides
+# of the lock bound, and the planted copies of the bound that they must catch
+.PHONY: test-reseed test-reseed-fault
+test-reseed:
+	tests/reseed/run.sh
+
+test-reseed-fault:
+	tests/reseed/run.sh --fault
+
 # Reset pulses on the aligned lane stream at depths 8 and 10, and the
 # planted faults that its checks must catch
 .PHONY: test-resets test-resets-fault
@@ -387,8 +396,8 @@ SIGNOFF_FLAGS ?=
 CHECK_CPUS = 8-14
 
 RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-resets test-resets-fault test-rewrite \
-                test-rewrite-fault test-overrun test-overrun-fault test-loop test-loop-fault test-underflow \
-                test-underflow-fault test-gates test-gates-fault
+                test-rewrite-fault test-overrun test-overrun-fault test-reseed test-reseed-fault test-loop \
+                test-loop-fault test-underflow test-underflow-fault test-gates test-gates-fault
 LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-lanes-netlist \
                 test-lanes-netlist-fault check-views units
 OWN_CHECKS    = $(RTL_CHECKS) $(LAYOUT_CHECKS)
