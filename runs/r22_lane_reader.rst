@@ -93,6 +93,10 @@ to ``runs/signoff.csv``.
   PASS  goals        5 of 5 items passed, 0 s
   SIGNOFF PASS sandbank_tr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` on the same database, with R22's record in the
+clone, then gave SIGNOFF PASS with 29 checks passed (goals 5 of 5, record 21
+of 21), with 8 jobs on 14 cores.
+
 The sign-off figures are given in the following table against R21.
 
 =================================== ==================== ====================

@@ -48,7 +48,7 @@ empty build folder, as given in the following table.
 | 1.0 | ed0f47c | `make signoff` (layout of 37c77a6) | R13, again R18 | signed off, SIGNOFF PASS (29 checks) |
 | 1.1 | 2589787 | `make signoff`, which builds 1.0, applies the functional ECO to its routed database and signs both off | R18 | signed off, SIGNOFF PASS (30 checks) |
 | 2.0 | dad51e4 | `make signoff` (`SIGNOFF_FLAGS=--record` for its first run) | R21 | signed off, SIGNOFF PASS (28 checks), release bars SIGNOFF PASS (29 checks) |
-| 2.0 with the lane reader mend | main (layout of e36574b, sign-off at 8cdd685) | `make signoff SIGNOFF_FLAGS=--record` | R22 | signed off, SIGNOFF PASS (28 checks), release bars @@RELEASE@@ |
+| 2.0 with the lane reader mend | main (layout of e36574b, sign-off at 8cdd685) | `make signoff SIGNOFF_FLAGS=--record` | R22 | signed off, SIGNOFF PASS (28 checks), release bars SIGNOFF PASS (29 checks) |
 
 Main builds its own design alone under `signoff/sandbank_tr.toml`, with the
 lane skew patch of 1.1 folded into the RTL, testbench and lane runs. The ECO scripts of 1.1
