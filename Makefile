@@ -188,9 +188,9 @@ SIGNOFF_OUT    = build/signoff
 # even when another fails, and its output goes to its own log. The logs and
 # a table of results are printed at the end.
 CI_LOGS  = build/ci
-CI_PARTS = test-model test-gray test-fourstate test-gates test-resets test-resets-fault test-rewrite \
-           test-rewrite-fault test-overrun test-overrun-fault signoff-function \
-           signoff-mutants ci-flow
+CI_PARTS = test-model test-gray test-fourstate test-gates test-resets test-resets-fault test-reset-release \
+           test-reset-release-fault test-rewrite test-rewrite-fault test-overrun test-overrun-fault \
+           signoff-function signoff-mutants ci-flow
 
 .PHONY: ci-flow
 
@@ -341,6 +341,15 @@ test-resets:
 test-resets-fault:
 	tests/resets/run.sh --fault
 
+# Assertion and release of every reset synchronizer against its own clock,
+# and the planted scan bypasses that it must catch
+.PHONY: test-reset-release test-reset-release-fault
+test-reset-release:
+	tests/reset_release/run.sh
+
+test-reset-release-fault:
+	tests/reset_release/run.sh --fault
+
 # Closed-loop runs of the timing loop, and the run on the old stage limit
 .PHONY: test-loop test-loop-fault
 LOOP_CPUS ?= 0-14
@@ -386,8 +395,8 @@ FLOW_CPUS  = 0-7
 SIGNOFF_FLAGS ?=
 CHECK_CPUS = 8-14
 
-RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-resets test-resets-fault test-rewrite \
-                test-rewrite-fault test-overrun test-overrun-fault test-loop test-loop-fault test-underflow \
+RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-resets test-resets-fault test-reset-release \
+                test-reset-release-fault test-rewrite test-rewrite-fault test-overrun test-overrun-fault test-loop test-loop-fault test-underflow \
                 test-underflow-fault test-gates test-gates-fault
 LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-lanes-netlist \
                 test-lanes-netlist-fault check-views units
