@@ -9,14 +9,9 @@
 # (default 1000) and SEEDS the seeds (default "1 2 3 4"). Logs and builds go
 # to build/reset_release/, and to build/reset_release_fault/ with --fault.
 #
-# Every reset pin is pulsed on its own, outside scan mode, and the rst_out_n
-# of each reset_sync instance of sandbank_tr must fall with the pins it
-# observes and rise at exactly the second rising edge of its own clock after
-# they rise. A short run in scan mode then requires each output to follow
-# its pins. With --fault, two planted copies of rtl/sandbank_tr.v take
-# scan_mode as 1 in one synchronizer of lane 0 (the core one, then the APB
-# one). Each must fail on that instance alone, and the unchanged RTL must
-# pass the same run.
+# Outside scan mode the rst_out_n of every reset_sync instance must fall
+# with the pins it observes and rise at exactly the second rising edge of
+# its own clock after they rise. In scan mode it must follow the pins.
 
 set -u
 cd "$(dirname "$0")/../.." || exit 1
@@ -169,6 +164,8 @@ EOF
       && grep -q "scan_mode | (lane == 0)" "$BUILD/$1_rtl/sandbank_tr.v"
   }
 
+  # Each planted copy must fail on its own instance alone, and the unchanged
+  # RTL must pass the same run
   faults="u_core_sync u_apb_sync"
   build control || { echo FAIL; exit 1; }
   for fault in $faults; do
