@@ -122,8 +122,10 @@ The mutation draw, which follows the design, left survivors 5, 8, 10 and 22
 of the whole draw and 96 and 109 of the control draw. The own gate check
 catches 8 and 10, the reset runs 5 and the overrun runs 22 (``tb/pending``).
 96 releases lane 0's reset into the core past its synchronizer, and 109 lets
-a window phase within 256 codes below zero reseed the loop in TRACK; no own
-test caught either on the runs of this record.
+a window phase within 256 codes below zero reseed the loop in TRACK. No own
+test of this record's runs caught either. The reset release runs and the
+reseed runs, added after R22 with no change to the RTL, catch them
+(``make test-reset-release-fault``, ``make test-reseed-fault``).
 
 4. Own Checks
 =============

@@ -133,10 +133,10 @@ release 2.0 (R21 at dad51e4) and main (R22).
   the gate check catches both. One never fails lane 0's strobe wait, and the
   reset runs catch it. One inverts a constant of a read side's index decode,
   and the overrun runs catch it at every head position but 0, where the copy
-  equals the RTL. Two more, of the control draw, are caught by no own test
-  yet: one releases lane 0's reset into the core past its synchronizer, the
-  other lets a window phase just below zero reseed the loop in TRACK. All six
-  are listed in `tb/pending`.
+  equals the RTL. Of the control draw, one lets a window phase just below
+  zero reseed the loop in TRACK, and the reseed runs catch it; the other
+  releases lane 0's reset into the core past its synchronizer, and the
+  reset release runs catch it. All six are listed in `tb/pending`.
 - A CTRL write from software of release 1.0 sets SKEW_LIMIT to 0 (DR-30).
   The function of 1.1 is kept, so the weakness stays listed in `tb/pending`
   with the caution in the integration notes.
@@ -154,7 +154,7 @@ release 2.0 (R21 at dad51e4) and main (R22).
 | `rtl/` | Verilog of the block, one module per file, with wrappers for the SRAMs, clock gate and synchronizers, and behavioural models of the SRAM macros in `rtl/macros/` |
 | `tb/` | Self-checking top-level testbench, the four-state run, the underflow run and the open list (`tb/pending`), held exactly as locked |
 | `model/` | Python reference model and the generator of the test vectors |
-| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the reset pulse runs (`tests/resets/`), the paired entry-rewrite runs (`tests/rewrite/`), the overrun runs of one lane read side (`tests/overrun/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
+| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the reset pulse runs (`tests/resets/`), the paired entry-rewrite runs (`tests/rewrite/`), the overrun runs of one lane read side (`tests/overrun/`), the reseed runs of the tone unit (`tests/reseed/`), the reset release runs of every reset synchronizer (`tests/reset_release/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
 | `constraints/` | Timing constraints of the `func` and `shift` modes and of the scan ports |
 | `flow/`, `scripts/` | Flow settings, the Tcl stages from floorplan to GDS, the own checks of the routed block, and the ECO scripts |
 | `eco/` | Generator of the frozen exceptions of an ECO |
@@ -174,8 +174,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model checks, the Gray pointer check, the four-state run, the
-clock gate check, the reset runs, the paired entry-rewrite runs and the
-overrun runs with their fault modes, two sign-off runs of the function checks (`signoff run
+clock gate check, the reset runs, the reset release runs, the paired
+entry-rewrite runs, the overrun runs and the reseed runs with their fault
+modes, two sign-off runs of the function checks (`signoff run
 --only lock,design,bench,coverage` and `signoff run --only mutants`, each
 with its own output folder) and the flow from synthesis to detailed
 placement, followed by the floorplan and scan check and `signoff run --early`
@@ -197,9 +198,10 @@ sinks in both modes at SS and FF, the Gray-bus report, SLVT share,
 utilization and die area (`make check-routed`), the fault cases of these
 checks, the lane runs with crossing delays on the RTL and on the final
 netlist (`make test-lanes`, `make test-lanes-netlist`), the reset pulse runs
-the paired entry-rewrite runs and the overrun runs with their fault modes
-(`make test-resets`, `make test-rewrite`, `make test-overrun`), the
-closed-loop runs
+the reset release runs, the paired entry-rewrite runs, the overrun runs and
+the reseed runs with their fault modes (`make test-resets`, `make
+test-reset-release`, `make test-rewrite`, `make test-overrun`, `make
+test-reseed`), the closed-loop runs
 of the timing loop (`make test-loop`), the underflow run (`make
 test-underflow`), the hand-off views with their read-back (`make
 check-views`) and the size of each unit (`make units`). `make cts-trial`
