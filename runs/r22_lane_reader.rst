@@ -102,7 +102,7 @@ The sign-off figures are given in the following table against R21.
 =================================== ==================== ====================
 Figure                              R21 (2.0)            R22
 =================================== ==================== ====================
-Setup at SS, func / shift             +13.1 / +13.1 ps     +9.2 / +12.4 ps
+Setup at SS, func / shift           +13.1 / +13.1 ps     +9.2 / +12.4 ps
 Hold at FF / SS                     +5.6 / +25.7 ps      +5.1 / +27.3 ps
 Workload power                      63.04 mW             63.58 mW
 of which SRAMs with the allowance   38.4 mW              38.4 mW
