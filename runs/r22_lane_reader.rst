@@ -162,8 +162,8 @@ pclk       206.4 / 26.5                  139.1 / 24.4
 
 The lane registers, write pointers included, are clocked within 126.9 to
 159.2 ps at SS (lane 2's at 126.9 to 133.4 ps, the others' from 144.5 ps),
-so they differ by 32.3 ps (R21: 9.1 ps). The skew margin of the Sandbank-TR Specification, section
-3.6, is 269.8 ps.
+so they differ by 32.3 ps (R21: 9.1 ps). The skew margin of the Sandbank-TR
+Specification, section 3.6, is 269.8 ps.
 
 5. Gray Buses
 =============
@@ -183,10 +183,10 @@ Lane   SS delay   SS skew   FF delay   FF skew
 
 Every bus lies within 650 ps of delay and 200 ps of bit-to-bit skew. The
 spread of the late delays alone, the figure the check gave before, is 62.5 to
-97.2 ps at SS, so the early arrivals add 21.8 to 23.2 ps. On R21's final
+97.2 ps at SS, so the early arrivals add 19.3 to 23.2 ps. On R21's final
 database the same check gave 86.4 to 90.8 ps at SS and 42.8 to 44.8 ps at FF.
-In each lane the lap bit's register lies further from its synchronizer than
-the three count bits, which sets both figures.
+In each lane the lap bit has the longest path to its synchronizer, which sets
+both figures.
 
 6. Not Checked
 ==============
