@@ -190,7 +190,7 @@ SIGNOFF_OUT    = build/signoff
 CI_LOGS  = build/ci
 CI_PARTS = test-model test-gray test-fourstate test-gates test-resets test-resets-fault test-reset-release \
            test-reset-release-fault test-rewrite test-rewrite-fault test-overrun test-overrun-fault \
-           test-reseed test-reseed-fault \
+           test-reseed test-reseed-fault test-stops test-stops-fault \
            signoff-function signoff-mutants ci-flow
 
 .PHONY: ci-flow
@@ -333,6 +333,15 @@ test-overrun:
 test-overrun-fault:
 	tests/overrun/run.sh --fault
 
+# Lane clock stops outside a reset with the source held or running, and the
+# planted faults that their checks must catch
+.PHONY: test-stops test-stops-fault
+test-stops:
+	tests/stops/run.sh
+
+test-stops-fault:
+	tests/stops/run.sh --fault
+
 # Reseeds in TRACK with the loop on either rail and the seed on both sides
 # of the lock bound, and the planted copies of the bound that they must catch
 .PHONY: test-reseed test-reseed-fault
@@ -407,7 +416,7 @@ CHECK_CPUS = 8-14
 
 RTL_CHECKS    = test-fourstate test-lanes test-lanes-fault test-resets test-resets-fault test-reset-release \
                 test-reset-release-fault test-rewrite test-rewrite-fault test-overrun test-overrun-fault \
-                test-reseed test-reseed-fault test-loop test-loop-fault test-underflow test-underflow-fault \
+                test-reseed test-reseed-fault test-stops test-stops-fault test-loop test-loop-fault test-underflow test-underflow-fault \
                 test-gates test-gates-fault
 LAYOUT_CHECKS = test-scan check-routed test-routed-checks test-scan-fault test-lanes-netlist \
                 test-lanes-netlist-fault check-views units
