@@ -19,7 +19,7 @@
 # The bench judges each run against the Sandbank-TR Specification, section
 # 3.1 (tests/stops/stops_tb.sv, task judge), and tests/stops/stops.py plans
 # the runs and prints one row for each stop length. The default plan has
-# 2,452 runs and --full the 48,564 runs of run record B06.
+# 2,452 runs and --full the 48,456 runs of run record B06.
 #
 # With --fault each planted fault must fail its run with its own message,
 # which the same run without the fault must not show: a corrupted expected

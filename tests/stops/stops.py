@@ -54,7 +54,7 @@ def plan(full):
                                                                range(0, 12, 2)):
                 runs.append(("after_alignment", depth, dict(skew=skew, ppm=ppm, stop=stop, role=role, seed=1,
                                                             source="running", at=at)))
-            longer = list(range(4 * depth + 5, 8 * depth + 5)) + [64, 100, 1000]
+            longer = sorted(set(range(4 * depth + 5, 8 * depth + 5)) | {64, 100, 1000})
             for skew, ppm, stop, role in itertools.product(skews, PPMS, longer, ROLES):
                 runs.append(("long", depth, dict(skew=skew, ppm=ppm, stop=stop, role=role, seed=1,
                                                  source="running")))
@@ -217,6 +217,43 @@ def main():
                   " words in a run with no flag" % (
                       kind, depth, len(torn), ",".join(sorted(set(item["skew"] for item in torn))) or "none",
                       max([int(item["wrong_before"]) for item in passed] or [0])))
+
+    # Source running by the stop's length modulo 4D, and source held by the
+    # skew after the stop, as run record B06 gives them
+    classes = collections.defaultdict(list)
+    for (kind, depth, stop), items in rows.items():
+        residue = stop % (4 * depth)
+        for item in items:
+            if kind == "held":
+                skew = float(item["skew_after"])
+                group = ("held, within D - 4" if skew <= depth - 4 + 1.0e-6 else
+                         "held, D - 4 to D - 2" if skew < depth - 2 - 1.0e-6 else "held, from D - 2")
+            elif residue == 0:
+                group = "running, 0"
+            elif stop >= 4 * depth and residue <= 4:
+                group = "running, 1 to 4 from 4D"
+            elif residue >= 2 * depth - 5:
+                group = "running, 2D - 5 to 4D - 1"
+            else:
+                group = "running, up to 2D - 6"
+            classes[(depth, group)].append(item)
+    print()
+    print("D  stop (mod 4D) or skew      runs  noflag    O/U     M  late over_ps words  torn wrong_before"
+          " skew_error realigned")
+    for key in sorted(classes):
+        items = classes[key]
+        flagged = [item for item in items if int(item["breaks"]) > 0]
+        over = max([float(item["latency_ps"]) - bound for item in flagged] or [0.0])
+        print("%-2d %-25s %6d %6d %6d %5d %5d %7.1f %5d %5d %12d %10d %9d" % (
+            key[0], key[1], len(items), len(items) - len(flagged),
+            sum(1 for item in flagged if int(item["ovf"]) + int(item["unf"]) > 0),
+            sum(1 for item in flagged if int(item["ovf"]) + int(item["unf"]) == 0),
+            sum(1 for item in flagged if int(item["late_words"]) > 0), max(over, 0.0),
+            max([int(item["late_words"]) for item in flagged] or [0]),
+            sum(1 for item in items if int(item["torn_lead"]) > 0),
+            max(int(item["wrong_before"]) for item in items),
+            sum(1 for item in items if int(item["skerr"]) > 0),
+            sum(1 for item in items if float(item["relock_words"]) >= 0)))
 
     for log, reason in broken:
         print("no result: %s (%s)" % (log, reason))

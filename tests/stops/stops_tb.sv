@@ -705,7 +705,8 @@ module stops_tb #(
     end
 
     // Held source: within the deskew range nothing breaks, and from D - 2
-    // words a flag ends alignment and every later search fails
+    // words a flag ends alignment within a strobe period and every later
+    // search fails
     if (skew_after_stop() <= DEPTH - 4 + 1.0e-6) begin
       if (!running_at_end)
         fail("aligned stream not running at the end of the run");
@@ -720,6 +721,8 @@ module stops_tb #(
     end else if (skew_after_stop() >= DEPTH - 2 - 1.0e-6) begin
       if (!broke)
         fail($sformatf("no flag at %0.2f words of skew after the stop", skew_after_stop()));
+      if (bad_before_break > STROBE_GAP - 1)
+        fail($sformatf("%0d wrong words before the flag", bad_before_break));
       if (event_count[2][3] == 0)
         fail("no SKEW_ERROR beyond the deskew range");
       if (relock_time >= 0.0)
