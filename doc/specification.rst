@@ -132,18 +132,49 @@ stands up to D words behind its writer and catches up at the 6.25% by which
 the core clock outpaces the lanes.
 
 A flush sets the read count to the synchronized write count and reads nothing
-from the head. The aligner flushes every lane in each DOWN cycle and in the
-first SEARCH cycle after ALIGNED, and a lane whose strobe wait fails
-(section 3.3).
+from the head. The upper lap bit moves with the jump modulo 2D, so a read side
+whose writer has run 2D to 4D - 1 words past it is left two laps off. It then
+reads its head as overwritten and resynchronizes as above, a few words behind
+its writer. Only a lane clock stop outside a reset makes such a jump. The
+aligner flushes every lane in each DOWN cycle and in the first SEARCH cycle
+after ALIGNED, and a lane whose strobe wait fails (section 3.3).
 
 A lane clock that stops outside a reset of its lane is outside the lane
-conditions of the Interface, section 1.1. With the lane's source held, the
-stop adds its length in words to that lane's skew, and nothing is flagged
-while the clock is stopped. Once it runs again the lanes behave as at the new
-skew. Within the deskew range the stream goes on with no flag. An overflow
-or underflow at a common read ends alignment, and the flush of the first
-SEARCH cycle puts every lane at its writer's position, so the latency of
-section 3.2 holds from the first word of the next search that completes.
+conditions of the Interface, section 1.1, and nothing is flagged while the
+clock is stopped. What follows depends on the lane's source. The figures
+below are those of the lane stop runs at depths 8 and 10 (run record B06),
+which stop one lane for up to 4D + 4 lane cycles with its source held and
+for up to 8D + 4, 100 and 1,000 with its source running.
+
+With the lane's source held, the stop adds its length in words to that
+lane's skew, and once the clock runs again the lanes behave as at the new
+skew. Within the deskew range the stream goes on with no flag. From D - 2
+words fewer than a strobe period of wrong words leave (39 at most in the
+runs) before a flag ends alignment, and every later search fails as section
+3.3 gives.
+
+With the source running, the words of the stop are never written. The
+lane's skew stays as it was, but its stream leads the others by the length
+of the stop. Where the other lanes' writers have overwritten their heads, the
+first common read after the restart flags OVERFLOW or UNDERFLOW of those
+lanes. Otherwise mixed or torn words leave with no flag, fewer than a strobe
+period of them (62 at most in the runs), until the next common strobe read
+flags MISALIGN. The lanes then align again within two strobe periods of the
+flag. Because the lap tag counts four laps,
+a stop of a multiple of 4D lane cycles can pass with no flag. The stream then
+goes on after up to three wrong words, with the words of the stop left out on
+every lane, or breaks later with a flag and aligns again.
+
+After a stop of up to 2D - 6 lane cycles (10 at D = 8), or of 4D + 5 to
+6D - 6 and so on every 4D, the latency of section 3.2 holds from the first
+word of the new alignment. After a stop of 2D - 5 to 4D + 4 lane cycles, or
+of that plus a multiple of 4D, a lane that showed the error can read its
+head as overwritten before the new alignment, as when the flush of the first
+SEARCH cycle leaves it two laps off. It then resynchronizes a few words
+behind its writer and catches up at 6.25% a word, so up to 48 words of the
+new alignment are read up to 2,797 ps (three core cycles) later than section
+3.2 gives, with no flag and no word lost. From three words of skew the first
+two words of the new alignment can be torn, with no flag.
 
 The read pointer never returns to the lane domain. The writer cannot stall,
 and a stale occupancy there would flag overflow inside the deskew range.
@@ -202,13 +233,14 @@ up and ALIGN_ENABLE is set.
 An error is flagged two cycles after it is seen, unless a lane reset is seen in
 between, so that a read that meets the start of a lane reset raises no flag.
 
-A lane clock that stops long enough for the other lanes' writers to lap their
-readers three times (about 20 to 30 lane cycles at D = 8) raises UNDERFLOW of
-those lanes at the first common read after it runs again. The stopped lane's
-skew then lies beyond the deskew range (section 3.1), so every later search
-fails with SKEW_ERROR until a reset of that lane or of the core. A stop of
-about a multiple of 64 lane cycles can instead leave the lanes aligned on
-strobe words that many strobe periods apart, with no flag.
+With its source held, a lane clock that stops long enough for the other
+lanes' writers to lap their readers three times (about 20 to 30 lane cycles
+at D = 8) raises UNDERFLOW of those lanes at the first common read after it
+runs again. The stopped lane's skew then lies beyond the deskew range
+(section 3.1), so every later search fails with SKEW_ERROR until a reset of
+that lane or of the core. A stop of about a multiple of 64 lane cycles can
+instead leave the lanes aligned on strobe words that many strobe periods
+apart, with no flag.
 
 3.4 Output
 ----------

@@ -92,6 +92,8 @@ Areas are standard cells only. The seven macros add 6,113 um2.
 The testbench and function checks are recorded in ``b01_function.rst``, the
 closed-loop model of the timing loop in ``b02_closed_loop.rst`` and the lane
 runs with crossing delays in ``b03_lane_crossings.rst``. The function checks
-of release 1.1 are recorded in ``b04_release11_function.rst``. The power
+of release 1.1 are recorded in ``b04_release11_function.rst``, the lane
+reader mend in ``b05_lane_resets.rst`` and the lane clock stop runs in
+``b06_lane_clock_stops.rst``. The power
 breakdown of release 1.1 on R18, which sizes the clock gating of release
 2.0, is recorded in ``p01_power_breakdown.rst``.

@@ -99,6 +99,7 @@ release 2.0 (R21 at dad51e4) and main (R22).
 | Four-state run | pass | pass | pass |
 | Lane runs, 0 to 6 words, -200 to +200 ppm, crossing delays at their bounds | no overflow, underflow or misalignment; from 5 words SKEW_WARN at the first common strobe read or SKEW_ERROR with none | 1,130 of 1,130 on the RTL and on the final netlist, 9 of 9 faults caught | 1,130 of 1,130 on the RTL and on the final netlist, 9 of 9 faults caught |
 | Reset pulses, rewritten head entries, overruns (own runs) | no reader out of step, no register loading a changing entry, resynchronization at every head position | - | 0 of 2,400 pulses failed, 0 of 64 paired runs diverged, 0 of 2,976 overrun cases failed; every planted fault caught |
+| Lane clock stops outside a reset (own runs, run record B06) | outcome as the specification, section 3.1, gives it | - | 2,452 of 2,452 runs pass, 48,456 of 48,456 in the full plan; 5 of 5 faults caught |
 | Timing loop, closed, lock and hold 40,000 cycles | every offset up to 200 ppm | 15 of 15, fault case caught | 15 of 15, lock at most 22,179 cycles after the seed, fault case caught |
 | Underflow run | FLAGS, interrupt and clear of each lane | pass, both faults caught | pass, both faults caught |
 | Frame interval, one polarization | at most 2,600 cycles | 2,060 cycles | 2,060 cycles |
@@ -116,10 +117,19 @@ release 2.0 (R21 at dad51e4) and main (R22).
 - In R22 lane 2's registers are clocked 11 to 32 ps before the other lanes',
   so the lane registers differ by 32.3 ps at SS (R21: 9.1 ps), inside the
   269.8 ps margin of the Sandbank-TR Specification, section 3.6.
-- A lane clock that stops for about a multiple of 64 cycles outside a reset
-  can leave the lanes aligned on strobe words that many periods apart with
-  no flag (Sandbank-TR Specification, section 3.3). This is outside the lane
-  conditions and is documented, not detected.
+- A lane clock that stops outside a reset is outside the lane conditions, and
+  what follows is documented, not detected (Sandbank-TR Specification,
+  sections 3.1 and 3.3; run record B06). With the lane's source held, a stop
+  of about a multiple of 64 cycles can leave the lanes aligned on strobe
+  words that many periods apart with no flag. With the source running, a
+  stop of a multiple of 4D cycles can pass with no flag after up to three
+  wrong words, after other stops fewer than a strobe period of mixed or torn
+  words leave before the flag, and after a stop of 2D - 5 to 4D + 4 cycles
+  (modulo 4D) up to 48 words of the new alignment are read up to 2,797 ps
+  later than the deskew budget gives. The comment on the flush in
+  `rtl/lane_read.v` says the jump is shorter than 2D, which holds only inside
+  the lane conditions. It is left as it is, because a change to an RTL file
+  moves the stage inputs of R22's layout.
 - The hold repair after the clock tree inserts about 4,800 buffers, 2,656 of
   them in R19 on the inputs of the elastic entries, whose clock passes a gate
   and whose hold multiplexers are gone. A clock lead on each lane's free
@@ -151,7 +161,7 @@ release 2.0 (R21 at dad51e4) and main (R22).
 | `rtl/` | Verilog of the block, one module per file, with wrappers for the SRAMs, clock gate and synchronizers, and behavioural models of the SRAM macros in `rtl/macros/` |
 | `tb/` | Self-checking top-level testbench, the four-state run, the underflow run and the open list (`tb/pending`), held exactly as locked |
 | `model/` | Python reference model and the generator of the test vectors |
-| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the reset pulse runs (`tests/resets/`), the paired entry-rewrite runs (`tests/rewrite/`), the overrun runs of one lane read side (`tests/overrun/`), the reseed runs of the tone unit (`tests/reseed/`), the reset release runs of every reset synchronizer (`tests/reset_release/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
+| `tests/` | Test vectors (`tests/cases/`), the Gray pointer check (`tests/gray/`), the clock gate check (`tests/gates/`), the lane runs (`tests/lanes/`), the reset pulse runs (`tests/resets/`), the paired entry-rewrite runs (`tests/rewrite/`), the overrun runs of one lane read side (`tests/overrun/`), the reseed runs of the tone unit (`tests/reseed/`), the reset release runs of every reset synchronizer (`tests/reset_release/`), the lane clock stop runs (`tests/stops/`), the closed-loop runs (`tests/loop/`), the scan flush (`tests/scan/`), the views read-back (`tests/views/`) and the fault cases of the routed checks (`tests/signoff_scripts/`) |
 | `constraints/` | Timing constraints of the `func` and `shift` modes and of the scan ports |
 | `flow/`, `scripts/` | Flow settings, the Tcl stages from floorplan to GDS, the own checks of the routed block, and the ECO scripts |
 | `eco/` | Generator of the frozen exceptions of an ECO |
@@ -172,18 +182,20 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model checks, the Gray pointer check, the four-state run, the
 clock gate check, the reset runs, the reset release runs, the paired
-entry-rewrite runs, the overrun runs and the reseed runs with their fault
-modes, two sign-off runs of the function checks (`signoff run
---only lock,design,bench,coverage` and `signoff run --only mutants`, each
-with its own output folder) and the flow from synthesis to detailed
-placement, followed by the floorplan and scan check and `signoff run --early`
-on the placed database. These parts run side by side, each into its own log
+entry-rewrite runs, the overrun runs, the reseed runs and the lane clock stop
+runs with their fault modes, two sign-off runs of the function checks
+(`signoff run --only lock,design,bench,coverage` and `signoff run --only
+mutants`, each with its own output folder) and the flow from synthesis to
+detailed placement, followed by the floorplan and scan check and `signoff
+run --early` on the placed database. These parts run side by side, each into its own log
 under `build/ci/`, and a table at the end names any part that failed. The
 flow part sets the time of CI, most of it in the timing-driven passes of
 global placement. In a fresh clone of 072ab23 with an empty build folder,
 `make ci` passed all 17 parts in 851 s, as long as its flow part (14 min
 11 s), against the aim of about 20 minutes. The package step of `.ci/run`
-was not timed.
+was not timed. The two parts of the lane clock stop runs came after that
+rehearsal; alone they took 64 s and 23 s (`make test-stops`, `make
+test-stops-fault`), and no `make ci` has run with them.
 
 `make` builds every stage to GDS. After detailed routing, the routed ECO
 (`scripts/eco.tcl`) repairs setup and hold on the extracted routes, removes
@@ -198,10 +210,10 @@ sinks in both modes at SS and FF, the Gray-bus report, SLVT share,
 utilization and die area (`make check-routed`), the fault cases of these
 checks, the lane runs with crossing delays on the RTL and on the final
 netlist (`make test-lanes`, `make test-lanes-netlist`), the reset pulse runs
-the reset release runs, the paired entry-rewrite runs, the overrun runs and
-the reseed runs with their fault modes (`make test-resets`, `make
-test-reset-release`, `make test-rewrite`, `make test-overrun`, `make
-test-reseed`), the closed-loop runs
+the reset release runs, the paired entry-rewrite runs, the overrun runs,
+the reseed runs and the lane clock stop runs with their fault modes (`make
+test-resets`, `make test-reset-release`, `make test-rewrite`, `make
+test-overrun`, `make test-reseed`, `make test-stops`), the closed-loop runs
 of the timing loop (`make test-loop`), the underflow run (`make
 test-underflow`), the hand-off views with their read-back (`make
 check-views`) and the size of each unit (`make units`). `make cts-trial`
