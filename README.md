@@ -190,12 +190,12 @@ detailed placement, followed by the floorplan and scan check and `signoff
 run --early` on the placed database. These parts run side by side, each into its own log
 under `build/ci/`, and a table at the end names any part that failed. The
 flow part sets the time of CI, most of it in the timing-driven passes of
-global placement. In a fresh clone of 072ab23 with an empty build folder,
-`make ci` passed all 17 parts in 851 s, as long as its flow part (14 min
-11 s), against the aim of about 20 minutes. The package step of `.ci/run`
-was not timed. The two parts of the lane clock stop runs came after that
-rehearsal; alone they took 64 s and 23 s (`make test-stops`, `make
-test-stops-fault`), and no `make ci` has run with them.
+global placement. In a fresh clone of a90e3cf with an empty build folder,
+`make ci` passed all 19 parts in 1,191 s, as long as its flow part (19 min
+50 s), against the aim of about 20 minutes. At 072ab23, without the two
+parts of the lane clock stop runs, it took 851 s; every part ran slower
+beside them, and global placement took 12 min 48 s against 8 min 40 s. The
+package step of `.ci/run` was not timed.
 
 `make` builds every stage to GDS. After detailed routing, the routed ECO
 (`scripts/eco.tcl`) repairs setup and hold on the extracted routes, removes
